@@ -1,0 +1,347 @@
+========================
+Mobara-CLS Design Review
+========================
+
+The plan, Mobara-CLS Architecture, was reviewed against Mobara-CLS
+Requirements and the specification's limits before design work. Findings 1
+to 14 come from that review. Findings 15 to 20 come from a second review of
+the same plan, which worked its cases through by reading and ran nothing.
+
+Each finding below is a short table of the failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. Where the
+implementation differs from the plan's fix, the fix says so, and Mobara-CLS
+Specification gives the design as built. The tables say which test covers
+which case and record no result.
+
+1 Probe after a rescan misses the rescan's decision
+===================================================
+
+==========  ==================================================================
+Case        With threshold 2, a track on wires 10 to 13 at ticks 100 to 103
+            promotes hits in two successive probes. The second rescan reads
+            word 0 before the first one's decision exists, opens a second
+            cluster and adds one charge twice.
+Severity    high
+Fix         The next probe's word 0 lane stage falls in the rescan's decision
+            cycle, and the slice merges the combinational decision into the
+            forwarded word, so the spine sees corrected lanes. The plan
+            corrected word 0 in the spine one stage later, and the
+            implementation does it in the slice (Mobara-CLS Specification,
+            section 7.3). Rescans stay at four cycles.
+Covered by  ``bench run test=review`` (the track, one record with exact
+            energy), ``bench run test=clusters`` (back-to-back rescans against
+            the model)
+==========  ==================================================================
+
+2 A cluster closes while a rescan or merge that joins it is pending
+===================================================================
+
+==========  ==================================================================
+Case        With time radius 255, a border hit between two clusters is
+            promoted, but the next new hit, issued before its rescan, closes
+            one of the clusters. The rescan then merges into a freed slot and
+            two records leave in place of one.
+Severity    high
+Fix         Closing uses the close time, the tick of the newest new hit whose
+            rescans have all run and whose table updates are applied.
+Covered by  ``bench run test=review`` (the bridge case, one record)
+==========  ==================================================================
+
+3 Radius or threshold changed while hits flow
+=============================================
+
+==========  ==================================================================
+Case        A time radius raised during traffic lets a core probe reach a
+            stale core hit whose slot has since been reused, and the probe
+            merges it into an unrelated cluster.
+Severity    high
+Fix         The radii and the threshold are written only while the clusterer
+            is disabled. A write while enabled is ignored and sets
+            STATUS.config_refused.
+Covered by  ``bench run test=config`` (a radius write during traffic, ignored
+            and flagged)
+==========  ==================================================================
+
+4 Rescan queue overflow
+=======================
+
+==========  ==================================================================
+Case        In a shower with threshold 3, probe N promotes 20 hits and probe
+            N+1, already issued, promotes 16 more. A queue of one entry per
+            promoted hit shallower than 80 loses promotions without a count,
+            and clusters split.
+Severity    high
+Fix         One entry per promoting probe, holding a 40-bit mask of promoted
+            positions. The plan stalled new hits while fewer than two entries
+            were free. The implementation has three entries and issues a new
+            hit only when two are neither allocated nor reserved, each new
+            hit in flight reserving one until its edge 7 (Mobara-CLS
+            Specification, section 7.1).
+Covered by  ``bench run test=review`` (the shower, promotion counter and
+            records against the model), ``bench run test=workload``
+==========  ==================================================================
+
+5 First SPI frame after reset loses bits
+========================================
+
+==========  ==================================================================
+Case        A reset synchronizer clocked by spi_sclk releases only on the first
+            edges of the next frame, because spi_sclk toggles only inside
+            frames. The read flag and the top address bit are lost and a write
+            lands at the wrong register.
+Severity    high
+Fix         The frame logic is reset asynchronously while spi_cs_n is high or
+            rst_n is low, and released while spi_sclk is idle.
+Covered by  ``bench run test=resets`` (a frame in the first cycle after each
+            reset), ``bench run test=spi`` (frames cut by spi_cs_n and by
+            rst_n)
+==========  ==================================================================
+
+6 Epoch kept on the receive side, and silences over a tick wrap
+===============================================================
+
+==========  ==================================================================
+Case        RX_RESET cleared an epoch kept on the receive side, so the next
+            hits were extended far from their true neighbors and the scrubber
+            emptied the window. A silence of a whole tick wrap also went
+            unseen, so a new hit matched stored hits a wrap older.
+Severity    high
+Fix         The tick is extended on the FIFO read side in the clk domain and
+            kept through RX_RESET. An idle timer in core cycles closes every
+            cluster and advances the epoch by two.
+Covered by  ``bench run test=resets`` (RX_RESET in mid-traffic),
+            ``bench run test=idle`` (a silence longer than the idle period)
+==========  ==================================================================
+
+7 Slice outputs lack the border hits' charge and tick
+=====================================================
+
+==========  ==================================================================
+Case        A core probe labels unlabeled neighbors as border hits, but their
+            charges and ticks stay in the slice, so the cluster's energy and
+            extents are wrong.
+Severity    medium
+Fix         Each lane also returns its hit's charge and extended tick
+            (lane_charge, lane_tick).
+Covered by  ``bench run test=clusters`` (records with border hits, energy and
+            extents against the model)
+==========  ==================================================================
+
+8 SPI read data cannot come back through a synchronizer in time
+===============================================================
+
+==========  ==================================================================
+Case        In mode 0 at 10 MHz the first data bit is due 50 ns after the last
+            address bit, while the request crossing, the register read and the
+            return crossing take 130 to 180 ns, so the first bits of every
+            read are wrong.
+Severity    medium
+Fix         A read frame has eight turnaround bits, and the data returns as a
+            qualified crossing behind a synchronized acknowledge.
+Covered by  ``bench run test=spi`` (back-to-back reads, a counter read while
+            it counts)
+==========  ==================================================================
+
+9 Die cannot hold the core, and utilization misses 53%
+======================================================
+
+==========  ==================================================================
+Case        With 180 um pads standing 140 um inside the die, the plan's
+            2.55 mm die leaves 1.91 mm for a 1.98 mm core, and that core gives
+            49.4% utilization with 0.8 mm2 of cells.
+Severity    high
+Fix         Utilization is defined as every standard cell of both levels and
+            the macros over the chip core. The core is sized for 53% from the
+            cell area of the first synthesis, and the die is the core plus the
+            ring band and 320 um on each side. On the plan's 0.8 mm2 estimate
+            this gives a 1.912 mm core and a 2.612 mm die (Mobara-CLS
+            Specification, section 12.3).
+Covered by  ``scripts/check_floorplan.py`` (utilization, keep-out, die and
+            core), the first chip placement run
+==========  ==================================================================
+
+10 The spine is too narrow for the cluster table
+================================================
+
+==========  ==================================================================
+Case        A 260 by 1170 um spine holds 0.304 mm2, while the table's flops,
+            the lane result registers, the merge multiplexers and the label
+            lookups take about 0.215 mm2 before the scheduler, tree and repair,
+            about 85% against a placement density of 65%.
+Severity    medium
+Fix         The spine takes the width left between the slice columns, the
+            table sits at its middle, and the table extends into the band
+            above where the density would pass 65%. With the receive and
+            transmit channels and the 0.8 mm2 estimate the spine is about
+            272 um wide, not the plan's 300 um, so the extension is expected.
+Covered by  the first chip placement run (density and congestion maps)
+==========  ==================================================================
+
+11 Transmitter away from its pads breaks the 1.2 ns window
+==========================================================
+
+==========  ==================================================================
+Case        The twelve east signal pads span at least 960 um, and transmit
+            registers in the southeast corner reach the upper ones through
+            600 to 900 um of buffered wire, which adds 0.3 to 0.5 ns to a
+            budget of about 1.0 ns.
+Severity    medium
+Fix         The transmit pads are grouped at the south end of the east side
+            with tx_clk in the middle, and the divider and each output register
+            sit beside their own pads with balanced clock leaves.
+Covered by  the board-timing report (next milestone), with the transmit
+            window at the pins at every corner
+==========  ==================================================================
+
+12 Scrubber writes race the probes' writes
+==========================================
+
+==========  ==================================================================
+Case        With new hits back to back, the scrubber reads a word and writes
+            it back several cycles later. A probe's write to that word in
+            between is lost, and a probe that read the word earlier writes
+            back the cleared valid bit.
+Severity    medium
+Fix         A scrub write is dropped and the word tried again when a probe
+            command or a pending buffered write of the slice has touched the
+            word's index since the scrub read.
+Covered by  ``bench run test=scrub`` (stale hits aging out under traffic to
+            the same wires)
+==========  ==================================================================
+
+13 TopMetal2 straps across the keep-out
+=======================================
+
+==========  ==================================================================
+Case        Straps across the whole core cross the northeast square, which
+            must hold no power stripe.
+Severity    minor
+Fix         The straps stop at the keep-out.
+Covered by  ``scripts/check_floorplan.py`` (no shape in the keep-out)
+==========  ==================================================================
+
+14 Locked cell ceilings are twice the estimates
+===============================================
+
+==========  ==================================================================
+Case        The locked cell figures are 30,000 for the chip and 5,000 for the
+            slice, so the size bar of 1.5 times passes up to 45,000 and 7,500.
+Severity    medium
+Fix         None. The locked figure is a ceiling, set at twice each level's
+            estimate because synthesis settings alone move the count by half.
+            The size target of about 30,000 cells in all is measured by the
+            project's own count at each synthesis and reported in the README.
+Covered by  the cell count of each synthesis
+==========  ==================================================================
+
+15 A promoted hit is overwritten before its rescan
+==================================================
+
+==========  ==================================================================
+Case        With time radius 100 and threshold 10, a new hit on a full ring
+            promotes the oldest hit of its wire and replaces it in the same
+            probe. The queued rescan then reads the new hit in place of the
+            promoted one, treats it as core and loses three hits from the
+            record.
+Severity    high
+Fix         A new hit replaces the oldest hit of its wire before it is
+            compared, so the replaced hit leaves the window first and is
+            neither counted nor promoted. When the following new hit replaces
+            a hit promoted by an earlier probe, the rescan entry keeps a copy
+            of the replaced hit and the rescan runs from it. The plan compared
+            the replaced hit with the new one (Mobara-CLS Specification,
+            sections 6.2 and 7.5).
+Covered by  ``bench run test=review`` (the full ring on wire 50 and a
+            replacement by the following new hit, records against the model)
+==========  ==================================================================
+
+16 The rescan queue lacks the promoted hit's tick
+=================================================
+
+==========  ==================================================================
+Case        An entry held only the promoting probe's tick, but a rescan must
+            compare against the promoted hit's own tick, which could be read
+            from word 3 only after the lanes of words 0 to 2 had run.
+Severity    high
+Fix         The entry holds an 8-bit tick offset from the promoting hit for
+            each of its 40 positions, taken from the lanes. Since hits are
+            time-sorted, a promoted hit is at most 255 ticks older.
+Covered by  ``bench run test=review`` (a hit in ring slot 7 promoted by a
+            probe 200 ticks later), ``bench run test=clusters``
+==========  ==================================================================
+
+17 Closed clusters have no outcome when the record FIFO is full
+===============================================================
+
+==========  ==================================================================
+Case        The idle timer closes 24 passing clusters at once, and the
+            eight-record FIFO is full long before they are all written. The
+            plan freed a closing root at once, so the rest were lost with no
+            count.
+Severity    high
+Fix         A closing root takes no further joins, is not compared again, and
+            keeps its slot and aliases until its record enters the FIFO. This
+            is added to the plan (Mobara-CLS Specification, section 8.2).
+Covered by  ``bench run test=idle`` (24 clusters closed by the idle timer
+            with xoff held, all 24 records sent)
+==========  ==================================================================
+
+18 Merged aliases fill the cluster table while one cluster is open
+==================================================================
+
+==========  ==================================================================
+Case        Over a long track, 23 short branches merge into one root and their
+            aliases, freed only when the root closes, fill the 24 slots. A
+            separate cluster then finds no slot and is lost while only one
+            cluster is open.
+Severity    high
+Fix         Each slot keeps its own last tick, and an alias is freed by itself
+            once the close time passes that tick by more than twice the time
+            radius. Labels take the lowest raw slot number, not the root. The
+            plan chose labels by root and freed aliases only with their root.
+Covered by  ``bench run test=review`` (23 merging branches, then a cluster
+            200 wires away)
+==========  ==================================================================
+
+19 Changing the time radius while disabled exposes old labels
+=============================================================
+
+==========  ==================================================================
+Case        Software disables the clusterer, raises the time radius and
+            enables it again. Stale labeled core hits stay in the window, and
+            a later probe joins them to the cluster that has reused their slot
+            280 wires away.
+Severity    medium
+Fix         Disable lets pending work finish and closes every cluster. Enable
+            sweeps every state word before the first hit is taken. This is
+            added to the plan (Mobara-CLS Specification, section 8.3).
+Covered by  ``bench run test=config`` (disable, radius change and enable
+            during traffic)
+==========  ==================================================================
+
+20 Raising spi_cs_n can erase a register write
+==============================================
+
+==========  ==================================================================
+Case        spi_cs_n may rise 10 ns after the last sampling edge of a write,
+            and clears the frame logic before the clk domain has taken the
+            request, so the write is lost or loads cleared data.
+Severity    high
+Fix         The completed write's address, data and request toggle are held
+            in registers reset by rst_n only, and the write takes effect
+            within 10 clk cycles of its last edge. The plan reset them with
+            the frame logic.
+Covered by  ``bench run test=spi`` (spi_cs_n rising 10 ns after the last edge
+            at several phases of clk)
+==========  ==================================================================
+
+21 Plan and requirements
+========================
+
+The plan and the requirements disagree on the size of the core, and the
+requirements stand. The plan's estimate of a core of about 1.95 mm for
+0.9 mm2 of cells does not match its own area table of 0.8 mm2, and neither
+figure is a measurement. The requirement of 53% utilization on a square die
+stands, so the core is derived from the cell area of the first synthesis,
+and the plan's figures serve only as the estimate until then. The narrower
+spine of finding 10 follows from the same derivation.

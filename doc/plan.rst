@@ -1,0 +1,874 @@
+========================
+Mobara-CLS Specification
+========================
+
+1 Overview
+==========
+
+Mobara-CLS is a density-based hit clusterer for the collection plane of a
+liquid-argon TPC. It receives time-sorted hits from 384 wires, counts each
+hit's neighbors within a programmable wire and time radius, grows clusters
+from hits that reach a core threshold, and sends each closed cluster that
+passes an energy cut as an 8-byte record. A sliding count of records drives
+the alarm pin, and the registers are reached over SPI. The chip is built in
+IHP SG13G2 with 72 pads, a 133 MHz core clock and 12 SRAM macros, for about
+30,000 cells. The targets are those of Mobara-CLS Requirements. This
+specification follows Mobara-CLS Architecture and holds where the two differ.
+The differences and their reasons are recorded in Mobara-CLS Design Review.
+
+The design has two levels. The hardened partition ``mobara_slice`` holds one
+window bank, one state bank and the two compare lanes that read them, and is
+placed six times. The soft module ``mobara_core`` sits inside the pad ring of
+``mobara_chip`` and holds everything else. Its instances are listed below.
+
+=================  ===================  ==========  ==========================================
+Instance           Module               Clock       Function
+=================  ===================  ==========  ==========================================
+u_clk_rx_mux       mobara_clock_mux     \-          clk_rx, which is rx_clk, or clk in test mode
+u_clk_spi_mux      mobara_clock_mux     \-          clk_spi, which is spi_sclk, or clk in test mode
+u_rx               mobara_rx_front      clk_rx      beat capture and hit assembly
+u_fifo             mobara_input_fifo    both        16 x 41-bit asynchronous input FIFO
+u_spine            mobara_spine         clk         scheduler, rescan queue, decision, cluster table
+u_slice0..5        mobara_slice         clk         window and state banks, lanes, scrubber
+u_records          mobara_record_fifo   clk         8 x 64-bit record FIFO
+u_tx               mobara_transmitter   clk         tx_clk divider and byte serializer
+u_alarm            mobara_burst_alarm   clk         burst counter
+u_spi              mobara_spi_slave     both        SPI frames and request handshake
+u_regs             mobara_regfile       clk         registers and counters
+u_bist             mobara_bist_ctrl     clk         March C- controller
+=================  ===================  ==========  ==========================================
+
+The reset synchronizers are listed in section 4. The ports, registers and the
+formats seen at the pins are specified in Mobara-CLS Interface.
+
+2 Pins and pad ring
+===================
+
+The chip has 48 signal pads and 24 supply pads, 18 on each side. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``, which is sized for the
+10 pF board load. The core supply uses ``sg13g2_IOPadVdd`` and
+``sg13g2_IOPadVss`` (eight of each) and the pad ring supply
+``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss`` (four of each). Supply pads
+are instances without ports and are kept through synthesis. A signal pad is
+named ``u_pad_<port>``, with ``_<bit>`` added for a bus bit, and a supply pad
+``u_pad_vdd_<n>``, ``u_pad_vss_<n>``, ``u_pad_iovdd_<n>`` or
+``u_pad_iovss_<n>``.
+
+The pad order is given in the next table. Position 1 is at the south end of
+the west and east sides and at the west end of the north and south sides.
+Supply entries give the suffix of the pad instance.
+
+========  =============  =============  =============  =============
+Position  West           North          East           South
+========  =============  =============  =============  =============
+1         vdd_0          rx_data[11]    tx_valid       scan_in[0]
+2         vss_0          rx_data[12]    tx_first       scan_in[1]
+3         rx_valid       rx_data[13]    tx_data[0]     scan_in[2]
+4         rx_first       rx_data[14]    tx_data[1]     scan_in[3]
+5         rx_data[0]     rx_data[15]    tx_data[2]     test_mode
+6         rx_data[1]     vdd_1          tx_clk         scan_en
+7         rx_data[2]     vss_1          tx_data[3]     rst_n
+8         rx_data[3]     iovdd_1        tx_data[4]     vdd_7
+9         iovdd_0        iovss_1        tx_data[5]     clk
+10        iovss_0        vdd_2          tx_data[6]     vss_7
+11        rx_data[4]     vss_2          tx_data[7]     spi_sclk
+12        rx_data[5]     vdd_3          iovdd_3        spi_cs_n
+13        rx_clk         vss_3          iovss_3        spi_mosi
+14        rx_data[6]     iovdd_2        alarm          spi_miso
+15        rx_data[7]     iovss_2        vdd_5          scan_out[0]
+16        rx_data[8]     vdd_4          vss_5          scan_out[1]
+17        rx_data[9]     vss_4          vdd_6          scan_out[2]
+18        rx_data[10]    xoff           vss_6          scan_out[3]
+========  =============  =============  =============  =============
+
+The receive bus takes the west side and continues onto the west end of the
+north side, with rx_clk near the middle of its 19 pads. The 11 transmit pads
+are grouped at the south end of the east side with tx_clk in the middle of
+the group, and the I/O supply pair of that side stands next to the group. The
+clk pad is at the middle of the south side, below the spine, and is flanked
+by a core supply pair. The xoff pad lies above the keep-out square of
+section 12.2.
+
+3 Clocks and modes
+==================
+
+The four clocks are given below. SDC clock names equal their source ports.
+
+==========  =============  ==================  ===========================================
+Clock       Source         Period              Logic
+==========  =============  ==================  ===========================================
+clk         pad            7.5 ns (40 ns       spine, slices, FIFO read side, record FIFO,
+                           in scan shift)      transmitter, alarm, registers, memory test
+rx_clk      pad            10 ns               receive front end, FIFO write side
+spi_sclk    pad            100 ns              SPI frame logic
+tx_clk      generated      15 ns               none, forwarded from a divider register
+==========  =============  ==================  ===========================================
+
+rx_clk and spi_sclk are asynchronous to clk. tx_clk is clk divided by two.
+Every crossing between clk and the other two domains passes through a
+``mobara_sync`` synchronizer or is qualified by one, as the next table gives.
+Each synchronized or qualified path is timed with a maximum delay of one core
+period (7.5 ns).
+
+==========================  ==================================================
+Crossing                    Method
+==========================  ==================================================
+FIFO pointers               Gray-coded, two-stage synchronizers both ways
+FIFO read data              register file read, qualified by the synchronized
+                            write pointer
+receive drop events         carried to clk so that every drop is counted,
+                            even at one per rx_clk cycle (section 7.7)
+SPI request                 toggle synchronized into clk, with address and data
+                            held in registers that are stable until acknowledged
+SPI read data               holding register in clk, qualified in clk_spi by
+                            the synchronized acknowledge toggle
+xoff                        two-stage synchronizer into clk
+rx_hold                     asynchronous assertion of the clk_rx reset
+                            synchronizer, synchronous release
+==========================  ==================================================
+
+The three timing modes are given below. Mode names are fixed and each has its
+own constraint file.
+
+======  =====================================  =========================================
+Mode    Settings                               Clocks
+======  =====================================  =========================================
+func    test_mode 0, scan_en 0, memory test    all four, clk at 7.5 ns
+        idle
+shift   test_mode 1, scan_en 1                 clk at 40 ns, with the clk_rx and clk_spi
+                                               domains switched onto clk by their muxes
+bist    test_mode 0, scan_en 0, memory test    all four, clk at 7.5 ns
+        running
+======  =====================================  =========================================
+
+In test mode the reset synchronizers are bypassed and rst_n drives each reset
+directly, and the SPI frame logic is reset by rst_n alone. Scan capture cycles
+run at the shift period.
+
+4 Resets
+========
+
+Every reset is active low and asserted asynchronously. Apart from the two SPI
+resets, each is released synchronously through a two-stage
+``mobara_reset_sync`` in its own domain. The resets are listed below.
+
+==================  ===============================================  ===================================
+Reset               Source                                           Resets
+==================  ===============================================  ===================================
+core_rst_n          rst_n, synchronized into clk                     register file, counters, SPI
+                                                                     request side, memory test
+                                                                     controller, xoff synchronizer
+pipe_rst_n          core_rst_n and not CONTROL.pipe_reset,           spine, slice logic, record FIFO,
+                    resynchronized into clk                          transmitter, burst alarm
+FIFO read reset     pipe_rst_n and not CONTROL.rx_reset,             input FIFO read side
+                    resynchronized into clk
+rx_rst_n            rst_n and not rx_hold, synchronized into         receive front end, input FIFO
+                    clk_rx (rx_hold is rx_reset or pipe_reset)       write side
+SPI frame reset     spi_cs_n high or rst_n low (rst_n alone in       SPI frame logic in clk_spi
+                    test mode), released while spi_sclk is idle
+SPI hold reset      rst_n                                            completed write's address, data
+                                                                     and request toggle
+==================  ===============================================  ===================================
+
+CONTROL.pipe_reset and CONTROL.rx_reset are level bits, and a domain stays in
+reset while its bit is 1. The configuration registers and the counters are
+kept through both. No SRAM is cleared by a reset. The state banks are cleared
+by the sweep that follows the next enable (section 8.3).
+
+A reset of each domain alone has the following effect.
+
+* rst_n resets every domain and returns the registers to their reset values.
+* PIPE_RESET resets the clustering pipeline and, through rx_hold, the receive
+  side as well. Hits in the input FIFO and in flight, open clusters and queued
+  records are lost without being counted, and a record that is being sent is
+  cut off. The epoch and last tick are cleared. If enable is 1 when the bit is
+  cleared, the sweep runs before the first hit is taken.
+* RX_RESET resets the receive front end and both sides of the input FIFO. A
+  partial hit and the hits in the FIFO are lost without being counted. The
+  spine keeps its work, its open clusters, the epoch and the last tick, so
+  clusters close as they would have.
+* The SPI frame reset acts between frames. A frame cut short by spi_cs_n has
+  no effect, while a completed write survives in its holding registers and
+  takes effect.
+
+No port accepts a transfer while the logic behind it is in reset. The receive
+port ignores beats while rx_rst_n is asserted, the transmitter holds tx_valid
+low and tx_clk still while pipe_rst_n is asserted, and the SPI port takes no
+bit while its frame logic is reset. The first access after each reset is
+specified in Mobara-CLS Interface, section 7.
+
+5 Data formats
+==============
+
+A hit arrives as three 16-bit beats on the receive port, and a cluster leaves
+as a 64-bit record on the transmit port. Both formats are given in Mobara-CLS
+Interface, sections 2 and 3. The receive front end assembles the beats into
+the 41-bit FIFO word below.
+
+=======  ============================
+Bits     Field
+=======  ============================
+40:32    wire (0 to 383)
+31:18    tick
+17:6     charge
+5:0      time over threshold
+=======  ============================
+
+Wire w lives in the banks of slice w mod 6, at index w div 6. Each wire keeps a ring of
+eight hits in four words, and word j holds ring slots 2j (bits 31:0) and 2j+1
+(bits 63:32). The word address is {index[5:0], j[1:0]}. A window word holds
+two hits laid out as below.
+
+=======  ============================
+Bits     Field of each 32-bit hit
+=======  ============================
+31:18    tick
+17:6     charge
+5:0      time over threshold
+=======  ============================
+
+A state word holds the 16-bit state of the same two hits, half h (bits
+16h+15 to 16h) for ring slot 2j+h, laid out as below.
+
+=======  ================================================================
+Bits     Field of each 16-bit half
+=======  ================================================================
+15       valid
+14:13    epoch
+12       core
+11       labeled
+10:6     cluster slot
+5:2      neighbor count, saturating at 15
+1:0      in word 0, ring pointer bits, otherwise 0
+=======  ================================================================
+
+The ring pointer is the next slot to write. It is kept in word 0 as ptr[1:0]
+in half 0 bits 1:0 and ptr[2] in half 1 bit 0, and half 1 bit 1 is 0.
+
+An extended tick is 16 bits, {epoch[1:0], tick[13:0]}. Every comparison of
+extended ticks is modular: a - b is computed in 16 bits and read as signed, so
+"a before b" means that a - b is negative. The burst window of section 9 is
+the one exception.
+
+6 Clustering
+============
+
+These rules define the records. The reference model computes them in the
+sequential order of section 6.5, and the hardware gives the same records.
+
+6.1 Configuration
+-----------------
+
+The rules use the channel radius Rc (0 to 2 wires), the time radius Rt (0 to
+255 ticks), the core threshold K (1 to 15, where a written 0 acts as 1), the
+energy cut E and the idle period I (core cycles, where 0 turns the idle timer
+off). Their registers are given in Mobara-CLS Interface, section 6.
+
+6.2 Window and epoch
+--------------------
+
+Each wire keeps its last eight hits. A new hit first replaces the oldest hit
+of its wire, the one at the ring pointer. The replaced hit leaves the window
+at once and is not compared with the new hit.
+
+Every hit taken from the input FIFO, including one discarded while the
+clusterer is disabled, has its tick extended. If its tick is lower than the
+last tick, the tick has wrapped and the epoch is counted up by one (mod 4).
+The last tick then takes the new tick. E_cur is the epoch of the newest hit
+taken. A stored hit is live when its valid bit is set and its epoch is E_cur
+or E_cur - 1 (mod 4), with E_cur read when the probe is issued.
+
+6.3 Neighbors and counts
+------------------------
+
+A stored hit on wire w with extended tick T is a neighbor of a probe centered
+on wire wc at extended tick Tc when it is live, it is not the center itself,
+\|w - wc\| <= Rc, and \|Tc - T\| <= Rt.
+
+A new hit's count is the number of its neighbors, and each neighbor's count
+goes up by one. Counts saturate at 15. A hit is core when its count is K or
+more. A neighbor that was not core and whose count reaches K in this probe is
+promoted. It becomes core and is given one rescan. A new hit whose own count
+reaches K is core at once and needs no rescan. Rescans change no count,
+because each pair of hits was counted when the later of the two was probed.
+
+6.4 Labels
+----------
+
+For a probe, M is the set of cluster slots of its neighbors that are core
+(after this probe's promotions) and labeled. For a rescan, M also holds the
+center's slot if the center is labeled. The center of a rescan is always
+core. The target is chosen as follows.
+
+* If M is not empty, the target is the lowest slot number in M.
+* If M is empty and the center is core and unlabeled, the target is a new
+  slot, the lowest free one. If no slot is free, one table-full event is
+  counted, the center stays unlabeled and nothing is labeled.
+
+A new hit that is not core takes the target if M is not empty, and stays
+unlabeled otherwise. It merges nothing and labels no neighbor. A core center
+with a target labels itself (if unlabeled) and every unlabeled neighbor, core
+or not, with the target, and the roots of all slots in M are merged into the
+root of the target.
+
+A hit is added to the root of its cluster once, when it is first labeled. Its
+charge is added to the energy, one is added to the hit count, its wire widens
+the lowest and highest wire, and its extended tick widens the first and last
+tick.
+
+6.5 Order
+---------
+
+The reference order is sequential: each new hit, then the rescans of its
+promotions in increasing position (section 7.5). The hardware issues the next
+new hit before those rescans, and gives the same records except in the cases
+below. In these cases the order is free, and verification must not depend on
+the outcome.
+
+a. An unlabeled non-core hit within reach of two different clusters, and
+   which of them it joins.
+b. A hit promoted by new hit N and replaced in its ring by new hit N+1 before
+   its rescan.
+c. The order of records that close at the same close time.
+d. Table-full events and closes within a few probes of the table's limit.
+e. The rescans of a new hit N when N+1 is taken from a later epoch before
+   they run, since E_cur at their issue is then that of N+1 and hits two
+   epochs older than N are no longer live.
+
+7 Probe pipeline
+================
+
+7.1 Schedule
+------------
+
+A probe is a new hit or a rescan. The scheduler issues one probe per slot. A
+new hit takes five cycles (four reads and the window write) and a rescan four
+(reads only). Edges are counted from edge 0, at which the hit leaves the FIFO
+or the rescan is issued, and at which the slices register the command. The
+next probe is issued at edge 5 after a new hit and at edge 4 after a rescan.
+Only the slices that hold wires within Rc of the center, and within 0 to 383,
+take part (cmd_valid), but every slice sees cmd_issue and so knows the
+schedule.
+
+A visible rescan goes first. A new hit is issued only when the FIFO is not
+empty, no sweep is running, the table update queue is not full, no visible
+rescan entry is pending, and at least two of the three rescan entries are
+neither allocated nor reserved. Each new hit reserves an entry from its issue
+until its edge 7, when the entry is created if the hit promoted anything. So
+one probe, the next new hit, is issued between a new hit and the first rescan
+of its promotions.
+
+The cycle table of a new hit is given below. Its reads and state writes end
+within ten core cycles of leaving the FIFO.
+
+=========  ==========================================  =======================================
+Edge       Slice                                       Spine
+=========  ==========================================  =======================================
+0          registers the command (cmd_*)               issues the probe
+1 to 4     reads words 0 to 3 (window and state
+           port A)
+2 to 5     capture registers load the macro outputs
+3          registers own_ptr (own slice of a new hit)
+3 to 6     registers the lane outputs of words 0 to 3  takes the lanes of word k in cycle
+                                                       3+k to 4+k, for k = 0 to 2
+5          writes the new hit into the window (own
+           slice, half selected by bit mask)
+6 to 7                                                 decides from the word 3 lanes and the
+                                                       partial sums, drives dec_*
+7          registers dec_*, merges it into the four    registers the decision, creates the
+           buffered words, writes state word 0         rescan entry, starts the table update
+           (port B)
+8 to 10    writes state words 1 to 3
+=========  ==========================================  =======================================
+
+A rescan followed at once by another probe is shown below. The next probe
+reads each word before the rescan has written it, so every word is forwarded.
+
+=========  =================================  ===========================================
+Edge       Rescan R (issued at 0)             Next probe P (issued at 4)
+=========  =================================  ===========================================
+1 to 4     reads words 0 to 3
+5 to 8                                        reads words 0 to 3
+6 to 7     decision, drives dec_*             lane stage of word 0 merges dec_* into the
+                                              forwarded word 0
+7          decision registered, writes        lane outputs of word 0 registered
+           state word 0
+8 to 10    writes state words 1 to 3
+10 to 11                                      decision
+11 to 14                                      writes state words 0 to 3
+=========  =================================  ===========================================
+
+After a new hit the next probe is issued at edge 5 and reads at edges 6 to 9.
+Its word 0 lane stage falls in cycle 7 to 8, after the new hit's decision has
+been merged at edge 7, so no combinational merge is needed. The window write
+at edge 5 comes before the next probe's first read.
+
+7.2 Lane stage
+--------------
+
+Each slice runs two lanes, one for each half h of the word k being read. Let
+st be the forwarded or captured state half and win the captured window half.
+The lane stage computes the following.
+
+* T = {st.epoch, win.tick}, and live = st.valid and st.epoch is cmd_epoch or
+  cmd_epoch - 1.
+* excluded is set for the replaced slot of a new hit (own slice, slot equal
+  to the pointer) and for the center of a rescan (own slice, cmd_self_valid,
+  slot equal to cmd_self_slot).
+* nbr = live and not excluded and \|cmd_tick - T\| <= Rt.
+* For a new hit, count' is the count plus one (saturating at 15) if nbr, else
+  the count. prom = nbr and not core and count' >= K, and core' = core or
+  prom.
+
+The lanes return nbr, core', prom, labeled, slot, charge and T, together with
+self (the center of a rescan, when cmd_self_valid) and evict (the replaced
+slot of a new hit when it was valid, whose fields are then those of the
+replaced hit). The channel radius is applied by the spine, which sends no
+command to a slice outside Rc.
+
+7.3 Forwarding
+--------------
+
+Each slice buffers the four state words of a probe from capture to write. For
+the current probe's word k, if the previous probe's buffered word k has the
+same index and its write edge is at or after this probe's read edge of word
+k, the lane stage takes the buffered word in place of the captured one. After
+a rescan, the next probe's word 0 lane stage falls in the rescan's decision
+cycle (6 to 7), and the slice merges the combinational dec_* into the
+forwarded word 0, both for the lane outputs and for the new buffered word.
+Every lane output that reaches the spine is therefore already correct, and
+the spine applies no correction. This compare, merge and select is the
+one-cycle loop of the design and stays inside the slice.
+
+7.4 Decision and table update
+-----------------------------
+
+The decision is made in cycle 6 to 7 from registered lane outputs. For a new
+hit, count is the partial sum plus the word 3 neighbors, and core is count >=
+K. A rescan center is core. M is the OR of the one-hot slots of every lane
+with nbr, core' and labeled, plus the center's slot for a labeled rescan
+center, and the target follows section 6.4. The spine drives dec_valid,
+dec_border (core and a target exists), dec_self (a target exists, so the
+center is labeled if it was not), dec_slot, dec_core and dec_count (the new
+hit's own state). A new slot is marked taken at edge 7.
+
+From edge 7 the table looks up the roots of M, applies the merges at one per
+cycle, adds the sums of the newly labeled hits to the root of the target, and
+updates the target's own last tick. The sums are formed in the spine from the
+lanes of words 0 to 3 for the unlabeled neighbors, plus the center. A queue
+of two decisions holds work waiting for the table, and the scheduler issues
+nothing while it is full.
+
+7.5 Rescan queue
+----------------
+
+The rescan queue has three entries, one per promoting new hit N. An entry
+holds the fields below.
+
+=======================  ==================================================
+Field                    Content
+=======================  ==================================================
+center                   wire of N and the wire index in each slice
+tick                     extended tick T_N
+mask                     40 bits, one per promoted position
+offsets                  8-bit tick offset T_N - T for each position
+replaced copy            valid, position, tick, charge, labeled and slot of
+                         one replaced hit
+=======================  ==================================================
+
+Position p = 8 (d + 2) + s names ring slot s of wire wc + d, for d from -2
+to +2. Rescans of an entry run in increasing p. The center of a rescan has
+tick T_N minus its offset. Since hits are time-sorted and a neighbor is at
+most Rt older than N, eight bits hold every offset.
+
+The new hit after N reports its replaced slot on own_ptr at its edge 3. If
+that position is set in N's mask, the copy is taken from that new hit's evict
+lane, and the rescan of that position uses the copy as its center. It then
+runs with cmd_self_valid 0, takes its label and charge from the copy and
+writes no state for the center.
+
+7.6 Scrubber and sweep
+----------------------
+
+A scrubber in each slice walks the 256 state words. It reads a word in a
+cycle in which port A is not read by a probe, and writes it back in the next
+cycle in which port B is not written, with the valid bit cleared in each half
+whose epoch is neither E_cur nor E_cur - 1. If any probe command or pending
+buffered write of the slice has touched that word's index since the read, the
+write is dropped and the same word is tried again. A new hit leaves at least
+one free read cycle per slot, so a pass takes about 1,300 cycles
+under new hits alone. Long runs of rescans hold it back. Without traffic a
+pass takes about 256 cycles, so the idle period must be 0 or at least 512
+cycles to let a pass finish between two advances of the epoch by the idle
+timer.
+
+The sweep writes zero to all 256 words of each state bank through port B and
+holds sweep_busy until it ends. It runs when enable rises and after every
+release of the pipeline reset while enable is 1.
+
+7.7 Rates
+---------
+
+The sustained rate is five core cycles per hit plus four per promotion. At
+133.3 MHz this serves 26.7 million hits per second without promotions,
+against 33.3 million delivered by the receive bus at one hit per three
+rx_clk cycles. The 16-entry input FIFO absorbs bursts. At the full receive
+rate and without promotions an empty FIFO fills in about 2.4 us (80 hits),
+after which hits are dropped and counted. The sustained workload reports the
+core cycles per hit in steady state less four for each promotion, and the
+specification's limit for it is 5.0.
+
+Receive drops can come one per rx_clk cycle, when beats 0 follow each other,
+and every one of them is counted.
+
+7.8 Slice pins
+--------------
+
+The slice pins are grouped below. Every output is driven from a register. The
+spine holds a [5:0] array of each slice-side signal.
+
+==================  ======================================================  ========================
+Group               Pins                                                    Timing
+==================  ======================================================  ========================
+clock, reset, test  clk, rst_n (pipeline reset), test_mode, scan_en,        \-
+                    scan_in, scan_out
+configuration       cfg_time_radius[7:0], cfg_core_threshold[3:0],          static while enabled
+                    cfg_epoch[1:0]
+sweep               sweep_start (pulse), sweep_busy                         \-
+command             cmd_valid, cmd_rescan, cmd_own, cmd_index[5:0],         registered at edge 0
+                    cmd_tick[15:0], cmd_epoch[1:0], cmd_self_slot[2:0],
+                    cmd_self_valid, cmd_hit[31:0], cmd_issue
+lanes               lane_valid, lane_nbr[1:0], lane_core[1:0],              edges 3 to 6
+                    lane_prom[1:0], lane_labeled[1:0], lane_slot[9:0],
+                    lane_charge[23:0], lane_tick[31:0], lane_self[1:0],
+                    lane_evict[1:0]
+pointer             own_ptr_valid, own_ptr[2:0]                             edge 3 of a new hit
+decision            dec_valid, dec_border, dec_self, dec_slot[4:0],         combinational in cycle
+                    dec_core, dec_count[3:0]                                6 to 7, registered at 7
+memory test         bist_en, bist_write, bist_read, bist_addr[7:0],         registered in the slice
+                    bist_data, bist_clear, bist_fail_window,
+                    bist_fail_state
+==================  ======================================================  ========================
+
+8 Cluster table, closing and output
+===================================
+
+8.1 Cluster table
+-----------------
+
+The table has CLUSTER_SLOTS = 24 slots. Each slot is free, a root or an
+alias. The root of a slot is the slot itself for a root and its parent for
+an alias, one step away. A root holds the energy (saturating at 65,535), the
+hit count (saturating at 255), the lowest and highest wire, and the first
+and last extended tick. Every slot also keeps its own last tick, the newest
+extended tick of any hit labeled with that slot number. Merging root B into
+root A adds B's sums to A (saturating), widens A's extents, makes B an alias
+of A and points every alias of B at A.
+
+8.2 Closing
+-----------
+
+The close time is the extended tick of the newest new hit whose rescans have
+all run and whose table updates have all been applied. A root closes when
+the close time passes its last tick by more than 2 Rt. No pending work can
+reach it then, because a pending rescan's center is at most Rt older than
+its new hit, which is no older than the close time, and its neighbors are at
+most Rt older again. For the same reason an alias is freed by itself once
+the close time passes its own last tick by more than 2 Rt.
+
+A closing root takes no further joins and its ticks are not compared again.
+If its energy is at least E, its record goes to the record FIFO, and while
+the FIFO is full the root waits and keeps its slot and aliases. Once its
+record has entered the FIFO, or at once when it fails the cut, the root frees
+itself and all its aliases. When no slot is free for a core probe that needs
+one, the table-full event of section 6.4 is counted, and a later probe can
+still label the hit.
+
+8.3 Idle timer, enable and disable
+----------------------------------
+
+When I is not 0 and no hit has been taken from the FIFO for I core cycles,
+with no work pending, the idle timer closes every root as in section 8.2 and
+advances the epoch by two, which retires the whole window. Every slot is
+freed, a root that has a record once that record has entered the FIFO. The
+timer fires once per silence, and the next hit re-arms it.
+
+While enable is 0, the scheduler takes hits from the FIFO and discards them,
+and they are counted as dropped. When enable falls, the probes, rescans and
+table updates in flight finish, and then every root closes as for the idle
+timer, without a change of epoch. When enable rises, and after every release
+of the pipeline reset while enable is 1, the sweep of section 7.6 clears
+every state word, and no hit is taken until it ends. If enable rises again
+before the closes of a disable have finished, the sweep starts after them.
+
+8.4 Record FIFO and transmitter
+-------------------------------
+
+The record FIFO holds eight records. A record carries the root's energy, hit
+count, lowest and highest wire, the low 14 bits of its first extended tick,
+and its span, the last minus the first extended tick, saturating at 255.
+
+The transmitter sends each record as eight bytes, most significant first, one
+per tx_clk cycle (16 core cycles a record), with tx_first on the first byte.
+tx_clk is a divide-by-two register that toggles every clk cycle while the
+pipeline is out of reset. The output registers change only on clk edges at
+which tx_clk rises, and the divider and every output register sit beside
+their own pads. The synchronized xoff is sampled at record boundaries only.
+
+9 Burst alarm
+=============
+
+Each record that enters the record FIFO is stamped with the close time, and
+the alarm block keeps the last 16 stamps. The count is the number of those
+stamps whose age, the close time minus the stamp, is less than the burst
+window W. The age is an unsigned 16-bit difference, because a stamp is never
+newer than the close time. The alarm output is (B is not 0) and count >= B,
+registered, where B is the burst threshold.
+
+Note that the count changes only when a record enters or the close time
+moves, so the alarm holds through a silence. The records closed together by
+the idle timer or a disable count as a burst. The first hit after the idle
+timer moves the close time on by at least 32,768 ticks. An age is taken
+modulo 65,536, so a stamp more than 65,535 ticks old can count again.
+
+10 Memory test
+==============
+
+One March C- controller drives the BIST ports of all twelve macros at once,
+with the same address and operation on each, at the core clock. It is
+started by BIST_CONTROL.start while enable is 0. The march elements are
+listed below, over addresses 0 to 255.
+
+=======  ===========  ======================
+Element  Order        Operations
+=======  ===========  ======================
+1        up           w0
+2        up           r0, w1
+3        up           r1, w0
+4        down         r0, w1
+5        down         r1, w0
+6        up           r0
+=======  ===========  ======================
+
+Here 0 and 1 are the all-zeros and all-ones backgrounds (bist_data). The test
+takes 2,560 operations plus a few cycles of pipeline, about 19.3 us at
+133 MHz.
+
+The controller's outputs are registers. The slice registers them next to its
+macros at edge t and drives the macro BIST pins in cycle t to t+1, and the
+macro acts at t+1. Read data is captured at t+2 by the same capture registers
+as in function, compared with the expected background in cycle t+2 to t+3,
+and a mismatch sets the macro's sticky flag at t+3. The window bank uses port
+A for reads and writes. The state bank writes through port B's BIST pins and
+reads through port A's. A_BIST_EN and B_BIST_EN follow bist_en, which is
+static during a test. The controller waits at least four cycles after its
+last read, then loads one fail bit per macro into BIST_RESULT and sets
+BIST_CONTROL.done.
+
+Neither the test nor scan adds logic between a macro's read data and its
+capture register, and this is checked on the routed netlist. After a test
+the state banks hold the last background, and they hold no valid hit only
+after the sweep of the next enable.
+
+11 Scan
+=======
+
+Scan uses four chains, whose lengths must be within 10% of each other (the
+longest at most 1.1 times the shortest). Each slice carries one segment,
+stitched in the slice's own layout between its scan_in and scan_out pins.
+The top level stitches the six segments and its own flops by location after
+the first global placement. Two chains carry two slice segments and two
+carry one, and the top-level flops are shared out so that the lengths meet
+the 10% rule. The chains start at scan_in[3:0] and end at scan_out[3:0] on
+the south side. The RTL ties scan_out to 0.
+
+A lockup latch is inserted wherever a chain passes from one clock tree to
+another, that is at each entry to and exit from a slice and at each passage
+between the clk tree and the clk_rx or clk_spi tree. The macro capture
+registers stay out of the chains, because a scan flop would put its mux
+between the read data and the register. The memory test covers them. scan_en
+is given its own buffer tree.
+
+12 Floorplan
+============
+
+12.1 Slice
+----------
+
+The slice is 800 by 390 um. The window macro RM_IHPSG13_1P_256x64_c2_bm_bist
+(784.48 by 118.78 um) is placed at the top with its pins down (R0), and the
+state macro RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 by 136.97 um) at the
+bottom with its pins up (MX). Both macros stand against the slice's outer
+edge. The logic channel between them is 134.25 um tall, about 32 rows after a
+5 um halo at each macro. The 97 um left beside the state macro at the inner
+edge widens the channel where the slice pins are.
+
+The channel holds the capture registers in the rows under the macro pins,
+and the lane stage, lane output registers, write buffer, scrubber and BIST
+registers towards the inner edge. The slice pins are on its inner short edge
+(west in R0). Signals use Metal1 to Metal5, and the slice's supply pins are
+on TopMetal1.
+
+12.2 Chip
+---------
+
+The slices stand in two columns of three, u_slice0 to u_slice2 in the west
+column from south to north and u_slice3 to u_slice5 in the east column. The
+west column is mirrored (MY), so both columns face a central spine. The core
+is a square of side S, and the regions below are given in core coordinates
+from its southwest corner. The values are those of the plan's area estimate
+(section 12.3).
+
+================  ====================  =====================  ============================================
+Region            x (um)                y (um)                 Contents
+================  ====================  =====================  ============================================
+receive channel   0 to 20               0 to S                 receive capture registers within about
+                                                               50 um of their pads, rx_clk tree
+west column       20 to 820             B to B + 1170          u_slice0 to u_slice2, MY
+spine             820 to S - 820        B to B + 1170          scheduler, rescan queue, decision, tick
+                  (272 um wide)                                extension, cluster table at mid-height
+east column       S - 820 to S - 20     B to B + 1170          u_slice3 to u_slice5, R0
+transmit channel  S - 20 to S           0 to B + 1170          transmit output registers and divider
+                                                               beside their pads
+band above        20 to S - 20          B + 1170 to S          receive front end and input FIFO in the
+                                                               northwest, table extension above the spine
+keep-out          S - 250 to S          S - 250 to S           nothing
+band below        20 to S - 20          0 to B                 SPI slave, register file and memory test in
+                                                               the middle, record FIFO and alarm towards
+                                                               the east
+================  ====================  =====================  ============================================
+
+Here B = (S - 1170) / 2 is the height of each band, 371 um for S = 1,912 um.
+The spine takes the width left between the columns, and where its placement
+density would pass 65% the cluster table extends into the band above. The
+250 um keep-out square at the northeast core corner holds no cell, macro,
+wire or power stripe. The xoff pad stands above it, so the xoff wire runs
+west between the pads and the core and enters the core beside the square,
+where its synchronizer is placed.
+
+12.3 Core and die size
+----------------------
+
+Core utilization is the area of every standard cell of both levels, fill and
+decap aside, plus the twelve macros, over the chip's core area, and the
+requirement is 53%. The core is a square sized from the cell area measured
+at the first synthesis. Until that figure is entered, the plan's estimate of
+0.8 mm2 (Mobara-CLS Architecture, section 8) stands in for it, and every
+value below that depends on it is an estimate.
+
+=====================  =================================================  ================
+Quantity               Derivation                                         Value
+=====================  =================================================  ================
+macro area Am          6 (784.48 x 118.78 + 702.83 x 136.97) um2          1.137 mm2
+cell area Ac           from the first synthesis                           not yet measured
+cell area Ac           plan's estimate                                    0.8 mm2
+core area              (Ac + Am) / 0.53                                   3.654 mm2
+core side S            square root, up to the row and site grid           1.912 mm
+core ring band         ring straps and spacing, each side                 30 um
+pad band               180 um pads standing 140 um inside the die edge    320 um
+die side               S + 2 (30 + 320) um                                2.612 mm
+=====================  =================================================  ================
+
+Between the corner cells each side leaves the die side less 640 um, which
+is 1,972 um for the estimated die, for 18 pads of 80 um. The pads are spread
+at a pitch of about 110 um, so the transmit group covers the first 1,150 um
+of the east side of the core. The spine is S - 1,640 um wide and each band
+(S - 1,170) / 2 um tall, so the keep-out square fits in the band above for
+any S of 1,670 um or more. The floorplan check holds the placed design and
+the flow's settings to the 53% utilization, the keep-out, the pin sides, the
+macro orientations, the scan chains and the routing layers.
+
+13 Power grid
+=============
+
+Each slice has Metal1 rails, Metal5 straps over both macros that join the
+macros' Metal4 supply pins, and TopMetal1 straps that are its supply pins.
+The chip has a core ring on TopMetal1 and TopMetal2 joined to the 16 core
+supply pads, TopMetal2 straps across the core that join each slice's
+TopMetal1 straps and stop at the keep-out square, and TopMetal1 straps over
+Metal1 rails in the top-level rows. The I/O supply pads feed the pad ring
+only.
+
+Static IR drop is limited to 3% per rail, shared as 2% at the chip level
+(24 mV at 1.2 V) and 1% in the slice (12 mV), because the drops of the two
+levels add. The strap widths and pitches are set in the grid scripts and
+checked by static IR analysis at each level.
+
+14 Clock trees
+==============
+
+The clk tree starts at the south pad and runs up the spine to the six slice
+clock pins and the top-level registers. It is balanced against the slices'
+own insertion delay, as their timing views give it. Each slice has its own
+tree from its clock pin to its registers and to the macros, whose A_CLK and
+A_BIST_CLK (and B pins alike) share one net, so read data is timed from one
+clock pin in every mode. A_DLY and B_DLY are tied high.
+
+rx_clk has a local tree in the receive channel and the northwest band, kept
+shallow for the input window of section 15. spi_sclk has a small tree in the
+south band. tx_clk comes from the divider register among the transmit pads,
+and the clock leaves of the transmit output registers are balanced against
+the divider's. The clock multiplexers at the roots of clk_rx and clk_spi, and
+any clock gate, are wrapper instances.
+
+15 Timing budgets
+=================
+
+Setup uses 0.25 ns and hold 0.05 ns of uncertainty. Setup is checked at the
+slow corner (1.08 V, 125 C), and hold at the slow and fast corners, with 5%
+on-chip variation. The budgets that shape the floorplan are derived below.
+
+The SRAM read path is the tightest register path in the slice. Its budget at
+the slow corner is given below.
+
+====================================  ==============
+Item                                  ns
+====================================  ==============
+clock period                          7.50
+setup uncertainty                     -0.25
+macro clock to read data              -5.2 to -5.4
+5% derate on it                       -0.27
+capture register setup                about -0.1
+left for wire, slew and skew          about 1.5
+====================================  ==============
+
+The macro's read data pins drive weakly, so each capture register is placed
+within about 100 um of its pin, with nothing between the pin and its D input.
+The capture registers load on every cycle and have no enable.
+
+The macro inputs need about 0.85 ns of hold at the slow corner, more than the
+clock skew inside the slice can supply, so hold buffers are placed on the
+address, data and control inputs in the slice's channel.
+
+The other budgets that cross a boundary are listed below.
+
+==========================  ==================================================
+Path                        Budget and placement
+==========================  ==================================================
+capture to lane output      one cycle, across up to 800 um of the channel to
+                            the lane output registers at the inner edge
+decision loop               one cycle from the lane output registers through
+                            the spine's decision and back to the slices'
+                            merge, so lane outputs and dec_* inputs sit at the
+                            slice pins facing the spine
+command issue               one cycle from the FIFO head through the tick
+                            extension to the command registers of six slices
+memory test                 one cycle from the controller's registers in the
+                            band below to the farthest slice's registers
+receive input               data valid 2.0 ns each side of rx_clk, so the
+                            rx_clk latency to the capture registers, less the
+                            data's pad delay, stays between about -1.6 and
+                            +1.6 ns
+transmit output             1.2 ns window less 0.25 ns uncertainty leaves
+                            about 0.95 ns for the spread of clock arrival and
+                            pad wiring among the divider and the ten output
+                            registers
+SPI                         inputs valid 10 ns each side of the rising
+                            spi_sclk edge, and spi_miso, launched on the
+                            falling edge, has 40 ns to reach its pin
+==========================  ==================================================
+
+The read handshake has 8 turnaround cycles of spi_sclk (800 ns) between the
+address and the data. The request reaches the clk domain within about four
+core cycles and the acknowledge returns within two spi_sclk edges, so the
+read data is ready several sclk periods before the end of the turnaround.
