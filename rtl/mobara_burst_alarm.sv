@@ -1,0 +1,93 @@
+// ============================================================================
+// mobara_burst_alarm.sv : sliding count of recent records
+// ============================================================================
+
+module mobara_burst_alarm (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // configuration
+  input  logic [15:0] cfg_burst_window,
+  input  logic [4:0]  cfg_burst_threshold,
+
+  // records entering the record FIFO
+  input  logic        record_entered,
+  input  logic [15:0] close_time,
+
+  output logic        alarm
+);
+
+  localparam int         STAMPS      = 16;
+  localparam logic [4:0] MOST_STAMPS = 5'd16;
+
+  logic [15:0]       stamp [STAMPS];
+  logic [STAMPS-1:0] stamp_live;
+  logic [STAMPS-1:0] recent;
+  logic [3:0]        stamp_pointer;
+  logic [3:0]        check_pointer;
+  logic [15:0]       age;
+  logic              age_recent;
+  logic [4:0]        recent_count;
+  logic [4:0]        threshold;
+
+  // ---------------------------------------------------------------------------
+  // Close-time stamps of the last 16 records
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (record_entered) begin
+      stamp[stamp_pointer] <= close_time;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ages
+  // ---------------------------------------------------------------------------
+
+  // One stamp is aged per cycle, so a stamp leaves the window at most 16
+  // cycles after the close time passes it. A new stamp has age 0.
+  // The age is a modular tick difference read as signed, so a negative age
+  // counts as recent.
+  assign age        = close_time - stamp[check_pointer];
+  assign age_recent = age[15] || (age < cfg_burst_window);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp_pointer <= '0;
+      check_pointer <= '0;
+      stamp_live    <= '0;
+      recent        <= '0;
+    end else begin
+      check_pointer <= check_pointer + 1'b1;
+      recent[check_pointer] <= stamp_live[check_pointer] && age_recent;
+
+      if (record_entered) begin
+        stamp_pointer             <= stamp_pointer + 1'b1;
+        stamp_live[stamp_pointer] <= 1'b1;
+        recent[stamp_pointer]     <= cfg_burst_window != 16'd0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Count and compare
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    recent_count = '0;
+    for (int i = 0; i < STAMPS; i++) begin
+      recent_count = recent_count + 5'(recent[i]);
+    end
+  end
+
+  assign threshold = (cfg_burst_threshold > MOST_STAMPS) ? MOST_STAMPS : cfg_burst_threshold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alarm <= 1'b0;
+    end else begin
+      alarm <= (threshold != 5'd0) && (recent_count >= threshold);
+    end
+  end
+
+endmodule

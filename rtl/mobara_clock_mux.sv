@@ -1,0 +1,20 @@
+// ============================================================================
+// mobara_clock_mux.sv : test clock multiplexer on a kit cell
+// ============================================================================
+
+module mobara_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  (* keep *)
+  sg13g2_mux2_1 u_mux (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
