@@ -1,0 +1,85 @@
+{
+  "top": "mobara_slice",
+  "files": [
+    "rtl/mobara_pkg.sv",
+    "rtl/mobara_window_ram.sv",
+    "rtl/mobara_state_ram.sv",
+    "rtl/mobara_lane.sv",
+    "rtl/mobara_write_buffer.sv",
+    "rtl/mobara_scrubber.sv",
+    "rtl/mobara_slice_bist.sv",
+    "rtl/mobara_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mobara_chip_tb",
+    "files": [
+      "rtl/mobara_sync.sv",
+      "rtl/mobara_reset_sync.sv",
+      "rtl/mobara_clock_mux.sv",
+      "rtl/mobara_tick_extend.sv",
+      "rtl/mobara_rescan_queue.sv",
+      "rtl/mobara_scheduler.sv",
+      "rtl/mobara_decision.sv",
+      "rtl/mobara_cluster_table.sv",
+      "rtl/mobara_spine.sv",
+      "rtl/mobara_rx_front.sv",
+      "rtl/mobara_input_fifo.sv",
+      "rtl/mobara_spi_slave.sv",
+      "rtl/mobara_regfile.sv",
+      "rtl/mobara_record_fifo.sv",
+      "rtl/mobara_transmitter.sv",
+      "rtl/mobara_burst_alarm.sv",
+      "rtl/mobara_bist_ctrl.sv",
+      "rtl/mobara_core.sv",
+      "rtl/mobara_chip.sv",
+      "model/mobara_model.sv",
+      "tb/mobara_chip_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_core.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=clusters",
+      "+test=review",
+      "+test=resets",
+      "+test=spi",
+      "+test=bist"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mobara_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/mobara_slice_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,83 @@
+# ============================================================================
+# mobara_slice.toml : sign-off of the hardened slice
+# ============================================================================
+
+include = "signoff/mobara_slice.limits.toml"
+design  = "designs/mobara_slice.json"
+
+[files]
+synth = "build/slice/synth/mobara_slice.v"
+def   = "build/slice/final/mobara_slice.def"
+gds   = "build/slice/final/mobara_slice.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mobara_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mobara_slice_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/mobara_slice_bist.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Port budgets, from the chip's paths through the slice
+# ============================================================================
+
+# Spine and memory test registers, then about 1.0 ns of wire
+[[timing.port]]
+name     = ["cmd_*", "cfg_*", "sweep_start", "bist_*", "scan_in"]
+input_ns = [0.1, 1.5]
+
+# Decision logic of the spine, fed by this slice's lane registers
+[[timing.port]]
+name     = ["dec_*"]
+input_ns = [0.1, 4.5]
+
+# Reset synchronizer and test pads, through buffer trees
+[[timing.port]]
+name     = ["rst_n", "scan_en", "test_mode"]
+input_ns = [0.1, 2.0]
+
+# Register outputs into the spine's logic
+[[timing.port]]
+name      = ["*"]
+output_ns = [0.0, 5.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 60
+
+# ============================================================================
+# Static inputs and test logic
+# ============================================================================
+
+[[crossing]]
+scheme = "static"
+from   = ["cfg_time_radius*", "cfg_core_threshold*"]
+reason = "TIME_RADIUS and CORE_THRESHOLD are written only while the clusterer is disabled, and no probe reads them before the sweep that follows enable"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice holds no clock multiplexer or reset bypass, so its scan needs scan_en alone; test_mode stays in the fixed port list"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "the scan flip-flops are swapped in and stitched by the layout flow"
