@@ -15,7 +15,15 @@ module mobara_reset_sync (
   logic released;
 
   // The reset pin takes over in test mode so that scan controls every clear.
-  assign clear_n = test_mode ? test_rst_n : rst_n;
+  // Both bypasses are kept kit cells, so that synthesis adds no gate that
+  // would let the raw reset reach the clears in functional mode.
+  (* keep *)
+  sg13g2_mux2_1 u_clear_mux (
+    .A0 (rst_n),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (clear_n)
+  );
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
@@ -27,6 +35,12 @@ module mobara_reset_sync (
     end
   end
 
-  assign sync_rst_n = test_mode ? test_rst_n : released;
+  (* keep *)
+  sg13g2_mux2_1 u_release_mux (
+    .A0 (released),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule
