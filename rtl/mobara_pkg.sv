@@ -8,12 +8,12 @@ package mobara_pkg;
   localparam int WIRES          = 384;
   localparam int BANKS          = 6;
   localparam int RING_SLOTS     = 8;
-  localparam int CLUSTER_SLOTS  = 24;
+  localparam int CLUSTER_SLOTS  = 16;
   localparam int SLOT_BITS      = 5;
   localparam int FIFO_DEPTH     = 16;
   localparam int HIT_BITS       = 41;
   localparam int RECORD_DEPTH   = 8;
-  localparam int RESCAN_DEPTH   = 3;
+  localparam int RESCAN_DEPTH   = 2;
 
   // ---------------------------------------------------------------- register addresses
   localparam logic [6:0] REG_ID              = 7'h00;

@@ -117,7 +117,9 @@ module mobara_rescan_queue #(
     end
   end
 
-  assign room       = free_count >= (ENTRY_BITS+1)'(2);
+  // The new hit just issued holds a reserved entry until its decision, so
+  // one more free entry is enough for the next new hit.
+  assign room       = free_count >= (ENTRY_BITS+1)'(1);
   assign pending    = |is_allocated;
   assign empty      = &is_free;
   assign link_valid = |is_reserved;

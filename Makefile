@@ -1,0 +1,61 @@
+# ============================================================================
+# Makefile : build, test and sign-off of Mobara-CLS
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+BUILD        ?= build
+SIGNOFF      ?= signoff
+
+.DEFAULT_GOAL := help
+
+# Tool commands, synthesis and layout stages
+include tools/flow.mk
+
+.PHONY: help
+help:
+	@echo "make ci        checks of every landing (README, section Test)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Function checks of both levels, the slice through global placement with
+# its equivalence proof, the early sign-off of every level and the
+# floorplan and scan targets.
+
+CI_OUT       := $(BUILD)/ci
+CI_CHECKS    ?= lock,design,bench,mutants
+CI_THREADS   ?= 8
+KIT_LEFS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
+
+.PHONY: ci ci-function ci-slice ci-early ci-floorplan ci-floorplan-fault
+
+ci: ci-function ci-slice ci-early ci-floorplan ci-floorplan-fault
+
+ci-function:
+	$(SIGNOFF) run signoff/mobara_slice.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run signoff/mobara_chip.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/chip_function
+
+ci-slice: slice-place
+	$(MAKE) slice-eqcheck NETLIST=$(slice_RESULTS)/3_place.v
+
+ci-early: slice-place chip-synth
+	$(SIGNOFF) run signoff/mobara_slice.toml --early $(slice_RESULTS)/3_place.def -j $(CI_THREADS) --out $(CI_OUT)/slice_early
+	$(SIGNOFF) run signoff/mobara_chip.toml --early $(chip_NETLIST) -j $(CI_THREADS) --out $(CI_OUT)/chip_early
+
+ci-floorplan: slice-place
+	python3 scripts/check_floorplan.py slice --def $(slice_RESULTS)/3_place.def \
+	  --config flow/slice/config.mk $(addprefix --lef ,$(KIT_LEFS))
+
+# The same check must fail on a layout whose window macro is turned over.
+ci-floorplan-fault: slice-place
+	mkdir -p $(CI_OUT)
+	sed -E '/RM_IHPSG13_1P_256x64_c2_bm_bist/ s/\) N ;/) FS ;/' $(slice_RESULTS)/3_place.def > $(CI_OUT)/flipped.def
+	if python3 scripts/check_floorplan.py slice --def $(CI_OUT)/flipped.def \
+	  --config flow/slice/config.mk $(addprefix --lef ,$(KIT_LEFS)); then \
+	  echo "floorplan check passed a turned-over macro"; exit 1; fi
