@@ -182,7 +182,9 @@ module mobara_scheduler #(
       sweep_start   <= sweep_request && quiet && !disable_request && !sweep_start;
       sweep_started <= sweep_start;
       sweep_running <= |slice_sweep_busy;
-      if (cfg_enable && !enable_last) begin
+      // The idle timer retires the window by a sweep as well, since two epoch
+      // steps within one scrub pass would make stale hits live again.
+      if ((cfg_enable && !enable_last) || idle_fire) begin
         sweep_request <= 1'b1;
       end else if (sweep_start) begin
         sweep_request <= 1'b0;
