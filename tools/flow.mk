@@ -1,0 +1,225 @@
+# ============================================================================
+# flow.mk : synthesis, layout, equivalence and simulation targets
+# ============================================================================
+
+GATESYN      ?= gatesyn
+LAYPNR       ?= /usr/local/bin/laypnr
+POPPY        ?= poppy
+EQCHECK      ?= eqcheck
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+FLOW_THREADS ?= 4
+
+TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOOLS_DIR)/..)
+BUILD_DIR    := $(PROJECT_DIR)/build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# A field of a design file, as words: $(call design_field,designs/NAME.json,bench.files)
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); \
+  [value := value[key] for key in sys.argv[2].split(".")]; \
+  print(" ".join(value) if isinstance(value, list) else value)' \
+  $(PROJECT_DIR)/$(1) $(2))
+
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+SIM_MODELS  := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+STAGE_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+# ============================================================================
+# Levels
+# ============================================================================
+# $(1) level and build folder, $(2) design, $(3) its design file if not
+# designs/DESIGN.json. Each stage saves its database (laypnr's .odb) and a
+# DEF with a picture for the open tools.
+
+define LEVEL_RULES
+
+$(1)_DESIGN  := $(2)
+$(1)_JSON    := $(if $(3),$(3),designs/$(2).json)
+$(1)_BUILD   := $(BUILD_DIR)/$(1)
+$(1)_RESULTS := $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(2)/base
+$(1)_REPORTS := $(BUILD_DIR)/$(1)/reports/ihp-sg13g2/$(2)/base
+$(1)_SDC     ?= $(PROJECT_DIR)/constraints/$(2)_flow.sdc
+$(1)_RTL      = $$(addprefix $(PROJECT_DIR)/,$$(call design_field,$$($(1)_JSON),files))
+$(1)_NETLIST := $(BUILD_DIR)/$(1)/synth/$(2).v
+$(1)_SCRIPTS  = $$(wildcard $(PROJECT_DIR)/flow/$(1)/*) \
+                $$(addprefix $(PROJECT_DIR)/flow/common/,scan_replace.tcl scan_stitch.tcl post_cts.tcl)
+
+$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD_DIR)/$(1) \
+  OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=$$(shell command -v $(YOSYS)) \
+  NUM_CORES=$(FLOW_THREADS) \
+  SDC_FILE=$$($(1)_SDC) \
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST)
+
+# ---------------------------------------------------------------- synthesis
+.PHONY: $(1)-synth
+$(1)-synth: $$($(1)_RESULTS)/1_synth.odb
+
+$$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth_$(1).tcl
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cd $(PROJECT_DIR) && $(GATESYN) $(TOOLS_DIR)/synth_$(1).tcl $$(@D) $$($(1)_SDC) $$($(1)_RTL) \
+	  > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
+	grep -E '^Note: \[FLOW-040\]|^(area|cells|registers|worst slack) ' $$(@D)/synth.log
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST)
+	$$($(1)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# ---------------------------------------------------------------- layout
+# A stage target also leaves the DEF, netlist and picture of every stage
+# before it.
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.png
+$(1)-place:     $(1)-floorplan $$($(1)_RESULTS)/3_place.png
+$(1)-cts:       $(1)-place $$($(1)_RESULTS)/4_cts.png
+$(1)-route:     $(1)-cts $$($(1)_RESULTS)/5_route.png
+$(1)-final:     $(1)-route $$($(1)_RESULTS)/6_final.png
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_SCRIPTS)
+	$$($(1)_ORFS) do-floorplan
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
+	$$($(1)_ORFS) do-place
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_ORFS) do-cts
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_ORFS) do-route
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) do-finish do-gds
+	mkdir -p $$($(1)_BUILD)/final
+	for kind in def gds v spef sdc; do \
+	  cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_BUILD)/final/$(2).$$$$kind || exit 1; done
+
+# The final stage writes its own DEF and netlist.
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_final.odb ;
+
+$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/stage_def.tcl \
+	  RUN_LOG_NAME_STEM=$$*_def STAGE=$$*
+
+$$($(1)_RESULTS)/%.png: $$($(1)_RESULTS)/%.def
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(STAGE_LEFS)" IMAGE_DEF=$$< IMAGE_PNG=$$@ \
+	  $(OPENROAD) -no_init -exit $(PROJECT_DIR)/flow/common/save_image.tcl > $$(@:.png=_image.log) 2>&1
+
+# ---------------------------------------------------------------- timing
+# make slice-timing STAGE=3_place CORNER=slow
+STAGE  ?= 3_place
+CORNER ?= slow
+
+.PHONY: $(1)-timing
+$(1)-timing: $$($(1)_RESULTS)/$$(STAGE).odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=$$(STAGE)_$$(CORNER)_timing STAGE=$$(STAGE) CORNERS=$$(CORNER)
+
+# ---------------------------------------------------------------- views
+# One session for each corner, because with several corners loaded every
+# view gets the slow corner's clock-to-output. The views' constraints leave
+# the clock port undriven, as the abstract would count its driving cell into
+# every arc.
+$(1)_VIEWS := $$(addprefix $(BUILD_DIR)/$(1)/views/$(2),.lef _slow.lib _typ.lib _fast.lib)
+
+.PHONY: $(1)-views
+$(1)-views: $(1)-final $$($(1)_VIEWS)
+
+$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb $(PROJECT_DIR)/constraints/$(2)_views.sdc
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(PROJECT_DIR)/constraints/$(2)_views.sdc \
+	  > $$($(1)_RESULTS)/6_views.sdc
+	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_views.odb
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/6_views.spef
+	for corner in slow typ fast; do \
+	  $$($(1)_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$$$corner || exit 1; \
+	done
+	mkdir -p $$($(1)_BUILD)/views
+	cp $$(addprefix $$($(1)_RESULTS)/$(2),.lef _slow.lib _typ.lib _fast.lib) $$($(1)_BUILD)/views/
+
+# ---------------------------------------------------------------- equivalence
+# make slice-eqcheck NETLIST=build/slice/.../3_place.v
+# The scan output is taken off both sides, and scan enable is held low.
+$(1)_EQCHECK := $(BUILD_DIR)/$(1)/eqcheck
+
+.PHONY: $(1)-eqcheck
+$(1)-eqcheck: NETLIST ?= $$($(1)_NETLIST)
+$(1)-eqcheck: $$($(1)_NETLIST)
+	rm -rf $$($(1)_EQCHECK) && mkdir -p $$($(1)_EQCHECK)/in
+	cd $(PROJECT_DIR) && $(GATESYN) ref --top $(2) $$(foreach lib,$$(SLOW_LIBS),--lib $$(lib)) \
+	  --remove-port scan_out --findings $$($(1)_EQCHECK)/in/ref.found \
+	  -o $$($(1)_EQCHECK)/in/ref.v $$($(1)_RTL) > $$($(1)_EQCHECK)/ref.log 2>&1
+	sed -e '/^ *output *scan_out *;/d' -e 's/\bscan_out *,//' -e 's/( *scan_out *)/()/' \
+	  $$(NETLIST) > $$($(1)_EQCHECK)/in/net.v
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$($(1)_EQCHECK)/in/ref.found; \
+	  then golden_x=dont_care; else golden_x=free; fi; \
+	printf '%s\n' \
+	  "input_paths: [in/ref.v, in/net.v]" \
+	  "verilog_design1_top: $(2)" \
+	  "verilog_design2_top: $(2)" \
+	  "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$$(strip $$(SLOW_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: $$$$golden_x" \
+	  "coarse_cells: true" \
+	  "clock: [clk]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: [$$($(1)_BUILD)/synth/stages]" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(FLOW_THREADS)" \
+	  "report_json: report.json" \
+	  > $$($(1)_EQCHECK)/job.yaml
+	cd $$$$(realpath $$($(1)_EQCHECK)); status=0; \
+	  $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$$$?; \
+	  tail -20 eqcheck.log; exit $$$$status
+
+# ---------------------------------------------------------------- simulation
+# make slice-sim TEST=workload SEED=1
+TEST ?= workload
+SEED ?= 1
+
+.PHONY: $(1)-sim
+$(1)-sim:
+	mkdir -p $$($(1)_BUILD)/sim
+	cd $(PROJECT_DIR) && $(POPPY) sim $$(call design_field,$$($(1)_JSON),files) \
+	  $$(call design_field,$$($(1)_JSON),bench.files) $(addprefix -v ,$(SIM_MODELS)) \
+	  --top $$(call design_field,$$($(1)_JSON),bench.top) -notimingchecks --seed $$(SEED) +test=$$(TEST) \
+	  > $$($(1)_BUILD)/sim/$$(TEST)_$$(SEED).log 2>&1 || status=$$$$?; \
+	  tail -20 $$($(1)_BUILD)/sim/$$(TEST)_$$(SEED).log; exit $$$${status:-0}
+
+endef
+
+comma := ,
+
+$(eval $(call LEVEL_RULES,slice,mobara_slice))
+
+# ============================================================================
+# chip
+# ============================================================================
+# The top level takes the slice as a black box from its abstract and timing
+# views, so its RTL is design.json's list less the slice's own files.
+
+SLICE_VIEWS ?= $(BUILD_DIR)/slice/views
+export SLICE_VIEWS
+
+chip_json_files = $(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(1))
+CHIP_SLICE_FILES := $(filter-out rtl/mobara_pkg.sv,$(call chip_json_files,designs/mobara_slice.json))
+override chip_RTL = $(addprefix $(PROJECT_DIR)/,$(filter-out $(CHIP_SLICE_FILES), \
+                      $(call chip_json_files,design.json)))
+
+# The chip's pictures need the pads and the slice as well.
+LEVEL_LEFS := $(STAGE_LEFS)
+STAGE_LEFS += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+              $(SLICE_VIEWS)/mobara_slice.lef
+
+$(eval $(call LEVEL_RULES,chip,mobara_chip))
+
+STAGE_LEFS := $(LEVEL_LEFS)
+
+$(chip_NETLIST): $(SLICE_VIEWS)/mobara_slice_slow.lib $(SLICE_VIEWS)/mobara_slice.lef
