@@ -1,0 +1,7 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+slice_1,slice,place,0.540,0.000,-0.611,,,65280,uncommitted
+slice_2,slice,place,0.565,0.000,-0.606,,,,uncommitted
+slice_3,slice,place,0.005,0.000,-0.584,,,64926,uncommitted
+slice_3,slice,cts,0.236,0.000,0.101,,,68728,uncommitted
+slice_3,slice,route,0.313,0.000,0.098,0,0,69219,uncommitted
+slice_3,slice,final,0.218,0.000,0.072,0,0,69219,uncommitted
