@@ -73,10 +73,10 @@ Case        In a shower with threshold 3, probe N promotes 20 hits and probe
 Severity    high
 Fix         One entry per promoting probe, holding a 40-bit mask of promoted
             positions. The plan stalled new hits while fewer than two entries
-            were free. The implementation has three entries and issues a new
-            hit only when two are neither allocated nor reserved, each new
-            hit in flight reserving one until its edge 7 (Mobara-CLS
-            Specification, section 7.1).
+            were free. The implementation has two entries and issues a new
+            hit only when one is neither allocated nor reserved, each new
+            hit in flight reserving one until its edge 7, and no entry is
+            waiting for its rescans (Mobara-CLS Specification, section 7.5).
 Covered by  ``bench run test=review`` (the shower, promotion counter and
             records against the model), ``bench run test=workload``
 ==========  ==================================================================
@@ -290,8 +290,8 @@ Covered by  ``bench run test=idle`` (24 clusters closed by the idle timer
 ==================================================================
 
 ==========  ==================================================================
-Case        Over a long track, 23 short branches merge into one root and their
-            aliases, freed only when the root closes, fill the 24 slots. A
+Case        Over a long track, 15 short branches merge into one root and their
+            aliases, freed only when the root closes, fill the 16 slots. A
             separate cluster then finds no slot and is lost while only one
             cluster is open.
 Severity    high

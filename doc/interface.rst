@@ -203,7 +203,8 @@ Addr   Name             Access   Reset        Fields
 A write to an RW-L register while enable is 1 is ignored and sets
 STATUS.config_refused. The flags of STATUS are sticky. CONTROL.pipe_reset and CONTROL.rx_reset hold their domain in reset
 while they are 1. STATUS.fifo_empty is the input FIFO's read-side empty flag.
-IDLE_PERIOD must be 0 or at least 512.
+When the idle timer fires, the window is cleared by a sweep before the next
+hit is taken.
 
 A write of 1 to BIST_CONTROL.start while enable is 0 and no test is running
 starts the memory test, which sets busy and clears done, and at the end

@@ -462,8 +462,13 @@ nothing while it is full.
 7.5 Rescan queue
 ----------------
 
-The rescan queue has three entries, one per promoting new hit N. An entry
-holds the fields below.
+The rescan queue has two entries, one per promoting new hit N. A new hit
+reserves an entry when it is issued and keeps it only if its decision
+promotes a hit. A new hit is issued only when no entry is waiting for its
+rescans and one entry besides the reservation of the new hit in flight is
+free. Because the rescans of N run before any new hit after N + 1, two
+entries are never both needed by a third new hit. An entry holds the fields
+below.
 
 =======================  ==================================================
 Field                    Content
@@ -498,13 +503,14 @@ buffered write of the slice has touched that word's index since the read, the
 write is dropped and the same word is tried again. A new hit leaves at least
 one free read cycle per slot, so a pass takes about 1,300 cycles
 under new hits alone. Long runs of rescans hold it back. Without traffic a
-pass takes about 256 cycles, so the idle period must be 0 or at least 512
-cycles to let a pass finish between two advances of the epoch by the idle
-timer.
+pass takes about 256 cycles. The idle timer clears the window with a sweep
+(section 8.3), so stale hits cannot become live again through two advances
+of the epoch within one pass.
 
 The sweep writes zero to all 256 words of each state bank through port B and
-holds sweep_busy until it ends. It runs when enable rises and after every
-release of the pipeline reset while enable is 1.
+holds sweep_busy until it ends. It runs when enable rises, after every
+release of the pipeline reset while enable is 1, and after the idle timer
+has closed every root.
 
 7.7 Rates
 ---------
@@ -556,7 +562,10 @@ memory test         bist_en, bist_write, bist_read, bist_addr[7:0],         regi
 8.1 Cluster table
 -----------------
 
-The table has CLUSTER_SLOTS = 24 slots. Each slot is free, a root or an
+The table has CLUSTER_SLOTS = 16 slots, the low end of the accepted range of
+16 to 32. The first synthesis gave 38,568 cells at the top level with 24
+slots and 2,745 in each slice, 55,038 in all against a planned 30,000, and
+16 slots come nearest that figure. Each slot is free, a root or an
 alias. The root of a slot is the slot itself for a root and its parent for
 an alias, one step away. A root holds the energy (saturating at 65,535), the
 hit count (saturating at 255), the lowest and highest wire, and the first
@@ -588,8 +597,9 @@ still label the hit.
 ----------------------------------
 
 When I is not 0 and no hit has been taken from the FIFO for I core cycles,
-with no work pending, the idle timer closes every root as in section 8.2 and
-advances the epoch by two, which retires the whole window. Every slot is
+with no work pending, the idle timer closes every root as in section 8.2,
+advances the epoch by two and clears the window with the sweep of section
+7.6. No hit is taken until the sweep ends. Every slot is
 freed, a root that has a record once that record has entered the FIFO. The
 timer fires once per silence, and the next hit re-arms it.
 
