@@ -223,3 +223,109 @@ $(eval $(call LEVEL_RULES,chip,mobara_chip))
 STAGE_LEFS := $(LEVEL_LEFS)
 
 $(chip_NETLIST): $(SLICE_VIEWS)/mobara_slice_slow.lib $(SLICE_VIEWS)/mobara_slice.lef
+
+# ============================================================================
+# Own checks
+# ============================================================================
+# Simulations that sign-off does not run. Each *-fault target plants a fault
+# in a copy under build/checks and passes only when its check fails in the
+# bench (BENCH FAIL), not in the compile.
+
+CHECKS_DIR    := $(BUILD_DIR)/checks
+CHECK_THREADS := 3
+SLICE_FINAL   := $(BUILD_DIR)/slice/final/mobara_slice.v
+CHIP_FINAL    := $(BUILD_DIR)/chip/final/mobara_chip.v
+STATE_MODEL   := $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+CHIP_SIM_RTL   = $(call design_field,design.json,files)
+
+.PHONY: check-scan-slice check-scan-slice-fault check-scan-chip check-scan-chip-fault \
+        check-reset-x check-reset-x-fault check-bist-fault check-bist-fault-fault
+
+# $(1) log, $(2) bench top, $(3) sources, options and plusargs
+check_sim = cd $(PROJECT_DIR) && $(POPPY) sim $(3) $(addprefix -v ,$(SIM_MODELS)) --top $(2) \
+  --threads $(CHECK_THREADS) --seed 1 > $(1) 2>&1
+
+# $(1) log, $(2) simulation that must end in BENCH FAIL
+expect_bench_fail = if $(2); then echo "the check passed on a planted fault"; exit 1; fi; \
+  grep -q '^BENCH FAIL' $(1) || { tail -20 $(1); echo "the simulation failed before the bench"; exit 1; }
+
+# ---------------------------------------------------------------- scan shift
+# Netlists run with the kit's cell models and no delays. The pattern is
+# flops + 100 bits long, so each chain passes at least 100 bits through.
+scan_flops = $$(( $$(grep -cE '^ *sg13g2_sdf' $(1)) + $(if $(2),$$(grep -cE '^ *mobara_slice ' $(2)) * $$(grep -cE '^ *sg13g2_sdf' $(SLICE_FINAL)),0) ))
+
+# $(1) log, $(2) netlists, $(3) chains, $(4) total scan flip-flops, $(5) defines
+scan_sim = $(call check_sim,$(1),scan_shift_tb,tests/scan/scan_shift_tb.sv $(2) -nospecify $(5) \
+  +chains=$(3) +flops=$(4) +extra=100)
+
+check-scan-slice: $(SLICE_FINAL)
+	mkdir -p $(CHECKS_DIR)/scan
+	$(call scan_sim,$(CHECKS_DIR)/scan/slice.log,$<,1,$(call scan_flops,$<)) || { tail -20 $(CHECKS_DIR)/scan/slice.log; exit 1; }
+	grep -E '^(scan:|BENCH)' $(CHECKS_DIR)/scan/slice.log
+
+check-scan-slice-fault: $(SLICE_FINAL)
+	mkdir -p $(CHECKS_DIR)/scan
+	python3 $(PROJECT_DIR)/scripts/plant_fault.py scan-swap $< $(CHECKS_DIR)/scan/slice_swapped.v
+	$(call expect_bench_fail,$(CHECKS_DIR)/scan/slice_fault.log, \
+	  $(call scan_sim,$(CHECKS_DIR)/scan/slice_fault.log,$(CHECKS_DIR)/scan/slice_swapped.v,1,$(call scan_flops,$<)))
+	grep -E '^(scan:|BENCH)|ERROR' $(CHECKS_DIR)/scan/slice_fault.log
+
+# The chip's chains run through the slice netlist six times.
+check-scan-chip:
+	test -f $(CHIP_FINAL) || { echo "no $(CHIP_FINAL): run make chip-final first"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/scan
+	$(call scan_sim,$(CHECKS_DIR)/scan/chip.log,$(CHIP_FINAL) $(SLICE_FINAL),4,$(call scan_flops,$(CHIP_FINAL),$(CHIP_FINAL)),-DSCAN_CHIP) \
+	  || { tail -20 $(CHECKS_DIR)/scan/chip.log; exit 1; }
+	grep -E '^(scan:|BENCH)' $(CHECKS_DIR)/scan/chip.log
+
+check-scan-chip-fault:
+	test -f $(CHIP_FINAL) || { echo "no $(CHIP_FINAL): run make chip-final first"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/scan
+	python3 $(PROJECT_DIR)/scripts/plant_fault.py scan-swap $(CHIP_FINAL) $(CHECKS_DIR)/scan/chip_swapped.v --scan-in 'scan_in[0]'
+	$(call expect_bench_fail,$(CHECKS_DIR)/scan/chip_fault.log, \
+	  $(call scan_sim,$(CHECKS_DIR)/scan/chip_fault.log,$(CHECKS_DIR)/scan/chip_swapped.v $(SLICE_FINAL),4,$(call scan_flops,$(CHIP_FINAL),$(CHIP_FINAL)),-DSCAN_CHIP))
+	grep -E '^(scan:|BENCH)|ERROR' $(CHECKS_DIR)/scan/chip_fault.log
+
+# ---------------------------------------------------------------- reset
+# The fault copy of the transmitter loses the reset of its sending flag.
+RESET_X_FAULT := $(CHECKS_DIR)/reset_x/mobara_transmitter.sv
+
+check-reset-x:
+	mkdir -p $(CHECKS_DIR)/reset_x
+	$(call check_sim,$(CHECKS_DIR)/reset_x/rtl.log,reset_x_tb,$(CHIP_SIM_RTL) tests/xcheck/reset_x_tb.sv -notimingchecks) \
+	  || { tail -20 $(CHECKS_DIR)/reset_x/rtl.log; exit 1; }
+	grep -E '^(reset_x:|BENCH)' $(CHECKS_DIR)/reset_x/rtl.log
+
+check-reset-x-fault:
+	mkdir -p $(CHECKS_DIR)/reset_x
+	sed '/^ *sending *<= *1.b0;/d' $(PROJECT_DIR)/rtl/mobara_transmitter.sv > $(RESET_X_FAULT)
+	! cmp -s $(PROJECT_DIR)/rtl/mobara_transmitter.sv $(RESET_X_FAULT)
+	$(call expect_bench_fail,$(CHECKS_DIR)/reset_x/fault.log, \
+	  $(call check_sim,$(CHECKS_DIR)/reset_x/fault.log,reset_x_tb,$(patsubst rtl/mobara_transmitter.sv,$(RESET_X_FAULT),$(CHIP_SIM_RTL)) tests/xcheck/reset_x_tb.sv -notimingchecks))
+	grep -E '^(reset_x:|BENCH)|ERROR' $(CHECKS_DIR)/reset_x/fault.log
+
+# ---------------------------------------------------------------- memory test
+# The faulty run replaces the kit's state macro model with one whose slice 3
+# copy reads bit 5 of word 37 as 1, which only BIST_RESULT bit 9 may show.
+BIST_FAULT := +fault_macro=u_slice3.u_state.u_macro +fault_word=37 +fault_bit=5 +fault_value=1
+
+# $(1) log, $(2) models in place of the kit's state macro, $(3) plusargs
+bist_sim = $(call check_sim,$(1),bist_fault_tb,$(CHIP_SIM_RTL) tests/bist/bist_fault_tb.sv $(2) -notimingchecks $(3))
+
+check-bist-fault: SIM_MODELS := $(filter-out $(STATE_MODEL),$(SIM_MODELS))
+check-bist-fault:
+	mkdir -p $(CHECKS_DIR)/bist
+	$(call bist_sim,$(CHECKS_DIR)/bist/kit.log,-v $(STATE_MODEL),+expect_result=0) \
+	  || { tail -20 $(CHECKS_DIR)/bist/kit.log; exit 1; }
+	grep -E '^(bist:|BENCH)' $(CHECKS_DIR)/bist/kit.log
+	$(call bist_sim,$(CHECKS_DIR)/bist/faulty.log,tests/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=200) \
+	  || { tail -20 $(CHECKS_DIR)/bist/faulty.log; exit 1; }
+	grep -E '^(faulty_ram:|bist:|BENCH)' $(CHECKS_DIR)/bist/faulty.log
+
+# The plain test, expecting every macro to pass, must fail on the faulty model.
+check-bist-fault-fault: SIM_MODELS := $(filter-out $(STATE_MODEL),$(SIM_MODELS))
+check-bist-fault-fault:
+	mkdir -p $(CHECKS_DIR)/bist
+	$(call expect_bench_fail,$(CHECKS_DIR)/bist/fault.log, \
+	  $(call bist_sim,$(CHECKS_DIR)/bist/fault.log,tests/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=0))
+	grep -E '^(faulty_ram:|bist:|BENCH)|ERROR' $(CHECKS_DIR)/bist/fault.log
