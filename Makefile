@@ -59,3 +59,27 @@ ci-floorplan-fault: slice-place
 	if python3 scripts/check_floorplan.py slice --def $(CI_OUT)/flipped.def \
 	  --config flow/slice/config.mk $(addprefix --lef ,$(KIT_LEFS)); then \
 	  echo "floorplan check passed a turned-over macro"; exit 1; fi
+
+# ============================================================================
+# Own checks
+# ============================================================================
+# The routed slice must feed every SRAM read data pin straight into the data
+# pin of one flip-flop. The simulation checks are in tools/flow.mk.
+
+SLICE_OUT       := $(BUILD)/slice/final
+CAPTURE_OUT     := $(BUILD)/checks/capture
+CAPTURE_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: check-capture check-capture-fault
+
+check-capture: $(SLICE_OUT)/mobara_slice.v $(SLICE_OUT)/mobara_slice.def
+	python3 scripts/check_capture.py --netlist $(SLICE_OUT)/mobara_slice.v --liberty $(CAPTURE_LIBERTY)
+	python3 scripts/check_capture.py --def $(SLICE_OUT)/mobara_slice.def --liberty $(CAPTURE_LIBERTY)
+
+# The same check must fail, with status 1, on a copy with a buffer in one read data net.
+check-capture-fault: $(SLICE_OUT)/mobara_slice.v
+	mkdir -p $(CAPTURE_OUT)
+	python3 scripts/plant_fault.py buffer $< $(CAPTURE_OUT)/buffered.v --driver 'u_window.u_macro/A_DOUT[17]'
+	status=0; python3 scripts/check_capture.py --netlist $(CAPTURE_OUT)/buffered.v \
+	  --liberty $(CAPTURE_LIBERTY) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "capture check ended with status $$status on a buffered read data net"; exit 1; fi
