@@ -1,0 +1,101 @@
+# ============================================================================
+# config.mk : layout settings of the chip top level
+# ============================================================================
+
+CHIP_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW  := $(abspath $(CHIP_FLOW)/../common)
+PROJECT_ROOT := $(abspath $(CHIP_FLOW)/../..)
+
+# ---------------------------------------------------------------- design
+export DESIGN_NAME     = mobara_chip
+export DESIGN_NICKNAME = mobara_chip
+export PLATFORM        = ihp-sg13g2
+
+# The slice is hardened on its own, so its RTL (all but the shared package)
+# stays out of the top level's synthesis.
+LIST_FILES   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
+SLICE_FILES := $(filter-out rtl/mobara_pkg.sv,$(shell $(LIST_FILES) $(PROJECT_ROOT)/designs/mobara_slice.json))
+CHIP_FILES  := $(filter-out $(SLICE_FILES),$(shell $(LIST_FILES) $(PROJECT_ROOT)/design.json))
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(CHIP_FILES))
+export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/mobara_chip_flow.sdc
+
+# SDC_FILE is not passed to the later stages, so the hooks read this one.
+export FLOW_SDC_FILE  = $(SDC_FILE)
+
+export NUM_CORES = 4
+
+# ---------------------------------------------------------------- libraries
+# The slice comes in as an abstract with one timing view a corner, and the
+# pads and SRAMs are named here in place of the platform's defaults.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/views
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  = RM_IHPSG13_1P_256x64_c2_bm_bist \
+               RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export LOAD_ADDITIONAL_FILES = 0
+
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+                         $(SLICE_VIEWS)/mobara_slice.lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                         $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+                         $(SLICE_VIEWS)/mobara_slice_slow.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) \
+                         $(SLICE_VIEWS)/mobara_slice_fast.lib
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/mobara_slice_slow.lib
+
+# Synthesis would otherwise take input pads for buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# ---------------------------------------------------------------- floorplan
+# Core: 1910.40 by 1908.90 um on the site grid, 53 % for the first
+# synthesis's 0.799 mm2 of standard cells (0.504 at the top, 0.296 in the
+# six slices) and 1.137 mm2 of SRAMs. Die: the core, 30 um of core ring and
+# 320 um of pads, bond pads and seal ring on each side.
+export DIE_AREA  = 0 0 2611 2611
+export CORE_AREA = 350.40 351.54 2260.80 2260.44
+
+# The pad-side cells are placed once the rows are cut, which passes over
+# any row that already holds a cell.
+export FOOTPRINT_TCL       = $(CHIP_FLOW)/pad_ring.tcl
+export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/floorplan.tcl
+export POST_TAPCELL_TCL    = $(CHIP_FLOW)/pad_cells.tcl
+export PDN_TCL             = $(CHIP_FLOW)/pdn.tcl
+
+# The slices' pins stand on this grid too.
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/slice/tracks.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# The pads are the ports' drivers and loads.
+export DONT_BUFFER_PORTS = 1
+
+# ---------------------------------------------------------------- scan
+# Four chains run from the scan_in pads to the scan_out pads through the
+# top-level flops and one segment in each slice, whose length is its flop
+# count.
+export POST_FLOORPLAN_TCL            = $(COMMON_FLOW)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+scan_pins = $(foreach bit,0 1 2 3,u_pad_$(1)_$(bit)/$(2))
+
+export SCAN_ENABLE         = u_pad_scan_en/p2c
+export SCAN_IN             = $(call scan_pins,scan_in,p2c)
+export SCAN_OUT            = $(call scan_pins,scan_out,c2p)
+export SCAN_SEGMENTS       = u_core.u_slice[0-5]
+export SCAN_SEGMENT_LENGTH = $(shell grep -cE '^ *sg13g2_s?dfrbpq?_[0-9] ' $(SLICE_VIEWS)/6_final.v 2>/dev/null)
+export SCAN_SYNC_FIRST     = *u_sync_*.stage* *u_rst_*.stage*
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY = 0.65
