@@ -27,6 +27,7 @@ EXCLUDED_CELLS       = re.compile(r"^sg13g2_(fill|decap)_")
 SCAN_FLOP            = re.compile(r"^sg13g2_sdf")
 LOCKUP_LATCH         = re.compile(r"^sg13g2_dll")
 BUFFER               = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER             = re.compile(r"^sg13g2_inv_")
 WINDOW_MACRO         = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 STATE_MACRO          = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SLICE_MACRO          = "mobara_slice"
@@ -183,38 +184,57 @@ def cell_area(design, sizes):
     return area
 
 
+def driven_net(design, inst, pin):
+    return next((name for name, pins in design.nets.items() if (inst, pin) in pins), None)
+
+
+def next_link(design, net, segments, start_pin):
+    """The next chain element behind a net, through buffers and inverter pairs that repair added."""
+    frontier = [(net, 0)]
+    visited = set()
+    for _ in range(8):
+        following = []
+        for current, inverted in frontier:
+            if current is None or (current, inverted) in visited:
+                continue
+            visited.add((current, inverted))
+            for inst, pin in design.nets.get(current, []):
+                if inst == "PIN":
+                    if pin != start_pin and pin.startswith("scan_out") and not inverted:
+                        return ("end", pin, 0)
+                    continue
+                master = design.components.get(inst, {}).get("master", "")
+                if BUFFER.match(master) and pin == "A":
+                    following.append((driven_net(design, inst, "X"), inverted))
+                elif INVERTER.match(master) and pin == "A":
+                    following.append((driven_net(design, inst, "Y"), 1 - inverted))
+                elif inverted:
+                    continue
+                elif SCAN_FLOP.match(master) and pin == "SCD":
+                    return (inst, "Q", 1)
+                elif LOCKUP_LATCH.match(master) and pin == "D":
+                    return (inst, "Q", 0)
+                elif master == SLICE_MACRO and pin == "scan_in":
+                    return (inst, "scan_out", segments)
+        frontier = following
+    return None
+
+
 def trace_chain(design, start_net, segments, start_pin):
     """Follow a chain from a net through scan flops, latches and slice segments."""
     length = 0
     net = start_net
     seen = set()
-    while net not in seen:
+    while net is not None and net not in seen:
         seen.add(net)
-        step = None
-        ending = None
-        for inst, pin in design.nets.get(net, []):
-            if inst == "PIN":
-                if pin != start_pin and pin.startswith("scan_out"):
-                    ending = pin
-                continue
-            master = design.components.get(inst, {}).get("master", "")
-            if SCAN_FLOP.match(master) and pin == "SCD":
-                step = (inst, "Q", 1)
-            elif LOCKUP_LATCH.match(master) and pin == "D":
-                step = (inst, "Q", 0)
-            elif master == SLICE_MACRO and pin == "scan_in":
-                step = (inst, "scan_out", segments)
-            elif BUFFER.match(master) and pin == "A" and step is None:
-                step = (inst, "X", 0)
-        if step is None and ending:
-            return length, ending
-        if step is None:
+        link = next_link(design, net, segments, start_pin)
+        if link is None:
             return length, None
-        inst, out_pin, count = step
+        inst, out_pin, count = link
+        if inst == "end":
+            return length, out_pin
         length += count
-        net = next((name for name, pins in design.nets.items() if (inst, out_pin) in pins), None)
-        if net is None:
-            return length, None
+        net = driven_net(design, inst, out_pin)
     return length, None
 
 
