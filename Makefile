@@ -9,6 +9,9 @@ SIGNOFF      ?= signoff
 
 .DEFAULT_GOAL := help
 
+# Stage databases, DEFs and pictures are kept, not removed as intermediates.
+.PRECIOUS: %.odb %.def %.v
+
 # Tool commands, synthesis and layout stages
 include tools/flow.mk
 
@@ -44,13 +47,16 @@ ci-function:
 ci-slice: slice-place
 	$(MAKE) slice-eqcheck NETLIST=$(slice_RESULTS)/3_place.v
 
-ci-early: slice-place chip-synth
+ci-early: slice-place chip-place
 	$(SIGNOFF) run signoff/mobara_slice.toml --early $(slice_RESULTS)/3_place.def -j $(CI_THREADS) --out $(CI_OUT)/slice_early
-	$(SIGNOFF) run signoff/mobara_chip.toml --early $(chip_NETLIST) -j $(CI_THREADS) --out $(CI_OUT)/chip_early
+	$(SIGNOFF) run signoff/mobara_chip.toml --early $(chip_RESULTS)/3_place.def -j $(CI_THREADS) --out $(CI_OUT)/chip_early
 
-ci-floorplan: slice-place
+ci-floorplan: slice-place chip-place
 	python3 scripts/check_floorplan.py slice --def $(slice_RESULTS)/3_place.def \
 	  --config flow/slice/config.mk $(addprefix --lef ,$(KIT_LEFS))
+	python3 scripts/check_floorplan.py chip --def $(chip_RESULTS)/3_place.def \
+	  --slice-def $(BUILD)/slice/final/mobara_slice.def --config flow/chip/config.mk \
+	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/slice/views/mobara_slice.lef)
 
 # The same check must fail on a layout whose window macro is turned over.
 ci-floorplan-fault: slice-place
