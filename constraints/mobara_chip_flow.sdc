@@ -14,8 +14,23 @@ create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name rx_clk   -period 10.0        [get_ports rx_clk]
 create_clock -name spi_sclk -period 100.0       [get_ports spi_sclk]
 
-# The divider register in the transmitter drives the tx_clk pad directly.
-create_generated_clock -name tx_clk -source [get_ports clk] -divide_by 2 [get_ports tx_clk]
+# The divider register in the transmitter drives the tx_clk pad, so the
+# forwarded clock reaches its pin through a pad as the data do. Once the tree
+# is built it is a generated clock on its port, and the timer traces its
+# latency from clk through the divider. Before the tree clk is ideal and that
+# latency reads zero, so the clock is taken from the input of its pad and
+# propagated, which counts its pad's delay into the board load as the data's
+# is counted. The divider's clock-to-output and the buffers up to the pad are
+# then left out, about 1 ns against setup and in favour of hold, so the hold
+# side of the transmit window is judged after the tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name tx_clk -source [get_ports clk] -divide_by 2 [get_ports tx_clk]
+  set transmit_reference {}
+} else {
+  create_generated_clock -name tx_clk -source [get_ports clk] -divide_by 2 [get_pins u_pad_tx_clk/c2p]
+  set_propagated_clock [get_clocks tx_clk]
+  set transmit_reference [list -reference_pin [get_ports tx_clk]]
+}
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -53,8 +68,8 @@ set_input_delay -clock rx_clk -min 2.0 $receive_inputs
 
 # Within 1.2 ns of the forwarded tx_clk edge at the pins
 set transmit_outputs [get_ports {tx_data* tx_valid tx_first}]
-set_output_delay -clock tx_clk -max -1.2 $transmit_outputs
-set_output_delay -clock tx_clk -min  1.2 $transmit_outputs
+set_output_delay -clock tx_clk {*}$transmit_reference -max -1.2 $transmit_outputs
+set_output_delay -clock tx_clk {*}$transmit_reference -min  1.2 $transmit_outputs
 
 # The data leave on the clk edge on which the divider raises tx_clk, so both
 # checks compare data and clock from that one edge: setup 0 and hold -1. The
@@ -139,6 +154,23 @@ if {![info exists ::mobara_mode]} {
 # repair and scan_en a buffer tree. The mode files hold test_mode and scan_en.
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay -clock clk 2.0 $test_inputs
+
+# test_mode and scan_en keep one value through each mode, which the mode files
+# state by case analysis, and are left free here only so that the test clock
+# and the shift paths reach repair. A change of either pin is never timed in a
+# mode, so the flow does not time it against the core period either.
+if {![info exists ::mobara_mode]} {
+  set_false_path -from [get_ports {test_mode scan_en}]
+}
+
+# In test mode the reset pin reaches every clear directly, through the release
+# multiplexer of each reset synchronizer. The shift mode leaves that path what
+# the tester leaves of its period (40 ns less its 30 ns and the 0.25 ns of
+# uncertainty), so the flow bounds it so, in place of the core period meant
+# for the synchronizers' first stages.
+if {![info exists ::mobara_mode]} {
+  set_max_delay 9.75 -ignore_clock_latency -from [get_ports rst_n] -through [get_pins *u_release_mux/A1]
+}
 
 # The tester strobes the scan outputs only while shifting, which the shift mode
 # times against its own budget. Here they are sampled 1.0 ns after the clk

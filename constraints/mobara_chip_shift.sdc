@@ -43,3 +43,10 @@ set_input_delay -clock clk -min  4.0 $tester_inputs
 
 set_output_delay -clock clk -max 10.0 [all_outputs]
 set_output_delay -clock clk -min  0.0 [all_outputs]
+
+# The spi_miso register is the only one on the falling edge, which lies inside
+# the tester's window for rst_n and spi_cs_n. Test mode takes spi_cs_n off its
+# clear, through a gate whose select the timer does not follow, and a release
+# of rst_n at that edge is undone by shifting, which reloads the register
+# before the tester strobes it. Neither path is timed.
+set_false_path -from [get_ports {rst_n spi_cs_n}] -fall_to [get_clocks clk]

@@ -56,26 +56,31 @@ module mobara_chip (
   // West side, south to north
   // ---------------------------------------------------------------------------
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_0 (
     .pad (rx_data[0]),
     .p2c (pad_rx_data[0])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_1 (
     .pad (rx_data[1]),
     .p2c (pad_rx_data[1])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_2 (
     .pad (rx_data[2]),
     .p2c (pad_rx_data[2])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_3 (
     .pad (rx_data[3]),
     .p2c (pad_rx_data[3])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_4 (
     .pad (rx_data[4]),
     .p2c (pad_rx_data[4])
@@ -87,16 +92,19 @@ module mobara_chip (
   (* keep *)
   sg13g2_IOPadIOVss u_pad_iovss_0 ();
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_first (
     .pad (rx_first),
     .p2c (pad_rx_first)
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_valid (
     .pad (rx_valid),
     .p2c (pad_rx_valid)
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_clk (
     .pad (rx_clk),
     .p2c (pad_rx_clk)
@@ -108,31 +116,37 @@ module mobara_chip (
   (* keep *)
   sg13g2_IOPadVss u_pad_vss_0 ();
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_5 (
     .pad (rx_data[5]),
     .p2c (pad_rx_data[5])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_6 (
     .pad (rx_data[6]),
     .p2c (pad_rx_data[6])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_7 (
     .pad (rx_data[7]),
     .p2c (pad_rx_data[7])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_8 (
     .pad (rx_data[8]),
     .p2c (pad_rx_data[8])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_9 (
     .pad (rx_data[9]),
     .p2c (pad_rx_data[9])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_10 (
     .pad (rx_data[10]),
     .p2c (pad_rx_data[10])
@@ -142,26 +156,31 @@ module mobara_chip (
   // North side, west to east
   // ---------------------------------------------------------------------------
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_11 (
     .pad (rx_data[11]),
     .p2c (pad_rx_data[11])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_12 (
     .pad (rx_data[12]),
     .p2c (pad_rx_data[12])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_13 (
     .pad (rx_data[13]),
     .p2c (pad_rx_data[13])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_14 (
     .pad (rx_data[14]),
     .p2c (pad_rx_data[14])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rx_data_15 (
     .pad (rx_data[15]),
     .p2c (pad_rx_data[15])
@@ -203,6 +222,7 @@ module mobara_chip (
   (* keep *)
   sg13g2_IOPadVss u_pad_vss_4 ();
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_xoff (
     .pad (xoff),
     .p2c (pad_xoff)
@@ -212,56 +232,67 @@ module mobara_chip (
   // East side, south to north
   // ---------------------------------------------------------------------------
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_data_0 (
     .pad (tx_data[0]),
     .c2p (pad_tx_data[0])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_data_1 (
     .pad (tx_data[1]),
     .c2p (pad_tx_data[1])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_data_2 (
     .pad (tx_data[2]),
     .c2p (pad_tx_data[2])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_data_3 (
     .pad (tx_data[3]),
     .c2p (pad_tx_data[3])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_first (
     .pad (tx_first),
     .c2p (pad_tx_first)
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_clk (
     .pad (tx_clk),
     .c2p (pad_tx_clk)
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_valid (
     .pad (tx_valid),
     .c2p (pad_tx_valid)
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_data_4 (
     .pad (tx_data[4]),
     .c2p (pad_tx_data[4])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_data_5 (
     .pad (tx_data[5]),
     .c2p (pad_tx_data[5])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_data_6 (
     .pad (tx_data[6]),
     .c2p (pad_tx_data[6])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_tx_data_7 (
     .pad (tx_data[7]),
     .c2p (pad_tx_data[7])
@@ -279,6 +310,7 @@ module mobara_chip (
   (* keep *)
   sg13g2_IOPadIOVss u_pad_iovss_3 ();
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_alarm (
     .pad (alarm),
     .c2p (pad_alarm)
@@ -294,36 +326,43 @@ module mobara_chip (
   // South side, west to east
   // ---------------------------------------------------------------------------
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_scan_in_0 (
     .pad (scan_in[0]),
     .p2c (pad_scan_in[0])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_scan_in_1 (
     .pad (scan_in[1]),
     .p2c (pad_scan_in[1])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_scan_in_2 (
     .pad (scan_in[2]),
     .p2c (pad_scan_in[2])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_scan_in_3 (
     .pad (scan_in[3]),
     .p2c (pad_scan_in[3])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_test_mode (
     .pad (test_mode),
     .p2c (pad_test_mode)
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_scan_en (
     .pad (scan_en),
     .p2c (pad_scan_en)
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_rst_n (
     .pad (rst_n),
     .p2c (pad_rst_n)
@@ -332,6 +371,7 @@ module mobara_chip (
   (* keep *)
   sg13g2_IOPadVdd u_pad_vdd_7 ();
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_clk (
     .pad (clk),
     .p2c (pad_clk)
@@ -340,41 +380,49 @@ module mobara_chip (
   (* keep *)
   sg13g2_IOPadVss u_pad_vss_7 ();
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_spi_sclk (
     .pad (spi_sclk),
     .p2c (pad_spi_sclk)
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_spi_cs_n (
     .pad (spi_cs_n),
     .p2c (pad_spi_cs_n)
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_spi_mosi (
     .pad (spi_mosi),
     .p2c (pad_spi_mosi)
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_spi_miso (
     .pad (spi_miso),
     .c2p (pad_spi_miso)
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_scan_out_0 (
     .pad (scan_out[0]),
     .c2p (pad_scan_out[0])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_scan_out_1 (
     .pad (scan_out[1]),
     .c2p (pad_scan_out[1])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_scan_out_2 (
     .pad (scan_out[2]),
     .c2p (pad_scan_out[2])
   );
 
+  (* keep *)
   sg13g2_IOPadOut30mA u_pad_scan_out_3 (
     .pad (scan_out[3]),
     .c2p (pad_scan_out[3])

@@ -380,14 +380,14 @@ module mobara_decision #(
 
   tick_key_t        slice_earliest [6];
   tick_key_t        slice_latest   [6];
-  tick_key_t        word_earliest;
-  tick_key_t        word_latest;
+  tick_key_t        pair_earliest  [3];
+  tick_key_t        pair_latest    [3];
   logic [2:0][13:0] word_energy;
   logic [5:0]       word_candidates;
   logic [4:0]       word_columns;
 
-  // Each slice orders its two lanes with one compare; the slices then meet in
-  // balanced trees.
+  // Each slice orders its two lanes with one compare, and neighboring slices
+  // meet in pairs. The pairs are ordered in the next cycle.
   always_comb begin
     for (int s = 0; s < 6; s++) begin
       tick_key_t lane0;
@@ -405,12 +405,10 @@ module mobara_decision #(
       end
     end
 
-    word_earliest = earliest(earliest(earliest(slice_earliest[0], slice_earliest[1]),
-                                      earliest(slice_earliest[2], slice_earliest[3])),
-                             earliest(slice_earliest[4], slice_earliest[5]));
-    word_latest   = latest(latest(latest(slice_latest[0], slice_latest[1]),
-                                  latest(slice_latest[2], slice_latest[3])),
-                           latest(slice_latest[4], slice_latest[5]));
+    for (int pair = 0; pair < 3; pair++) begin
+      pair_earliest[pair] = earliest(slice_earliest[2*pair], slice_earliest[2*pair+1]);
+      pair_latest[pair]   = latest(slice_latest[2*pair], slice_latest[2*pair+1]);
+    end
 
     // Energy in three partial sums of two slices each
     word_energy     = '0;
@@ -428,48 +426,63 @@ module mobara_decision #(
   end
 
   // Each word's results are registered and added to the probe's in the next cycle.
-  tick_key_t        held_earliest;
-  tick_key_t        held_latest;
+  tick_key_t        held_earliest [3];
+  tick_key_t        held_latest   [3];
   logic [9:0]       held_center;
   logic [2:0][13:0] held_energy;
   logic [5:0]       held_candidates;
   logic [4:0]       held_columns;
 
   always_ff @(posedge clk) begin
-    held_earliest   <= word_earliest;
-    held_latest     <= word_latest;
+    held_earliest   <= pair_earliest;
+    held_latest     <= pair_latest;
     held_center     <= probe_tick[9:0];
     held_energy     <= word_energy;
     held_candidates <= word_candidates;
     held_columns    <= word_columns;
   end
 
-  logic signed [8:0] held_nearest;
-  logic signed [8:0] held_farthest;
+  // Distances from the center replace the key compares of the last two tree
+  // levels, since every candidate lies within the time radius of the center.
+  logic signed [8:0] pair_nearest  [3];
+  logic signed [8:0] pair_farthest [3];
 
-  assign held_nearest  = held_latest.valid ? signed'(9'(held_center - held_latest.key)) : DISTANCE_HIGH;
-  assign held_farthest = held_earliest.valid ? signed'(9'(held_center - held_earliest.key)) : DISTANCE_LOW;
+  always_comb begin
+    for (int pair = 0; pair < 3; pair++) begin
+      pair_nearest[pair]  = held_latest[pair].valid ? signed'(9'(held_center - held_latest[pair].key))
+                                                    : DISTANCE_HIGH;
+      pair_farthest[pair] = held_earliest[pair].valid ? signed'(9'(held_center - held_earliest[pair].key))
+                                                      : DISTANCE_LOW;
+    end
+  end
 
   logic [17:0]       probe_energy;
   logic [5:0]        probe_candidates;
   logic [4:0]        probe_columns;
   logic signed [8:0] probe_nearest;
   logic signed [8:0] probe_farthest;
+  logic signed [8:0] before_nearest;
+  logic signed [8:0] before_farthest;
+
+  assign before_nearest  = stage[4] ? DISTANCE_HIGH : probe_nearest;
+  assign before_farthest = stage[4] ? DISTANCE_LOW : probe_farthest;
 
   always_ff @(posedge clk) begin
     if (stage[4]) begin
       probe_energy     <= 18'(held_energy[0]) + 18'(held_energy[1]) + 18'(held_energy[2]);
       probe_candidates <= held_candidates;
       probe_columns    <= held_columns;
-      probe_nearest    <= held_nearest;
-      probe_farthest   <= held_farthest;
     end else if (|stage[7:5]) begin
       probe_energy     <= probe_energy + 18'(held_energy[0]) + 18'(held_energy[1])
                           + 18'(held_energy[2]);
       probe_candidates <= probe_candidates + held_candidates;
       probe_columns    <= probe_columns | held_columns;
-      probe_nearest    <= smaller(probe_nearest, held_nearest);
-      probe_farthest   <= larger(probe_farthest, held_farthest);
+    end
+    if (|stage[7:4]) begin
+      probe_nearest  <= smaller(smaller(pair_nearest[0], pair_nearest[1]),
+                                smaller(pair_nearest[2], before_nearest));
+      probe_farthest <= larger(larger(pair_farthest[0], pair_farthest[1]),
+                               larger(pair_farthest[2], before_farthest));
     end
   end
 

@@ -7,3 +7,5 @@ slice_3,slice,route,0.313,0.000,0.098,0,0,69219,uncommitted
 slice_3,slice,final,0.218,0.000,0.072,0,0,69219,uncommitted
 chip_1,chip,place,-3.837,-81.138,0.168,0,,602406,uncommitted
 chip_2,chip,place,-3.917,-1011.010,0.170,,,614193,uncommitted
+chip_3,chip,place,0.094,0.000,,,,599839,uncommitted
+chip_4,chip,place,0.167,0.000,0.168,,,601174,uncommitted

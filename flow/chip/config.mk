@@ -58,12 +58,13 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/mobara_slice_slow.lib
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # ---------------------------------------------------------------- floorplan
-# Core: 1910.40 by 1908.90 um on the site grid, 53 % for the first
-# synthesis's 0.799 mm2 of standard cells (0.504 at the top, 0.296 in the
-# six slices) and 1.137 mm2 of SRAMs. Die: the core, 30 um of core ring and
-# 320 um of pads, bond pads and seal ring on each side.
-export DIE_AREA  = 0 0 2611 2611
-export CORE_AREA = 350.40 351.54 2260.80 2260.44
+# Core: 2016.00 by 2014.74 um on the site grid (4200 sites, 533 rows), 53 %
+# for the placed design, scan flops and repair included: 0.600 mm2 of
+# standard cells at the top, 0.415 in the six final slices and 1.137 mm2 of
+# SRAMs. Die: the core, 30 um of core ring and 320 um of pads, bond pads and
+# seal ring on each side, rounded up to a whole micron.
+export DIE_AREA  = 0 0 2717 2717
+export CORE_AREA = 350.40 351.54 2366.40 2366.28
 
 # The pad-side cells are placed once the rows are cut, which passes over
 # any row that already holds a cell.
@@ -73,7 +74,7 @@ export POST_TAPCELL_TCL    = $(CHIP_FLOW)/pad_cells.tcl
 export PDN_TCL             = $(CHIP_FLOW)/pdn.tcl
 
 # The slices' pins stand on this grid too.
-export MAKE_TRACKS = $(PROJECT_ROOT)/flow/slice/tracks.tcl
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -83,8 +84,10 @@ export DONT_BUFFER_PORTS = 1
 
 # ---------------------------------------------------------------- scan
 # Four chains run from the scan_in pads to the scan_out pads through the
-# top-level flops and one segment in each slice, whose length is its flop
-# count.
+# top-level flops and one segment in each slice, whose length is the flop
+# count of the slice's final netlist.
+SLICE_NETLIST ?= $(PROJECT_ROOT)/build/slice/final/mobara_slice.v
+
 export POST_FLOORPLAN_TCL            = $(COMMON_FLOW)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
@@ -94,7 +97,7 @@ export SCAN_ENABLE         = u_pad_scan_en/p2c
 export SCAN_IN             = $(call scan_pins,scan_in,p2c)
 export SCAN_OUT            = $(call scan_pins,scan_out,c2p)
 export SCAN_SEGMENTS       = u_core.u_slice[0-5]
-export SCAN_SEGMENT_LENGTH = $(shell grep -cE '^ *sg13g2_s?dfrbpq?_[0-9] ' $(SLICE_VIEWS)/6_final.v 2>/dev/null)
+export SCAN_SEGMENT_LENGTH = $(shell grep -cE '^ *sg13g2_sdf' $(SLICE_NETLIST) 2>/dev/null)
 export SCAN_SYNC_FIRST     = *u_sync_*.stage* *u_rst_*.stage*
 
 # ---------------------------------------------------------------- placement

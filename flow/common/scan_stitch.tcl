@@ -64,7 +64,22 @@ if {$unplaced > 0} {
 # ---------------------------------------------------------------- elements
 # An element is a scan flip-flop on the scan enable, or a hardened block
 # that carries a segment of its own. Each is {name input output clock
-# weight x y}.
+# weight x y root falling}, where a clock net behind an inverter has the
+# inverter's input as its root and clocks its element on the falling edge.
+proc clock_root {net} {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match *_inv_* [[$driver getMaster] getName]]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+          return [list [[$input getNet] getName] 1]
+        }
+      }
+    }
+  }
+  return [list [$net getName] 0]
+}
+
 set enable_net     [[named_terminal $block $::env(SCAN_ENABLE)] getNet]
 set segments       [setting SCAN_SEGMENTS {}]
 set segment_length [setting SCAN_SEGMENT_LENGTH 1]
@@ -79,7 +94,7 @@ foreach inst [$block getInsts] {
   if {$enable != "NULL" && [$enable getNet] == $enable_net} {
     set clock [[$inst findITerm CLK] getNet]
     lappend elements [list [$inst getName] [$inst findITerm SCD] [$inst findITerm Q] \
-      [$clock getName] 1 $x $y]
+      [$clock getName] 1 $x $y {*}[clock_root $clock]]
     continue
   }
 
@@ -87,19 +102,20 @@ foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
       set clock [[$inst findITerm clk] getNet]
       lappend elements [list [$inst getName] [$inst findITerm scan_in] [$inst findITerm scan_out] \
-        [$clock getName] $segment_length $x $y]
+        [$clock getName] $segment_length $x $y {*}[clock_root $clock]]
     }
   }
 }
 
 # ---------------------------------------------------------------- order
-# Each clock domain is walked in bands across the die, alternating in
-# direction. The band height spaces the elements about evenly in both axes.
+# Each clock domain, both edges of one root together, is walked in bands
+# across the die, alternating in direction. The band height spaces the
+# elements about evenly in both axes.
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 
 set domains [dict create]
 foreach element $elements {
-  dict lappend domains [lindex $element 3] $element
+  dict lappend domains [lindex $element 7] $element
 }
 
 set domain_order {}
@@ -134,9 +150,13 @@ foreach entry $domain_order {
 }
 
 # ---------------------------------------------------------------- chains
-# The ordered elements are cut into chains of about equal length. A chain
-# must not end on the first stage of a synchronizer (SCAN_SYNC_FIRST),
-# whose output no register but the second stage may read.
+# The ordered elements are cut into chains of about equal length. A segment
+# that would carry a chain past its share waits for the start of the next
+# chain, while single flip-flops fill the current one to its share. A chain
+# must not end on the first stage of a synchronizer (SCAN_SYNC_FIRST), whose
+# output no register but the second stage may read. Nor may it start or end
+# on a falling-edge element, which would sample or drive the tester's pins
+# in the middle of their windows.
 set scan_ins  $::env(SCAN_IN)
 set scan_outs $::env(SCAN_OUT)
 set sync_first [setting SCAN_SYNC_FIRST {}]
@@ -146,31 +166,48 @@ foreach element $ordered {
   incr total [lindex $element 4]
 }
 
-set chains {}
-set chain  {}
-set filled 0
+set chains  {}
+set chain   {}
+set waiting {}
+set filled  0
 foreach element $ordered {
-  lappend chain $element
-  incr filled [lindex $element 4]
-  if {$filled * [llength $scan_ins] >= $total * ([llength $chains] + 1) \
-      && [llength $chains] < [llength $scan_ins] - 1} {
+  set weight [lindex $element 4]
+  set share  [expr {double($total) * ([llength $chains] + 1) / [llength $scan_ins]}]
+  if {[llength $chains] < [llength $scan_ins] - 1 && $filled + $weight > $share} {
+    if {$weight > 1} {
+      lappend waiting $element
+      continue
+    }
     lappend chains $chain
-    set chain {}
+    set chain $waiting
+    foreach held $waiting {
+      incr filled [lindex $held 4]
+    }
+    set waiting {}
   }
+  lappend chain $element
+  incr filled $weight
 }
-lappend chains $chain
+lappend chains [concat $chain $waiting]
 
 set chains [lmap chain $chains {
   set index [expr {[llength $chain] - 1}]
-  while {$index > 0 && [matches_any [lindex $chain $index 0] $sync_first]} {
+  while {$index > 0 && ([matches_any [lindex $chain $index 0] $sync_first] || [lindex $chain $index 8])} {
     incr index -1
   }
-  concat [lreplace $chain $index $index] [list [lindex $chain $index]]
+  set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+  set index 0
+  while {$index < [llength $chain] - 2 && [lindex $chain $index 8]} {
+    incr index
+  }
+  concat [list [lindex $chain $index]] [lreplace $chain $index $index]
 }]
 
 # ---------------------------------------------------------------- stitch
-# Where a chain passes from one clock to another, a latch that is open
+# Where a chain passes from one clock root to another, a latch that is open
 # while the launching clock is low holds the data for the capturing side.
+# Between the two edges of one root the half period is margin enough, and a
+# latch there would add a cycle.
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master   [$db findMaster sg13g2_tiehi]
 set buffer_master [$db findMaster sg13g2_buf_1]
@@ -180,12 +217,13 @@ set latches 0
 foreach chain $chains scan_in $scan_ins scan_out $scan_outs {
   set previous [terminal_net $block [named_terminal $block $scan_in] scan_[string map {/ _} $scan_in]]
   set previous_clock ""
+  set previous_root  ""
 
   foreach element $chain {
-    lassign $element name input output clock weight x y
+    lassign $element name input output clock weight x y root
     set location [list [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
 
-    if {$previous_clock ne "" && $clock ne $previous_clock} {
+    if {$previous_root ne "" && $root ne $previous_root} {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
       set tie   [odb::dbInst_create $block $tie_master scan_lockup_tie_$latches]
       set high  [odb::dbNet_create $block scan_lockup_high_$latches]
@@ -204,6 +242,7 @@ foreach chain $chains scan_in $scan_ins scan_out $scan_outs {
     $input connect $previous
     set previous [terminal_net $block $output scan_$name]
     set previous_clock $clock
+    set previous_root  $root
   }
 
   # The scan output is tied low in the RTL. The last element drives it

@@ -48,7 +48,7 @@ export MACRO_PLACE_HALO = 0 0
 
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/floorplan.tcl
 export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
-export MAKE_TRACKS         = $(SLICE_FLOW)/tracks.tcl
+export MAKE_TRACKS         = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL       = $(SLICE_FLOW)/fastroute.tcl
 
 export MIN_ROUTING_LAYER = Metal2
