@@ -45,10 +45,6 @@ read_rtl -top mobara_chip {*}$rtl_files
 link_design mobara_chip
 read_sdc $sdc_file
 
-# Every pad stays, the scan inputs too, which nothing reads until the
-# layout stitches the chains.
-set_dont_touch [get_cells u_pad_*]
-
 # ---------------------------------------------------------------- build
 synthesize -stages $out_dir/stages
 
