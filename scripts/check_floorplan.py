@@ -141,7 +141,13 @@ class Def:
                     xs.append(x / self.scale)
                     ys.append(y / self.scale)
                 half = int(width) / self.scale / 2
-                self.special_shapes.append((layer, min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
+                if len(xs) == 2 and xs[0] == xs[1]:
+                    box = (xs[0] - half, min(ys), xs[0] + half, max(ys))
+                elif len(ys) == 2 and ys[0] == ys[1]:
+                    box = (min(xs), ys[0] - half, max(xs), ys[0] + half)
+                else:
+                    box = (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)
+                self.special_shapes.append((layer,) + box)
 
 
 def footprint(component, sizes):
@@ -203,6 +209,8 @@ def next_link(design, net, segments, start_pin):
                     if pin != start_pin and pin.startswith("scan_out") and not inverted:
                         return ("end", pin, 0)
                     continue
+                if inst.startswith("u_pad_scan_out") and pin == "c2p" and not inverted:
+                    return ("end", inst, 0)
                 master = design.components.get(inst, {}).get("master", "")
                 if BUFFER.match(master) and pin == "A":
                     following.append((driven_net(design, inst, "X"), inverted))
@@ -356,10 +364,11 @@ def check_chip(arguments, sizes, report):
     segment, _ = trace_chain(slice_design, pin_net(slice_design, "scan_in"), 0, "scan_in")
     lengths = []
     for index in range(CHAIN_COUNT):
-        name = f"scan_in[{index}]" if pin_net(design, f"scan_in[{index}]") else f"scan_in_{index}"
-        start = pin_net(design, name)
+        # The ports reach the core through the scan pads.
+        name = f"u_pad_scan_in_{index}"
+        start = driven_net(design, name, "p2c")
         length, end = trace_chain(design, start, segment, name) if start else (0, None)
-        lengths.append(length if end and end.startswith("scan_out") else 0)
+        lengths.append(length if end == f"u_pad_scan_out_{index}" else 0)
     balanced = min(lengths) > 0 and max(lengths) <= (1 + CHAIN_SPREAD) * min(lengths)
     report.check("scan chains", balanced, f"lengths {lengths}")
 
