@@ -152,10 +152,9 @@ Case        With 180 um pads standing 140 um inside the die, the plan's
 Severity    high
 Fix         Utilization is defined as every standard cell of both levels and
             the macros over the chip core. The core is sized for 53% from the
-            cell area of the first synthesis, and the die is the core plus the
-            ring band and 320 um on each side. On the plan's 0.8 mm2 estimate
-            this gives a 1.912 mm core and a 2.612 mm die (Mobara-CLS
-            Specification, section 12.3).
+            cell area of the placed design, and the die is the core plus the
+            ring band and 320 um on each side: a 2.016 mm core and a
+            2.717 mm die (Mobara-CLS Specification, section 12.3).
 Covered by  ``scripts/check_floorplan.py`` (utilization, keep-out, die and
             core), the first chip placement run
 ==========  ==================================================================

@@ -748,9 +748,12 @@ band below        20 to S - 20          0 to B                 SPI slave, regist
                                                                the east
 ================  ====================  =====================  ============================================
 
-Here B = (S - 1170) / 2 is the height of each band, 371 um for S = 1,912 um.
-The spine takes the width left between the columns, and where its placement
-density would pass 65% the cluster table extends into the band above. The
+Here B = (S - 1170) / 2 is the height of each band, about 420 um for S = 2,016 um.
+The spine takes the width left between the columns and holds the scheduler
+and the decision logic. The cluster table is left where placement puts it,
+in the band below beside the record FIFO: holding it in the middle of the
+spine and the band above made the worst register path -2.89 ns instead of
+-0.61 ns and added 64% of wire length (chip run 2). The
 250 um keep-out square at the northeast core corner holds no cell, macro,
 wire or power stripe. The xoff pad stands above it, so the xoff wire runs
 west between the pads and the core and enters the core beside the square,
@@ -761,26 +764,31 @@ where its synchronizer is placed.
 
 Core utilization is the area of every standard cell of both levels, fill and
 decap aside, plus the twelve macros, over the chip's core area, and the
-requirement is 53%. The core is a square sized from the cell area measured
-at the first synthesis. Until that figure is entered, the plan's estimate of
-0.8 mm2 (Mobara-CLS Architecture, section 8) stands in for it, and every
-value below that depends on it is an estimate.
+requirement is 53%. It is measured on the placed design, after the scan
+flip-flops are in and placement repair has run, because synthesis alone
+leaves out about 10% of the cell area. The figures below come from chip run 4
+(runs/chip_4.rst) with the slice of slice run 3.
 
 =====================  =================================================  ================
 Quantity               Derivation                                         Value
 =====================  =================================================  ================
 macro area Am          6 (784.48 x 118.78 + 702.83 x 136.97) um2          1.137 mm2
-cell area Ac           from the first synthesis                           not yet measured
-cell area Ac           plan's estimate                                    0.8 mm2
-core area              (Ac + Am) / 0.53                                   3.654 mm2
-core side S            square root, up to the row and site grid           1.912 mm
+top-level cells        placed, fill and decap aside                       0.601 mm2
+slice cells            6 x 69,219 um2 (routed slice)                      0.415 mm2
+core area              (cells + Am) / 0.53                                4.062 mm2
+core side S            square root, on the row and site grid              2016.00 x 2014.74 um
 core ring band         ring straps and spacing, each side                 30 um
 pad band               180 um pads standing 140 um inside the die edge    320 um
-die side               S + 2 (30 + 320) um                                2.612 mm
+die side               S + 2 (30 + 320) um                                2.717 mm
 =====================  =================================================  ================
 
+The first synthesis gave 0.504 mm2 at the top level and 0.296 mm2 in the six
+slices (0.8 mm2 in all, the plan's estimate). Sized from that figure the core
+was 1.910 mm and the placed design then filled 58% of it, so the core was
+enlarged to the values above.
+
 Between the corner cells each side leaves the die side less 640 um, which
-is 1,972 um for the estimated die, for 18 pads of 80 um. The pads are spread
+is 2,077 um for the 2.717 mm die, for 18 pads of 80 um. The pads are spread
 at a pitch of about 110 um, so the transmit group covers the first 1,150 um
 of the east side of the core. The spine is S - 1,640 um wide and each band
 (S - 1,170) / 2 um tall, so the keep-out square fits in the band above for
