@@ -56,8 +56,13 @@
       "+test=workload",
       "+test=clusters",
       "+test=review",
-      "+test=resets",
+      "+test=config",
       "+test=spi",
+      "+test=resets",
+      "+test=idle",
+      "+test=scrub",
+      "+test=output",
+      "+test=overflow",
       "+test=bist"
     ]
   },
