@@ -695,9 +695,10 @@ the south side. The RTL ties scan_out to 0.
 A lockup latch is inserted wherever a chain passes from one clock tree to
 another, that is at each entry to and exit from a slice and at each passage
 between the clk tree and the clk_rx or clk_spi tree. The macro capture
-registers stay out of the chains, because a scan flop would put its mux
-between the read data and the register. The memory test covers them. scan_en
-is given its own buffer tree.
+registers are scan flops in the chains: the scan multiplexer is inside the
+flop cell, so each read data pin still drives the flop's D pin with nothing
+between, and the routed-netlist check of that rule counts them. The memory
+test covers the read path itself. scan_en is given its own buffer tree.
 
 12 Floorplan
 ============
