@@ -246,7 +246,10 @@ check_sim = cd $(PROJECT_DIR) && $(POPPY) sim $(3) $(addprefix -v ,$(SIM_MODELS)
   --threads $(CHECK_THREADS) --seed 1 > $(1) 2>&1
 
 # $(1) log, $(2) simulation that must end in BENCH FAIL
-expect_bench_fail = if $(2); then echo "the check passed on a planted fault"; exit 1; fi; \
+# The simulator's exit status does not tell a bench failure from a pass, so
+# the log decides.
+expect_bench_fail = $(2) || true; \
+  if grep -q '^BENCH PASS' $(1); then echo "the check passed on a planted fault"; exit 1; fi; \
   grep -q '^BENCH FAIL' $(1) || { tail -20 $(1); echo "the simulation failed before the bench"; exit 1; }
 
 # ---------------------------------------------------------------- scan shift
@@ -329,3 +332,22 @@ check-bist-fault-fault:
 	$(call expect_bench_fail,$(CHECKS_DIR)/bist/fault.log, \
 	  $(call bist_sim,$(CHECKS_DIR)/bist/fault.log,tests/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=0))
 	grep -E '^(faulty_ram:|bist:|BENCH)|ERROR' $(CHECKS_DIR)/bist/fault.log
+
+# ---------------------------------------------------------------- bench exceptions
+# The bench holds two timing exceptions by assertion. Each must fail once:
+# a frame that starts with spi_sclk high, and a transmitter whose outputs
+# change on the clk edge on which tx_clk falls.
+EXCEPTION_FAULT := $(CHECKS_DIR)/exceptions/mobara_transmitter.sv
+BENCH_SOURCES    = $(call design_field,design.json,files) $(call design_field,design.json,bench.files)
+
+.PHONY: check-exceptions-fault
+check-exceptions-fault:
+	mkdir -p $(CHECKS_DIR)/exceptions
+	$(call expect_bench_fail,$(CHECKS_DIR)/exceptions/spi.log, \
+	  $(call check_sim,$(CHECKS_DIR)/exceptions/spi.log,mobara_chip_tb,$(BENCH_SOURCES) -notimingchecks +test=spi +bad_spi_mode))
+	grep -m1 'spi_cs_n fell while spi_sclk was high' $(CHECKS_DIR)/exceptions/spi.log
+	sed 's/assign rising     = !tx_clk;/assign rising     = tx_clk;/' $(PROJECT_DIR)/rtl/mobara_transmitter.sv > $(EXCEPTION_FAULT)
+	! cmp -s $(PROJECT_DIR)/rtl/mobara_transmitter.sv $(EXCEPTION_FAULT)
+	$(call expect_bench_fail,$(CHECKS_DIR)/exceptions/transmit.log, \
+	  $(call check_sim,$(CHECKS_DIR)/exceptions/transmit.log,mobara_chip_tb,$(patsubst rtl/mobara_transmitter.sv,$(EXCEPTION_FAULT),$(BENCH_SOURCES)) -notimingchecks +test=clusters))
+	grep -m1 'without a rising tx_clk' $(CHECKS_DIR)/exceptions/transmit.log
