@@ -625,7 +625,7 @@ module mobara_chip_tb;
     directed_names.push_back(what);
   endtask
 
-  function automatic int find_record(ref logic [63:0] list[$], logic [63:0] record);
+  function automatic int find_record(logic [63:0] list[$], logic [63:0] record);
     foreach (list[i])
       if (list[i] == record)
         return i;
