@@ -27,8 +27,10 @@ export NUM_CORES = 4
 
 # ---------------------------------------------------------------- libraries
 # The slice comes in as an abstract with one timing view a corner, and the
-# pads and SRAMs are named here in place of the platform's defaults.
+# pads and SRAMs are named here in place of the platform's defaults. Its
+# final GDS already holds its SRAMs, so theirs are not merged again.
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/views
+SLICE_GDS   ?= $(PROJECT_ROOT)/build/slice/final/mobara_slice.gds
 SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS  = RM_IHPSG13_1P_256x64_c2_bm_bist \
                RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -42,7 +44,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
                          $(SLICE_VIEWS)/mobara_slice.lef
 export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
                          $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
-                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+                         $(SLICE_GDS)
 export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                          $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
@@ -102,3 +104,22 @@ export SCAN_SYNC_FIRST     = *u_sync_*.stage* *u_rst_*.stage*
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY = 0.65
+
+# ---------------------------------------------------------------- clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE       = 8
+export PRE_CTS_TCL            = $(CHIP_FLOW)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CHIP_FLOW)/post_cts.tcl
+
+# ---------------------------------------------------------------- repair
+export HOLD_SLACK_MARGIN  = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# ---------------------------------------------------------------- routing
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
+
+# ---------------------------------------------------------------- finish
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so rows are
+# filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

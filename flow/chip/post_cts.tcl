@@ -1,0 +1,92 @@
+# ============================================================================
+# post_cts.tcl : transmit window, then timing repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- transmit paths
+# Each transmit pad is traced back from its core-side pin, through the
+# buffers and inverters that stand between, to the register that drives it.
+proc transmit_path { pad } {
+  set cells {}
+  set nets  {}
+  set load  [$pad findITerm c2p]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set net [$load getNet]
+    lappend nets $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if { [[$inst getMaster] isSequential] } {
+      return [list $inst $load $cells $nets]
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set load $iterm
+      }
+    }
+  }
+  utl::error FLW 931 "no register drives [$pad getName]"
+}
+
+# ---------------------------------------------------------------- transmit delay
+# The tx_clk pad rises about 0.75 ns slower than a data pad falls, and the
+# divider's clock-to-output is the slower one, so the data left their pins
+# about 1.65 ns ahead of the tx_clk edge where 1.2 ns is allowed. One delay
+# cell behind each transmit output register moves the data about 0.6 ns
+# later at the slow corner and 0.25 ns at the fast one, which leaves the
+# window with about 0.3 ns on each side at both corners.
+set transmit_cell  sg13g2_dlygate4sd3_1
+set transmit_pads  {}
+set delayed 0
+foreach pad [$block getInsts] {
+  if { [regexp {^u_pad_tx_} [$pad getName]] } {
+    lappend transmit_pads $pad
+  }
+  if { ![regexp {^u_pad_tx_(data_[0-9]+|valid|first)$} [$pad getName]] } {
+    continue
+  }
+  lassign [transmit_path $pad] register load
+  set box  [$register getBBox]
+  set dbu  [$block getDbUnitsPerMicron]
+  set name transmit_delay_$delayed
+  insert_buffer -buffer_cell $transmit_cell \
+    -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+    -buffer_name $name -net_name $name \
+    -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+  incr delayed
+}
+if { $delayed != 10 } {
+  utl::error FLW 932 "expected 10 transmit data pads, found $delayed"
+}
+
+# ---------------------------------------------------------------- held paths
+# With both corners loaded the timer takes the forwarded clock's latency
+# from one corner and the data's from the other, so repair would see false
+# misses on the transmit pins. Every cell and net from the transmit
+# registers and the divider to their pads is held as balanced here.
+set held 0
+foreach pad $transmit_pads {
+  lassign [transmit_path $pad] register load cells nets
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+    incr held
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}
+utl::info FLW 933 "$delayed transmit delay cells, $held cells held on [llength $transmit_pads] transmit paths"
+
+detailed_placement
+
+# ---------------------------------------------------------------- repair
+source [file join [file dirname [info script]] .. common post_cts.tcl]
