@@ -26,7 +26,7 @@ been routed once (run chip_5, commit 7b254b2) with 19 router violations and
 setup misses left, and without its seal ring and fill merged. Mutation
 testing reaches 83.3% at the slice against 85%, so it is left out of
 continuous integration until its survivors have tests. What is open is
-listed below and, with figures, in `signoff/pending` and `tb/pending`.
+listed below and, with figures, in `signoff/pending`.
 
 The table gives each target against the measured result, with the run that
 measured it.
