@@ -11,6 +11,8 @@ SIGNOFF      ?= signoff
 
 # Stage databases, DEFs and pictures are kept, not removed as intermediates.
 .PRECIOUS: %.odb %.def %.v
+# No stage output is an intermediate file that make may delete.
+.SECONDARY:
 
 # Tool commands, synthesis and layout stages
 include tools/flow.mk
@@ -44,14 +46,14 @@ ci-function:
 	$(SIGNOFF) run signoff/mobara_slice.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/slice_function
 	$(SIGNOFF) run signoff/mobara_chip.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/chip_function
 
-ci-slice: slice-place
+ci-slice: slice-place $(slice_RESULTS)/3_place.v
 	$(MAKE) slice-eqcheck NETLIST=$(slice_RESULTS)/3_place.v
 
-ci-early: slice-place chip-place
+ci-early: slice-place chip-place $(slice_RESULTS)/3_place.def $(chip_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/mobara_slice.toml --early $(slice_RESULTS)/3_place.def -j $(CI_THREADS) --out $(CI_OUT)/slice_early
 	$(SIGNOFF) run signoff/mobara_chip.toml --early $(chip_RESULTS)/3_place.def -j $(CI_THREADS) --out $(CI_OUT)/chip_early
 
-ci-floorplan: slice-place chip-place
+ci-floorplan: slice-place chip-place $(slice_RESULTS)/3_place.def $(chip_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py slice --def $(slice_RESULTS)/3_place.def \
 	  --config flow/slice/config.mk $(addprefix --lef ,$(KIT_LEFS))
 	python3 scripts/check_floorplan.py chip --def $(chip_RESULTS)/3_place.def \
@@ -59,7 +61,7 @@ ci-floorplan: slice-place chip-place
 	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/slice/views/mobara_slice.lef)
 
 # The same check must fail on a layout whose window macro is turned over.
-ci-floorplan-fault: slice-place
+ci-floorplan-fault: slice-place $(slice_RESULTS)/3_place.def
 	mkdir -p $(CI_OUT)
 	sed -E '/RM_IHPSG13_1P_256x64_c2_bm_bist/ s/\) N ;/) FS ;/' $(slice_RESULTS)/3_place.def > $(CI_OUT)/flipped.def
 	if python3 scripts/check_floorplan.py slice --def $(CI_OUT)/flipped.def \
