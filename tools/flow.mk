@@ -53,6 +53,7 @@ $(1)_REPORTS := $(BUILD_DIR)/$(1)/reports/ihp-sg13g2/$(2)/base
 $(1)_SDC     ?= $(PROJECT_DIR)/constraints/$(2)_flow.sdc
 $(1)_RTL      = $$(addprefix $(PROJECT_DIR)/,$$(call design_field,$$($(1)_JSON),files))
 $(1)_NETLIST := $(BUILD_DIR)/$(1)/synth/$(2).v
+$(1)_FINAL_KINDS ?= def gds v spef sdc
 $(1)_SCRIPTS  = $$(wildcard $(PROJECT_DIR)/flow/$(1)/*) \
                 $$(addprefix $(PROJECT_DIR)/flow/common/,scan_replace.tcl scan_stitch.tcl post_cts.tcl tracks.tcl)
 
@@ -98,7 +99,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) do-finish do-gds
 	mkdir -p $$($(1)_BUILD)/final
-	for kind in def gds v spef sdc; do \
+	for kind in $$($(1)_FINAL_KINDS); do \
 	  cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_BUILD)/final/$(2).$$$$kind || exit 1; done
 
 # The final stage writes its own DEF and netlist.
@@ -218,6 +219,8 @@ LEVEL_LEFS := $(STAGE_LEFS)
 STAGE_LEFS += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
               $(SLICE_VIEWS)/mobara_slice.lef
 
+# The chip's GDS gets its seal ring and fill in the Makefile.
+chip_FINAL_KINDS := def v spef sdc
 $(eval $(call LEVEL_RULES,chip,mobara_chip))
 
 STAGE_LEFS := $(LEVEL_LEFS)
