@@ -69,6 +69,78 @@ ci-floorplan-fault: slice-place $(slice_RESULTS)/3_place.def
 	  echo "floorplan check passed a turned-over macro"; exit 1; fi
 
 # ============================================================================
+# Sign-off and hand-off
+# ============================================================================
+# Every level from the checkout to GDS, the sign-off command at each level,
+# then the project's own checks. A failure stops nothing before the end, and
+# the status is the worst of them.
+
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan-slice-fault \
+                   check-scan-chip check-scan-chip-fault check-reset-x check-reset-x-fault \
+                   check-bist-fault check-bist-fault-fault check-exceptions-fault \
+                   check-routed-floorplan
+
+.PHONY: signoff handoff check-routed-floorplan
+
+signoff: slice-views chip-gds
+	status=0; \
+	$(SIGNOFF) run signoff/mobara_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/mobara_chip.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# The routed chip against the floorplan targets: utilization, keep-out, pad
+# sides, macro orientation, chains and routing layers.
+check-routed-floorplan: chip-final
+	python3 scripts/check_floorplan.py chip --def $(chip_RESULTS)/6_final.def \
+	  --slice-def $(BUILD)/slice/final/mobara_slice.def --config flow/chip/config.mk \
+	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/slice/views/mobara_slice.lef)
+
+# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level
+HANDOFF := $(BUILD)/handoff
+
+handoff: slice-views chip-views chip-gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mobara_slice $(HANDOFF)/mobara_chip
+	cp $(BUILD)/slice/final/mobara_slice.{gds,v,spef,sdc} $(BUILD)/slice/views/mobara_slice{.lef,_slow.lib,_typ.lib,_fast.lib} \
+	  $(HANDOFF)/mobara_slice/
+	cp $(BUILD)/chip/final/mobara_chip.{gds,v,spef,sdc} $(BUILD)/chip/views/mobara_chip{.lef,_slow.lib,_typ.lib,_fast.lib} \
+	  $(HANDOFF)/mobara_chip/
+	cp constraints/mobara_slice_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_slice/
+	cp constraints/mobara_chip_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_chip/
+	ls -l $(HANDOFF)/*
+
+# ============================================================================
+# Chip GDS
+# ============================================================================
+# The kit's seal ring goes round the routed chip's stream, then the density
+# fill in tiles, which keeps inside the ring.
+
+KLAYOUT      ?= klayout
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CHIP_DIE_UM  := $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/chip/config.mk))
+CHIP_GDS     := $(BUILD)/chip/final/mobara_chip.gds
+SEAL_DIR     := $(BUILD)/chip/seal
+
+.PHONY: chip-gds
+chip-gds: chip-final $(CHIP_GDS)
+
+$(chip_RESULTS)/6_final.gds: $(chip_RESULTS)/6_final.odb ;
+
+$(SEAL_DIR)/mobara_chip_sealed.gds: $(chip_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(CHIP_DIE_UM) -rd height=$(CHIP_DIE_UM) \
+	  -rd input=$< -rd output=$@ > $(@D)/sealring.log 2>&1 || { tail -20 $(@D)/sealring.log; exit 1; }
+	test -s $@
+
+$(CHIP_GDS): $(SEAL_DIR)/mobara_chip_sealed.gds $(chip_RESULTS)/6_final.def flow/chip/fill.py
+	mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/chip/fill.py -rd input=$< -rd placement=$(chip_RESULTS)/6_final.def \
+	  -rd output=$@ > $(SEAL_DIR)/fill.log 2>&1 || { tail -20 $(SEAL_DIR)/fill.log; exit 1; }
+	tail -3 $(SEAL_DIR)/fill.log
+
+# ============================================================================
 # Own checks
 # ============================================================================
 # The routed slice must feed every SRAM read data pin straight into the data

@@ -178,6 +178,11 @@ reason = "in test mode the reset pin bypasses the synchronizers and clears every
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_core.u_slice*/scan_in"]
 stage  = "layout"
-reason = "the scan flip-flops are swapped in and the chains stitched by the layout flow"
+reason = "the scan flip-flops are swapped in and the chains stitched by the layout flow, through each slice's own segment"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, open while the launching clock is low"

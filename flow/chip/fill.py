@@ -62,13 +62,15 @@ def um(value):
     return int(round(value / dbu))
 
 
-def shapes(number, datatype, skip_memory=False):
+def shapes(number, datatype, skip_memory=False, top_only=False):
     index = layout.find_layer(number, datatype)
     region = pya.Region()
     if index is not None:
         iterator = top.begin_shapes_rec(index)
         if skip_memory:
             iterator.unselect_cells(memory_cells)
+        if top_only:
+            iterator.max_depth = 0
         region.insert(iterator)
     region.merge()
     return region
@@ -152,18 +154,26 @@ def fill(label, number, area, passes, spacing):
 
 
 # ---------------------------------------------------------------- front end
-activ_block = (grown(shapes(*ACTIV), 0.42) + grown(shapes(*GATPOLY) + shapes(*CONTACT), 1.1)
-               + grown(shapes(*TRANSISTOR), 1.0))
-nwell = shapes(*NWELL)
+# Every front-end shape lies inside an instance's outline, and the outlines
+# are kept clear by the largest of the distances below (1.5 um from a
+# p-well block). Only the top cell's own shapes are read, because
+# flattening every cell's Activ and GatPoly took over 20 minutes.
+FRONT_MARGIN = 1.6
+
+activ_block = (grown(shapes(*ACTIV, top_only=True), 0.42)
+               + grown(shapes(*GATPOLY, top_only=True) + shapes(*CONTACT, top_only=True), 1.1)
+               + grown(shapes(*TRANSISTOR, top_only=True), 1.0))
+nwell = shapes(*NWELL, top_only=True)
 activ_block += grown(nwell, 1.0) - nwell.sized(-um(1.0))
-pwell_block = shapes(*PWELL_BLOCK)
+pwell_block = shapes(*PWELL_BLOCK, top_only=True)
 activ_block += grown(pwell_block, 1.5) - pwell_block.sized(-um(1.5))
-front = inside - grown(outlines, 1.2) - common - memory
+front = inside - grown(outlines, FRONT_MARGIN) - common - memory
 fill("Activ", ACTIV[0], front - activ_block, FRONT_PASSES["Activ"], 1.0)
 
-gatpoly_block = (grown(shapes(*ACTIV) + shapes(*GATPOLY) + shapes(*CONTACT) + shapes(*PSD)
-                       + shapes(*NSD_BLOCK) + shapes(*SALICIDE), 1.1)
-                 + grown(shapes(*TRANSISTOR), 1.1) + grown(nwell, 1.1) - nwell.sized(-um(1.1)))
+gatpoly_block = (grown(shapes(*ACTIV, top_only=True) + shapes(*GATPOLY, top_only=True)
+                       + shapes(*CONTACT, top_only=True) + shapes(*PSD, top_only=True)
+                       + shapes(*NSD_BLOCK, top_only=True) + shapes(*SALICIDE, top_only=True), 1.1)
+                 + grown(shapes(*TRANSISTOR, top_only=True), 1.1) + grown(nwell, 1.1) - nwell.sized(-um(1.1)))
 fill("GatPoly", GATPOLY[0], front - gatpoly_block, FRONT_PASSES["GatPoly"], 0.8)
 
 # ---------------------------------------------------------------- metals

@@ -152,4 +152,29 @@ connect_by_abutment
 set bondpad_y [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset "5.0 $bondpad_y"
 
+# Each signal port takes its bond pad's outline on TopMetal2. The bond pad
+# carries the pin on every layer from Metal2 up, so the port is drawn on
+# Metal5, the top signal layer, and no signal net is declared above it.
+# Supply ports stay on TopMetal2 with the grid.
+set block        [ord::get_db_block]
+set port_layer   [[ord::get_db_tech] findLayer Metal5]
+set moved_ports  0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $port_layer {*}$corners
+      incr moved_ports
+    }
+  }
+}
+utl::info FLW 951 "$moved_ports port shapes on Metal5"
+
 remove_io_rows

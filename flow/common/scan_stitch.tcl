@@ -126,7 +126,10 @@ dict for {clock members} $domains {
   }
   lappend domain_order [list $clock $weight]
 }
-set domain_order [lsort -index 1 -integer -decreasing [lsort -index 0 $domain_order]]
+# The largest domain (clk) goes last, so that the last chain ends on one of
+# its registers: a scan output read in another domain would be a crossing.
+set domain_order [lsort -index 1 -integer -increasing [lsort -index 0 $domain_order]]
+set sync_first   [setting SCAN_SYNC_FIRST {}]
 
 set ordered {}
 foreach entry $domain_order {
@@ -144,9 +147,15 @@ foreach entry $domain_order {
     set along [expr {$index % 2 ? -[lindex $member 5] : [lindex $member 5]}]
     lappend keyed [list $index $along $member]
   }
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  set walk [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+
+  # A domain ends on a lockup latch or on a chain's end, and the first stage
+  # of a synchronizer may feed nothing but its second stage.
+  set index [expr {[llength $walk] - 1}]
+  while {$index > 0 && [matches_any [lindex $walk $index 0] $sync_first]} {
+    incr index -1
   }
+  lappend ordered {*}[lreplace $walk $index $index] [lindex $walk $index]
 }
 
 # ---------------------------------------------------------------- chains
@@ -159,7 +168,6 @@ foreach entry $domain_order {
 # in the middle of their windows.
 set scan_ins  $::env(SCAN_IN)
 set scan_outs $::env(SCAN_OUT)
-set sync_first [setting SCAN_SYNC_FIRST {}]
 
 set total 0
 foreach element $ordered {
@@ -235,7 +243,7 @@ foreach chain $chains scan_in $scan_ins scan_out $scan_outs {
         $cell setLocation {*}$location
         $cell setPlacementStatus PLACED
       }
-      set previous [terminal_net $block [$latch findITerm Q] scan_lockup_$latches]
+      set previous [terminal_net $block [$latch findITerm Q] scan_lockup_q_$latches]
       incr latches
     }
 
