@@ -344,8 +344,11 @@ module mobara_decision #(
   logic [1:0] evict;
 
   assign evict             = lane_evict[probe_bank] & {2{lane_cycle && lane_valid[probe_bank]}};
-  assign replace_check     = stage[3] && !probe_rescan && probe_link && own_ptr_valid[probe_bank];
-  assign replace_ring_slot = own_ptr[probe_bank];
+  // probe_bank never exceeds 5, but a read past the six banks would leave
+  // the replaced slot undefined, and synthesis free to pick any value.
+  assign replace_check     = stage[3] && !probe_rescan && probe_link && probe_bank <= 3'd5
+                             && own_ptr_valid[probe_bank];
+  assign replace_ring_slot = (probe_bank <= 3'd5) ? own_ptr[probe_bank] : 3'd0;
   assign replace_capture   = !probe_rescan && probe_link && (|evict);
   assign replace_labeled   = evict[1] ? lane_labeled[probe_bank][1] : lane_labeled[probe_bank][0];
   assign replace_label     = evict[1] ? lane_slot[probe_bank][9:5] : lane_slot[probe_bank][4:0];
