@@ -79,7 +79,8 @@ SIGNOFF_THREADS ?= 8
 OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan-slice-fault \
                    check-scan-chip check-scan-chip-fault check-reset-x check-reset-x-fault \
                    check-bist-fault check-bist-fault-fault check-exceptions-fault \
-                   check-routed-floorplan
+                   check-routed-floorplan check-flat-timing check-flat-timing-fault \
+                   check-board-timing check-board-timing-fault check-em check-em-fault
 
 .PHONY: signoff handoff check-routed-floorplan
 
@@ -163,3 +164,98 @@ check-capture-fault: $(SLICE_OUT)/mobara_slice.v
 	status=0; python3 scripts/check_capture.py --netlist $(CAPTURE_OUT)/buffered.v \
 	  --liberty $(CAPTURE_LIBERTY) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "capture check ended with status $$status on a buffered read data net"; exit 1; fi
+
+# ============================================================================
+# Flat timing, board timing and electromigration
+# ============================================================================
+# Each check passes or fails by its exit status. Each fault target runs the
+# check on a bad input and fails unless the check does.
+
+STA         ?= sta
+CHIP_OUT    := $(BUILD)/chip/final
+CHECKS_OUT  := $(BUILD)/checks
+TIMING_IN   := $(CHIP_OUT)/mobara_chip.v $(SLICE_OUT)/mobara_slice.v
+
+# Both timing checks read the sign-off run's extraction of each level, max
+# RC at the slow corner and min RC at the fast one. The flow's own SPEF puts
+# 1.5 to 1.9 pF on each bond pad's port net, about ten times what the pad's
+# plates can hold, which would move every port by about 2 ns.
+SIGNOFF_RUNS := $(BUILD)/signoff
+EXTRACTED    := $(CHECKS_OUT)/extracted
+SPEF_SETTINGS = FLAT_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef \
+                FLAT_SLICE_SPEF=$(EXTRACTED)/mobara_slice_CORNER.spef \
+                BOARD_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef \
+                BOARD_SLICE_SPEF=$(EXTRACTED)/mobara_slice_CORNER.spef
+
+.PHONY: extracted
+extracted:
+	mkdir -p $(EXTRACTED)
+	for level in mobara_chip mobara_slice; do \
+	  ln -sfn $(abspath $(SIGNOFF_RUNS))/$$level/parasitics/slow_1p08V_125C.spef $(EXTRACTED)/$${level}_slow.spef; \
+	  ln -sfn $(abspath $(SIGNOFF_RUNS))/$$level/parasitics/fast_1p32V_m40C.spef $(EXTRACTED)/$${level}_fast.spef; \
+	  test -s $(EXTRACTED)/$${level}_slow.spef && test -s $(EXTRACTED)/$${level}_fast.spef \
+	    || { echo "no extraction of $$level: run the sign-off command on it first"; exit 1; }; \
+	done
+TECH_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+IO_LEFS     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+STD_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEFS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+EM_THREADS  ?= 4
+
+.PHONY: check-flat-timing check-flat-timing-fault check-board-timing check-board-timing-fault \
+        check-em check-em-fault
+
+# Both levels as one netlist, every mode at the slow and fast corners
+check-flat-timing: $(TIMING_IN) extracted
+	$(SPEF_SETTINGS) FLAT_OUT=$(CHECKS_OUT)/flat_timing $(STA) -no_splash -exit scripts/flat_timing.tcl
+
+# The same check must fail on constraints with the core clock at 5.0 ns.
+check-flat-timing-fault: $(TIMING_IN) extracted
+	rm -rf $(CHECKS_OUT)/fast_clock && mkdir -p $(CHECKS_OUT)/fast_clock/constraints
+	cp constraints/mobara_chip_*.sdc $(CHECKS_OUT)/fast_clock/constraints/
+	sed -i 's/^set clk_period 7.5$$/set clk_period 5.0/' $(CHECKS_OUT)/fast_clock/constraints/mobara_chip_flow.sdc
+	grep -q '^set clk_period 5.0$$' $(CHECKS_OUT)/fast_clock/constraints/mobara_chip_flow.sdc
+	status=0; $(SPEF_SETTINGS) FLAT_OUT=$(CHECKS_OUT)/fast_clock FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_CONSTRAINTS=$(CHECKS_OUT)/fast_clock/constraints \
+	  $(STA) -no_splash -exit scripts/flat_timing.tcl || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "flat timing ended with status $$status at a 5.0 ns clock"; exit 1; fi
+
+# Transmit, receive and SPI windows at the pins
+check-board-timing: $(TIMING_IN) extracted
+	$(SPEF_SETTINGS) BOARD_OUT=$(CHECKS_OUT)/board_timing $(STA) -no_splash -exit scripts/board_timing.tcl
+
+# The same check must fail when the transmit outputs drive 40 pF in place of 10 pF.
+check-board-timing-fault: $(TIMING_IN) extracted
+	rm -rf $(CHECKS_OUT)/heavy_load && mkdir -p $(CHECKS_OUT)/heavy_load/constraints
+	cp constraints/mobara_chip_*.sdc $(CHECKS_OUT)/heavy_load/constraints/
+	printf 'set_load 40.0 [get_ports {tx_data* tx_valid tx_first}]\n' \
+	  >> $(CHECKS_OUT)/heavy_load/constraints/mobara_chip_func.sdc
+	status=0; $(SPEF_SETTINGS) BOARD_OUT=$(CHECKS_OUT)/heavy_load BOARD_CORNERS=slow \
+	  BOARD_CONSTRAINTS=$(CHECKS_OUT)/heavy_load/constraints \
+	  $(STA) -no_splash -exit scripts/board_timing.tcl || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "board timing ended with status $$status at 40 pF"; exit 1; fi
+
+# Supply currents of the static IR analysis of each level against the
+# technology's DC limits. The sign-off run's verdict is left to sign-off: it
+# empties its folder first, so the check fails on missing currents instead.
+check-em: $(SLICE_OUT)/mobara_slice.def $(CHIP_OUT)/mobara_chip.def
+	-$(SIGNOFF) run signoff/mobara_slice.toml --only ir -j $(EM_THREADS) --out $(CHECKS_OUT)/slice_ir
+	python3 scripts/check_em.py --ir $(CHECKS_OUT)/slice_ir/ir --def $(SLICE_OUT)/mobara_slice.def \
+	  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(SRAM_LEFS) $(STD_LEF))
+	-$(SIGNOFF) run signoff/mobara_chip.toml --only ir -j $(EM_THREADS) --out $(CHECKS_OUT)/chip_ir
+	python3 scripts/check_em.py --ir $(CHECKS_OUT)/chip_ir/ir --def $(CHIP_OUT)/mobara_chip.def \
+	  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(STD_LEF) $(IO_LEFS) $(BUILD)/slice/views/mobara_slice.lef)
+
+# The same check must fail, with status 1, on the slice's currents taken twenty times.
+check-em-fault: $(SLICE_OUT)/mobara_slice.def
+	test -s $(CHECKS_OUT)/slice_ir/ir/VDD.current.csv || $(MAKE) check-em
+	rm -rf $(CHECKS_OUT)/em_fault && mkdir -p $(CHECKS_OUT)/em_fault
+	for net in VDD VSS; do \
+	  awk -F, 'BEGIN { OFS = "," } NR > 1 { $$7 = sprintf("%.3e", $$7 * 20) } { print }' \
+	    $(CHECKS_OUT)/slice_ir/ir/$$net.current.csv > $(CHECKS_OUT)/em_fault/$$net.current.csv || exit 1; \
+	done
+	status=0; python3 scripts/check_em.py --ir $(CHECKS_OUT)/em_fault --def $(SLICE_OUT)/mobara_slice.def \
+	  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(SRAM_LEFS) $(STD_LEF)) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "EM check ended with status $$status at twenty times the current"; exit 1; fi
