@@ -86,6 +86,46 @@ foreach pad $transmit_pads {
 }
 utl::info FLW 933 "$delayed transmit delay cells, $held cells held on [llength $transmit_pads] transmit paths"
 
+# ---------------------------------------------------------------- clock fanout
+# Where the tree builder leaves a clock buffer driving more than the kit's
+# fanout limit of 8 (14 once, in the receive tree), its loads are split
+# between two copies of the buffer, so that every load stays one level
+# deeper and the branch stays balanced.
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq {} || [llength $loads] <= 8} {
+    continue
+  }
+  if {[llength $loads] > 16} {
+    utl::error FLW 935 "clock net [$net getName] drives [llength $loads] pins"
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    set master sg13g2_buf_8
+  }
+  set half   [expr {([llength $loads] + 1) / 2}]
+  foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] side {a b} {
+    set pins [lmap iterm $part {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set name clock_split_${split_nets}_$side
+    insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $name -net_name $name
+    [[lindex $part 0] getNet] setSigType CLOCK
+  }
+  incr split_nets
+}
+utl::info FLW 934 "$split_nets clock nets split for fanout"
+
 detailed_placement
 
 # ---------------------------------------------------------------- repair
