@@ -45,11 +45,10 @@ module mobara_burst_alarm (
   // ---------------------------------------------------------------------------
 
   // One stamp is aged per cycle, so a stamp leaves the window at most 16
-  // cycles after the close time passes it. A new stamp has age 0.
-  // The age is a modular tick difference read as signed, so a negative age
-  // counts as recent.
+  // cycles after the close time passes it. A new stamp has age 0, and no
+  // stamp is newer than the close time, so the age is unsigned.
   assign age        = close_time - stamp[check_pointer];
-  assign age_recent = age[15] || (age < cfg_burst_window);
+  assign age_recent = age < cfg_burst_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
