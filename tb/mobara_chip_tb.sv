@@ -261,6 +261,17 @@ module mobara_chip_tb;
       wait (beat_queue.size() == 0);
   endtask
 
+  // Four hits and three idle beats last 150 ns, the service time of four new hits, so
+  // a FIFO that holds a few hits keeps its level and the probes follow without a gap.
+  int paced_hits = 0;
+
+  task automatic send_paced(int wire_number, int tick, int charge);
+    send_hit(wire_number, tick, charge, 1'b1, 1'b0);
+    paced_hits++;
+    if (paced_hits % 4 == 0)
+      send_idle(3);
+  endtask
+
   // Background traffic for the runs that act while hits flow
   hit_t scenario[$];
   hit_t background_list[$];
@@ -413,14 +424,17 @@ module mobara_chip_tb;
   realtime spi_select_time = -1.0e9;
   bit      spi_bad_mode    = 1'b0;   // bad input: a frame that starts with sclk high
 
+  // Both checks skip time 0, where the starting values of the pins settle in any order.
   always @(negedge spi_cs_n) begin
-    spi_select_time = $realtime;
-    if (spi_sclk !== 1'b0)
-      report_error("spi_cs_n fell while spi_sclk was high");
+    if ($realtime > 0.0) begin
+      spi_select_time = $realtime;
+      if (spi_sclk !== 1'b0)
+        report_error("spi_cs_n fell while spi_sclk was high");
+    end
   end
 
   always @(spi_sclk) begin
-    if (spi_cs_n === 1'b0 && $realtime - spi_select_time < 10.0)
+    if ($realtime > 0.0 && spi_cs_n === 1'b0 && $realtime - spi_select_time < 10.0)
       report_error($sformatf("spi_sclk moved %0.1f ns after spi_cs_n fell", $realtime - spi_select_time));
   end
 
@@ -1029,6 +1043,75 @@ module mobara_chip_tb;
     sort_scenario();
     send_scenario();
     checkpoint("saturation and alias");
+
+    // Hits two wires off the center are promoted and only their rescans reach the hit
+    // one wire further out; the centers lie on banks 4 and 5, whose outer columns
+    // wrap around to slices 0 and 1.
+    configure(2, 5, 3);
+    clusterer_enable();
+    for (int g = 0; g < 3; g++) begin
+      int center;
+      int promoted;
+      center   = (g == 0) ? 52 : 155;
+      promoted = center + ((g == 1) ? 1 : 2);
+      base     = 8000 + 100 * g;
+      add(center + 3, base, 40);
+      add(promoted, base, 41);
+      add(promoted, base, 42);
+      add(center, base + 1, 43);
+      expect_record("reached by a rescan two wires out", make_record(166, 4, center, center + 3, base, 1));
+    end
+    send_scenario();
+    checkpoint("rescans at the outer columns");
+
+    // A core hit in ring slot 4, followed at once by a probe that decides nothing,
+    // must keep its label and core bit for the hit that joins it later.
+    configure(1, 10, 3);
+    clusterer_enable();
+    for (int s = 0; s < 6; s++) begin
+      int wire_number;
+      wire_number = 50 + 31 * s;
+      base        = 9000 + 300 * s;
+      for (int i = 0; i < 4; i++)
+        add(wire_number, base - 100 + 20 * i, 5);
+      add(wire_number + 1, base - 2, 10);
+      add(wire_number + 1, base - 1, 11);
+      add(wire_number + 1, base, 12);
+      add(wire_number, base, 13);
+      add(380 - s, base, 5);
+      add(wire_number - 1, base + 10, 14);
+      expect_record("joined to a hit in slot 4", make_record(60, 5, wire_number - 1, wire_number + 1, base - 2, 12));
+    end
+    send_scenario();
+    checkpoint("label of ring slot 4");
+
+    // An alias stays open while another cluster closes, and a later hit labeled
+    // through the alias joins its root. Two clusters that stay open put the alias
+    // in slot 4 and its root in slot 3.
+    configure(2, 5, 1);
+    clusterer_enable();
+    base = 12000;
+    add(200, base, 50);
+    add(201, base, 60);
+    add(250, base + 6, 7);
+    add(251, base + 6, 8);
+    add(330, base + 6, 9);
+    add(331, base + 6, 10);
+    expect_record("open beside an alias", make_record(15, 2, 250, 251, base + 6, 0));
+    expect_record("open beside an alias", make_record(19, 2, 330, 331, base + 6, 0));
+    add(10, base + 6, 1);
+    add(10, base + 7, 2);
+    add(14, base + 7, 3);
+    add(14, base + 8, 4);
+    add(12, base + 9, 5);
+    add(300, base + 11, 70);
+    expect_record("closed beside an alias", make_record(110, 2, 200, 201, base, 0));
+    send_scenario();
+    drain("alias kept open");
+    add(15, base + 12, 6);
+    expect_record("joined through an alias", make_record(21, 6, 10, 15, base + 6, 6));
+    send_scenario();
+    checkpoint("alias kept open");
   endtask
 
   // ==========================================================================
@@ -1165,6 +1248,60 @@ module mobara_chip_tb;
     spi_write(REG_RECORDS_SENT, 32'd0);
     records_total   = 0;
     counter_base[4] = 0;
+
+    // The new hit that replaces a promoted hit is alone in time, so both orders give
+    // one record. First the replaced hit is labeled by the core hit that promoted it,
+    // then it is promoted by a hit that is not core and starts the cluster in its rescan.
+    configure(1, 10, 8);
+    clusterer_enable();
+    for (int g = 0; g < 3; g++) begin
+      base = 1000 + 100 * g;
+      for (int i = 0; i < 8; i++)
+        add(100 + 100 * g, base + i, 100 + i);
+      add(101 + 100 * g, base + 8, 200);
+      add(100 + 100 * g, base + 19, 900 + g);
+      expect_record("labeled, then replaced", make_record(1028, 9, 100 + 100 * g, 101 + 100 * g, base, 8));
+    end
+
+    // the same in ring slot 6, whose rescan is followed at once by that of slot 7
+    for (int g = 0; g < 3; g++) begin
+      base = 3000 + 100 * g;
+      for (int i = 0; i < 6; i++)
+        add(120 + 100 * g, base - 40 + i, 5);
+      for (int i = 0; i < 8; i++)
+        add(120 + 100 * g, base + i, 100 + i);
+      add(121 + 100 * g, base + 8, 200);
+      add(120 + 100 * g, base + 19, 900 + g);
+      expect_record("labeled in slot 6, then replaced", make_record(1028, 9, 120 + 100 * g, 121 + 100 * g, base, 8));
+    end
+    send_scenario();
+    if (model.free_case_b != 6)
+      report_error($sformatf("bench: %0d promoted hits replaced before their rescans, 6 planned", model.free_case_b));
+    checkpoint("labeled hit replaced before its rescan", 1'b0);
+
+    // Odd groups start one new hit later, so the replaced hits are copied into
+    // both rescan entries that new hits take in turn.
+    configure(1, 10, 10);
+    clusterer_enable();
+    for (int g = 0; g < 4; g++) begin
+      int wire_number;
+      wire_number = 50 + 100 * ((g + 1) % 4);
+      base        = 2000 + 100 * g;
+      if (g % 2 == 1)
+        add(380, base - 50, 5);
+      add(wire_number - 1, base, 10);
+      add(wire_number - 1, base, 11);
+      add(wire_number, base, 300 + 50 * g);
+      for (int i = 1; i < 8; i++)
+        add(wire_number, base + i, 20 + i);
+      add(wire_number + 1, base + 10, 40);
+      add(wire_number, base + 21, 999);
+      expect_record("unlabeled, then replaced", make_record(529 + 50 * g, 11, wire_number - 1, wire_number + 1, base, 10));
+    end
+    send_scenario();
+    if (model.free_case_b != 4)
+      report_error($sformatf("bench: %0d promoted hits replaced before their rescans, 4 planned", model.free_case_b));
+    checkpoint("unlabeled hit replaced before its rescan", 1'b0);
 
     // short branches merging into a long track, then a cluster 200 wires away
     configure(1, 16, 3);
@@ -1676,6 +1813,8 @@ module mobara_chip_tb;
   // Run: scrub
   // ==========================================================================
   task automatic run_scrub();
+    int base;
+
     configure(1, 16, 3);
     clusterer_enable();
 
@@ -1698,6 +1837,40 @@ module mobara_chip_tb;
     if (model.records.size() != 0)
       report_error("bench: stale hits should form no cluster");
     checkpoint("stale hits");
+
+    // Hits written over stale ring slots of slice 0 while its scrubber walks the same
+    // words. A paced stream on wire 0 holds the scrubber at index 0 while the epoch
+    // moves on by two. Each index then gets six hits over stale slots 2 to 7, which hold
+    // the scrubber at word 0, a hit over slot 0, four hits elsewhere and a partner at
+    // the tick of slot 0. A scrub write of word 0 that is not dropped after the probe
+    // has written the word would clear the hit in slot 0 and lose its record.
+    configure(0, 0, 1);
+    clusterer_enable();
+    for (int index = 1; index <= 40; index++)
+      for (int slot = 0; slot < 10; slot++)
+        send_hit(6 * index, 1000 + 10 * index + slot, 10);
+    drain("stale slots");
+    paced_hits = 0;
+    for (int i = 0; i < 10; i++)
+      send_hit(0, 1500 + i, 5, 1'b1, 1'b0);
+    for (int i = 10; i < 300; i++)
+      send_paced(0, 1500 + i, 5);
+    send_paced(0, 10, 5);
+    send_paced(0, 5, 5);
+    for (int index = 1; index <= 40; index++) begin
+      base = 20 + 8 * index;
+      for (int slot = 2; slot < 8; slot++)
+        send_paced(6 * index, base + slot - 2, 7);
+      send_paced(6 * index, base + 6, 100 + index);
+      for (int other = 0; other < 4; other++)
+        send_paced(360 + 6 * other, base + 6, 5);
+      send_paced(6 * index, base + 6, 200);
+
+      // time of the rescan
+      send_idle(3);
+      expect_record("hit over a stale slot", make_record(300 + index, 2, 6 * index, 6 * index, base + 6, 0));
+    end
+    checkpoint("hits over stale slots");
   endtask
 
   // ==========================================================================
@@ -1923,18 +2096,25 @@ module mobara_chip_tb;
   // ==========================================================================
   real watchdog_ns;
 
+  // The reset pin and the select start released and fall 1 ns later. A
+  // simulator runs an asynchronous clear only on its falling edge, so a
+  // register whose clock is idle (spi_miso) would otherwise keep its power-up
+  // value where the clear was low from the first step.
   initial begin
-    rst_n     = 1'b0;
+    rst_n     = 1'b1;
     rx_valid  = 1'b0;
     rx_first  = 1'b0;
     rx_data   = 16'd0;
     xoff      = 1'b0;
     spi_sclk  = 1'b0;
-    spi_cs_n  = 1'b1;
+    spi_cs_n  = 1'b0;
     spi_mosi  = 1'b0;
     test_mode = 1'b0;
     scan_en   = 1'b0;
     scan_in   = 4'd0;
+    #1.0;
+    rst_n     = 1'b0;
+    spi_cs_n  = 1'b1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period));
     self_test = $test$plusargs("selftest");
