@@ -774,6 +774,13 @@ module mobara_chip_tb;
                              model.effective_burst_threshold()));
   endtask
 
+  // Alarm held low through a case
+  bit alarm_held_low = 1'b0;
+
+  always @(posedge alarm)
+    if (alarm_held_low && !self_test)
+      report_error("alarm rose while the burst count stays below the threshold");
+
   task automatic check_free_cases(string where, bit must_be_clean);
     void'(model.check_free_cases());
     note($sformatf("%s: free cases a %0d b %0d d %0d, most promotions in one probe %0d", where,
@@ -1768,6 +1775,39 @@ module mobara_chip_tb;
     int idle;
     int base;
     int seen;
+
+    // Burst alarm across an idle close. The first hit after the timer moves the
+    // close time on by more than 32,768 ticks, so the first stamp is out of the
+    // window and the count stays 1 of 2. An age read as signed would count it.
+    // Each record is closed by the timer, which then stays disarmed, because
+    // a firing that the model does not see would move the epochs apart.
+    idle = 1000;
+    configure(0, 4, 1, 0, 1024, 2, idle);
+    clusterer_enable();
+    alarm_held_low = 1'b1;
+    send_hit(40, 6000, 30);
+    send_hit(40, 6001, 31);
+    drain("first stamp");
+    #(2.5 * idle * clk_period);
+    model.idle_fire();
+    expect_record("closed by the idle timer", make_record(61, 2, 40, 40, 6000, 1));
+    check_records("first stamp");
+    check_alarm("first stamp");
+
+    send_hit(60, 6100, 40);
+    send_hit(60, 6101, 41);
+    drain("close time moved on");
+    check_alarm("close time moved on");
+    #(2.5 * idle * clk_period);
+    model.idle_fire();
+    expect_record("closed by the next idle timer", make_record(81, 2, 60, 60, 6100, 1));
+    check_records("second stamp");
+    check_alarm("second stamp");
+    if (model.alarm_count() != 1)
+      report_error($sformatf("bench: %0d recent stamps after the idle close, 1 worked out",
+                             model.alarm_count()));
+    checkpoint("burst alarm across an idle close");
+    alarm_held_low = 1'b0;
 
     // every slot open, closed by the idle timer while xoff holds the output
     idle = 3000;
