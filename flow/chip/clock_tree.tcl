@@ -29,7 +29,25 @@ if { [llength $local_nets] != 2 } {
 }
 
 repair_clock_inverters
+
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -repair_clock_nets -clk_nets $local_nets
+
+# The flow's tree step clones each clock inverter once for every load it
+# drives, which put up to 56 leaf inverters on one net of the receive tree.
+# The local trees' cells are held until the core tree is built.
+set ::local_tree_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend ::local_tree_cells $inst
+  }
+}
+utl::info FLW 923 "[llength $::local_tree_cells] cells in the local trees"
 
 # ---------------------------------------------------------------- core tree
 # The core tree runs from the clk pad up the spine. It takes the slices'

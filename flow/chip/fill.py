@@ -38,6 +38,11 @@ FRONT_PASSES = {
     "GatPoly": [(5.0, 3.0, 7.0, 7.0)],
 }
 METAL_PASSES = [(4.0, 4.0, 5.2, 5.2), (2.0, 2.0, 2.8, 2.8), (1.2, 1.2, 1.9, 1.9)]
+
+# Over the southern SRAMs, whose arrays take no metal fill, two 800 um
+# windows read 24.1% and 24.8% of Metal2 against the 25% minimum (M2Fil.h),
+# so Metal2 tiles are packed closer.
+METAL2_PASSES = [(4.0, 4.0, 4.6, 4.6), (2.0, 2.0, 2.6, 2.6), (1.2, 1.2, 1.8, 1.8)]
 TOP_PASSES   = [(8.0, 8.0, 12.0, 12.0), (5.0, 5.0, 8.0, 8.0)]
 
 METAL_SPACE = 0.42
@@ -188,7 +193,13 @@ for name, number in METALS.items():
     area = inside - common - no_metal - grown(own, spacing) - shapes(number, 23)
     if number in (8, 10, 30, 50):
         area -= memory
-    fill(name, number, area, TOP_PASSES if top_metal else METAL_PASSES, spacing)
+    if top_metal:
+        passes = TOP_PASSES
+    elif name == "Metal2":
+        passes = METAL2_PASSES
+    else:
+        passes = METAL_PASSES
+    fill(name, number, area, passes, spacing)
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

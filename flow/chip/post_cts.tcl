@@ -4,6 +4,10 @@
 
 set block [ord::get_db_block]
 
+foreach inst $::local_tree_cells {
+  $inst setDoNotTouch 0
+}
+
 # ---------------------------------------------------------------- transmit paths
 # Each transmit pad is traced back from its core-side pin, through the
 # buffers and inverters that stand between, to the register that drives it.
