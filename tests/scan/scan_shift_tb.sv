@@ -134,11 +134,14 @@ module scan_shift_tb;
   // +chains=N     chains driven from scan_in[N-1:0]
   // +flops=F      scan flip-flops in the netlist, which the chains must hold together
   // +extra=E      bits that pass the whole chain, beyond its length
+  // +falling=H    falling-edge flip-flops among them, each of which shifts in
+  //               the same clock cycle as the rising-edge one after it
   // +lengthI=L    optional exact length of chain I
 
   int chains = 1;
   int flops  = 0;
   int extra  = 100;
+  int falling = 0;
   int seed   = 1;
   int cycles;
   int expected [MAX_CHAINS];
@@ -181,6 +184,7 @@ module scan_shift_tb;
     void'($value$plusargs("chains=%d", chains));
     void'($value$plusargs("flops=%d", flops));
     void'($value$plusargs("extra=%d", extra));
+    void'($value$plusargs("falling=%d", falling));
     void'($value$plusargs("seed=%d", seed));
     for (int chain = 0; chain < MAX_CHAINS; chain++) begin
       expected[chain] = 0;
@@ -239,9 +243,10 @@ module scan_shift_tb;
       end
     end
 
-    $display("scan: %0d flip-flops shifted in %0d chains, %0d in the netlist", total, chains, flops);
-    if (total != flops) begin
-      $error("scan: the chains hold %0d flip-flops, the netlist %0d", total, flops);
+    $display("scan: %0d cycles of delay in %0d chains, for %0d flip-flops in the netlist, %0d on the falling edge",
+             total, chains, flops, falling);
+    if (total + falling != flops) begin
+      $error("scan: the chains hold %0d flip-flops, the netlist %0d", total + falling, flops);
       failures++;
     end
 
