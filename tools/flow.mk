@@ -260,9 +260,13 @@ expect_bench_fail = $(2) || true; \
 # flops + 100 bits long, so each chain passes at least 100 bits through.
 scan_flops = $$(( $$(grep -cE '^ *sg13g2_sdf' $(1)) + $(if $(2),$$(grep -cE '^ *mobara_slice ' $(2)) * $$(grep -cE '^ *sg13g2_sdf' $(SLICE_FINAL)),0) ))
 
-# $(1) log, $(2) netlists, $(3) chains, $(4) total scan flip-flops, $(5) defines
+# Falling-edge flip-flops keep the synthesis names of their kind.
+falling_flops = $$(( $$(grep -E '^ *sg13g2_sdf' $(1) | grep -cE '_DFFE?_N' || true) + $(if $(2),$$(grep -cE '^ *mobara_slice ' $(2)) * $$(grep -E '^ *sg13g2_sdf' $(SLICE_FINAL) | grep -cE '_DFFE?_N' || true),0) ))
+
+# $(1) log, $(2) netlists, $(3) chains, $(4) total scan flip-flops, $(5) defines,
+# $(6) falling-edge flip-flops
 scan_sim = $(call check_sim,$(1),scan_shift_tb,tests/scan/scan_shift_tb.sv $(2) -nospecify $(5) \
-  +chains=$(3) +flops=$(4) +extra=100)
+  +chains=$(3) +flops=$(4) +falling=$(or $(6),0) +extra=100)
 
 check-scan-slice: $(SLICE_FINAL)
 	mkdir -p $(CHECKS_DIR)/scan
@@ -280,7 +284,7 @@ check-scan-slice-fault: $(SLICE_FINAL)
 check-scan-chip:
 	test -f $(CHIP_FINAL) || { echo "no $(CHIP_FINAL): run make chip-final first"; exit 1; }
 	mkdir -p $(CHECKS_DIR)/scan
-	$(call scan_sim,$(CHECKS_DIR)/scan/chip.log,$(CHIP_FINAL) $(SLICE_FINAL),4,$(call scan_flops,$(CHIP_FINAL),$(CHIP_FINAL)),-DSCAN_CHIP) \
+	$(call scan_sim,$(CHECKS_DIR)/scan/chip.log,$(CHIP_FINAL) $(SLICE_FINAL),4,$(call scan_flops,$(CHIP_FINAL),$(CHIP_FINAL)),-DSCAN_CHIP,$(call falling_flops,$(CHIP_FINAL),$(CHIP_FINAL))) \
 	  || { tail -20 $(CHECKS_DIR)/scan/chip.log; exit 1; }
 	grep -E '^(scan:|BENCH)' $(CHECKS_DIR)/scan/chip.log
 
@@ -289,7 +293,7 @@ check-scan-chip-fault:
 	mkdir -p $(CHECKS_DIR)/scan
 	python3 $(PROJECT_DIR)/scripts/plant_fault.py scan-swap $(CHIP_FINAL) $(CHECKS_DIR)/scan/chip_swapped.v --scan-in 'scan_in[0]'
 	$(call expect_bench_fail,$(CHECKS_DIR)/scan/chip_fault.log, \
-	  $(call scan_sim,$(CHECKS_DIR)/scan/chip_fault.log,$(CHECKS_DIR)/scan/chip_swapped.v $(SLICE_FINAL),4,$(call scan_flops,$(CHIP_FINAL),$(CHIP_FINAL)),-DSCAN_CHIP))
+	  $(call scan_sim,$(CHECKS_DIR)/scan/chip_fault.log,$(CHECKS_DIR)/scan/chip_swapped.v $(SLICE_FINAL),4,$(call scan_flops,$(CHIP_FINAL),$(CHIP_FINAL)),-DSCAN_CHIP,$(call falling_flops,$(CHIP_FINAL),$(CHIP_FINAL))))
 	grep -E '^(scan:|BENCH)|ERROR' $(CHECKS_DIR)/scan/chip_fault.log
 
 # ---------------------------------------------------------------- reset
