@@ -31,7 +31,7 @@ help:
 # floorplan and scan targets.
 
 CI_OUT       := $(BUILD)/ci
-CI_CHECKS    ?= lock,design,bench
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
 CI_THREADS   ?= 8
 KIT_LEFS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
