@@ -98,14 +98,15 @@ proc read_flat_design {corner chip_dir slice_dir chip_spef slice_spef sdc spef_l
   }
   log_end
 
-  # The netlists leave out antenna diodes and bond pads, which the
-  # parasitics name. Any other name that the reader cannot find fails.
+  # The netlists leave out antenna diodes (the router's and those at the
+  # slices' edges) and bond pads, which the parasitics name. Any other name
+  # that the reader cannot find fails.
   set physical 0
   set missing {}
   set channel [open $spef_log]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^Warning 16(48|50): .* (instance|net) (\S+) not found} $line -> code kind name]} {
-      if {[regexp {^(ANTENNA_|IO_BOND_)} $name]} {
+      if {[regexp {^(ANTENNA_|IO_BOND_|slice_antenna_)} $name]} {
         incr physical
       } else {
         lappend missing $name

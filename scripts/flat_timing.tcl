@@ -108,7 +108,9 @@ if {$width_misses > 0} { fail "$width_misses pulse width or period misses" }
 
 # ---------------------------------------------------------------- annotation
 # A driver without parasitics counts only when its net has a load: the state
-# macros' unused port B outputs and spare tie cells drive nothing.
+# macros' unused port B outputs and spare tie cells drive nothing. The port
+# nets between a bond pad and its pad cell are the pins themselves, where the
+# budgets are set, and the sign-off extraction gives them none.
 set text [timer_text {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $text -> count] \
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
@@ -117,11 +119,21 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> count] \
 } else {
   set unannotated {}
   set unloaded 0
+  set port_nets 0
   foreach line [split $text "\n"] {
     if {![regexp {^ (\S+)$} $line -> name]} {
       continue
     }
+    if {[get_ports -quiet $name] ne ""} {
+      incr port_nets
+      continue
+    }
     set pin [get_pins -quiet $name]
+    if {$pin ne "" && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [get_property $pin lib_pin_name] eq "pad"} {
+      incr port_nets
+      continue
+    }
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
     } else {
@@ -187,7 +199,7 @@ set channel [open $report w]
 puts $channel "flat timing, mode $mode, corner $corner"
 puts $channel "$physical parasitics entries on antenna diodes and bond pads, which the netlist leaves out"
 if {$unannotated ne "nan"} {
-  puts $channel "$unloaded unannotated drivers without loads"
+  puts $channel "$unloaded unannotated drivers without loads, $port_nets on port nets"
 }
 puts $channel ""
 puts $channel "$bounded endpoints bounded by set_max_delay alone"
