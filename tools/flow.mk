@@ -54,7 +54,7 @@ $(1)_SDC     ?= $(PROJECT_DIR)/constraints/$(2)_flow.sdc
 $(1)_RTL      = $$(addprefix $(PROJECT_DIR)/,$$(call design_field,$$($(1)_JSON),files))
 $(1)_NETLIST := $(BUILD_DIR)/$(1)/synth/$(2).v
 $(1)_FINAL_KINDS ?= def gds v spef sdc
-$(1)_SCRIPTS  = $$(wildcard $(PROJECT_DIR)/flow/$(1)/*) \
+$(1)_SCRIPTS  = $$(filter-out %/fill.py,$$(wildcard $(PROJECT_DIR)/flow/$(1)/*)) \
                 $$(addprefix $(PROJECT_DIR)/flow/common/,scan_replace.tcl scan_stitch.tcl post_cts.tcl tracks.tcl)
 
 $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
