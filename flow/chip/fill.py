@@ -39,10 +39,11 @@ FRONT_PASSES = {
 }
 METAL_PASSES = [(4.0, 4.0, 5.2, 5.2), (2.0, 2.0, 2.8, 2.8), (1.2, 1.2, 1.9, 1.9)]
 
-# Over the southern SRAMs, whose arrays take no metal fill, two 800 um
-# windows read 24.1% and 24.8% of Metal2 against the 25% minimum (M2Fil.h),
-# so Metal2 tiles are packed closer.
-METAL2_PASSES = [(4.0, 4.0, 4.6, 4.6), (2.0, 2.0, 2.6, 2.6), (1.2, 1.2, 1.8, 1.8)]
+# Over the southern SRAMs, whose arrays take no metal fill, 800 um windows
+# read 24.1% to 24.9% of Metal2 against the 25% minimum (M2Fil.h). Metal2
+# tiles stand 0.5 um apart, down to the 1 um minimum width (M2Fil.a1),
+# since the gaps between the routes take small tiles best.
+METAL2_PASSES = [(4.0, 4.0, 4.5, 4.5), (2.0, 2.0, 2.5, 2.5), (1.4, 1.4, 1.9, 1.9), (1.0, 1.0, 1.5, 1.5)]
 TOP_PASSES   = [(8.0, 8.0, 12.0, 12.0), (5.0, 5.0, 8.0, 8.0)]
 
 METAL_SPACE = 0.42
@@ -139,7 +140,7 @@ def fill_cell(name, number, width, height):
     return cell.cell_index()
 
 
-def fill(label, number, area, passes, spacing):
+def fill(label, number, area, passes, spacing, origin=(0.0, 0.0)):
     placed_area = 0.0
     remaining = area
     for step, (width, height, pitch_x, pitch_y) in enumerate(passes):
@@ -148,7 +149,8 @@ def fill(label, number, area, passes, spacing):
         before = top.child_instances()
         top.fill_region(remaining, index, pya.Box(0, 0, um(width), um(height)),
                         pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)),
-                        pya.Point(0, 0), left, pya.Vector(um(spacing), um(spacing)), None)
+                        pya.Point(um(origin[0]), um(origin[1])), left,
+                        pya.Vector(um(spacing), um(spacing)), None)
         count = 0
         for instance in top.each_inst():
             if instance.cell_index == index:
@@ -179,20 +181,29 @@ gatpoly_block = (grown(shapes(*ACTIV, top_only=True) + shapes(*GATPOLY, top_only
                        + shapes(*CONTACT, top_only=True) + shapes(*PSD, top_only=True)
                        + shapes(*NSD_BLOCK, top_only=True) + shapes(*SALICIDE, top_only=True), 1.1)
                  + grown(shapes(*TRANSISTOR, top_only=True), 1.1) + grown(nwell, 1.1) - nwell.sized(-um(1.1)))
-fill("GatPoly", GATPOLY[0], front - gatpoly_block, FRONT_PASSES["GatPoly"], 0.8)
+# The GatPoly grid is offset from the Activ grid, so that each dummy gate
+# overhangs its Activ tile by 0.2 um at both ends (GFil.j asks for 0.18) and
+# sits in the middle of the tile's height.
+fill("GatPoly", GATPOLY[0], front - gatpoly_block, FRONT_PASSES["GatPoly"], 0.8, origin=(-0.2, 0.9))
 
 # ---------------------------------------------------------------- metals
 # Each metal keeps 0.42 um from its own shapes and pins (3 um on the top
-# metals) and 1 um from transistor markers. Metal1 to Metal4 stay off the
-# memory arrays, which are drawn dense already.
+# metals) and 1 um from transistor markers. Metal1, Metal3 and Metal4 stay
+# 1 um off the memory arrays, whose own shapes reach their edges: without
+# that margin the fill stood closer than 0.42 um to them (MxFil.c). Metal2
+# fills the arrays' gaps too, clear of their own Metal2, since two windows
+# over the southern SRAMs fell short of the 25% minimum.
 no_metal = shapes(*NO_METAL) + grown(shapes(*TRANSISTOR), 1.0)
+memory_margin = grown(memory, 1.0)
 for name, number in METALS.items():
     top_metal = name.startswith("Top")
     spacing = TOP_SPACE if top_metal else METAL_SPACE
-    own = shapes(number, 0, skip_memory=True) + shapes(number, 2, skip_memory=True)
+    over_memory = number == 10
+    own = (shapes(number, 0, skip_memory=not over_memory)
+           + shapes(number, 2, skip_memory=not over_memory))
     area = inside - common - no_metal - grown(own, spacing) - shapes(number, 23)
-    if number in (8, 10, 30, 50):
-        area -= memory
+    if number in (8, 30, 50):
+        area -= memory_margin
     if top_metal:
         passes = TOP_PASSES
     elif name == "Metal2":
