@@ -177,10 +177,10 @@ reason = "in test mode the reset pin bypasses the synchronizers and clears every
 # ============================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_core.u_slice*/scan_in"]
+hold   = { scan_en = 0, "mobara_slice/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the scan flip-flops are swapped in and the chains stitched by the layout flow, through each slice's own segment"
+reason = "the scan flip-flops are swapped in and the chains stitched by the layout flow, through each slice's own segment, whose scan input is tied low until then"
 
 [[allow]]
 what   = "latch"
