@@ -9,3 +9,7 @@ chip_1,chip,place,-3.837,-81.138,0.168,0,,602406,e9a1f1e
 chip_2,chip,place,-3.917,-1011.010,0.170,,,614193,not committed
 chip_3,chip,place,0.094,0.000,,,,599839,not committed
 chip_4,chip,place,0.167,0.000,0.168,,,601174,a732ddb
+slice_4,slice,final,0.218,0.000,0.072,0,0,69219,1fc178c
+chip_5,chip,final,0.079,0.000,0.101,0,0,,7cb53f0
+chip_6,chip,final,,,,0,0,,1fc178c
+chip_7,chip,final,0.378,0.000,0.125,0,0,627634,1a18ba3

@@ -1,0 +1,117 @@
+===================================================================
+Chip run 7: frozen RTL to GDS, sign-off, flat and board timing
+===================================================================
+
+Run 7 is the layout of commit 1a18ba3: the frozen RTL (the decision's
+guarded reads and the unsigned alarm age), the local clock trees held
+through the core tree step, and the flow changes of run 6. The slice is
+that of slice run 4. Its GDS was then filled again with the fill script of
+commit b67fd90 (section 3).
+
+1. Layout
+=========
+
+=============================  ==========================
+Figure                         Run 7
+=============================  ==========================
+global route overflow          0 (tightest gcell 106%)
+router violations              0
+antenna violations (router)    0
+cells placed                   37,991
+cell area (top level)          627,634 um2
+utilization (specification)    53.7%
+scan chains                    2,248, 2,249, 2,249, 2,249
+lockup latches                 2
+clock nets over fanout 8       0
+=============================  ==========================
+
+The routed floorplan check (``make check-routed-floorplan``) passed every
+target: square die, utilization, slice orientation, an empty keep-out, 18
+pads a side on their sides, four chains within 10%, and no signal wire
+above Metal5.
+
+2. Sign-off
+===========
+
+The run of the sign-off command on this layout passed 24 checks. The
+figures below are its own.
+
+=============================  ==========================
+Figure                         Run 7
+=============================  ==========================
+setup slack, worst mode        +0.378 ns (func, bist, slow)
+hold slack, worst              +0.125 ns (fast)
+power (workload)               86.6 mW
+static IR drop                 0.84% (10.0 mV)
+LVS                            clean
+=============================  ==========================
+
+It failed equiv and rtl, which refused the slices' scan inputs among the
+inserted ports (commit 30e2de1 holds them low instead; both then passed,
+6 and 7 items), levels, which read a slice run that had an open row, and
+record, as the chip had no recorded run. The design rule check failed on
+the fill alone:
+
+::
+
+  fail rule/GFil.j: 22204 of 'Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18'
+  fail rule/M1Fil.c: 561 of '5.18. M1Fil.c : Min. Metal1:filler space to Metal1 is 0.42 um'
+  fail rule/M2Fil.c: 3193 of '5.18. M2Fil.c : Min. Metal2:filler space to Metal2 is 0.42 um'
+  fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ... [%]: 25.00'
+  fail rule/M3Fil.c: 1105 of '5.18. M3Fil.c : Min. Metal3:filler space to Metal3 is 0.42 um'
+  fail rule/M4Fil.c: 913 of '5.18. M4Fil.c : Min. Metal4:filler space to Metal4 is 0.42 um'
+
+The MxFil.c markers lie along the SRAMs' edges (for example y = 1827.76
+um, the top edge of a window macro), where the fill met the arrays' own
+metal: the arrays' outlines had been cut out of the fill with no margin.
+The GFil.j markers are the dummy gates, which started on their Activ
+tiles' left edge. The Metal2 window is over the southern SRAMs.
+
+3. Fill again
+=============
+
+The fill now keeps 1 um off the arrays' outlines on Metal1, Metal3 and
+Metal4, fills Metal2 in the arrays' gaps clear of their own Metal2, offsets
+the GatPoly grid by 0.2 um so that each dummy gate overhangs its Activ tile
+at both ends, and packs Metal2 tiles 0.5 um apart down to the 1 um minimum.
+Metal2 in the sparsest 800 um windows, read from each filled GDS:
+
+==================  ===========  ===========  ===========
+Window (um)         run 7        larger tiles  final
+==================  ===========  ===========  ===========
+x 1200, y 400       24.83%       24.67%       27.07%
+x 800, y 800        25.59%       25.12%       26.78%
+x 800, y 400        25.47%       25.52%       27.64%
+==================  ===========  ===========  ===========
+
+The sign-off run on the filled GDS is given in section 5.
+
+4. Own checks
+=============
+
+==========================  ====================================================
+Check                       Result on run 7
+==========================  ====================================================
+scan flush, chip            4 chains, 8,994 cycles for 8,995 flip-flops, one on
+                            the falling edge: pass; with two scan inputs
+                            exchanged, 749 flip-flops cut off: fail
+scan flush, slice           587 of 587: pass; fault: fail
+SRAM read data              every A_DOUT pin drives one flip-flop's D pin: pass
+four-state after reset      137 controls known: pass; fault: fail
+memory test                 all 12 macros pass; a stuck bit shows as slice 3's
+                            state bank alone
+flat timing                 setup -0.029 ns (func, bist, slow), hold +0.047 ns
+board timing                transmit margin 0.346 ns (slow), 0.575 ns (fast);
+                            receive 1.011 ns; SPI over 6.8 ns: pass
+electromigration            worst 0.246 of the limit (chip Metal1): pass
+==========================  ====================================================
+
+The flat timing miss is inside the slices, from the window macro's capture
+registers through the lane compare to ``lane_core[1]``, where the slice
+alone reads +0.218 ns; its common clock path runs through the chip's tree,
+and the slice's own margin does not cover the difference. It is left open.
+
+5. Sign-off on the filled GDS
+=============================
+
+See the README's status, which gives the verdict of the recorded run.
