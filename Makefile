@@ -109,6 +109,10 @@ handoff: slice-views chip-views chip-gds
 	  $(HANDOFF)/mobara_chip/
 	cp constraints/mobara_slice_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_slice/
 	cp constraints/mobara_chip_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_chip/
+	mkdir -p $(HANDOFF)/logs
+	for log in scan/chip.log scan/slice.log bist/kit.log bist/faulty.log board_timing/slow.rpt board_timing/fast.rpt; do \
+	  test -f $(BUILD)/checks/$$log && cp $(BUILD)/checks/$$log $(HANDOFF)/logs/$$(echo $$log | tr / _) \
+	    || echo "no $(BUILD)/checks/$$log: run make signoff first"; done
 	ls -l $(HANDOFF)/*
 
 # ============================================================================

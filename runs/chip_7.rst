@@ -106,6 +106,33 @@ board timing                transmit margin 0.346 ns (slow), 0.575 ns (fast);
 electromigration            worst 0.246 of the limit (chip Metal1): pass
 ==========================  ====================================================
 
+The scan flush of the routed chip (``make check-scan-chip``) and the
+memory test over SPI, with the kit's models and with one stuck bit planted
+in slice 3's state macro (``make check-bist-fault``), printed:
+
+::
+
+  scan: chain 0 from scan_in[0] to scan_out[0], delay 2247 cycles, 6848 bits compared
+  scan: chain 1 from scan_in[1] to scan_out[1], delay 2249 cycles, 6846 bits compared
+  scan: chain 2 from scan_in[2] to scan_out[2], delay 2249 cycles, 6846 bits compared
+  scan: chain 3 from scan_in[3] to scan_out[3], delay 2249 cycles, 6846 bits compared
+  scan: 8994 cycles of delay in 4 chains, for 8995 flip-flops in the netlist, 1 on the falling edge
+  BENCH PASS
+
+  bist: BIST_RESULT 0x00000000, expected 0x00000000
+  bist: slice 0 window bank pass, state bank pass
+  ...
+  bist: slice 5 window bank pass, state bank pass
+  BENCH PASS
+
+  faulty_ram: bist_fault_tb.dut.u_core.u_slice3.u_state.u_macro word 37 bit 5 stuck at 1
+  bist: BIST_RESULT 0x00000200, expected 0x00000200
+  bist: slice 3 window bank pass, state bank FAIL
+  BENCH PASS
+
+The memory test runs on the RTL with the kit's SRAM models, not on the
+routed netlist.
+
 The flat timing miss is inside the slices, from the window macro's capture
 registers through the lane compare to ``lane_core[1]``, where the slice
 alone reads +0.218 ns; its common clock path runs through the chip's tree,
