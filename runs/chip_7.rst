@@ -141,4 +141,21 @@ and the slice's own margin does not cover the difference. It is left open.
 5. Sign-off on the filled GDS
 =============================
 
-See the README's status, which gives the verdict of the recorded run.
+The recorded run on the GDS filled again (fill of commit b67fd90, the
+layout otherwise unchanged) and with the slices' scan inputs held low in
+the equivalence checks passed the design rule check and every other check
+but the chip's mutants, which stand open:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2594 s
+  PASS  lvs          23 of 23 items passed, 1194 s
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed, 721 s
+  OPEN  mutants      1 of 2 items passed, 784 s
+  SIGNOFF OPEN mobara_chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Its figures are in runs/signoff.csv. The minimum-area markers of the
+design rule decks (M2.d to M5.d, 373) lie on the slices' own routing,
+which the check takes from the slice's passed run and does not judge
+again.

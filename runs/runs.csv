@@ -12,4 +12,4 @@ chip_4,chip,place,0.167,0.000,0.168,,,601174,a732ddb
 slice_4,slice,final,0.218,0.000,0.072,0,0,69219,1fc178c
 chip_5,chip,final,0.079,0.000,0.101,0,0,,7cb53f0
 chip_6,chip,final,,,,0,0,,1fc178c
-chip_7,chip,final,0.378,0.000,0.125,0,0,627634,1a18ba3
+chip_7,chip,final,0.378,0.000,0.125,0,0,627634,b67fd90

@@ -1,4 +1,20 @@
 name,figure,value
+mobara_chip,bench_cycles_per_hit,5
+mobara_chip,cell_area_um2,627634
+mobara_chip,core_area_um2,4.06172e+06
+mobara_chip,die_area_um2,7.38209e+06
+mobara_chip,die_aspect,1
+mobara_chip,excepted_endpoints,2081
+mobara_chip,exceptions,25
+mobara_chip,hold_slack_ns,0.12526
+mobara_chip,max_delays_ns,7.5
+mobara_chip,multicycles,2
+mobara_chip,period_ns,7.5
+mobara_chip,power_mw,86.5838
+mobara_chip,setup_slack_ns,0.378417
+mobara_chip,synth_cells,31549
+mobara_chip,timed_endpoints,37182
+mobara_chip,wire_length_um,2.1713e+06
 mobara_slice,bench_cycles_per_hit,5
 mobara_slice,cell_area_um2,69219.4
 mobara_slice,core_area_um2,204686
