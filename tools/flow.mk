@@ -145,13 +145,13 @@ $$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb $(PROJECT_DIR)/constraints/$(2)_v
 	cp $$(addprefix $$($(1)_RESULTS)/$(2),.lef _slow.lib _typ.lib _fast.lib) $$($(1)_BUILD)/views/
 
 # ---------------------------------------------------------------- equivalence
-# make slice-eqcheck NETLIST=build/slice/.../3_place.v
+# make slice-equiv NETLIST=build/slice/.../3_place.v
 # The scan output is taken off both sides, and scan enable is held low.
 $(1)_EQCHECK := $(BUILD_DIR)/$(1)/eqcheck
 
-.PHONY: $(1)-eqcheck
-$(1)-eqcheck: NETLIST ?= $$($(1)_NETLIST)
-$(1)-eqcheck: $$($(1)_NETLIST)
+.PHONY: $(1)-equiv
+$(1)-equiv: NETLIST ?= $$($(1)_NETLIST)
+$(1)-equiv: $$($(1)_NETLIST)
 	rm -rf $$($(1)_EQCHECK) && mkdir -p $$($(1)_EQCHECK)/in
 	cd $(PROJECT_DIR) && $(GATESYN) ref --top $(2) $$(foreach lib,$$(SLOW_LIBS),--lib $$(lib)) \
 	  --remove-port scan_out --findings $$($(1)_EQCHECK)/in/ref.found \
