@@ -47,7 +47,7 @@ ci-function:
 	$(SIGNOFF) run signoff/mobara_chip.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/chip_function
 
 ci-slice: slice-place $(slice_RESULTS)/3_place.v
-	$(MAKE) slice-eqcheck NETLIST=$(slice_RESULTS)/3_place.v
+	$(MAKE) slice-equiv NETLIST=$(slice_RESULTS)/3_place.v
 
 ci-early: slice-place chip-place $(slice_RESULTS)/3_place.def $(chip_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/mobara_slice.toml --early $(slice_RESULTS)/3_place.def -j $(CI_THREADS) --out $(CI_OUT)/slice_early
