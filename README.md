@@ -91,8 +91,9 @@ sign-off run of both placed levels, and the floorplan and scan check
 
 `make signoff` rebuilds every level from a clean checkout to GDS, with the
 chip's seal ring and fill (`make chip-gds`), runs the sign-off command at
-each level and then the project's own checks, each with a fault target
-that shows it failing on a bad input: the SRAM read-data check
+each level and then the project's own checks, each but the routed
+floorplan check with a fault target that shows it failing on a bad input
+(the floorplan check's own fault runs in CI on the placed slice): the SRAM read-data check
 (`check-capture`), the scan flush of each level, the four-state reset
 check, the memory test with a planted fault, the bench's timing-exception
 assertions, the routed floorplan check, flat timing across both levels,
