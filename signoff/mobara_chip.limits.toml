@@ -98,13 +98,3 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.0
 max = 1.0
-
-# Outline at RTL freeze: core 2016.00 x 2014.74 um for 53% utilization
-[[goal]]
-figure = "die_width_um"
-min = 2717.0
-max = 2717.0
-[[goal]]
-figure = "die_height_um"
-min = 2717.0
-max = 2717.0

@@ -186,3 +186,19 @@ reason = "the scan flip-flops are swapped in and the chains stitched by the layo
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, open while the launching clock is low"
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Fixed at RTL freeze from the measured area: core 2016.00 x 2014.74 um for
+# 53% utilization as the specification defines it, on a square die
+[[goal]]
+figure = "die_width_um"
+min = 2717.0
+max = 2717.0
+
+[[goal]]
+figure = "die_height_um"
+min = 2717.0
+max = 2717.0
