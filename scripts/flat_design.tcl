@@ -33,15 +33,19 @@ proc figure {text pattern name} {
 }
 
 # ---------------------------------------------------------------- kit views
-# The SRAMs have no -40 C view, so their fast corner is the -55 C one.
+# The cells are timed from the layout platform's copy of the kit's Liberty,
+# as layout and sign-off time them. The kit's own cell views are a later
+# revision whose delays differ. The SRAMs have no -40 C view, so their fast
+# corner is the -55 C one.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set liberty(slow) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
 set liberty(fast) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
