@@ -41,28 +41,41 @@ set_load 0.06 [all_outputs]
 # ============================================================================
 
 # Every time below counts from the clk edge at the registers, which the chip
-# tree balances between the spine and the slices. Registers of the spine and
-# of the memory test controller launch the command, test and scan inputs, and
-# about 1.0 ns of buffered wire follows their clock-to-output delay.
+# tree balances between the spine and the slices. Each input budget is the
+# latest arrival that flat timing of the routed chip (run 7, slow corner)
+# found at any slice's pin, plus about 0.3 ns, in steps of 0.1 ns.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ---------------------------------------------------------------- probe command
-set command_inputs [get_ports {cmd_* cfg_epoch* sweep_start}]
-set_input_delay {*}$outside -max 1.5 $command_inputs
-set_input_delay {*}$outside -min 0.1 $command_inputs
+# The tick and epoch come through the spine's tick extension, and the hit,
+# index and self fields through its rescan selection, after the command
+# registers.
+set_input_delay {*}$outside -max 5.5 [get_ports cmd_tick*]
+set_input_delay {*}$outside -min 0.1 [get_ports cmd_tick*]
+set_input_delay {*}$outside -max 4.6 [get_ports cmd_epoch*]
+set_input_delay {*}$outside -min 0.1 [get_ports cmd_epoch*]
+set_input_delay {*}$outside -max 3.8 [get_ports {cmd_hit* cmd_index* cmd_self_valid}]
+set_input_delay {*}$outside -min 0.1 [get_ports {cmd_hit* cmd_index* cmd_self_valid}]
+set_input_delay {*}$outside -max 3.0 [get_ports {cmd_own cmd_valid cmd_issue cmd_rescan cmd_self_slot*}]
+set_input_delay {*}$outside -min 0.1 [get_ports {cmd_own cmd_valid cmd_issue cmd_rescan cmd_self_slot*}]
+set_input_delay {*}$outside -max 2.2 [get_ports {sweep_start cfg_epoch*}]
+set_input_delay {*}$outside -min 0.1 [get_ports {sweep_start cfg_epoch*}]
 
 # ---------------------------------------------------------------- decision
-# The spine decides in cycle 6->7 from this slice's own lane registers: 2.5 ns
-# for the lane outputs to leave the slice, then 2.0 ns of decision logic.
-set decision_inputs [get_ports dec_*]
-set_input_delay {*}$outside -max 4.5 $decision_inputs
-set_input_delay {*}$outside -min 0.1 $decision_inputs
+# The spine decides in cycle 6->7 from the slices' lane registers. The slot
+# and count results leave the decision last.
+set_input_delay {*}$outside -max 5.3 [get_ports {dec_slot* dec_count*}]
+set_input_delay {*}$outside -min 0.1 [get_ports {dec_slot* dec_count*}]
+set_input_delay {*}$outside -max 4.8 [get_ports {dec_self dec_core dec_border}]
+set_input_delay {*}$outside -min 0.1 [get_ports {dec_self dec_core dec_border}]
+set_input_delay {*}$outside -max 2.8 [get_ports dec_valid]
+set_input_delay {*}$outside -min 0.1 [get_ports dec_valid]
 
 # ---------------------------------------------------------------- configuration
 set configuration_inputs [get_ports {cfg_time_radius* cfg_core_threshold*}]
-set_input_delay {*}$outside -max 1.5 $configuration_inputs
+set_input_delay {*}$outside -max 3.1 $configuration_inputs
 set_input_delay {*}$outside -min 0.1 $configuration_inputs
 
 # The radius and the threshold change only while the clusterer is disabled,
@@ -73,17 +86,14 @@ set_input_delay {*}$outside -min 0.1 $configuration_inputs
 set_max_delay 7.5 -ignore_clock_latency -from $configuration_inputs
 
 # ---------------------------------------------------------------- memory test
-set test_inputs [get_ports -filter "direction == input" bist_*]
-set_input_delay {*}$outside -max 1.5 $test_inputs
-set_input_delay {*}$outside -min 0.1 $test_inputs
+set_input_delay {*}$outside -max 3.2 [get_ports -filter "direction == input" bist_*]
+set_input_delay {*}$outside -min 0.1 [get_ports -filter "direction == input" bist_*]
 
 # ---------------------------------------------------------------- reset and scan
 # The pipeline reset leaves a synchronizer, and scan_en and test_mode leave
-# their pads, through buffer trees of the chip that take about 0.5 ns more.
-set tree_inputs [get_ports {rst_n scan_en test_mode}]
-set_input_delay {*}$outside -max 2.0 $tree_inputs
-set_input_delay {*}$outside -min 0.1 $tree_inputs
-
+# their pads, through buffer trees of the chip.
+set_input_delay {*}$outside -max 4.0 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -min 0.1 [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$outside -max 1.5 [get_ports scan_in]
 set_input_delay {*}$outside -min 0.1 [get_ports scan_in]
 

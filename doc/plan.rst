@@ -887,6 +887,31 @@ SPI                         inputs valid 10 ns each side of the rising
                             falling edge, has 40 ns to reach its pin
 ==========================  ==================================================
 
+The slice is laid out on its own, against budgets at its pins that count
+from the mean clock arrival at its registers. Each input budget below is the
+latest arrival that flat timing of the routed chip (run chip_7, slow corner)
+found at any of the six slices' pins, plus about 0.3 ns. The earliest
+arrival is taken as 0.1 ns for hold. Every slice output leaves a register,
+and 5.0 ns of the period is left for the spine's logic behind it.
+
+==========================================================  ===========  ===========
+Slice inputs                                                measured ns  budget ns
+==========================================================  ===========  ===========
+``cmd_tick``                                                5.18         5.5
+``dec_slot``, ``dec_count``                                 4.99         5.3
+``dec_self``, ``dec_core``, ``dec_border``                  4.45         4.8
+``cmd_epoch``                                               4.29         4.6
+``rst_n`` (``scan_en`` and ``test_mode`` are constant)      3.66         4.0
+``cmd_hit``, ``cmd_index``, ``cmd_self_valid``              3.45         3.8
+``bist_*``                                                  2.91         3.2
+``cfg_time_radius``, ``cfg_core_threshold``                 2.79         3.1
+``dec_valid``                                               2.49         2.8
+``cmd_own``, ``cmd_valid``, ``cmd_issue``                   2.66         3.0
+``cmd_rescan``, ``cmd_self_slot``                           2.26         3.0
+``sweep_start``, ``cfg_epoch``                              1.83         2.2
+``scan_in``                                                 0.96         1.5
+==========================================================  ===========  ===========
+
 The read handshake has 8 turnaround cycles of spi_sclk (800 ns) between the
 address and the data. The request reaches the clk domain within about four
 core cycles and the acknowledge returns within two spi_sclk edges, so the
