@@ -10,7 +10,7 @@ OPENROAD     ?= openroad
 YOSYS        ?= yosys
 FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 
 TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR  := $(abspath $(TOOLS_DIR)/..)
