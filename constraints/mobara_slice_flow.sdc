@@ -68,10 +68,8 @@ set_input_delay {*}$outside -min 0.1 [get_ports {sweep_start cfg_epoch*}]
 # and count results leave the decision last.
 set_input_delay {*}$outside -max 5.3 [get_ports {dec_slot* dec_count*}]
 set_input_delay {*}$outside -min 0.1 [get_ports {dec_slot* dec_count*}]
-set_input_delay {*}$outside -max 4.8 [get_ports {dec_self dec_core dec_border}]
-set_input_delay {*}$outside -min 0.1 [get_ports {dec_self dec_core dec_border}]
-set_input_delay {*}$outside -max 2.8 [get_ports dec_valid]
-set_input_delay {*}$outside -min 0.1 [get_ports dec_valid]
+set_input_delay {*}$outside -max 4.8 [get_ports {dec_valid dec_self dec_core dec_border}]
+set_input_delay {*}$outside -min 0.1 [get_ports {dec_valid dec_self dec_core dec_border}]
 
 # ---------------------------------------------------------------- configuration
 set configuration_inputs [get_ports {cfg_time_radius* cfg_core_threshold*}]

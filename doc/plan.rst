@@ -899,13 +899,12 @@ Slice inputs                                                measured ns  budget 
 ==========================================================  ===========  ===========
 ``cmd_tick``                                                5.18         5.5
 ``dec_slot``, ``dec_count``                                 4.99         5.3
-``dec_self``, ``dec_core``, ``dec_border``                  4.45         4.8
+``dec_valid``, ``dec_self``, ``dec_core``, ``dec_border``   4.45         4.8
 ``cmd_epoch``                                               4.29         4.6
 ``rst_n`` (``scan_en`` and ``test_mode`` are constant)      3.66         4.0
 ``cmd_hit``, ``cmd_index``, ``cmd_self_valid``              3.45         3.8
 ``bist_*``                                                  2.91         3.2
 ``cfg_time_radius``, ``cfg_core_threshold``                 2.79         3.1
-``dec_valid``                                               2.49         2.8
 ``cmd_own``, ``cmd_valid``, ``cmd_issue``                   2.66         3.0
 ``cmd_rescan``, ``cmd_self_slot``                           2.26         3.0
 ``sweep_start``, ``cfg_epoch``                              1.83         2.2

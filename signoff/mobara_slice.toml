@@ -58,20 +58,51 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Port budgets, from the chip's paths through the slice
 # ============================================================================
 
-# Spine and memory test registers, then about 1.0 ns of wire
+# Input budgets of the specification's timing budgets, from the arrivals
+# that flat timing of the routed chip measures at the slices' pins
 [[timing.port]]
-name     = ["cmd_*", "cfg_*", "sweep_start", "bist_*", "scan_in"]
-input_ns = [0.1, 1.5]
+name     = ["cmd_tick*"]
+input_ns = [0.1, 5.5]
 
-# Decision logic of the spine, fed by this slice's lane registers
 [[timing.port]]
-name     = ["dec_*"]
-input_ns = [0.1, 4.5]
+name     = ["dec_slot*", "dec_count*"]
+input_ns = [0.1, 5.3]
 
-# Reset synchronizer and test pads, through buffer trees
+[[timing.port]]
+name     = ["dec_valid", "dec_self", "dec_core", "dec_border"]
+input_ns = [0.1, 4.8]
+
+[[timing.port]]
+name     = ["cmd_epoch*"]
+input_ns = [0.1, 4.6]
+
 [[timing.port]]
 name     = ["rst_n", "scan_en", "test_mode"]
-input_ns = [0.1, 2.0]
+input_ns = [0.1, 4.0]
+
+[[timing.port]]
+name     = ["cmd_hit*", "cmd_index*", "cmd_self_valid"]
+input_ns = [0.1, 3.8]
+
+[[timing.port]]
+name     = ["bist_*"]
+input_ns = [0.1, 3.2]
+
+[[timing.port]]
+name     = ["cfg_time_radius*", "cfg_core_threshold*"]
+input_ns = [0.1, 3.1]
+
+[[timing.port]]
+name     = ["cmd_own", "cmd_valid", "cmd_issue", "cmd_rescan", "cmd_self_slot*"]
+input_ns = [0.1, 3.0]
+
+[[timing.port]]
+name     = ["sweep_start", "cfg_epoch*"]
+input_ns = [0.1, 2.2]
+
+[[timing.port]]
+name     = ["scan_in"]
+input_ns = [0.1, 1.5]
 
 # Register outputs into the spine's logic
 [[timing.port]]
