@@ -168,11 +168,12 @@ module mobara_chip_tb;
   realtime     busy_until  = 0.0;
   int          hits_sent   = 0;
   bit          rx_armed    = 1'b0;
+  bit          rx_on_clk   = 1'b0;   // beats driven from clk in test mode
 
   always @(negedge rx_clk) begin
     logic [17:0]  beat;
     int unsigned  junk;
-    if (rx_armed && beat_queue.size() > 0) begin
+    if (rx_armed && !rx_on_clk && beat_queue.size() > 0) begin
       beat = beat_queue.pop_front();
       if (beat[17]) begin
         junk     = next_junk();
@@ -184,7 +185,7 @@ module mobara_chip_tb;
         rx_first = beat[16];
         rx_data  = beat[15:0];
       end
-    end else begin
+    end else if (!rx_on_clk) begin
       junk     = next_junk();
       rx_valid = 1'b0;
       rx_first = junk[3];
@@ -721,6 +722,22 @@ module mobara_chip_tb;
     dut_records.delete();
   endtask
 
+  // Only records that close at the same close time may leave in either order.
+  task automatic check_close_order(string where, logic [63:0] earlier_record,
+                                   logic [63:0] later_record);
+    logic [63:0] seen[$];
+    int          earlier_index;
+    int          later_index;
+    wait_records(model.records.size(), 20000.0);
+    seen          = self_test ? model.records : dut_records;
+    earlier_index = find_record(seen, earlier_record);
+    later_index   = find_record(seen, later_record);
+    if (earlier_index < 0 || later_index < earlier_index)
+      report_error($sformatf("%s: record %s seen at %0d, %s at %0d", where,
+                             record_text(earlier_record), earlier_index,
+                             record_text(later_record), later_index));
+  endtask
+
   function automatic longint model_counter(int index);
     case (index)
       0:       return model.accepted;
@@ -1119,6 +1136,40 @@ module mobara_chip_tb;
     expect_record("joined through an alias", make_record(21, 6, 10, 15, base + 6, 6));
     send_scenario();
     checkpoint("alias kept open");
+
+    // A core hit in ring slot 4 of a wire of slice 2 takes a new slot just as the
+    // close of the cluster in slot 0 frees that slot. The hit keeps the new slot as
+    // its own label, so the next hit on its wire, which joins through it alone, ends
+    // in the same record. The hit on wire 80 moves the close time past the cluster on
+    // wires 20 to 22, and the hit after it joins a cluster in the first group and
+    // stands alone in the second, so the close falls at two phases of the decision.
+    configure(1, 4, 2);
+    clusterer_enable();
+    for (int g = 0; g < 2; g++) begin
+      int shift;
+      shift = 120 * g;
+      base  = 14000 + 1000 * g;
+      for (int i = 0; i < 4; i++)
+        add(50 + shift, base - 100 + 10 * i, 5);
+      add(20 + shift, base, 30);
+      add(22 + shift, base, 31);
+      add(21 + shift, base, 32);
+      add(100 + shift, base + 8, 40);
+      add(102 + shift, base + 8, 41);
+      add(101 + shift, base + 8, 42);
+      add(49 + shift, base + 8, 50);
+      add(51 + shift, base + 8, 51);
+      add(80 + shift, base + 9, 60);
+      add((g == 0) ? 100 + shift : 90 + shift, base + 9, 61);
+      add(50 + shift, base + 9, 52);
+      add(50 + shift, base + 13, 53);
+      expect_record("closed before the decision merge", make_record(93, 3, 20 + shift, 22 + shift, base, 0));
+      expect_record("joined through ring slot 4", make_record(206, 4, 49 + shift, 51 + shift, base + 8, 5));
+    end
+    expect_record("joined by a core hit", make_record(184, 4, 100, 102, 14008, 1));
+    expect_record("left alone", make_record(123, 3, 220, 222, 15008, 0));
+    send_scenario();
+    checkpoint("slot freed beside a decision");
   endtask
 
   // ==========================================================================
@@ -1766,6 +1817,53 @@ module mobara_chip_tb;
     void'(make_tracks(150, 6000, 16));
     send_scenario();
     checkpoint("after RX_RESET");
+
+    // ---------------------------------------------------------------- rst_n in test mode
+    // In test mode clk_rx is clk and rst_n releases every domain directly, so the
+    // first beat is taken at the first clk edge after rst_n rises. rst_n and the
+    // beats change at falling clk edges, half a period from the capturing edge.
+    tx_cut_allowed = 1'b1;
+    if (!self_test) begin
+      rx_on_clk = 1'b1;
+      @(negedge clk);
+      test_mode = 1'b1;
+      rx_valid  = 1'b0;
+      repeat (4)
+        @(negedge clk);
+      rst_n = 1'b0;
+      repeat (4)
+        @(negedge clk);
+      decoder_flush();
+      rst_n = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        rx_valid = 1'b1;
+        rx_first = 1'b1;
+        rx_data  = {6'd9, 1'b0, 9'(60 + 7 * i)};
+        @(negedge clk);
+        rx_first = 1'b0;
+        rx_data  = {2'd0, 14'(700 + i)};
+        @(negedge clk);
+        rx_data  = 16'(40 + i);
+        @(negedge clk);
+      end
+      rx_valid = 1'b0;
+
+      // back to functional clocking once the frame logic, clocked by clk, has
+      // finished the empty frame it takes while spi_cs_n is ignored
+      repeat (100)
+        @(negedge clk);
+      test_mode = 1'b0;
+      rx_on_clk = 1'b0;
+      #(20.0 * clk_period);
+    end
+    model.chip_reset();
+    foreach (counter_base[i])
+      counter_base[i] = 0;
+    for (int i = 0; i < 2; i++)
+      model.push_hit(60 + 7 * i, 700 + i, 40 + i, 9);
+    check_counters("hits at the first clk edge after rst_n in test mode");
+    check_outputs_known("after test mode");
+    tx_cut_allowed = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1971,6 +2069,41 @@ module mobara_chip_tb;
     drain("xoff closes");
     check_records("xoff");
     check_counters("xoff");
+
+    // While xoff is high, eight clusters fill the record FIFO and the cluster on
+    // wire 300, which took slot 1 beside them and stays open a little longer, then
+    // closes behind them. The close time must stay until it has left, so the cluster
+    // on wire 200 closes after it although it takes the lower slot 0, while the hits
+    // on wire 250 keep the table writing meanwhile.
+    base = 4000;
+    add(10, base, 500);
+    add(300, base, 700);
+    for (int i = 1; i < 8; i++)
+      add(10 + 30 * i, base, 500 + i);
+    add(10, base + 1, 600);
+    add(300, base + 1, 701);
+    for (int i = 1; i < 8; i++)
+      add(10 + 30 * i, base + 1, 600 + i);
+    add(300, base + 5, 702);
+    add(340, base + 10, 5);
+    add(345, base + 14, 5);
+    add(200, base + 30, 800);
+    add(200, base + 31, 801);
+    for (int i = 0; i < 6; i++)
+      add(250, base + 40 + i, 10 + i);
+    expect_record("closed behind a full FIFO", make_record(2103, 3, 300, 300, base, 5));
+    expect_record("closed later in a lower slot", make_record(1601, 2, 200, 200, base + 30, 1));
+    xoff = 1'b1;
+    send_scenario();
+    wait_beats_sent();
+    #(6000.0);
+    xoff = 1'b0;
+    send_hit(381, base + 100, 1);
+    drain("close order");
+    check_close_order("close order", make_record(2103, 3, 300, 300, base, 5),
+                      make_record(1601, 2, 200, 200, base + 30, 1));
+    check_records("close order");
+    check_counters("close order");
 
     // burst alarm against its window
     base = 10000;
