@@ -196,9 +196,10 @@ def driven_net(design, inst, pin):
 
 def next_link(design, net, segments, start_pin):
     """The next chain element behind a net, through buffers and inverter pairs that repair added."""
+    # Timing repair strings up to a dozen or so inverters on a busy Q net.
     frontier = [(net, 0)]
     visited = set()
-    for _ in range(8):
+    for _ in range(64):
         following = []
         for current, inverted in frontier:
             if current is None or (current, inverted) in visited:
