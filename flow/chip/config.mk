@@ -113,8 +113,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CHIP_FLOW)/post_cts.tcl
 
 # ---------------------------------------------------------------- repair
+# The flow times wires at nominal RC and sign-off at 1.12 times it for
+# setup. Run 8 at a 0.05 ns setup margin left one spine path (a NAND4
+# into 39 fF) 0.036 ns short at sign-off, so setup is repaired with 0.15 ns.
 export HOLD_SLACK_MARGIN  = 0.05
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.15
 
 # ---------------------------------------------------------------- routing
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
