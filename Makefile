@@ -208,6 +208,14 @@ SRAM_LEFS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 EM_THREADS  ?= 4
 
+# ---------------------------------------------------------------- picture
+# The README's picture of the routed chip, before seal ring and fill
+.PHONY: picture
+picture: $(CHIP_OUT)/mobara_chip.def
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 IMAGE_DEF=$< IMAGE_PNG=doc/images/chip_routed.png \
+	  IMAGE_LEFS="$(TECH_LEF) $(STD_LEF) $(IO_LEFS) $(BUILD)/slice/views/mobara_slice.lef" \
+	  openroad -no_init -exit flow/common/save_image.tcl > $(CHECKS_OUT)/picture.log 2>&1
+
 .PHONY: check-flat-timing check-flat-timing-fault check-board-timing check-board-timing-fault \
         check-em check-em-fault
 
