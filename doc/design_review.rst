@@ -157,7 +157,7 @@ Fix         Utilization is defined as every standard cell of both levels and
             2.717 mm die (Mobara-CLS Specification, section 12.3).
 Covered by  ``scripts/check_floorplan.py`` (utilization, keep-out, die and
             core), the first chip placement run, and the routed chip
-            (``make check-routed-floorplan``, 53.7% in chip run 7)
+            (``make check-routed-floorplan``, 53.8% in chip run 8)
 ==========  ==================================================================
 
 10 The spine is too narrow for the cluster table
@@ -190,8 +190,8 @@ Fix         The transmit pads are grouped at the south end of the east side
             with tx_clk in the middle, and the divider and each output register
             sit beside their own pads with balanced clock leaves.
 Covered by  the board-timing report (``make check-board-timing``), with
-            the transmit window at the pins: 0.346 ns to spare at the slow
-            corner and 0.575 ns at the fast one in chip run 7
+            the transmit window at the pins: 0.358 ns to spare at the slow
+            corner and 0.612 ns at the fast one in chip run 8
 ==========  ==================================================================
 
 12 Scrubber writes race the probes' writes
@@ -219,7 +219,7 @@ Case        Straps across the whole core cross the northeast square, which
 Severity    minor
 Fix         The straps stop at the keep-out.
 Covered by  ``scripts/check_floorplan.py`` (no shape in the keep-out), on
-            the placed and on the routed chip (chip run 7)
+            the placed and on the routed chip (chip run 8)
 ==========  ==================================================================
 
 14 Locked cell ceilings are twice the estimates

@@ -13,3 +13,5 @@ slice_4,slice,final,0.218,0.000,0.072,0,0,69219,1fc178c
 chip_5,chip,final,0.079,0.000,0.101,0,0,,7cb53f0
 chip_6,chip,final,,,,0,0,,1fc178c
 chip_7,chip,final,0.378,0.000,0.125,0,0,627634,b67fd90
+slice_5,slice,final,0.141,0.000,0.078,0,0,69947,3211d4c
+chip_8,chip,final,0.288,0.000,0.091,0,0,629519,a93eb57
