@@ -128,3 +128,16 @@ same layout gives -0.046 ns (TNS -0.277 ns) at the slow corner in function
 mode, on that path in four of the slices, and meets at the fast corner.
 Sign-off times the cells with revision 0.1.3, so this is listed as a risk
 and not as a miss.
+
+5. Second run
+=============
+
+A second whole run at commit 9a99af0, without ``--record``, with the slice
+run that preceded it, compared its figures with the record and passed:
+
+::
+
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS mobara_chip: 31 passed; not applicable: frozen, rebuilt, faults

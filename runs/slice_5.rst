@@ -71,3 +71,11 @@ runs inside the slice (``probe_stage[3]`` to the write buffer, +0.141 ns);
 the next ones now start at the decision inputs (``dec_count`` into the
 state macro +0.160 ns, ``dec_slot`` to ``lane_slot`` +0.202 ns), which
 the old budget left with about 0.7 ns more.
+
+A second whole run at commit 9a99af0, without ``--record``, compared its
+figures with the record and passed:
+
+::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mobara_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults

@@ -26,8 +26,11 @@ of commit a93eb57, with the seal ring and fill) each give SIGNOFF PASS on
 every check of the sign-off command, in every mode (func, shift, bist) and
 at the slow, typical and fast corners. Nothing is open, so there is no
 `signoff/pending`. Both runs were made with `--record`, and their figures
-are in `runs/signoff.csv` as of commit cd27222. The figures below come
-from those runs and from the project's own checks on the same layouts.
+are in `runs/signoff.csv` as of commit cd27222. A second whole run of each
+level on the same layouts, at commit 9a99af0, compared its figures with
+that record and gave SIGNOFF PASS again (slice 29 checks, chip 31, record
+included). The figures below come from those runs and from the project's
+own checks on the same layouts.
 
 **RTL freeze** is declared at commit 1ee3b98. The last two RTL changes
 before it each came from a report or a test: the decision's reads of the
