@@ -98,3 +98,7 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.0
 max = 1.0
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 53% core utilization, die side 2,717 um
+min = 7.35e6
+max = 7.41e6
