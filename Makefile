@@ -79,7 +79,7 @@ SIGNOFF_THREADS ?= 8
 OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan-slice-fault \
                    check-scan-chip check-scan-chip-fault check-reset-x check-reset-x-fault \
                    check-bist-fault check-bist-fault-fault check-exceptions-fault \
-                   check-routed-floorplan check-flat-timing check-flat-timing-fault \
+                   check-routed-floorplan check-flat-timing check-flat-timing-kit check-flat-timing-fault \
                    check-board-timing check-board-timing-fault check-em check-em-fault
 
 .PHONY: signoff handoff check-routed-floorplan
@@ -216,12 +216,17 @@ picture: $(CHIP_OUT)/mobara_chip.def
 	  IMAGE_LEFS="$(TECH_LEF) $(STD_LEF) $(IO_LEFS) $(BUILD)/slice/views/mobara_slice.lef" \
 	  openroad -no_init -exit flow/common/save_image.tcl > $(CHECKS_OUT)/picture.log 2>&1
 
-.PHONY: check-flat-timing check-flat-timing-fault check-board-timing check-board-timing-fault \
+.PHONY: check-flat-timing check-flat-timing-kit check-flat-timing-fault check-board-timing check-board-timing-fault \
         check-em check-em-fault
 
 # Both levels as one netlist, every mode at the slow and fast corners
 check-flat-timing: $(TIMING_IN) extracted
 	$(SPEF_SETTINGS) FLAT_OUT=$(CHECKS_OUT)/flat_timing $(STA) -no_splash -exit scripts/flat_timing.tcl
+
+# The same, with the cells timed from the kit's later Liberty revision
+check-flat-timing-kit: $(TIMING_IN) extracted
+	$(SPEF_SETTINGS) FLAT_CELL_LIBERTY=kit FLAT_OUT=$(CHECKS_OUT)/flat_timing_kit \
+	  $(STA) -no_splash -exit scripts/flat_timing.tcl
 
 # The same check must fail on constraints with the core clock at 5.0 ns.
 check-flat-timing-fault: $(TIMING_IN) extracted

@@ -37,8 +37,14 @@ proc figure {text pattern name} {
 # as layout and sign-off time them. The kit's own cell views are a later
 # revision whose delays differ. The SRAMs have no -40 C view, so their fast
 # corner is the -55 C one.
+# FLAT_CELL_LIBERTY = kit times the cells from the kit's own revision, the
+# one a later layout would read.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+switch -- [setting FLAT_CELL_LIBERTY platform] {
+  platform { set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib }
+  kit      { set platform $kit/sg13g2_stdcell/lib }
+  default  { puts "ERROR FLAT_CELL_LIBERTY is platform or kit"; exit 1 }
+}
 set liberty(slow) [list \
   $platform/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
