@@ -80,12 +80,14 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
                    check-scan-chip check-scan-chip-fault check-reset-x check-reset-x-fault \
                    check-bist-fault check-bist-fault-fault check-exceptions-fault \
                    check-routed-floorplan check-flat-timing check-flat-timing-fault \
-                   check-board-timing check-board-timing-fault check-em check-em-fault
+                   check-board-timing check-board-timing-fault check-em check-em-fault \
+                   check-pad-list check-pad-list-fault
 
 .PHONY: signoff handoff check-routed-floorplan
 
 signoff: slice-views chip-gds
 	status=0; \
+	$(MAKE) pad-list || status=1; \
 	$(SIGNOFF) run signoff/mobara_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(SIGNOFF) run signoff/mobara_chip.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -98,10 +100,11 @@ check-routed-floorplan: chip-final
 	  --slice-def $(BUILD)/slice/final/mobara_slice.def --config flow/chip/config.mk \
 	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/slice/views/mobara_slice.lef)
 
-# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level
+# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level,
+# and the chip's pad list
 HANDOFF := $(BUILD)/handoff
 
-handoff: slice-views chip-views chip-gds
+handoff: slice-views chip-views chip-gds pad-list
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mobara_slice $(HANDOFF)/mobara_chip
 	cp $(BUILD)/slice/final/mobara_slice.{gds,v,spef,sdc} $(BUILD)/slice/views/mobara_slice{.lef,_slow.lib,_typ.lib,_fast.lib} \
 	  $(HANDOFF)/mobara_slice/
@@ -109,6 +112,7 @@ handoff: slice-views chip-views chip-gds
 	  $(HANDOFF)/mobara_chip/
 	cp constraints/mobara_slice_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_slice/
 	cp constraints/mobara_chip_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_chip/
+	cp $(PADS_OUT)/pad_list.{rst,csv} $(HANDOFF)/mobara_chip/
 	mkdir -p $(HANDOFF)/logs
 	for log in scan/chip.log scan/slice.log bist/kit.log bist/faulty.log board_timing/slow.rpt board_timing/fast.rpt; do \
 	  test -f $(BUILD)/checks/$$log && cp $(BUILD)/checks/$$log $(HANDOFF)/logs/$$(echo $$log | tr / _) \
@@ -271,3 +275,41 @@ check-em-fault: $(SLICE_OUT)/mobara_slice.def
 	status=0; python3 scripts/check_em.py --ir $(CHECKS_OUT)/em_fault --def $(SLICE_OUT)/mobara_slice.def \
 	  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(SRAM_LEFS) $(STD_LEF)) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "EM check ended with status $$status at twenty times the current"; exit 1; fi
+
+# ============================================================================
+# Pad list
+# ============================================================================
+# The pads of the routed chip, as doc/pad_list.rst and a CSV. Sign-off
+# compares the committed copies with those built here, and the check holds
+# the list to the specification's pin table and the interface's ports.
+
+PADS_OUT := $(BUILD)/pads
+PAD_LIST := python3 scripts/pad_list.py
+
+.PHONY: pad-list check-pad-list check-pad-list-fault
+
+pad-list: $(CHIP_OUT)/mobara_chip.def
+	mkdir -p $(PADS_OUT)
+	$(PAD_LIST) list --def $< $(addprefix --lef ,$(IO_LEFS)) \
+	  --rst $(PADS_OUT)/pad_list.rst --csv $(PADS_OUT)/pad_list.csv
+
+check-pad-list: pad-list
+	$(PAD_LIST) check --list $(PADS_OUT)/pad_list.csv --spec doc/plan.rst --interface doc/interface.rst
+
+# The same check must fail, with status 1, on a copy of the chip with the
+# clk and rst_n pads exchanged, and name both places. The log is searched
+# because other places may disagree as well.
+PADS_FAULT := $(CHECKS_OUT)/pads
+
+check-pad-list-fault: $(CHIP_OUT)/mobara_chip.def
+	rm -rf $(PADS_FAULT) && mkdir -p $(PADS_FAULT)
+	python3 scripts/plant_fault.py pad-swap $< $(PADS_FAULT)/swapped.def --pads u_pad_clk u_pad_rst_n
+	$(PAD_LIST) list --def $(PADS_FAULT)/swapped.def $(addprefix --lef ,$(IO_LEFS)) \
+	  --rst $(PADS_FAULT)/pad_list.rst --csv $(PADS_FAULT)/pad_list.csv
+	status=0; $(PAD_LIST) check --list $(PADS_FAULT)/pad_list.csv --spec doc/plan.rst \
+	  --interface doc/interface.rst > $(PADS_FAULT)/check.log || status=$$?; \
+	cat $(PADS_FAULT)/check.log; \
+	if [ $$status -ne 1 ]; then echo "pad list check ended with status $$status on exchanged pads"; exit 1; fi
+	grep -q 'specified rst_n (u_pad_rst_n), layout u_pad_clk$$' $(PADS_FAULT)/check.log \
+	  && grep -q 'specified clk (u_pad_clk), layout u_pad_rst_n$$' $(PADS_FAULT)/check.log \
+	  || { echo "pad list check did not name the exchanged pads"; exit 1; }

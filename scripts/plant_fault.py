@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 # ============================================================================
-# plant_fault.py : faulty netlist copies for the own checks
+# plant_fault.py : faulty netlist and layout copies for the own checks
 # ============================================================================
 """Usage:
   plant_fault.py buffer IN.v OUT.v --driver INSTANCE/PIN
   plant_fault.py scan-swap IN.v OUT.v [--scan-in PORT]
   plant_fault.py scan-cut IN.v OUT.v [--scan-in PORT]
+  plant_fault.py pad-swap IN.def OUT.def --pads PAD PAD
 
 buffer moves every load of the driver's net behind a new buffer. scan-swap exchanges the scan
 inputs of the flip-flops a third and two thirds along the chain from PORT,
 which shortens the chain and closes the flip-flops between them in a loop.
-scan-cut ties the scan input of the middle flip-flop low.
+scan-cut ties the scan input of the middle flip-flop low. pad-swap exchanges
+the places of two signal pads, with their bond pads and ports.
 """
 
 import argparse
@@ -167,21 +169,81 @@ def plant_scan_cut(text, design, port):
     return text[:start] + "1'b0" + text[end:]
 
 
+def def_section(text, keyword):
+    start = re.search(rf"^{keyword}\s+\d+\s*;", text, re.M)
+    end = re.search(rf"^END {keyword}\s*$", text, re.M)
+    if not start or not end:
+        raise InputError(f"DEF has no {keyword} section")
+    return start.end(), end.start()
+
+
+def placement_span(text, section, name, kind):
+    """Span of the '( x y ) ORIENT' of a component or port statement."""
+    statement = re.compile(rf"^\s*-\s+{re.escape(name)}\s+[^;]*?\+\s*{kind}\s*(\(\s*-?\d+\s+-?\d+\s*\)\s*\w+)",
+                           re.M)
+    match = statement.search(text, *section)
+    if not match:
+        raise InputError(f"no placed {name} in the DEF")
+    return match.span(1)
+
+
+def plant_pad_swap(text, pads):
+    components = def_section(text, "COMPONENTS")
+    pins = def_section(text, "PINS")
+    nets = (def_section(text, "SPECIALNETS")[0], def_section(text, "NETS")[1])
+
+    # The bond pad and port of each pad share the net on its pad pin, in
+    # either net section.
+    names = []
+    for pad in pads:
+        net = re.compile(rf"^\s*-\s+\S+\s+([^;+]*\(\s*{re.escape(pad)}\s+pad\s*\)[^;+]*)", re.M).search(text, *nets)
+        if not net:
+            raise InputError(f"no net on the pad pin of {pad}")
+        ends = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net.group(1))
+        ports = [pin for inst, pin in ends if inst == "PIN"]
+        bonds = [inst for inst, pin in ends if inst not in ("PIN", pad)]
+        if len(ports) != 1 or len(bonds) != 1:
+            raise InputError(f"the net of {pad} joins ports {ports} and cells {bonds}")
+        names.append((pad, bonds[0], ports[0]))
+
+    spans = []
+    for (first, second), section, kind in [((names[0][0], names[1][0]), components, "FIXED"),
+                                           ((names[0][1], names[1][1]), components, "FIXED"),
+                                           ((names[0][2], names[1][2]), pins, "FIXED")]:
+        spans.append((placement_span(text, section, first, kind), placement_span(text, section, second, kind)))
+
+    # Spans are replaced from the end of the text, so earlier ones stay valid.
+    edits = []
+    for first, second in spans:
+        edits += [(first, text[second[0]:second[1]]), (second, text[first[0]:first[1]])]
+    for (start, end), value in sorted(edits, reverse=True):
+        text = text[:start] + value + text[end:]
+    print(f"plant_fault: places of {names[0][0]} and {names[1][0]} exchanged, "
+          f"with bond pads {names[0][1]}, {names[1][1]} and ports {names[0][2]}, {names[1][2]}")
+    return text
+
+
 # ============================================================================
 # Main
 # ============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawTextHelpFormatter)
-    parser.add_argument("fault", choices=["buffer", "scan-swap", "scan-cut"])
+    parser.add_argument("fault", choices=["buffer", "scan-swap", "scan-cut", "pad-swap"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--driver")
     parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--pads", nargs=2)
     arguments = parser.parse_args()
 
     try:
         text = Path(arguments.netlist).read_text()
+        if arguments.fault == "pad-swap":
+            if not arguments.pads:
+                raise InputError("pad-swap needs --pads PAD PAD")
+            Path(arguments.output).write_text(plant_pad_swap(text, arguments.pads))
+            return 0
         design = read_netlist(arguments.netlist)
         if arguments.fault == "buffer":
             if not arguments.driver:

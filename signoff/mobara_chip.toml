@@ -188,6 +188,19 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, open while the launching clock is low"
 
 # ============================================================================
+# Committed views
+# ============================================================================
+
+# The pad list of the routed chip, remade by make pad-list
+[[rebuilt]]
+committed = "doc/pad_list.rst"
+built     = "build/pads/pad_list.rst"
+
+[[rebuilt]]
+committed = "doc/pad_list.csv"
+built     = "build/pads/pad_list.csv"
+
+# ============================================================================
 # Outline
 # ============================================================================
 
