@@ -1,0 +1,440 @@
+==============================
+Mobara-CLS Integration Notes
+==============================
+
+1 Overview
+==========
+
+Mobara-CLS is a density-based hit clusterer for the collection plane of a
+liquid-argon TPC, built in IHP SG13G2 on a square die of 2.717 mm with 72
+pads, 18 on each side. It takes hits from a 16-bit source-synchronous bus
+clocked by rx_clk, sends cluster records on an 8-bit bus with the forwarded
+clock tx_clk, raises the alarm pin on bursts of records, and is configured
+over SPI. The core runs at 133 MHz from the clk pad. Scan uses ten test
+pads, and the memory test is run over SPI.
+
+Every pad, with its side, position, cell, signal, supply domain and bond
+pad centre, is listed in Mobara-CLS Pad List, which is generated from the
+routed chip. The ports and their formats are specified in Mobara-CLS
+Interface, and the design in Mobara-CLS Specification.
+
+Every measured figure below names the run that measured it. Chip figures
+come from chip run chip_8 and slice figures from slice run slice_5, either
+from the sign-off command or from the project's own checks on the same
+layouts (``make check-board-timing``, ``make check-em``,
+``make check-bist-fault``, ``make check-scan-chip``).
+
+Note that on run chip_8 the order of the pads on the west and east sides
+differs from the pin table of Mobara-CLS Specification, section 2. The
+sides of all pads agree, and so do the north and south sides pad by pad.
+The pad list gives the order of the routed chip.
+
+2 Supplies
+==========
+
+2.1 Supply pads
+---------------
+
+The chip has two supply domains. The core ring (VDD, VSS) feeds the
+standard cells, the six slices and their twelve SRAM macros. The I/O ring
+(IOVDD, IOVSS) feeds the pad ring only. Every signal pad joins both rings.
+The supply pads are listed below, with their positions from Mobara-CLS Pad
+List.
+
+======  ========  ==================  =====  ====================================
+Net     Domain    Cell                Pads   Positions (side and position)
+======  ========  ==================  =====  ====================================
+VDD     core      sg13g2_IOPadVdd     8      west 11, north 6, 10, 12, 16,
+                                             east 12, 17, south 8
+VSS     core      sg13g2_IOPadVss     8      west 12, north 7, 11, 13, 17,
+                                             east 13, 18, south 10
+IOVDD   I/O       sg13g2_IOPadIOVdd   4      west 6, north 8, 14, east 14
+IOVSS   I/O       sg13g2_IOPadIOVss   4      west 7, north 9, 15, east 15
+======  ========  ==================  =====  ====================================
+
+The two pads of each supply pair stand side by side, except on the south
+side, where the clk pad stands between vdd_7 and vss_7. The south side has
+no I/O supply pair. The core ring runs on TopMetal1 and TopMetal2 and is
+joined to the 16 core supply pads. TopMetal2 straps cross the core and join
+the TopMetal1 straps of each slice.
+
+The sign-off corners time the core at 1.08 V (slow), 1.20 V (typical) and
+1.32 V (fast), and the pads with the kit's I/O views at IOVDD 3.0 V, 3.3 V
+and 3.6 V. No order between the two supplies is specified, and none was
+simulated.
+
+2.2 Static IR drop
+------------------
+
+The limit of 3% per rail is shared between the levels, 2% for the chip
+(24 mV at 1.2 V) and 1% for the slice (12 mV). The analysis is static, at
+1.2 V, with ideal supplies at the eight pad pins of each net, and loads the
+grid with the power of the sustained workload, 73.7 mW on VDD at the chip
+level. The pads' own current is left out. The results are given below.
+
+=====  ======  ==========  =========  ====================================  ========
+Level  Net     Worst drop  Limit      Where                                 Run
+=====  ======  ==========  =========  ====================================  ========
+chip   VDD     10.0 mV     2% (24     u_core.u_slice0, at (753, 966) um     chip_8
+               (0.83%)     mV)
+chip   VSS     6.32 mV     2%         cell _39553_, at (1557, 488) um       chip_8
+               (0.53%)
+slice  VDD     0.534 mV    1% (12     a lane_charge register                slice_5
+               (0.045%)    mV)
+slice  VSS     0.509 mV    1%         a clock buffer leaf                   slice_5
+               (0.042%)
+=====  ======  ==========  =========  ====================================  ========
+
+The average drop on the chip's VDD is 6.51 mV. IOVDD and IOVSS were not
+analysed, since they feed no logic cell or macro. Dynamic drop was not
+analysed.
+
+2.3 Electromigration
+--------------------
+
+The supply currents of the static analysis are compared with the DC limits
+of the technology, wire by wire and via by via (``make check-em``). The
+worst ratio of current to limit is given below for the layers that carry
+most of the current. A ratio below 1 passes.
+
+=====  =========  ============  =============  ======  ===  ===========  ========
+Level  Layer      Limit         Worst current  Ratio   Net  Shape        Run
+=====  =========  ============  =============  ======  ===  ===========  ========
+chip   Metal1     1 mA/um       0.108 mA       0.246   VDD  0.44 um      chip_8
+chip   Metal3     2 mA/um       3.859 mA       0.107   VDD  18.00 um     chip_8
+chip   Metal5     2 mA/um       3.859 mA       0.107   VDD  18.00 um     chip_8
+chip   TopMetal1  15 mA/um      1.762 mA       0.053   VDD  2.20 um      chip_8
+chip   TopMetal2  16 mA/um      4.970 mA       0.078   VDD  4.00 um      chip_8
+chip   TopVia2    10 mA/cut     1.474 mA       0.074   VDD  2 cuts       chip_8
+slice  Metal1     1 mA/um       0.0195 mA      0.075   VSS  0.26 um      slice_5
+slice  TopVia1    1.4 mA/cut    0.0294 mA      0.011   VDD  2 cuts       slice_5
+=====  =========  ============  =============  ======  ===  ===========  ========
+
+Every other layer and via of both levels stays below 0.11 of its limit. The
+current through the supply pads and their bond pads is not analysed.
+
+2.4 Power
+---------
+
+The power of the chip under the sustained workload, in function mode at the
+typical corner, is given below (sign-off, run chip_8).
+
+===================================  ==========
+Part                                 mW
+===================================  ==========
+six slices, 5.86 mW each (slice_5)   35.2
+top-level registers                  26.1
+pads                                 11.4
+top-level clock network              10.8
+top-level combinational logic        1.5
+total                                85.1
+===================================  ==========
+
+Leakage is 0.0075 mW of the total. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+3 Power-up and reset
+====================
+
+Every reset is active low and asserted asynchronously, so every domain is
+in reset while rst_n is low, whether its clock runs or not. While rst_n is
+low, every output is 0, tx_clk stays low, and beats and SPI frames are
+ignored. No minimum width of the rst_n pulse is specified.
+
+rst_n is released through a two-stage synchronizer in each clock domain, so
+each domain leaves reset only on edges of its own clock. clk and rx_clk must
+therefore run for the release to take effect. The domains are released in
+the order below.
+
+=================  ====================================  ========================================
+Reset              Released                              Holds
+=================  ====================================  ========================================
+core_rst_n         through two clk stages after rst_n    registers, counters, SPI request side,
+                   rises                                 memory test, xoff synchronizer
+pipe_rst_n         resynchronized in clk after           spine, slices, record FIFO, transmitter,
+                   core_rst_n                            alarm
+FIFO read reset    resynchronized in clk after           input FIFO read side
+                   pipe_rst_n
+rx_rst_n           through two rx_clk stages after       receive front end, FIFO write side
+                   rst_n rises
+SPI frame reset    while spi_cs_n is high or rst_n low   SPI frame logic
+=================  ====================================  ========================================
+
+After rst_n rises an SPI frame may start at once, and the first beat on the
+receive port is accepted at the third rising edge of rx_clk. Every register
+then holds its reset value, and CONTROL.enable is 0, so hits are taken from
+the FIFO and discarded until the clusterer is enabled (section 5).
+
+In test mode (test_mode at 1) the synchronizers are bypassed, and rst_n
+clears every register directly (section 7).
+
+4 Clocks and board timing
+=========================
+
+4.1 Clocks
+----------
+
+The clocks at the pins are given below. rx_clk and spi_sclk are
+asynchronous to clk.
+
+==========  ====================  ==================  =========================================
+Clock       Frequency             Direction           Use
+==========  ====================  ==================  =========================================
+clk         133.3 MHz (7.5 ns),   input               core, memory test, scan
+            25 MHz in scan shift
+rx_clk      100 MHz (10 ns)       input               receive bus, data on its rising edge
+spi_sclk    10 MHz (100 ns)       input               SPI, mode 0
+tx_clk      66.7 MHz (15 ns)      output              clk divided by two, forwarded with the
+                                                      transmit data
+==========  ====================  ==================  =========================================
+
+tx_clk toggles every core cycle while the pipeline is out of reset and
+stays low while it is in reset. xoff and rst_n have no timing relation to
+any clock at the pins and are synchronized inside. alarm comes from a
+register in the clk domain.
+
+4.2 Windows at the pins
+-----------------------
+
+The board-timing check (``make check-board-timing``) times every window at
+the pins from the routed chip and its slices with the sign-off extraction,
+in function mode, at the slow corner (1.08 V, 125 C) and the fast corner
+(1.32 V, -40 C). Each margin is what is left after the clock uncertainty of
+0.25 ns for setup and 0.05 ns for hold. The transmit figures are the latest
+and earliest change of the data against the rising edge of tx_clk, the
+receive and SPI figures the setup and hold that the chip needs against the
+edge of rx_clk or spi_sclk, and the spi_miso figure its delay from the
+falling edge of spi_sclk. The figures below are those of run chip_8.
+
+=======================  ========  ==========  ===========  ==========  ===========  ===========
+Figure                   Window    Slow        Slow margin  Fast        Fast margin  Worst pin
+=======================  ========  ==========  ===========  ==========  ===========  ===========
+transmit, late data      1.2 ns    +0.592 ns   0.358 ns     +0.300 ns   0.650 ns     tx_data[1]
+transmit, early data     1.2 ns    -0.714 ns   0.436 ns     -0.538 ns   0.612 ns     tx_data[0]
+receive, setup needed    2.0 ns    0.271 ns    1.479 ns     0.070 ns    1.680 ns     rx_data[7],
+                                                                                     rx_valid
+receive, hold needed     2.0 ns    0.946 ns    1.004 ns     0.434 ns    1.516 ns     rx_data[10]
+SPI, setup needed        10 ns     2.773 ns    6.977 ns     1.073 ns    8.677 ns     spi_cs_n
+SPI, hold needed         10 ns     0.170 ns    9.780 ns     0.097 ns    9.853 ns     spi_mosi
+spi_miso, clock to out   40 ns     7.774 ns    31.976 ns    3.269 ns    36.481 ns    spi_miso
+=======================  ========  ==========  ===========  ==========  ===========  ===========
+
+The receive worst pin is rx_data[7] at the slow corner and rx_valid at the
+fast one. The transmit outputs change only at rising edges of tx_clk and can
+be sampled at its falling edge. The typical corner was not run by this
+check.
+
+4.3 Board load
+--------------
+
+Every output pad is sg13g2_IOPadOut30mA, and every figure above drives a
+10 pF board load on every output. This load lies above the capacitance
+limit of the kit's output pad views but inside their delay tables (2 to
+30 pF), and sign-off times it there. Other loads were not analysed. The
+constraints take the kit's sg13g2_buf_4 cell as the board's driver of every
+input.
+
+5 Programming
+=============
+
+5.1 SPI frames
+--------------
+
+The SPI slave works in mode 0, most significant bit first, with spi_cs_n
+high for at least 100 ns between frames. The two frames are given below
+(Mobara-CLS Interface, section 5).
+
+=======  =============  ==============================================  ==================
+Frame    Rising edges   spi_mosi                                        Duration at 10 MHz
+=======  =============  ==============================================  ==================
+write    40             0, 7-bit address, 32-bit data                   4.0 us
+read     48             1, 7-bit address, 8 turnaround bits, then       4.8 us
+                        ignored while spi_miso returns 32 data bits
+=======  =============  ==============================================  ==================
+
+A write takes effect within 10 clk cycles of its edge 40. A read returns the
+register as it was when its request reached the clk domain.
+
+5.2 Order
+---------
+
+The clustering parameters (CHANNEL_RADIUS, TIME_RADIUS, CORE_THRESHOLD) are
+written only while CONTROL.enable is 0. A write to them while enable is 1 is
+ignored and sets STATUS.config_refused. The board programs the chip in the
+order below.
+
+====  ==================================  =============================================
+Step  Action                              Registers
+====  ==================================  =============================================
+1     release rst_n with clk and rx_clk   every register at its reset value, enable 0
+      running
+2     optionally run the memory test      BIST_CONTROL, BIST_RESULT (section 6)
+3     write the clustering parameters     0x03 CHANNEL_RADIUS, 0x04 TIME_RADIUS,
+                                          0x05 CORE_THRESHOLD
+4     write the output and alarm          0x06 ENERGY_CUT, 0x07 BURST_WINDOW,
+      settings                            0x08 BURST_THRESHOLD, 0x09 IDLE_PERIOD
+5     set enable                          0x01 CONTROL = 0x00000001
+6     wait for the sweep to end           0x02 STATUS.sweep_busy (bit 2) reads 0
+7     send hits                           counters 0x10 to 0x15 may be read at any time
+====  ==================================  =============================================
+
+When enable rises, the sweep clears all 256 words of every state bank, and
+no hit is taken until it ends. Hits that arrive during the sweep wait in the
+16-entry input FIFO, and those that find it full are dropped and counted in
+HITS_DROPPED. The length of the sweep was not measured separately.
+
+The registers of step 4 can also be written while enabled, and take effect
+as Mobara-CLS Interface, section 8 gives. To change the clustering
+parameters, enable is written to 0, which closes every open cluster and
+sends the record of each that passes the energy cut. The parameters are
+then written and enable is set again, which runs the sweep once more.
+CONTROL.pipe_reset and CONTROL.rx_reset keep the configuration and the
+counters.
+
+6 Memory test
+=============
+
+One March C- controller tests all twelve SRAM macros at once at the core
+clock, 2,560 operations (10 on each of 256 addresses), about 19.3 us at
+133 MHz. It is started over SPI while the clusterer is disabled, in the
+steps below.
+
+====  ===============================================  ==============================================
+Step  Frame                                            Effect
+====  ===============================================  ==============================================
+1     write 0x01 CONTROL = 0x00000000                  clusterer disabled, required for the test
+2     write 0x0A BIST_CONTROL = 0x00000001             test starts, busy (bit 8) set, done (bit 9)
+                                                       cleared
+3     read 0x0A BIST_CONTROL until bit 9 is 1          test finished
+4     read 0x0B BIST_RESULT                            one fail bit per macro, 0 when all pass
+====  ===============================================  ==============================================
+
+A start while enable is 1 is ignored and sets STATUS.bist_refused (bit 1).
+A start while a test runs is ignored. A pipe reset during the test makes the
+result invalid, and enable must not be set while the test runs. After the
+test the state banks hold the last background, and the sweep of the next
+enable clears them.
+
+The bits of BIST_RESULT are given below. Slices 0 to 2 stand in the west
+column from south to north and slices 3 to 5 in the east column.
+
+=======  ===================================  ==================================
+Bit      Macro                                Instance
+=======  ===================================  ==================================
+0 to 5   window bank of slice 0 to 5,         u_core.u_slice<n>.u_window.u_macro
+         RM_IHPSG13_1P_256x64_c2_bm_bist
+6 to 11  state bank of slice 0 to 5,          u_core.u_slice<n>.u_state.u_macro
+         RM_IHPSG13_2P_256x32_c2_bm_bist
+=======  ===================================  ==================================
+
+The results of the memory test are given below. The simulation runs the
+chip's RTL with the kit's SRAM models, once as they are and once with bit 5
+of word 37 of slice 3's state bank stuck at 1 (``make check-bist-fault``).
+
+=======================================  ====================================  ==============================
+Case                                     Result                                Run
+=======================================  ====================================  ==============================
+kit models                               BIST_RESULT 0x00000000, every macro   check-bist-fault
+                                         passes, done at the fifth poll
+stuck bit in slice 3's state bank        BIST_RESULT 0x00000200 (bit 9), that  check-bist-fault
+                                         macro alone fails
+timing of the bist mode, chip            setup +0.288 ns (slow), hold          chip_8, sign-off
+                                         +0.113 ns (fast)
+timing of the bist mode, slice           setup +0.141 ns (slow), hold          slice_5, sign-off
+                                         +0.078 ns (fast)
+=======================================  ====================================  ==============================
+
+7 Scan
+======
+
+Scan uses four chains, from scan_in[3:0] to scan_out[3:0] on the south side.
+The tester sets the pins as below (Mobara-CLS Interface, section 1).
+
+==========  ===============================================================
+Pin         Setting in scan
+==========  ===============================================================
+test_mode   1, static. rx_clk and spi_sclk are replaced by clk behind their
+            clock multiplexers, and the reset synchronizers are bypassed.
+scan_en     1 to shift, 0 to capture
+clk         25 MHz (40 ns) for shift and capture
+rst_n       clears every register directly while low, held high to shift
+scan_in     valid from 10 ns before to 4 ns after the rising clk edge
+scan_out    strobed 10 ns before the next rising clk edge
+==========  ===============================================================
+
+The chains of the routed chip are given below. The lengths are those of the
+routed floorplan check, and the shift delays those of the scan flush
+simulation of the routed netlist (``make check-scan-chip``).
+
+=====  ===========  ===========  ==========================================  ========
+Chain  Flip-flops   Shift delay  Notes                                       Run
+=====  ===========  ===========  ==========================================  ========
+0      2,248        2,247        holds the falling-edge flip-flop            chip_8
+1      2,249        2,249                                                    chip_8
+2      2,249        2,249                                                    chip_8
+3      2,249        2,249                                                    chip_8
+=====  ===========  ===========  ==========================================  ========
+
+The register behind spi_miso (``u_core.u_spi.spi_miso``) is the only
+flip-flop on the falling edge of its clock. It shifts in the same clk cycle
+as the rising-edge flip-flop after it, so chain 0 shifts in one cycle fewer
+than it has flip-flops. The longest chain is 1.0004 times the shortest,
+inside the 10% of the specification.
+
+Two lockup latches are placed where a chain leaves one clock tree for
+another, ``scan_lockup_0`` after the SPI domain and ``scan_lockup_1`` after
+the receive domain. Each is open while its launching clock is low and adds
+no cycle to the shift. The chains cross the slice boundaries without a
+lockup latch, inside the clk domain. Sign-off times the shift mode at 40 ns
+with a worst hold slack of +0.091 ns at the fast corner (chip_8).
+
+Each scan_out pin is driven by the last flip-flop of its chain, also outside
+test mode. Capture was not simulated, and no test patterns were generated.
+
+8 Layout features
+=================
+
+8.1 Empty square
+----------------
+
+A square of 250 by 250 um at the northeast corner of the core is left empty
+for the test-chip group's process monitor and temperature diode. In die
+coordinates it spans x from 2116.40 to 2366.40 um and y from 2116.28 to
+2366.28 um. It holds no cell, macro, wire, power strap, Metal1 rail or fill
+shape. Every routing layer carries an obstruction over it, and the rows stop
+at its west edge. The routed floorplan check found it empty on run chip_8.
+
+Only the monitor and the diode may be placed there. All 72 pads carry
+signals or supplies of this design, and none is reserved for the monitor or
+the diode. The nearest pads are xoff (north 18), above the square, and the core supply pair vdd_6
+and vss_6 (east 17 and 18), beside it.
+
+8.2 Seal ring and fill
+----------------------
+
+The kit's seal ring is drawn round the routed chip at the die's 2.717 mm
+side (``make chip-gds``). Bond pads and seal ring take the outer 140 um of
+each side, and the pads the next 180 um. Density fill is then drawn in
+tiles on Activ, GatPoly and every metal from Metal1 to TopMetal2. It keeps
+10 um inside the seal ring and from the bond pads, and stays out of the
+empty square and off the SRAM arrays. The fill drawn on run chip_8 is given
+below.
+
+==========  ==============
+Layer       Fill (mm2)
+==========  ==============
+Activ       0.245
+GatPoly     0.171
+Metal1      0.781
+Metal2      2.392
+Metal3      1.131
+Metal4      1.348
+Metal5      1.695
+TopMetal1   1.148
+TopMetal2   1.326
+==========  ==============
+
+The design rule check of the chip with seal ring and fill, density rules
+included, is clean on run chip_8. It leaves out 978 markers of the pad rules
+(Pad.fR_M2 to Pad.fR_TM2) inside the kit's bond pad and I/O cells, where
+each bond pad meets its cell.
