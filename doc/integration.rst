@@ -157,7 +157,8 @@ FIFO read reset    resynchronized in clk after           input FIFO read side
                    pipe_rst_n
 rx_rst_n           through two rx_clk stages after       receive front end, FIFO write side
                    rst_n rises
-SPI frame reset    while spi_cs_n is high or rst_n low   SPI frame logic
+SPI frame reset    with spi_sclk idle, once spi_cs_n is  SPI frame logic
+                   low and rst_n high
 =================  ====================================  ========================================
 
 After rst_n rises an SPI frame may start at once, and the first beat on the
