@@ -72,10 +72,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
 
 # ---------------------------------------------------------------- repair
-# The SRAM inputs need hold repair with a margin over sign-off's figure, and
-# a little setup margin covers the step from estimated to extracted wires.
+# The SRAM inputs need hold repair with a margin over sign-off's figure.
+# Setup is repaired with 0.3 ns to spare: the kit's later cell Liberty times
+# the slice's longest paths (probe stage to write buffer, 6.9 ns of logic)
+# 0.19 ns slower than the layout platform's copy that the flow reads.
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.3
 
 # ---------------------------------------------------------------- finish
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
