@@ -3,7 +3,8 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- pad order
-# Rows run west to east (south, north) and south to north (west, east).
+# Rows run west to east (south, north) and south to north (west, east), in
+# the order of the specification's pin table (section 2).
 # The receive bus climbs the west row and goes on along the north row. The
 # transmit group fills the south end of the east row with tx_clk as its
 # sixth of eleven pads, and the clock pad sits between a core supply pair
@@ -17,10 +18,10 @@ set pad_rows {
     u_pad_scan_out_2  u_pad_scan_out_3
   }
   IO_EAST {
-    u_pad_tx_data_0   u_pad_tx_data_1   u_pad_tx_data_2   u_pad_tx_data_3
-    u_pad_tx_first    u_pad_tx_clk      u_pad_tx_valid    u_pad_tx_data_4
-    u_pad_tx_data_5   u_pad_tx_data_6   u_pad_tx_data_7   u_pad_vdd_5
-    u_pad_vss_5       u_pad_iovdd_3     u_pad_iovss_3     u_pad_alarm
+    u_pad_tx_valid    u_pad_tx_first    u_pad_tx_data_0   u_pad_tx_data_1
+    u_pad_tx_data_2   u_pad_tx_clk      u_pad_tx_data_3   u_pad_tx_data_4
+    u_pad_tx_data_5   u_pad_tx_data_6   u_pad_tx_data_7   u_pad_iovdd_3
+    u_pad_iovss_3     u_pad_alarm       u_pad_vdd_5       u_pad_vss_5
     u_pad_vdd_6       u_pad_vss_6
   }
   IO_NORTH {
@@ -31,10 +32,10 @@ set pad_rows {
     u_pad_vss_4       u_pad_xoff
   }
   IO_WEST {
+    u_pad_vdd_0       u_pad_vss_0       u_pad_rx_valid    u_pad_rx_first
     u_pad_rx_data_0   u_pad_rx_data_1   u_pad_rx_data_2   u_pad_rx_data_3
-    u_pad_rx_data_4   u_pad_iovdd_0     u_pad_iovss_0     u_pad_rx_first
-    u_pad_rx_valid    u_pad_rx_clk      u_pad_vdd_0       u_pad_vss_0
-    u_pad_rx_data_5   u_pad_rx_data_6   u_pad_rx_data_7   u_pad_rx_data_8
+    u_pad_iovdd_0     u_pad_iovss_0     u_pad_rx_data_4   u_pad_rx_data_5
+    u_pad_rx_clk      u_pad_rx_data_6   u_pad_rx_data_7   u_pad_rx_data_8
     u_pad_rx_data_9   u_pad_rx_data_10
   }
 }
