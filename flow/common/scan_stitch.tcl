@@ -212,10 +212,12 @@ set chains [lmap chain $chains {
 }]
 
 # ---------------------------------------------------------------- stitch
-# Where a chain passes from one clock root to another, a latch that is open
-# while the launching clock is low holds the data for the capturing side.
-# Between the two edges of one root the half period is margin enough, and a
-# latch there would add a cycle.
+# Where a chain passes from one clock root to another, or into or out of a
+# hardened block, whose own tree the top's tree is balanced against only
+# through its timing view, a latch that is open while the launching clock is
+# low holds the data for the capturing side. Between the two edges of one
+# root inside one tree the half period is margin enough, and a latch there
+# would add a cycle.
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master   [$db findMaster sg13g2_tiehi]
 set buffer_master [$db findMaster sg13g2_buf_1]
@@ -224,14 +226,16 @@ set latches 0
 
 foreach chain $chains scan_in $scan_ins scan_out $scan_outs {
   set previous [terminal_net $block [named_terminal $block $scan_in] scan_[string map {/ _} $scan_in]]
-  set previous_clock ""
-  set previous_root  ""
+  set previous_clock   ""
+  set previous_root    ""
+  set previous_segment 0
 
   foreach element $chain {
     lassign $element name input output clock weight x y root
     set location [list [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
+    set segment  [matches_any $name $segments]
 
-    if {$previous_root ne "" && $root ne $previous_root} {
+    if {$previous_root ne "" && ($root ne $previous_root || $segment || $previous_segment)} {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
       set tie   [odb::dbInst_create $block $tie_master scan_lockup_tie_$latches]
       set high  [odb::dbNet_create $block scan_lockup_high_$latches]
@@ -249,8 +253,9 @@ foreach chain $chains scan_in $scan_ins scan_out $scan_outs {
 
     $input connect $previous
     set previous [terminal_net $block $output scan_$name]
-    set previous_clock $clock
-    set previous_root  $root
+    set previous_clock   $clock
+    set previous_root    $root
+    set previous_segment $segment
   }
 
   # The scan output is tied low in the RTL. The last element drives it
