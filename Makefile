@@ -21,6 +21,7 @@ include tools/flow.mk
 help:
 	@echo "make ci        checks of every landing (README, section Test)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make release   the release bars at both levels, after make signoff"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 
 # ============================================================================
@@ -91,6 +92,19 @@ signoff: slice-views chip-gds
 	$(SIGNOFF) run signoff/mobara_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(SIGNOFF) run signoff/mobara_chip.toml -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# The release bars at both levels, on the layouts that make signoff built
+# and judged. The chip's run reads the slice's sign-off report.
+RELEASE_OUT := $(BUILD)/release
+
+.PHONY: release
+release:
+	status=0; \
+	$(SIGNOFF) run signoff/mobara_slice.toml --release -j $(SIGNOFF_THREADS) \
+	  --out $(RELEASE_OUT)/mobara_slice || status=1; \
+	$(SIGNOFF) run signoff/mobara_chip.toml --release -j $(SIGNOFF_THREADS) \
+	  --out $(RELEASE_OUT)/mobara_chip || status=1; \
 	exit $$status
 
 # The routed chip against the floorplan targets: utilization, keep-out, pad
