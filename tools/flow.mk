@@ -265,7 +265,7 @@ falling_flops = $$(( $$(grep -E '^ *sg13g2_sdf' $(1) | grep -cE '_DFFE?_N' || tr
 
 # $(1) log, $(2) netlists, $(3) chains, $(4) total scan flip-flops, $(5) defines,
 # $(6) falling-edge flip-flops
-scan_sim = $(call check_sim,$(1),scan_shift_tb,tests/scan/scan_shift_tb.sv $(2) -nospecify $(5) \
+scan_sim = $(call check_sim,$(1),scan_shift_tb,tests/cases/scan/scan_shift_tb.sv $(2) -nospecify $(5) \
   +chains=$(3) +flops=$(4) +falling=$(or $(6),0) +extra=100)
 
 check-scan-slice: $(SLICE_FINAL)
@@ -302,7 +302,7 @@ RESET_X_FAULT := $(CHECKS_DIR)/reset_x/mobara_transmitter.sv
 
 check-reset-x:
 	mkdir -p $(CHECKS_DIR)/reset_x
-	$(call check_sim,$(CHECKS_DIR)/reset_x/rtl.log,reset_x_tb,$(CHIP_SIM_RTL) tests/xcheck/reset_x_tb.sv -notimingchecks) \
+	$(call check_sim,$(CHECKS_DIR)/reset_x/rtl.log,reset_x_tb,$(CHIP_SIM_RTL) tests/cases/xcheck/reset_x_tb.sv -notimingchecks) \
 	  || { tail -20 $(CHECKS_DIR)/reset_x/rtl.log; exit 1; }
 	grep -E '^(reset_x:|BENCH)' $(CHECKS_DIR)/reset_x/rtl.log
 
@@ -311,7 +311,7 @@ check-reset-x-fault:
 	sed '/^ *sending *<= *1.b0;/d' $(PROJECT_DIR)/rtl/mobara_transmitter.sv > $(RESET_X_FAULT)
 	! cmp -s $(PROJECT_DIR)/rtl/mobara_transmitter.sv $(RESET_X_FAULT)
 	$(call expect_bench_fail,$(CHECKS_DIR)/reset_x/fault.log, \
-	  $(call check_sim,$(CHECKS_DIR)/reset_x/fault.log,reset_x_tb,$(patsubst rtl/mobara_transmitter.sv,$(RESET_X_FAULT),$(CHIP_SIM_RTL)) tests/xcheck/reset_x_tb.sv -notimingchecks))
+	  $(call check_sim,$(CHECKS_DIR)/reset_x/fault.log,reset_x_tb,$(patsubst rtl/mobara_transmitter.sv,$(RESET_X_FAULT),$(CHIP_SIM_RTL)) tests/cases/xcheck/reset_x_tb.sv -notimingchecks))
 	grep -E '^(reset_x:|BENCH)|ERROR' $(CHECKS_DIR)/reset_x/fault.log
 
 # ---------------------------------------------------------------- memory test
@@ -320,7 +320,7 @@ check-reset-x-fault:
 BIST_FAULT := +fault_macro=u_slice3.u_state.u_macro +fault_word=37 +fault_bit=5 +fault_value=1
 
 # $(1) log, $(2) models in place of the kit's state macro, $(3) plusargs
-bist_sim = $(call check_sim,$(1),bist_fault_tb,$(CHIP_SIM_RTL) tests/bist/bist_fault_tb.sv $(2) -notimingchecks $(3))
+bist_sim = $(call check_sim,$(1),bist_fault_tb,$(CHIP_SIM_RTL) tests/cases/bist/bist_fault_tb.sv $(2) -notimingchecks $(3))
 
 check-bist-fault: SIM_MODELS := $(filter-out $(STATE_MODEL),$(SIM_MODELS))
 check-bist-fault:
@@ -328,7 +328,7 @@ check-bist-fault:
 	$(call bist_sim,$(CHECKS_DIR)/bist/kit.log,-v $(STATE_MODEL),+expect_result=0) \
 	  || { tail -20 $(CHECKS_DIR)/bist/kit.log; exit 1; }
 	grep -E '^(bist:|BENCH)' $(CHECKS_DIR)/bist/kit.log
-	$(call bist_sim,$(CHECKS_DIR)/bist/faulty.log,tests/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=200) \
+	$(call bist_sim,$(CHECKS_DIR)/bist/faulty.log,tests/cases/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=200) \
 	  || { tail -20 $(CHECKS_DIR)/bist/faulty.log; exit 1; }
 	grep -E '^(faulty_ram:|bist:|BENCH)' $(CHECKS_DIR)/bist/faulty.log
 
@@ -337,7 +337,7 @@ check-bist-fault-fault: SIM_MODELS := $(filter-out $(STATE_MODEL),$(SIM_MODELS))
 check-bist-fault-fault:
 	mkdir -p $(CHECKS_DIR)/bist
 	$(call expect_bench_fail,$(CHECKS_DIR)/bist/fault.log, \
-	  $(call bist_sim,$(CHECKS_DIR)/bist/fault.log,tests/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=0))
+	  $(call bist_sim,$(CHECKS_DIR)/bist/fault.log,tests/cases/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=0))
 	grep -E '^(faulty_ram:|bist:|BENCH)|ERROR' $(CHECKS_DIR)/bist/fault.log
 
 # ---------------------------------------------------------------- bench exceptions
