@@ -234,9 +234,15 @@ check-flat-timing-fault: $(TIMING_IN) extracted
 	  $(STA) -no_splash -exit scripts/flat_timing.tcl || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "flat timing ended with status $$status at a 5.0 ns clock"; exit 1; fi
 
-# Transmit, receive and SPI windows at the pins
+# Transmit, receive and SPI windows at the pins. The table of both corners
+# is kept in summary.log, after the command and the commit.
+BOARD_RUN := $(SPEF_SETTINGS) BOARD_OUT=$(CHECKS_OUT)/board_timing $(STA) -no_splash -exit scripts/board_timing.tcl
+
 check-board-timing: $(TIMING_IN) extracted
-	$(SPEF_SETTINGS) BOARD_OUT=$(CHECKS_OUT)/board_timing $(STA) -no_splash -exit scripts/board_timing.tcl
+	mkdir -p $(CHECKS_OUT)/board_timing
+	scripts/log_head.sh $@ $(BOARD_RUN) > $(CHECKS_OUT)/board_timing/summary.log
+	$(BOARD_RUN) | tee -a $(CHECKS_OUT)/board_timing/summary.log
+
 
 # The same check must fail when the transmit outputs drive 40 pF in place of 10 pF.
 check-board-timing-fault: $(TIMING_IN) extracted
