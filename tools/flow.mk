@@ -127,8 +127,10 @@ $(1)-timing: $$($(1)_RESULTS)/$$(STAGE).odb
 # One session for each corner, because with several corners loaded every
 # view gets the slow corner's clock-to-output. The views' constraints leave
 # the clock port undriven, as the abstract would count its driving cell into
-# every arc.
+# every arc. A level may time its views with other parasitics, one file a
+# corner, CORNER standing for slow, typ or fast in LEVEL_VIEWS_SPEF.
 $(1)_VIEWS := $$(addprefix $(BUILD_DIR)/$(1)/views/$(2),.lef _slow.lib _typ.lib _fast.lib)
+$(1)_VIEWS_SPEF ?= $$($(1)_RESULTS)/6_final.spef
 
 .PHONY: $(1)-views
 $(1)-views: $(1)-final $$($(1)_VIEWS)
@@ -137,8 +139,8 @@ $$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb $(PROJECT_DIR)/constraints/$(2)_v
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(PROJECT_DIR)/constraints/$(2)_views.sdc \
 	  > $$($(1)_RESULTS)/6_views.sdc
 	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_views.odb
-	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/6_views.spef
 	for corner in slow typ fast; do \
+	  cp $$(subst CORNER,$$$$corner,$$($(1)_VIEWS_SPEF)) $$($(1)_RESULTS)/6_views.spef || exit 1; \
 	  $$($(1)_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$$$corner || exit 1; \
 	done
 	mkdir -p $$($(1)_BUILD)/views
@@ -245,8 +247,10 @@ CHIP_SIM_RTL   = $(call design_field,design.json,files)
         check-reset-x check-reset-x-fault check-bist-fault check-bist-fault-fault
 
 # $(1) log, $(2) bench top, $(3) sources, options and plusargs
-check_sim = cd $(PROJECT_DIR) && $(POPPY) sim $(3) $(addprefix -v ,$(SIM_MODELS)) --top $(2) \
-  --threads $(CHECK_THREADS) --seed 1 > $(1) 2>&1
+# The log starts with the target, the simulator's command and the commit.
+check_sim = cd $(PROJECT_DIR) && simulation=($(POPPY) sim $(3) $(addprefix -v ,$(SIM_MODELS)) --top $(2) \
+  --threads $(CHECK_THREADS) --seed 1) && \
+  { scripts/log_head.sh $@ "$${simulation[@]}" && "$${simulation[@]}"; } > $(1) 2>&1
 
 # $(1) log, $(2) simulation that must end in BENCH FAIL
 # The simulator's exit status does not tell a bench failure from a pass, so
