@@ -182,8 +182,10 @@ TIMING_IN   := $(CHIP_OUT)/mobara_chip.v $(SLICE_OUT)/mobara_slice.v
 
 # Both timing checks read the sign-off run's extraction of each level, max
 # RC at the slow corner and min RC at the fast one. The flow's own SPEF puts
-# 1.5 to 1.9 pF on each bond pad's port net, about ten times what the pad's
-# plates can hold, which would move every port by about 2 ns.
+# 1.62 pF on each bond pad's port net, because its extraction counts the
+# bond pad's six stacked pin plates against the pad's own blockages. The
+# pad's bottom plate holds about 0.07 pF. At the slow corner the flow's SPEF
+# moves the receive setup need by 1.2 ns and spi_miso by 2.5 ns.
 SIGNOFF_RUNS := $(BUILD)/signoff
 EXTRACTED    := $(CHECKS_OUT)/extracted
 SPEF_SETTINGS = FLAT_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef \
@@ -191,15 +193,24 @@ SPEF_SETTINGS = FLAT_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef \
                 BOARD_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef \
                 BOARD_SLICE_SPEF=$(EXTRACTED)/mobara_slice_CORNER.spef
 
+CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
 .PHONY: extracted
 extracted:
 	mkdir -p $(EXTRACTED)
 	for level in mobara_chip mobara_slice; do \
-	  ln -sfn $(abspath $(SIGNOFF_RUNS))/$$level/parasitics/slow_1p08V_125C.spef $(EXTRACTED)/$${level}_slow.spef; \
-	  ln -sfn $(abspath $(SIGNOFF_RUNS))/$$level/parasitics/fast_1p32V_m40C.spef $(EXTRACTED)/$${level}_fast.spef; \
-	  test -s $(EXTRACTED)/$${level}_slow.spef && test -s $(EXTRACTED)/$${level}_fast.spef \
-	    || { echo "no extraction of $$level: run the sign-off command on it first"; exit 1; }; \
+	  for corner in $(CORNER_NAMES); do \
+	    ln -sfn $(abspath $(SIGNOFF_RUNS))/$$level/parasitics/$${corner#*:}.spef $(EXTRACTED)/$${level}_$${corner%%:*}.spef; \
+	    test -s $(EXTRACTED)/$${level}_$${corner%%:*}.spef \
+	      || { echo "no $${corner#*:} extraction of $$level: run the sign-off command on it first"; exit 1; }; \
+	  done; \
 	done
+
+# The chip's own timing views are made after its sign-off run, from the
+# same extraction, because the flow's puts about 1.6 pF on every bond pad.
+chip_VIEWS_SPEF := $(EXTRACTED)/mobara_chip_CORNER.spef
+$(chip_VIEWS): | extracted
+
 TECH_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 IO_LEFS     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
@@ -242,7 +253,6 @@ check-board-timing: $(TIMING_IN) extracted
 	mkdir -p $(CHECKS_OUT)/board_timing
 	scripts/log_head.sh $@ $(BOARD_RUN) > $(CHECKS_OUT)/board_timing/summary.log
 	$(BOARD_RUN) | tee -a $(CHECKS_OUT)/board_timing/summary.log
-
 
 # The same check must fail when the transmit outputs drive 40 pF in place of 10 pF.
 check-board-timing-fault: $(TIMING_IN) extracted

@@ -53,6 +53,11 @@ export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
                          $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                          $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) \
                          $(SLICE_VIEWS)/mobara_slice_fast.lib
+# The typical corner serves only the chip's own timing views.
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
+                         $(SLICE_VIEWS)/mobara_slice_typ.lib
 export LIB_FILES       = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/mobara_slice_slow.lib
 
