@@ -98,22 +98,15 @@ check-routed-floorplan: chip-final
 	  --slice-def $(BUILD)/slice/final/mobara_slice.def --config flow/chip/config.mk \
 	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/slice/views/mobara_slice.lef)
 
-# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level
-HANDOFF := $(BUILD)/handoff
+# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level,
+# the board-timing, memory-test and scan logs, a README and a manifest, in
+# build/handoff. A missing view or log fails the target. The logs of the
+# chip testbench's per-macro memory-test fault runs are named in
+# HANDOFF_BENCH_LOGS.
+HANDOFF_BENCH_LOGS ?=
 
-handoff: slice-views chip-views chip-gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mobara_slice $(HANDOFF)/mobara_chip
-	cp $(BUILD)/slice/final/mobara_slice.{gds,v,spef,sdc} $(BUILD)/slice/views/mobara_slice{.lef,_slow.lib,_typ.lib,_fast.lib} \
-	  $(HANDOFF)/mobara_slice/
-	cp $(BUILD)/chip/final/mobara_chip.{gds,v,spef,sdc} $(BUILD)/chip/views/mobara_chip{.lef,_slow.lib,_typ.lib,_fast.lib} \
-	  $(HANDOFF)/mobara_chip/
-	cp constraints/mobara_slice_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_slice/
-	cp constraints/mobara_chip_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_chip/
-	mkdir -p $(HANDOFF)/logs
-	for log in scan/chip.log scan/slice.log bist/kit.log bist/faulty.log board_timing/slow.rpt board_timing/fast.rpt; do \
-	  test -f $(BUILD)/checks/$$log && cp $(BUILD)/checks/$$log $(HANDOFF)/logs/$$(echo $$log | tr / _) \
-	    || echo "no $(BUILD)/checks/$$log: run make signoff first"; done
-	ls -l $(HANDOFF)/*
+handoff: slice-views chip-views chip-gds extracted
+	scripts/handoff.sh $(BUILD) $(HANDOFF_BENCH_LOGS)
 
 # ============================================================================
 # Chip GDS

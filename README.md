@@ -116,7 +116,9 @@ floorplan check with a fault target that shows it failing on a bad input
 check, the memory test with a planted fault, the bench's timing-exception
 assertions, the routed floorplan check, flat timing across both levels,
 the board-timing report and the electromigration check. `make handoff`
-collects the GDS, LEF, Liberty, netlist, SPEF and SDC of each level.
+collects the GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with
+the board-timing, memory-test and scan logs, a README and a manifest, in
+`build/handoff`, and fails on any view or log that is missing.
 
 ## Tools
 
