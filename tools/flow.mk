@@ -189,9 +189,10 @@ SEED ?= 1
 .PHONY: $(1)-sim
 $(1)-sim:
 	mkdir -p $$($(1)_BUILD)/sim
-	cd $(PROJECT_DIR) && $(POPPY) sim $$(call design_field,$$($(1)_JSON),files) \
+	cd $(PROJECT_DIR) && simulation=($(POPPY) sim $$(call design_field,$$($(1)_JSON),files) \
 	  $$(call design_field,$$($(1)_JSON),bench.files) $(addprefix -v ,$(SIM_MODELS)) \
-	  --top $$(call design_field,$$($(1)_JSON),bench.top) -notimingchecks --seed $$(SEED) +test=$$(TEST) \
+	  --top $$(call design_field,$$($(1)_JSON),bench.top) -notimingchecks --seed $$(SEED) +test=$$(TEST)) && \
+	  { scripts/log_head.sh "$$@ TEST=$$(TEST) SEED=$$(SEED)" "$$$${simulation[@]}" && "$$$${simulation[@]}"; } \
 	  > $$($(1)_BUILD)/sim/$$(TEST)_$$(SEED).log 2>&1 || status=$$$$?; \
 	  tail -20 $$($(1)_BUILD)/sim/$$(TEST)_$$(SEED).log; exit $$$${status:-0}
 
@@ -223,7 +224,7 @@ STAGE_LEFS += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x7
 
 # The chip's GDS gets its seal ring and fill in the Makefile.
 chip_FINAL_KINDS := def v spef sdc
-$(eval $(call LEVEL_RULES,chip,mobara_chip))
+$(eval $(call LEVEL_RULES,chip,mobara_chip,design.json))
 
 STAGE_LEFS := $(LEVEL_LEFS)
 
