@@ -100,9 +100,11 @@ check-routed-floorplan: chip-final
 
 # GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level,
 # the board-timing, memory-test and scan logs, a README and a manifest, in
-# build/handoff. A missing view or log fails the target. The logs of the
-# chip testbench's per-macro memory-test fault runs are named in
-# HANDOFF_BENCH_LOGS.
+# build/handoff. A missing view or log fails the target.
+
+# Per-macro memory-test fault runs of the chip testbench: the logs that
+# make chip-sim TEST=NAME writes (build/chip/sim/NAME_1.log) are listed
+# here and go to logs/bist_bench, each of which must end in BENCH PASS.
 HANDOFF_BENCH_LOGS ?=
 
 handoff: slice-views chip-views chip-gds extracted
