@@ -115,23 +115,17 @@ check-routed-floorplan: chip-final
 	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/slice/views/mobara_slice.lef)
 
 # GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each level,
-# and the chip's pad list
-HANDOFF := $(BUILD)/handoff
+# the chip's pad list, the board-timing, memory-test and scan logs, a
+# README and a manifest, in build/handoff. A missing view or log fails the
+# target.
 
-handoff: slice-views chip-views chip-gds pad-list
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mobara_slice $(HANDOFF)/mobara_chip
-	cp $(BUILD)/slice/final/mobara_slice.{gds,v,spef,sdc} $(BUILD)/slice/views/mobara_slice{.lef,_slow.lib,_typ.lib,_fast.lib} \
-	  $(HANDOFF)/mobara_slice/
-	cp $(BUILD)/chip/final/mobara_chip.{gds,v,spef,sdc} $(BUILD)/chip/views/mobara_chip{.lef,_slow.lib,_typ.lib,_fast.lib} \
-	  $(HANDOFF)/mobara_chip/
-	cp constraints/mobara_slice_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_slice/
-	cp constraints/mobara_chip_{flow,func,shift,bist}.sdc $(HANDOFF)/mobara_chip/
-	cp $(PADS_OUT)/pad_list.{rst,csv} $(HANDOFF)/mobara_chip/
-	mkdir -p $(HANDOFF)/logs
-	for log in scan/chip.log scan/slice.log bist/kit.log bist/faulty.log board_timing/slow.rpt board_timing/fast.rpt; do \
-	  test -f $(BUILD)/checks/$$log && cp $(BUILD)/checks/$$log $(HANDOFF)/logs/$$(echo $$log | tr / _) \
-	    || echo "no $(BUILD)/checks/$$log: run make signoff first"; done
-	ls -l $(HANDOFF)/*
+# Per-macro memory-test fault runs of the chip testbench: the logs that
+# make chip-sim TEST=NAME writes (build/chip/sim/NAME_1.log) are listed
+# here and go to logs/bist_bench, each of which must end in BENCH PASS.
+HANDOFF_BENCH_LOGS ?=
+
+handoff: slice-views chip-views chip-gds pad-list extracted
+	scripts/handoff.sh $(BUILD) $(HANDOFF_BENCH_LOGS)
 
 # ============================================================================
 # Chip GDS
@@ -200,8 +194,10 @@ TIMING_IN   := $(CHIP_OUT)/mobara_chip.v $(SLICE_OUT)/mobara_slice.v
 
 # Both timing checks read the sign-off run's extraction of each level, max
 # RC at the slow corner and min RC at the fast one. The flow's own SPEF puts
-# 1.5 to 1.9 pF on each bond pad's port net, about ten times what the pad's
-# plates can hold, which would move every port by about 2 ns.
+# 1.62 pF on each bond pad's port net, because its extraction counts the
+# bond pad's six stacked pin plates against the pad's own blockages. The
+# pad's bottom plate holds about 0.07 pF. At the slow corner the flow's SPEF
+# moves the receive setup need by 1.2 ns and spi_miso by 2.5 ns.
 SIGNOFF_RUNS := $(BUILD)/signoff
 EXTRACTED    := $(CHECKS_OUT)/extracted
 SPEF_SETTINGS = FLAT_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef \
@@ -209,15 +205,24 @@ SPEF_SETTINGS = FLAT_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef \
                 BOARD_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef \
                 BOARD_SLICE_SPEF=$(EXTRACTED)/mobara_slice_CORNER.spef
 
+CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
 .PHONY: extracted
 extracted:
 	mkdir -p $(EXTRACTED)
 	for level in mobara_chip mobara_slice; do \
-	  ln -sfn $(abspath $(SIGNOFF_RUNS))/$$level/parasitics/slow_1p08V_125C.spef $(EXTRACTED)/$${level}_slow.spef; \
-	  ln -sfn $(abspath $(SIGNOFF_RUNS))/$$level/parasitics/fast_1p32V_m40C.spef $(EXTRACTED)/$${level}_fast.spef; \
-	  test -s $(EXTRACTED)/$${level}_slow.spef && test -s $(EXTRACTED)/$${level}_fast.spef \
-	    || { echo "no extraction of $$level: run the sign-off command on it first"; exit 1; }; \
+	  for corner in $(CORNER_NAMES); do \
+	    ln -sfn $(abspath $(SIGNOFF_RUNS))/$$level/parasitics/$${corner#*:}.spef $(EXTRACTED)/$${level}_$${corner%%:*}.spef; \
+	    test -s $(EXTRACTED)/$${level}_$${corner%%:*}.spef \
+	      || { echo "no $${corner#*:} extraction of $$level: run the sign-off command on it first"; exit 1; }; \
+	  done; \
 	done
+
+# The chip's own timing views are made after its sign-off run, from the
+# same extraction, because the flow's puts about 1.6 pF on every bond pad.
+chip_VIEWS_SPEF := $(EXTRACTED)/mobara_chip_CORNER.spef
+$(chip_VIEWS): | extracted
+
 TECH_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 IO_LEFS     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
@@ -257,9 +262,14 @@ check-flat-timing-fault: $(TIMING_IN) extracted
 	  $(STA) -no_splash -exit scripts/flat_timing.tcl || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "flat timing ended with status $$status at a 5.0 ns clock"; exit 1; fi
 
-# Transmit, receive and SPI windows at the pins
+# Transmit, receive and SPI windows at the pins. The table of both corners
+# is kept in summary.log, after the command and the commit.
+BOARD_RUN := $(SPEF_SETTINGS) BOARD_OUT=$(CHECKS_OUT)/board_timing $(STA) -no_splash -exit scripts/board_timing.tcl
+
 check-board-timing: $(TIMING_IN) extracted
-	$(SPEF_SETTINGS) BOARD_OUT=$(CHECKS_OUT)/board_timing $(STA) -no_splash -exit scripts/board_timing.tcl
+	mkdir -p $(CHECKS_OUT)/board_timing
+	scripts/log_head.sh $@ $(BOARD_RUN) > $(CHECKS_OUT)/board_timing/summary.log
+	$(BOARD_RUN) | tee -a $(CHECKS_OUT)/board_timing/summary.log
 
 # The same check must fail when the transmit outputs drive 40 pF in place of 10 pF.
 check-board-timing-fault: $(TIMING_IN) extracted

@@ -127,8 +127,10 @@ $(1)-timing: $$($(1)_RESULTS)/$$(STAGE).odb
 # One session for each corner, because with several corners loaded every
 # view gets the slow corner's clock-to-output. The views' constraints leave
 # the clock port undriven, as the abstract would count its driving cell into
-# every arc.
+# every arc. A level may time its views with other parasitics, one file a
+# corner, CORNER standing for slow, typ or fast in LEVEL_VIEWS_SPEF.
 $(1)_VIEWS := $$(addprefix $(BUILD_DIR)/$(1)/views/$(2),.lef _slow.lib _typ.lib _fast.lib)
+$(1)_VIEWS_SPEF ?= $$($(1)_RESULTS)/6_final.spef
 
 .PHONY: $(1)-views
 $(1)-views: $(1)-final $$($(1)_VIEWS)
@@ -137,8 +139,8 @@ $$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.odb $(PROJECT_DIR)/constraints/$(2)_v
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(PROJECT_DIR)/constraints/$(2)_views.sdc \
 	  > $$($(1)_RESULTS)/6_views.sdc
 	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_views.odb
-	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/6_views.spef
 	for corner in slow typ fast; do \
+	  cp $$(subst CORNER,$$$$corner,$$($(1)_VIEWS_SPEF)) $$($(1)_RESULTS)/6_views.spef || exit 1; \
 	  $$($(1)_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$$$corner || exit 1; \
 	done
 	mkdir -p $$($(1)_BUILD)/views
@@ -187,9 +189,10 @@ SEED ?= 1
 .PHONY: $(1)-sim
 $(1)-sim:
 	mkdir -p $$($(1)_BUILD)/sim
-	cd $(PROJECT_DIR) && $(POPPY) sim $$(call design_field,$$($(1)_JSON),files) \
+	cd $(PROJECT_DIR) && simulation=($(POPPY) sim $$(call design_field,$$($(1)_JSON),files) \
 	  $$(call design_field,$$($(1)_JSON),bench.files) $(addprefix -v ,$(SIM_MODELS)) \
-	  --top $$(call design_field,$$($(1)_JSON),bench.top) -notimingchecks --seed $$(SEED) +test=$$(TEST) \
+	  --top $$(call design_field,$$($(1)_JSON),bench.top) -notimingchecks --seed $$(SEED) +test=$$(TEST)) && \
+	  { scripts/log_head.sh "$$@ TEST=$$(TEST) SEED=$$(SEED)" "$$$${simulation[@]}" && "$$$${simulation[@]}"; } \
 	  > $$($(1)_BUILD)/sim/$$(TEST)_$$(SEED).log 2>&1 || status=$$$$?; \
 	  tail -20 $$($(1)_BUILD)/sim/$$(TEST)_$$(SEED).log; exit $$$${status:-0}
 
@@ -221,7 +224,7 @@ STAGE_LEFS += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x7
 
 # The chip's GDS gets its seal ring and fill in the Makefile.
 chip_FINAL_KINDS := def v spef sdc
-$(eval $(call LEVEL_RULES,chip,mobara_chip))
+$(eval $(call LEVEL_RULES,chip,mobara_chip,design.json))
 
 STAGE_LEFS := $(LEVEL_LEFS)
 
@@ -245,8 +248,10 @@ CHIP_SIM_RTL   = $(call design_field,design.json,files)
         check-reset-x check-reset-x-fault check-bist-fault check-bist-fault-fault
 
 # $(1) log, $(2) bench top, $(3) sources, options and plusargs
-check_sim = cd $(PROJECT_DIR) && $(POPPY) sim $(3) $(addprefix -v ,$(SIM_MODELS)) --top $(2) \
-  --threads $(CHECK_THREADS) --seed 1 > $(1) 2>&1
+# The log starts with the target, the simulator's command and the commit.
+check_sim = cd $(PROJECT_DIR) && simulation=($(POPPY) sim $(3) $(addprefix -v ,$(SIM_MODELS)) --top $(2) \
+  --threads $(CHECK_THREADS) --seed 1) && \
+  { scripts/log_head.sh $@ "$${simulation[@]}" && "$${simulation[@]}"; } > $(1) 2>&1
 
 # $(1) log, $(2) simulation that must end in BENCH FAIL
 # The simulator's exit status does not tell a bench failure from a pass, so
@@ -265,7 +270,7 @@ falling_flops = $$(( $$(grep -E '^ *sg13g2_sdf' $(1) | grep -cE '_DFFE?_N' || tr
 
 # $(1) log, $(2) netlists, $(3) chains, $(4) total scan flip-flops, $(5) defines,
 # $(6) falling-edge flip-flops
-scan_sim = $(call check_sim,$(1),scan_shift_tb,tests/scan/scan_shift_tb.sv $(2) -nospecify $(5) \
+scan_sim = $(call check_sim,$(1),scan_shift_tb,tests/cases/scan/scan_shift_tb.sv $(2) -nospecify $(5) \
   +chains=$(3) +flops=$(4) +falling=$(or $(6),0) +extra=100)
 
 check-scan-slice: $(SLICE_FINAL)
@@ -302,7 +307,7 @@ RESET_X_FAULT := $(CHECKS_DIR)/reset_x/mobara_transmitter.sv
 
 check-reset-x:
 	mkdir -p $(CHECKS_DIR)/reset_x
-	$(call check_sim,$(CHECKS_DIR)/reset_x/rtl.log,reset_x_tb,$(CHIP_SIM_RTL) tests/xcheck/reset_x_tb.sv -notimingchecks) \
+	$(call check_sim,$(CHECKS_DIR)/reset_x/rtl.log,reset_x_tb,$(CHIP_SIM_RTL) tests/cases/xcheck/reset_x_tb.sv -notimingchecks) \
 	  || { tail -20 $(CHECKS_DIR)/reset_x/rtl.log; exit 1; }
 	grep -E '^(reset_x:|BENCH)' $(CHECKS_DIR)/reset_x/rtl.log
 
@@ -311,7 +316,7 @@ check-reset-x-fault:
 	sed '/^ *sending *<= *1.b0;/d' $(PROJECT_DIR)/rtl/mobara_transmitter.sv > $(RESET_X_FAULT)
 	! cmp -s $(PROJECT_DIR)/rtl/mobara_transmitter.sv $(RESET_X_FAULT)
 	$(call expect_bench_fail,$(CHECKS_DIR)/reset_x/fault.log, \
-	  $(call check_sim,$(CHECKS_DIR)/reset_x/fault.log,reset_x_tb,$(patsubst rtl/mobara_transmitter.sv,$(RESET_X_FAULT),$(CHIP_SIM_RTL)) tests/xcheck/reset_x_tb.sv -notimingchecks))
+	  $(call check_sim,$(CHECKS_DIR)/reset_x/fault.log,reset_x_tb,$(patsubst rtl/mobara_transmitter.sv,$(RESET_X_FAULT),$(CHIP_SIM_RTL)) tests/cases/xcheck/reset_x_tb.sv -notimingchecks))
 	grep -E '^(reset_x:|BENCH)|ERROR' $(CHECKS_DIR)/reset_x/fault.log
 
 # ---------------------------------------------------------------- memory test
@@ -320,7 +325,7 @@ check-reset-x-fault:
 BIST_FAULT := +fault_macro=u_slice3.u_state.u_macro +fault_word=37 +fault_bit=5 +fault_value=1
 
 # $(1) log, $(2) models in place of the kit's state macro, $(3) plusargs
-bist_sim = $(call check_sim,$(1),bist_fault_tb,$(CHIP_SIM_RTL) tests/bist/bist_fault_tb.sv $(2) -notimingchecks $(3))
+bist_sim = $(call check_sim,$(1),bist_fault_tb,$(CHIP_SIM_RTL) tests/cases/bist/bist_fault_tb.sv $(2) -notimingchecks $(3))
 
 check-bist-fault: SIM_MODELS := $(filter-out $(STATE_MODEL),$(SIM_MODELS))
 check-bist-fault:
@@ -328,7 +333,7 @@ check-bist-fault:
 	$(call bist_sim,$(CHECKS_DIR)/bist/kit.log,-v $(STATE_MODEL),+expect_result=0) \
 	  || { tail -20 $(CHECKS_DIR)/bist/kit.log; exit 1; }
 	grep -E '^(bist:|BENCH)' $(CHECKS_DIR)/bist/kit.log
-	$(call bist_sim,$(CHECKS_DIR)/bist/faulty.log,tests/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=200) \
+	$(call bist_sim,$(CHECKS_DIR)/bist/faulty.log,tests/cases/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=200) \
 	  || { tail -20 $(CHECKS_DIR)/bist/faulty.log; exit 1; }
 	grep -E '^(faulty_ram:|bist:|BENCH)' $(CHECKS_DIR)/bist/faulty.log
 
@@ -337,7 +342,7 @@ check-bist-fault-fault: SIM_MODELS := $(filter-out $(STATE_MODEL),$(SIM_MODELS))
 check-bist-fault-fault:
 	mkdir -p $(CHECKS_DIR)/bist
 	$(call expect_bench_fail,$(CHECKS_DIR)/bist/fault.log, \
-	  $(call bist_sim,$(CHECKS_DIR)/bist/fault.log,tests/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=0))
+	  $(call bist_sim,$(CHECKS_DIR)/bist/fault.log,tests/cases/bist/faulty_ram.sv,$(BIST_FAULT) +expect_result=0))
 	grep -E '^(faulty_ram:|bist:|BENCH)|ERROR' $(CHECKS_DIR)/bist/fault.log
 
 # ---------------------------------------------------------------- bench exceptions
