@@ -41,26 +41,51 @@ proc transmit_path { pad } {
   utl::error FLW 931 "no register drives [$pad getName]"
 }
 
-# ---------------------------------------------------------------- transmit delay
-# The tx_clk pad rises about 0.75 ns slower than a data pad falls, and the
-# divider's clock-to-output is the slower one, so the data left their pins
-# about 1.65 ns ahead of the tx_clk edge where 1.2 ns is allowed. One delay
-# cell behind each transmit output register moves the data about 0.6 ns
-# later at the slow corner and 0.25 ns at the fast one, which leaves the
-# window with about 0.3 ns on each side at both corners.
-set transmit_cell  sg13g2_dlygate4sd3_1
-set transmit_pads  {}
-set delayed 0
+# ---------------------------------------------------------------- pad drivers
+# A pad's delay into the board load follows the slew at its core-side pin,
+# by about 0.6 ns for each ns of slew at the slow corner. Left to repair,
+# one data pad was driven straight from a delay cell (0.30 ns slew) and the
+# tx_clk pad from an inverter of the smallest size, and the data missed the
+# window by 0.056 ns. Every transmit pad, tx_clk's included, is driven by a
+# buffer of its own, placed at its register beside the pad.
+set driver_cell sg13g2_buf_8
+set dbu         [$block getDbUnitsPerMicron]
+set transmit_pads {}
 foreach pad [$block getInsts] {
   if { [regexp {^u_pad_tx_} [$pad getName]] } {
     lappend transmit_pads $pad
   }
+}
+set driven 0
+foreach pad $transmit_pads {
+  set register [lindex [transmit_path $pad] 0]
+  set box  [$register getBBox]
+  set name transmit_driver_$driven
+  insert_buffer -buffer_cell $driver_cell \
+    -load_pins [get_pins [$pad getName]/c2p] \
+    -buffer_name $name -net_name $name \
+    -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+  incr driven
+}
+if { $driven != 11 } {
+  utl::error FLW 936 "expected 11 transmit pads, found $driven"
+}
+
+# ---------------------------------------------------------------- transmit delay
+# The tx_clk pad rises about 0.75 ns slower than a data pad falls, and the
+# divider's clock-to-output is the slower one, so the data would leave their
+# pins ahead of the tx_clk edge by more than the 1.2 ns allowed. One delay
+# cell behind each transmit output register, ahead of its pad driver, moves
+# the data about 0.35 ns later at the slow corner and 0.15 ns at the fast
+# one, which leaves the window with about 0.3 ns on each side.
+set transmit_cell sg13g2_dlygate4sd2_1
+set delayed 0
+foreach pad $transmit_pads {
   if { ![regexp {^u_pad_tx_(data_[0-9]+|valid|first)$} [$pad getName]] } {
     continue
   }
   lassign [transmit_path $pad] register load
   set box  [$register getBBox]
-  set dbu  [$block getDbUnitsPerMicron]
   set name transmit_delay_$delayed
   insert_buffer -buffer_cell $transmit_cell \
     -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
@@ -88,7 +113,7 @@ foreach pad $transmit_pads {
     $net setDoNotTouch 1
   }
 }
-utl::info FLW 933 "$delayed transmit delay cells, $held cells held on [llength $transmit_pads] transmit paths"
+utl::info FLW 933 "$driven pad drivers, $delayed transmit delay cells, $held cells held on [llength $transmit_pads] transmit paths"
 
 # ---------------------------------------------------------------- clock fanout
 # Where the tree builder leaves a clock buffer driving more than the kit's
