@@ -271,3 +271,38 @@ check-em-fault: $(SLICE_OUT)/mobara_slice.def
 	status=0; python3 scripts/check_em.py --ir $(CHECKS_OUT)/em_fault --def $(SLICE_OUT)/mobara_slice.def \
 	  --tech-lef $(TECH_LEF) $(addprefix --lef ,$(SRAM_LEFS) $(STD_LEF)) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "EM check ended with status $$status at twenty times the current"; exit 1; fi
+
+# ============================================================================
+# Surviving mutants
+# ============================================================================
+# The decision's bank bound is proved on the spine, with every other input
+# free. Any result but a proof fails, a counterexample and a time-out too.
+
+FORMAL_OUT   := $(abspath $(BUILD))/formal
+FORMAL_FAULT := $(FORMAL_OUT)/fault
+SBY          ?= sby
+
+.PHONY: check-survivors check-survivors-fault
+
+check-survivors:
+	rm -rf $(FORMAL_OUT)/decision && mkdir -p $(FORMAL_OUT)
+	cd formal && $(SBY) -f mobara_decision.sby -d $(FORMAL_OUT)/decision prove \
+	  > $(FORMAL_OUT)/decision.log 2>&1 || { tail -20 $(FORMAL_OUT)/decision.log; exit 1; }
+	grep -E 'summary: engine|DONE' $(FORMAL_OUT)/decision.log
+
+# The same proof must fail, with a trace, on a copy whose bank decode takes
+# the wire less five times its index.
+check-survivors-fault:
+	rm -rf $(FORMAL_FAULT) && mkdir -p $(FORMAL_FAULT)
+	cp -r rtl formal $(FORMAL_FAULT)/
+	sed -i "s/- 9'(fifo_index) \* 9'd6);/- 9'(fifo_index) * 9'd5);/" $(FORMAL_FAULT)/rtl/mobara_tick_extend.sv
+	! cmp -s rtl/mobara_tick_extend.sv $(FORMAL_FAULT)/rtl/mobara_tick_extend.sv
+	for task in prove trace; do \
+	  status=0; \
+	  (cd $(FORMAL_FAULT)/formal && $(SBY) -f mobara_decision.sby -d $(FORMAL_FAULT)/$$task $$task) \
+	    > $(FORMAL_FAULT)/$$task.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ]; then \
+	    tail -20 $(FORMAL_FAULT)/$$task.log; echo "$$task ended with status $$status on the broken bank decode"; exit 1; \
+	  fi; \
+	done
+	grep -E 'failed assertion|counterexample trace' $(FORMAL_FAULT)/trace.log
