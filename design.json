@@ -56,7 +56,8 @@
     "top": "mobara_chip_tb",
     "files": [
       "model/mobara_model.sv",
-      "tb/mobara_chip_tb.sv"
+      "tb/mobara_chip_tb.sv",
+      "tb/mobara_chip_assertions.sv"
     ],
     "inc": [],
     "data": [],
