@@ -358,3 +358,22 @@ check-exceptions-fault:
 	$(call expect_bench_fail,$(CHECKS_DIR)/exceptions/transmit.log, \
 	  $(call check_sim,$(CHECKS_DIR)/exceptions/transmit.log,mobara_chip_tb,$(patsubst rtl/mobara_transmitter.sv,$(EXCEPTION_FAULT),$(BENCH_SOURCES)) -notimingchecks +test=clusters))
 	grep -m1 'without a rising tx_clk' $(CHECKS_DIR)/exceptions/transmit.log
+
+# ---------------------------------------------------------------- bench assertions
+# The cluster table's bound assertion must fire on a copy whose allocation
+# leaves the slot free. The bench itself passes on that copy, so the
+# simulator's status and the assertion's message decide.
+TABLE_FAULT := $(CHECKS_DIR)/table/mobara_cluster_table.sv
+
+.PHONY: check-table-assertion-fault
+check-table-assertion-fault:
+	mkdir -p $(CHECKS_DIR)/table
+	sed 's/state\[s\] <= SLOT_FRESH;/state[s] <= SLOT_FREE;/' $(PROJECT_DIR)/rtl/mobara_cluster_table.sv > $(TABLE_FAULT)
+	! cmp -s $(PROJECT_DIR)/rtl/mobara_cluster_table.sv $(TABLE_FAULT)
+	status=0; \
+	$(call check_sim,$(CHECKS_DIR)/table/fault.log,mobara_chip_tb,$(patsubst rtl/mobara_cluster_table.sv,$(TABLE_FAULT),$(BENCH_SOURCES)) -notimingchecks +test=clusters) \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  tail -20 $(CHECKS_DIR)/table/fault.log; echo "the simulator ended with status $$status on a slot left free"; exit 1; \
+	fi
+	grep -m1 -A1 'cluster table: free slot .* read' $(CHECKS_DIR)/table/fault.log
