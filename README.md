@@ -64,11 +64,13 @@ Known weaknesses, none of which the sign-off command fails:
 - Three of the chip's 30 mutants survive: the memory test's fail flag of
   slice 5 held clear (only a macro that really fails could show it, and
   the sign-off bench runs the kit's SRAM models), a bit of the decision's
-  centre-column sum that only a bank above 5 could reach, which no wire
-  below 384 gives, and a cluster-table read of a free slot that no input
-  sequence reaches under the table's close and alias rules. The last two
-  are argued, not proved. The memory test with a stuck bit runs in the
-  project's own check instead (`make check-bist-fault`).
+  centre-column sum that only a bank above 5 could reach, and a
+  cluster-table read of a free slot. The memory test with a stuck bit runs
+  in the project's own check instead (`make check-bist-fault`). The bank
+  bound is proved on the spine for every input (`make check-survivors`,
+  [formal/README.rst](formal/README.rst)). The free-slot rule is not
+  proved: an assertion bound into the table checks it in every bench run
+  (`tb/mobara_chip_assertions.sv`, `make check-table-assertion-fault`).
 - The design rule check leaves out 978 markers of the pad rules
   (Pad.fR_*) inside the kit's bond pad and I/O cells, where each bond pad
   meets its cell.
@@ -132,6 +134,7 @@ libraries.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/`, `tests/` | reference model, chip testbench, own checks and their inputs |
+| `formal/` | property proofs of the RTL |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | floorplan, pad ring, power grid, scan, clock tree and stage scripts |
 | `tools/` | tool layer: make include, synthesis scripts, tool notes |
