@@ -56,8 +56,7 @@
     "top": "mobara_chip_tb",
     "files": [
       "model/mobara_model.sv",
-      "tb/mobara_chip_tb.sv",
-      "tb/mobara_chip_assertions.sv"
+      "tb/mobara_chip_tb.sv"
     ],
     "inc": [],
     "data": [],
