@@ -360,18 +360,32 @@ check-exceptions-fault:
 	grep -m1 'without a rising tx_clk' $(CHECKS_DIR)/exceptions/transmit.log
 
 # ---------------------------------------------------------------- bench assertions
-# The cluster table's bound assertion must fire on a copy whose allocation
-# leaves the slot free. The bench itself passes on that copy, so the
-# simulator's status and the assertion's message decide.
-TABLE_FAULT := $(CHECKS_DIR)/table/mobara_cluster_table.sv
+# The cluster table's assertion is bound in by the bench cases run here, not
+# by the sign-off bench, whose design check refuses a bind into the design.
+# Every case must pass with it. The fault copy's allocation leaves the slot
+# free, which the bench itself passes, so the simulator's status and the
+# assertion's message decide there.
+ASSERTION_SOURCES = $(BENCH_SOURCES) tb/mobara_chip_assertions.sv
+TABLE_FAULT      := $(CHECKS_DIR)/table/mobara_cluster_table.sv
 
-.PHONY: check-table-assertion-fault
+.PHONY: check-table-assertion check-table-assertion-fault
+check-table-assertion:
+	mkdir -p $(CHECKS_DIR)/table
+	for case in $(call design_field,design.json,bench.plusargs); do \
+	  log=$(CHECKS_DIR)/table/$${case#+test=}.log; status=0; \
+	  $(call check_sim,$$log,mobara_chip_tb,$(ASSERTION_SOURCES) -notimingchecks $$case) || status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+	    tail -20 $$log; echo "$$case failed with the table's assertion bound in"; exit 1; \
+	  fi; \
+	  echo "$$case: $$(tail -1 $$log)"; \
+	done
+
 check-table-assertion-fault:
 	mkdir -p $(CHECKS_DIR)/table
 	sed 's/state\[s\] <= SLOT_FRESH;/state[s] <= SLOT_FREE;/' $(PROJECT_DIR)/rtl/mobara_cluster_table.sv > $(TABLE_FAULT)
 	! cmp -s $(PROJECT_DIR)/rtl/mobara_cluster_table.sv $(TABLE_FAULT)
 	status=0; \
-	$(call check_sim,$(CHECKS_DIR)/table/fault.log,mobara_chip_tb,$(patsubst rtl/mobara_cluster_table.sv,$(TABLE_FAULT),$(BENCH_SOURCES)) -notimingchecks +test=clusters) \
+	$(call check_sim,$(CHECKS_DIR)/table/fault.log,mobara_chip_tb,$(patsubst rtl/mobara_cluster_table.sv,$(TABLE_FAULT),$(ASSERTION_SOURCES)) -notimingchecks +test=clusters) \
 	  || status=$$?; \
 	if [ $$status -ne 1 ]; then \
 	  tail -20 $(CHECKS_DIR)/table/fault.log; echo "the simulator ended with status $$status on a slot left free"; exit 1; \
