@@ -69,8 +69,9 @@ Known weaknesses, none of which the sign-off command fails:
   in the project's own check instead (`make check-bist-fault`). The bank
   bound is proved on the spine for every input (`make check-survivors`,
   [formal/README.rst](formal/README.rst)). The free-slot rule is not
-  proved: an assertion bound into the table checks it in every bench run
-  (`tb/mobara_chip_assertions.sv`, `make check-table-assertion-fault`).
+  proved: an assertion bound into the table checks it in every bench case
+  of the project's own check (`make check-table-assertion`), though not in
+  the sign-off bench, which refuses a bind.
 - The design rule check leaves out 978 markers of the pad rules
   (Pad.fR_*) inside the kit's bond pad and I/O cells, where each bond pad
   meets its cell.
