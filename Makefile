@@ -76,7 +76,9 @@ ci-floorplan-fault: slice-place $(slice_RESULTS)/3_place.def
 # then the project's own checks. A failure stops nothing before the end, and
 # the status is the worst of them.
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS   ?=
 OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan-slice-fault \
                    check-scan-chip check-scan-chip-fault check-reset-x check-reset-x-fault \
                    check-bist-fault check-bist-fault-fault check-exceptions-fault \
@@ -90,8 +92,8 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
 signoff: slice-views chip-gds
 	status=0; \
 	$(MAKE) pad-list || status=1; \
-	$(SIGNOFF) run signoff/mobara_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/mobara_chip.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/mobara_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/mobara_chip.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
