@@ -72,7 +72,8 @@
       "+test=scrub",
       "+test=output",
       "+test=overflow",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,6 +3,80 @@
 // ============================================================================
 `timescale 1ns/1ps
 
+// ============================================================================
+// Stuck read-data bits in the SRAM macros
+// ============================================================================
+// A probe is bound into every instance of the two macro models, so the fault
+// reaches the macro in RTL, in the flattened netlists and inside a hardened
+// slice alike. Each probe takes its slice from its own instance path, which
+// holds u_slice0 to u_slice5 at every level.
+package mobara_fault_pkg;
+
+  localparam int MACROS     = 12;
+  localparam int WINDOW_BIT = 37;
+  localparam int STATE_BIT  = 19;
+
+  int selected    = -1;
+  bit stuck_value = 1'b0;
+  int probes[MACROS];
+  int strays      = 0;
+
+  // Numbered as BIST_RESULT: window banks 0 to 5, state banks 6 to 11
+  function automatic int register_probe(string path, int bank);
+    int slice_number;
+    slice_number = -1;
+    for (int i = 0; i + 7 < path.len(); i++)
+      if (path.substr(i, i + 6) == "u_slice" && path.getc(i + 7) inside {["0":"5"]})
+        slice_number = path.getc(i + 7) - "0";
+    if (slice_number < 0) begin
+      $display("fault probe outside a slice: %s", path);
+      strays++;
+      return -1;
+    end
+    probes[6 * bank + slice_number]++;
+    return 6 * bank + slice_number;
+  endfunction
+
+endpackage
+
+module mobara_window_fault;
+
+  int number = -1;
+
+  initial
+    number = mobara_fault_pkg::register_probe($sformatf("%m"), 0);
+
+  always @(mobara_fault_pkg::selected) begin
+    if (number >= 0 && mobara_fault_pkg::selected == number)
+      force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[mobara_fault_pkg::WINDOW_BIT] = mobara_fault_pkg::stuck_value;
+    else
+      release RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[mobara_fault_pkg::WINDOW_BIT];
+  end
+
+endmodule
+
+module mobara_state_fault;
+
+  int number = -1;
+
+  initial
+    number = mobara_fault_pkg::register_probe($sformatf("%m"), 1);
+
+  always @(mobara_fault_pkg::selected) begin
+    if (number >= 0 && mobara_fault_pkg::selected == number)
+      force RM_IHPSG13_2P_256x32_c2_bm_bist.A_DOUT[mobara_fault_pkg::STATE_BIT] = mobara_fault_pkg::stuck_value;
+    else
+      release RM_IHPSG13_2P_256x32_c2_bm_bist.A_DOUT[mobara_fault_pkg::STATE_BIT];
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist mobara_window_fault u_fault ();
+bind RM_IHPSG13_2P_256x32_c2_bm_bist mobara_state_fault u_fault ();
+
+// ============================================================================
+// Chip testbench
+// ============================================================================
 module mobara_chip_tb;
 
   import mobara_model_pkg::*;
@@ -2226,9 +2300,30 @@ module mobara_chip_tb;
   // ==========================================================================
   // Run: bist
   // ==========================================================================
-  task automatic run_bist();
+  // Start the memory test, wait for done and read BIST_RESULT
+  task automatic memory_test(string where, output logic [31:0] result);
     logic [31:0] value;
     bit          done;
+
+    spi_write(REG_BIST_CONTROL, 32'd1);
+    spi_read(REG_BIST_CONTROL, value);
+    if (!self_test && value[9:8] !== 2'b01)
+      report_error($sformatf("%s: BIST_CONTROL reads 0x%08h just after start", where, value));
+    if (!self_test && value[0] !== 1'b0)
+      report_error($sformatf("%s: start does not read 0", where));
+    done = self_test;
+    for (int i = 0; i < 60 && !done; i++) begin
+      #(5000.0);
+      spi_read(REG_BIST_CONTROL, value);
+      done = value[9] && !value[8];
+    end
+    if (!done)
+      report_error($sformatf("%s: done never set", where));
+    spi_read(REG_BIST_RESULT, result);
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] value;
 
     clusterer_enable();
     spi_write(REG_BIST_CONTROL, 32'd1);
@@ -2237,21 +2332,7 @@ module mobara_chip_tb;
     clusterer_disable();
     spi_write(REG_STATUS, 32'h2);
 
-    spi_write(REG_BIST_CONTROL, 32'd1);
-    spi_read(REG_BIST_CONTROL, value);
-    if (!self_test && value[9:8] !== 2'b01)
-      report_error($sformatf("memory test: BIST_CONTROL reads 0x%08h just after start", value));
-    if (!self_test && value[0] !== 1'b0)
-      report_error("memory test: start does not read 0");
-    done = self_test;
-    for (int i = 0; i < 60 && !done; i++) begin
-      #(5000.0);
-      spi_read(REG_BIST_CONTROL, value);
-      done = value[9] && !value[8];
-    end
-    if (!done)
-      report_error("memory test: done never set");
-    spi_read(REG_BIST_RESULT, value);
+    memory_test("memory test", value);
     if (!self_test && value !== 32'd0)
       report_error($sformatf("memory test: BIST_RESULT 0x%08h, failed macros", value));
     expect_register("after the memory test", REG_STATUS, 32'h3);
@@ -2262,6 +2343,53 @@ module mobara_chip_tb;
     void'(make_tracks(200, 100, 16));
     send_scenario();
     checkpoint("after the memory test");
+  endtask
+
+  // ==========================================================================
+  // Run: bist_fault
+  // ==========================================================================
+  // One stuck read-data bit in each macro in turn, stuck at 0 in even and at 1
+  // in odd macro numbers. +bist_macro=N tests macro N alone.
+  task automatic run_bist_fault();
+    logic [31:0] value;
+    logic [31:0] expected;
+    string       where;
+    int          first;
+    int          last;
+
+    first = 0;
+    last  = mobara_fault_pkg::MACROS - 1;
+    if ($value$plusargs("bist_macro=%d", first))
+      last = first;
+    if (first < 0 || last >= mobara_fault_pkg::MACROS) begin
+      report_error($sformatf("bench: no macro %0d", first));
+      return;
+    end
+
+    // every macro must carry exactly one probe
+    if (mobara_fault_pkg::strays != 0)
+      report_error($sformatf("bench: %0d fault probes outside the slices", mobara_fault_pkg::strays));
+    foreach (mobara_fault_pkg::probes[macro])
+      if (mobara_fault_pkg::probes[macro] != 1)
+        report_error($sformatf("bench: %0d fault probes in macro %0d",
+                               mobara_fault_pkg::probes[macro], macro));
+
+    for (int macro = first; macro <= last; macro++) begin
+      where    = $sformatf("memory test, macro %0d stuck at %0d", macro, macro % 2);
+      expected = 32'd1 << macro;
+      mobara_fault_pkg::stuck_value = 1'(macro % 2);
+      mobara_fault_pkg::selected    = macro;
+      memory_test(where, value);
+      if (!self_test && value !== expected)
+        report_error($sformatf("%s: BIST_RESULT 0x%08h, expected 0x%08h", where, value, expected));
+    end
+
+    // the next start clears the flags of the last failed macro
+    mobara_fault_pkg::selected = -1;
+    memory_test("memory test after the faults", value);
+    if (!self_test && value !== 32'd0)
+      report_error($sformatf("memory test after the faults: BIST_RESULT 0x%08h", value));
+    expect_register("after the memory tests", REG_STATUS, 32'h3);
   endtask
 
   // ==========================================================================
@@ -2307,18 +2435,19 @@ module mobara_chip_tb;
     rx_armed = 1'b1;
     tx_armed = 1'b1;
     case (test_name)
-      "workload": run_workload();
-      "clusters": run_clusters();
-      "review":   run_review();
-      "config":   run_config();
-      "spi":      run_spi();
-      "resets":   run_resets();
-      "idle":     run_idle();
-      "scrub":    run_scrub();
-      "output":   run_output();
-      "overflow": run_overflow();
-      "bist":     run_bist();
-      default:    report_error($sformatf("unknown run %s", test_name));
+      "workload":   run_workload();
+      "clusters":   run_clusters();
+      "review":     run_review();
+      "config":     run_config();
+      "spi":        run_spi();
+      "resets":     run_resets();
+      "idle":       run_idle();
+      "scrub":      run_scrub();
+      "output":     run_output();
+      "overflow":   run_overflow();
+      "bist":       run_bist();
+      "bist_fault": run_bist_fault();
+      default:      report_error($sformatf("unknown run %s", test_name));
     endcase
     check_outputs_known("end");
     if (records_cut != 0 && test_name != "resets")
