@@ -680,6 +680,16 @@ capture register, and this is checked on the routed netlist. After a test
 the state banks hold the last background, and they hold no valid hit only
 after the sweep of the next enable.
 
+The chip testbench checks the memory test in two runs. Run bist tests the
+twelve macros as they are and expects BIST_RESULT to read 0. Run bist_fault
+holds one read-data bit stuck in each macro in turn, bit 37 of a window bank
+or bit 19 of a state bank, at 0 for an even macro number and at 1 for an odd
+one. Each test must set the BIST_RESULT bit of that macro alone, and a final
+test with no fault must read 0 again. The fault is forced on the A_DOUT pin
+of the macro model by the testbench, so the kit's models stay unchanged in
+RTL and in every netlist. The plusarg +bist_macro=N repeats the test of
+macro N alone.
+
 11 Scan
 =======
 
