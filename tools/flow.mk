@@ -183,14 +183,16 @@ $(1)-equiv: $$($(1)_NETLIST)
 
 # ---------------------------------------------------------------- simulation
 # make slice-sim TEST=workload SEED=1
-TEST ?= workload
-SEED ?= 1
+# SIM_EXTRA adds files and defines ahead of the bench's own files.
+TEST      ?= workload
+SEED      ?= 1
+SIM_EXTRA ?=
 
 .PHONY: $(1)-sim
 $(1)-sim:
 	mkdir -p $$($(1)_BUILD)/sim
 	cd $(PROJECT_DIR) && simulation=($(POPPY) sim $$(call design_field,$$($(1)_JSON),files) \
-	  $$(call design_field,$$($(1)_JSON),bench.files) $(addprefix -v ,$(SIM_MODELS)) \
+	  $$(SIM_EXTRA) $$(call design_field,$$($(1)_JSON),bench.files) $(addprefix -v ,$(SIM_MODELS)) \
 	  --top $$(call design_field,$$($(1)_JSON),bench.top) -notimingchecks --seed $$(SEED) +test=$$(TEST)) && \
 	  { scripts/log_head.sh "$$@ TEST=$$(TEST) SEED=$$(SEED)" "$$$${simulation[@]}" && "$$$${simulation[@]}"; } \
 	  > $$($(1)_BUILD)/sim/$$(TEST)_$$(SEED).log 2>&1 || status=$$$$?; \
