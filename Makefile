@@ -122,12 +122,20 @@ check-routed-floorplan: chip-final
 # README and a manifest, in build/handoff. A missing view or log fails the
 # target.
 
-# Per-macro memory-test fault runs of the chip testbench: the logs that
-# make chip-sim TEST=NAME writes (build/chip/sim/NAME_1.log) are listed
-# here and go to logs/bist_bench, each of which must end in BENCH PASS.
-HANDOFF_BENCH_LOGS ?=
+# The chip testbench's memory-test runs, March C- on the twelve macros and a
+# stuck read-data bit in each in turn, are run again here. Their logs
+# (build/chip/sim/NAME_1.log) go to logs/bist_bench, and each must end in
+# BENCH PASS.
+# The fault run is the sign-off configuration's extra bench.
+HANDOFF_BENCH_LOGS := $(BUILD)/chip/sim/bist_1.log $(BUILD)/chip/sim/bist_fault_1.log
+MACRO_FAULTS       := tests/cases/bist/macro_fault.sv -D MOBARA_MACRO_FAULTS
 
-handoff: slice-views chip-views chip-gds pad-list extracted
+.PHONY: handoff-bench
+handoff-bench:
+	$(MAKE) chip-sim TEST=bist SEED=1
+	$(MAKE) chip-sim TEST=bist_fault SEED=1 SIM_EXTRA="$(MACRO_FAULTS)"
+
+handoff: slice-views chip-views chip-gds pad-list extracted handoff-bench
 	scripts/handoff.sh $(BUILD) $(HANDOFF_BENCH_LOGS)
 
 # ============================================================================

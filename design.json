@@ -72,8 +72,7 @@
       "+test=scrub",
       "+test=output",
       "+test=overflow",
-      "+test=bist",
-      "+test=bist_fault"
+      "+test=bist"
     ]
   },
   "spec": "doc/plan.rst",

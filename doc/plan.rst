@@ -686,9 +686,11 @@ holds one read-data bit stuck in each macro in turn, bit 37 of a window bank
 or bit 19 of a state bank, at 0 for an even macro number and at 1 for an odd
 one. Each test must set the BIST_RESULT bit of that macro alone, and a final
 test with no fault must read 0 again. The fault is forced on the A_DOUT pin
-of the macro model by the testbench, so the kit's models stay unchanged in
-RTL and in every netlist. The plusarg +bist_macro=N repeats the test of
-macro N alone.
+of the macro model by probes bound into the models, so the kit's models stay
+unchanged in RTL and in every netlist. Because the probes reach inside the
+design, run bist_fault is built only with MOBARA_MACRO_FAULTS defined and the
+probe file added, and the sign-off configuration runs it as an extra bench.
+The plusarg +bist_macro=N repeats the test of macro N alone.
 
 11 Scan
 =======

@@ -64,6 +64,19 @@ name = "bist"
 sdc  = ["constraints/mobara_chip_bist.sdc"]
 
 # ============================================================================
+# Extra bench
+# ============================================================================
+
+# The memory test with a stuck read-data bit in each of the twelve macros in
+# turn. Its probes are bound into the kit's macro models, which the main
+# bench may not reach.
+[[extra_bench]]
+top      = "mobara_chip_tb"
+files    = ["model/mobara_model.sv", "tests/cases/bist/macro_fault.sv", "tb/mobara_chip_tb.sv"]
+defines  = ["MOBARA_MACRO_FAULTS"]
+plusargs = ["+test=bist_fault"]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
