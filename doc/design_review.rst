@@ -6,6 +6,8 @@ The plan, Mobara-CLS Architecture, was reviewed against Mobara-CLS
 Requirements and the specification's limits before design work. Findings 1
 to 14 come from that review. Findings 15 to 20 come from a second review of
 the same plan, which worked its cases through by reading and ran nothing.
+Findings 22 to 24 came later, from the project's own checks of the routed
+chip against the specification.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -157,7 +159,7 @@ Fix         Utilization is defined as every standard cell of both levels and
             2.717 mm die (Mobara-CLS Specification, section 12.3).
 Covered by  ``scripts/check_floorplan.py`` (utilization, keep-out, die and
             core), the first chip placement run, and the routed chip
-            (``make check-routed-floorplan``, 53.8% in chip run 8)
+            (``make check-routed-floorplan``, chip run 10)
 ==========  ==================================================================
 
 10 The spine is too narrow for the cluster table
@@ -190,8 +192,7 @@ Fix         The transmit pads are grouped at the south end of the east side
             with tx_clk in the middle, and the divider and each output register
             sit beside their own pads with balanced clock leaves.
 Covered by  the board-timing report (``make check-board-timing``), with
-            the transmit window at the pins: 0.358 ns to spare at the slow
-            corner and 0.612 ns at the fast one in chip run 8
+            the transmit window at the pins, chip run 10 (finding 24)
 ==========  ==================================================================
 
 12 Scrubber writes race the probes' writes
@@ -219,7 +220,7 @@ Case        Straps across the whole core cross the northeast square, which
 Severity    minor
 Fix         The straps stop at the keep-out.
 Covered by  ``scripts/check_floorplan.py`` (no shape in the keep-out), on
-            the placed and on the routed chip (chip run 8)
+            the placed and on the routed chip (chip run 10)
 ==========  ==================================================================
 
 14 Locked cell ceilings are twice the estimates
@@ -347,3 +348,51 @@ figure is a measurement. The requirement of 53% utilization on a square die
 stands, so the core is derived from the cell area of the first synthesis,
 and the plan's figures serve only as the estimate until then. The narrower
 spine of finding 10 follows from the same derivation.
+
+22 Pad order differs from the pin table
+=======================================
+
+==========  ==================================================================
+Case        The pad ring script placed the west and east pads in an order of
+            its own: 24 of the 72 places differed from the pin table of
+            Mobara-CLS Specification, section 2, although every pad stood on
+            its specified side.
+Severity    high
+Fix         The pad ring places every side in the table's order. The pad
+            list is generated from the routed chip and rebuilt by the chip's
+            sign-off configuration, so that it cannot drift from the layout.
+Covered by  ``make check-pad-list`` (pad list against the pin table, with a
+            fault target that exchanges two pads), chip run 10
+==========  ==================================================================
+
+23 No lockup latch at the slice boundaries
+==========================================
+
+==========  ==================================================================
+Case        The stitch put a lockup latch only between clock domains. A
+            chain entering or leaving a slice passes between the top's clock
+            tree and the slice's own, which the specification's scan section
+            names as a place for a latch.
+Severity    medium
+Fix         The stitch adds a latch at every entry to and exit from a slice
+            that follows or precedes a flip-flop: 13 latches in all.
+Covered by  the sign-off structure check (latches listed), the scan flush of
+            the routed chip (``make check-scan-chip``) and the shift mode's
+            timing, chip run 10
+==========  ==================================================================
+
+24 Transmit window hangs on the cells in front of a pad
+=======================================================
+
+==========  ==================================================================
+Case        A transmit pad's delay into 10 pF follows the slew at its input.
+            Where repair left only the register's delay cell on the pad pin,
+            the data came 0.32 ns later and the window missed by 0.056 ns at
+            the slow corner (chip run 9).
+Severity    medium
+Fix         Every transmit pad, tx_clk's included, has a buffer of its own
+            (sg13g2_buf_8) beside its register, and the data registers' delay
+            cells are the shorter sg13g2_dlygate4sd2_1.
+Covered by  the sign-off output timing and ``make check-board-timing``,
+            chip run 10
+==========  ==================================================================

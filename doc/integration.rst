@@ -19,15 +19,16 @@ routed chip. The ports and their formats are specified in Mobara-CLS
 Interface, and the design in Mobara-CLS Specification.
 
 Every measured figure below names the run that measured it. Chip figures
-come from chip run chip_8 and slice figures from slice run slice_5, either
+come from chip run chip_10 and slice figures from slice run slice_6, either
 from the sign-off command or from the project's own checks on the same
 layouts (``make check-board-timing``, ``make check-em``,
-``make check-bist-fault``, ``make check-scan-chip``).
+``make check-bist-fault``, ``make check-scan-chip``). Both runs were made
+at release 1.0 from a clean checkout with an empty build folder, and the
+logs behind the figures are collected by ``make handoff``.
 
-Note that on run chip_8 the order of the pads on the west and east sides
-differs from the pin table of Mobara-CLS Specification, section 2. The
-sides of all pads agree, and so do the north and south sides pad by pad.
-The pad list gives the order of the routed chip.
+The order of the pads on every side is that of the pin table of Mobara-CLS
+Specification, section 2, and the sign-off configuration rebuilds the pad
+list from the routed chip on every run, so that the two cannot drift apart.
 
 2 Supplies
 ==========
@@ -44,12 +45,12 @@ List.
 ======  ========  ==================  =====  ====================================
 Net     Domain    Cell                Pads   Positions (side and position)
 ======  ========  ==================  =====  ====================================
-VDD     core      sg13g2_IOPadVdd     8      west 11, north 6, 10, 12, 16,
-                                             east 12, 17, south 8
-VSS     core      sg13g2_IOPadVss     8      west 12, north 7, 11, 13, 17,
-                                             east 13, 18, south 10
-IOVDD   I/O       sg13g2_IOPadIOVdd   4      west 6, north 8, 14, east 14
-IOVSS   I/O       sg13g2_IOPadIOVss   4      west 7, north 9, 15, east 15
+VDD     core      sg13g2_IOPadVdd     8      west 1, north 6, 10, 12, 16,
+                                             east 15, 17, south 8
+VSS     core      sg13g2_IOPadVss     8      west 2, north 7, 11, 13, 17,
+                                             east 16, 18, south 10
+IOVDD   I/O       sg13g2_IOPadIOVdd   4      west 9, north 8, 14, east 12
+IOVSS   I/O       sg13g2_IOPadIOVss   4      west 10, north 9, 15, east 13
 ======  ========  ==================  =====  ====================================
 
 The two pads of each supply pair stand side by side, except on the south
@@ -75,17 +76,19 @@ level. The pads' own current is left out. The results are given below.
 =====  ======  ==========  =========  ====================================  ========
 Level  Net     Worst drop  Limit      Where                                 Run
 =====  ======  ==========  =========  ====================================  ========
-chip   VDD     10.0 mV     2% (24     u_core.u_slice0, at (753, 966) um     chip_8
-               (0.83%)     mV)
-chip   VSS     6.32 mV     2%         cell _39553_, at (1557, 488) um       chip_8
-               (0.53%)
-slice  VDD     0.534 mV    1% (12     a lane_charge register                slice_5
-               (0.045%)    mV)
-slice  VSS     0.509 mV    1%         a clock buffer leaf                   slice_5
-               (0.042%)
+chip   VDD     12.7 mV     2% (24     u_core.u_slice0, at (753, 966) um     chip_10
+               (1.06%)     mV)
+chip   VSS     6.82 mV     2%         a clock buffer leaf, at (1542, 986)   chip_10
+               (0.57%)                um
+slice  VDD     0.595 mV    1% (12     a clock buffer leaf, at (723, 12) um  slice_6
+               (0.050%)    mV)
+slice  VSS     0.527 mV    1%         a clock buffer leaf, at (786, 15) um  slice_6
+               (0.044%)
 =====  ======  ==========  =========  ====================================  ========
 
-The average drop on the chip's VDD is 6.51 mV. IOVDD and IOVSS were not
+The average drop on the chip's VDD is 8.84 mV. The worst drop lies in slice
+0, the slice farthest from the west side's core supply pair, which stands
+at the south end of that side in the specification's pad order. IOVDD and IOVSS were not
 analysed, since they feed no logic cell or macro. Dynamic drop was not
 analysed.
 
@@ -100,34 +103,35 @@ most of the current. A ratio below 1 passes.
 =====  =========  ============  =============  ======  ===  ===========  ========
 Level  Layer      Limit         Worst current  Ratio   Net  Shape        Run
 =====  =========  ============  =============  ======  ===  ===========  ========
-chip   Metal1     1 mA/um       0.108 mA       0.246   VDD  0.44 um      chip_8
-chip   Metal3     2 mA/um       3.859 mA       0.107   VDD  18.00 um     chip_8
-chip   Metal5     2 mA/um       3.859 mA       0.107   VDD  18.00 um     chip_8
-chip   TopMetal1  15 mA/um      1.762 mA       0.053   VDD  2.20 um      chip_8
-chip   TopMetal2  16 mA/um      4.970 mA       0.078   VDD  4.00 um      chip_8
-chip   TopVia2    10 mA/cut     1.474 mA       0.074   VDD  2 cuts       chip_8
-slice  Metal1     1 mA/um       0.0195 mA      0.075   VSS  0.26 um      slice_5
-slice  TopVia1    1.4 mA/cut    0.0294 mA      0.011   VDD  2 cuts       slice_5
+chip   Metal1     1 mA/um       0.0779 mA      0.299   VSS  0.26 um      chip_10
+chip   Metal3     2 mA/um       3.948 mA       0.110   VDD  18.00 um     chip_10
+chip   Metal4     2 mA/um       3.469 mA       0.110   VDD  15.80 um     chip_10
+chip   Metal5     2 mA/um       3.948 mA       0.110   VDD  18.00 um     chip_10
+chip   TopMetal1  15 mA/um      2.036 mA       0.062   VDD  2.20 um      chip_10
+chip   TopMetal2  16 mA/um      5.541 mA       0.087   VDD  4.00 um      chip_10
+chip   TopVia2    10 mA/cut     1.347 mA       0.067   VDD  2 cuts       chip_10
+slice  Metal1     1 mA/um       0.0257 mA      0.099   VDD  0.26 um      slice_6
+slice  TopVia1    1.4 mA/cut    0.0300 mA      0.011   VDD  2 cuts       slice_6
 =====  =========  ============  =============  ======  ===  ===========  ========
 
-Every other layer and via of both levels stays below 0.11 of its limit. The
+Every other layer and via of both levels stays below 0.03 of its limit. The
 current through the supply pads and their bond pads is not analysed.
 
 2.4 Power
 ---------
 
 The power of the chip under the sustained workload, in function mode at the
-typical corner, is given below (sign-off, run chip_8).
+typical corner, is given below (sign-off, run chip_10).
 
 ===================================  ==========
 Part                                 mW
 ===================================  ==========
-six slices, 5.86 mW each (slice_5)   35.2
-top-level registers                  26.1
-pads                                 11.4
-top-level clock network              10.8
+six slices, 5.87 mW each (slice_6)   35.2
+top-level registers                  26.2
+pads                                 11.8
+top-level clock network              10.7
 top-level combinational logic        1.5
-total                                85.1
+total                                85.5
 ===================================  ==========
 
 Leakage is 0.0075 mW of the total. The activity comes from a simulation
@@ -205,23 +209,26 @@ in function mode, at the slow corner (1.08 V, 125 C) and the fast corner
 and earliest change of the data against the rising edge of tx_clk, the
 receive and SPI figures the setup and hold that the chip needs against the
 edge of rx_clk or spi_sclk, and the spi_miso figure its delay from the
-falling edge of spi_sclk. The figures below are those of run chip_8.
+falling edge of spi_sclk. The figures below are those of run chip_10.
 
 =======================  ========  ==========  ===========  ==========  ===========  ===========
 Figure                   Window    Slow        Slow margin  Fast        Fast margin  Worst pin
 =======================  ========  ==========  ===========  ==========  ===========  ===========
-transmit, late data      1.2 ns    +0.592 ns   0.358 ns     +0.300 ns   0.650 ns     tx_data[1]
-transmit, early data     1.2 ns    -0.714 ns   0.436 ns     -0.538 ns   0.612 ns     tx_data[0]
-receive, setup needed    2.0 ns    0.271 ns    1.479 ns     0.070 ns    1.680 ns     rx_data[7],
-                                                                                     rx_valid
-receive, hold needed     2.0 ns    0.946 ns    1.004 ns     0.434 ns    1.516 ns     rx_data[10]
-SPI, setup needed        10 ns     2.773 ns    6.977 ns     1.073 ns    8.677 ns     spi_cs_n
-SPI, hold needed         10 ns     0.170 ns    9.780 ns     0.097 ns    9.853 ns     spi_mosi
-spi_miso, clock to out   40 ns     7.774 ns    31.976 ns    3.269 ns    36.481 ns    spi_miso
+transmit, late data      1.2 ns    +0.613 ns   0.337 ns     +0.285 ns   0.665 ns     tx_data[0]
+transmit, early data     1.2 ns    -0.591 ns   0.559 ns     -0.502 ns   0.648 ns     tx_data[7],
+                                                                                     tx_first
+receive, setup needed    2.0 ns    0.183 ns    1.567 ns     0.051 ns    1.699 ns     rx_valid
+receive, hold needed     2.0 ns    0.905 ns    1.045 ns     0.408 ns    1.542 ns     rx_data[9],
+                                                                                     rx_data[8]
+SPI, setup needed        10 ns     2.248 ns    7.502 ns     0.871 ns    8.879 ns     spi_cs_n
+SPI, hold needed         10 ns     0.161 ns    9.789 ns     0.112 ns    9.838 ns     spi_mosi
+spi_miso, clock to out   40 ns     7.227 ns    32.523 ns    3.111 ns    36.639 ns    spi_miso
 =======================  ========  ==========  ===========  ==========  ===========  ===========
 
-The receive worst pin is rx_data[7] at the slow corner and rx_valid at the
-fast one. The transmit outputs change only at rising edges of tx_clk and can
+Where two worst pins are given, the first is that of the slow corner and
+the second that of the fast one. Every transmit pad is driven by a buffer
+of its own (sg13g2_buf_8) next to the pad, so that the paths from the
+transmit registers to the pads end alike. The transmit outputs change only at rising edges of tx_clk and can
 be sampled at its falling edge. The typical corner was not run by this
 check.
 
@@ -328,22 +335,35 @@ Bit      Macro                                Instance
          RM_IHPSG13_2P_256x32_c2_bm_bist
 =======  ===================================  ==================================
 
-The results of the memory test are given below. The simulation runs the
-chip's RTL with the kit's SRAM models, once as they are and once with bit 5
-of word 37 of slice 3's state bank stuck at 1 (``make check-bist-fault``).
+The results of the memory test are given below. The simulations run the
+chip's RTL with the kit's SRAM models: in the chip bench (runs bist and
+bist_fault, whose logs the hand-off holds), once as they are and then with
+one read-data bit of each macro in turn held stuck, from the bench; and in
+the own check ``make check-bist-fault``, with bit 5 of word 37 of slice 3's
+state bank stuck at 1.
 
 =======================================  ====================================  ==============================
 Case                                     Result                                Run
 =======================================  ====================================  ==============================
-kit models                               BIST_RESULT 0x00000000, every macro   check-bist-fault
-                                         passes, done at the fifth poll
-stuck bit in slice 3's state bank        BIST_RESULT 0x00000200 (bit 9), that  check-bist-fault
+kit models                               BIST_RESULT 0x00000000, every macro   bench run bist, chip_10
+                                         passes
+a read-data bit of macro n stuck, for    BIST_RESULT with bit n alone set,     bench run bist_fault, chip_10
+each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the
+                                         faults 0x00000000 again
+kit models, own check                    BIST_RESULT 0x00000000, done after 5  check-bist-fault, chip_10
+                                         polls at 35.1 us
+stuck bit in slice 3's state bank        BIST_RESULT 0x00000200 (bit 9), that  check-bist-fault, chip_10
                                          macro alone fails
-timing of the bist mode, chip            setup +0.288 ns (slow), hold          chip_8, sign-off
-                                         +0.113 ns (fast)
-timing of the bist mode, slice           setup +0.141 ns (slow), hold          slice_5, sign-off
-                                         +0.078 ns (fast)
+timing of the bist mode, chip            setup +0.337 ns (slow), hold          chip_10, sign-off
+                                         +0.099 ns (fast)
+timing of the bist mode, slice           setup +0.213 ns (slow), hold          slice_6, sign-off
+                                         +0.072 ns (fast)
 =======================================  ====================================  ==============================
+
+The bench reads the result over SPI after each run, and each line of its
+log gives the value of BIST_RESULT and the pass or fail of each of the
+twelve macros by bit number. The faults are planted in the simulation
+alone; the kit's models are not changed.
 
 7 Scan
 ======
@@ -370,10 +390,10 @@ simulation of the routed netlist (``make check-scan-chip``).
 =====  ===========  ===========  ==========================================  ========
 Chain  Flip-flops   Shift delay  Notes                                       Run
 =====  ===========  ===========  ==========================================  ========
-0      2,248        2,247        holds the falling-edge flip-flop            chip_8
-1      2,249        2,249                                                    chip_8
-2      2,249        2,249                                                    chip_8
-3      2,249        2,249                                                    chip_8
+0      2,248        2,247        holds the falling-edge flip-flop            chip_10
+1      2,249        2,249                                                    chip_10
+2      2,249        2,249                                                    chip_10
+3      2,249        2,249                                                    chip_10
 =====  ===========  ===========  ==========================================  ========
 
 The register behind spi_miso (``u_core.u_spi.spi_miso``) is the only
@@ -382,12 +402,20 @@ as the rising-edge flip-flop after it, so chain 0 shifts in one cycle fewer
 than it has flip-flops. The longest chain is 1.0004 times the shortest,
 inside the 10% of the specification.
 
-Two lockup latches are placed where a chain leaves one clock tree for
-another, ``scan_lockup_0`` after the SPI domain and ``scan_lockup_1`` after
-the receive domain. Each is open while its launching clock is low and adds
-no cycle to the shift. The chains cross the slice boundaries without a
-lockup latch, inside the clk domain. Sign-off times the shift mode at 40 ns
-with a worst hold slack of +0.091 ns at the fast corner (chip_8).
+Thirteen lockup latches (sg13g2_dllrq_1, named ``scan_lockup_0`` to
+``scan_lockup_12``) stand where a chain passes from one clock tree to
+another, as Mobara-CLS Specification, section 11 states. Two are at clock
+domain exits, ``scan_lockup_0`` after the SPI domain and ``scan_lockup_1``
+after the receive domain. Eleven are at the slices, which each have a
+clock tree of their own: one after the scan output of each of the six
+slices, and one before the scan input of each slice but slice 3, whose
+chain starts at its scan_in pad. Each latch is open while its launching
+clock is low and adds no cycle to the shift. Sign-off times the shift mode
+at 40 ns with a worst hold slack of +0.099 ns at the fast corner, and the
+scan flush of the routed netlist gives the delays above (chip_10).
+
+The routed slice holds one chain of 587 flip-flops, and its scan flush
+gives a delay of 587 cycles (``make check-scan-slice``, slice_6).
 
 Each scan_out pin is driven by the last flip-flop of its chain, also outside
 test mode. Capture was not simulated, and no test patterns were generated.
@@ -403,7 +431,7 @@ for the test-chip group's process monitor and temperature diode. In die
 coordinates it spans x from 2116.40 to 2366.40 um and y from 2116.28 to
 2366.28 um. It holds no cell, macro, wire, power strap, Metal1 rail or fill
 shape. Every routing layer carries an obstruction over it, and the rows stop
-at its west edge. The routed floorplan check found it empty on run chip_8.
+at its west edge. The routed floorplan check found it empty on run chip_10.
 
 Only the monitor and the diode may be placed there. All 72 pads carry
 signals or supplies of this design, and none is reserved for the monitor or
@@ -418,7 +446,7 @@ side (``make chip-gds``). Bond pads and seal ring take the outer 140 um of
 each side, and the pads the next 180 um. Density fill is then drawn in
 tiles on Activ, GatPoly and every metal from Metal1 to TopMetal2. It keeps
 10 um inside the seal ring and from the bond pads, and stays out of the
-empty square and off the SRAM arrays. The fill drawn on run chip_8 is given
+empty square and off the SRAM arrays. The fill drawn on run chip_10 is given
 below.
 
 ==========  ==============
@@ -426,16 +454,44 @@ Layer       Fill (mm2)
 ==========  ==============
 Activ       0.245
 GatPoly     0.171
-Metal1      0.781
-Metal2      2.392
-Metal3      1.131
-Metal4      1.348
-Metal5      1.695
+Metal1      0.785
+Metal2      2.388
+Metal3      1.135
+Metal4      1.330
+Metal5      1.655
 TopMetal1   1.148
-TopMetal2   1.326
+TopMetal2   1.333
 ==========  ==============
 
 The design rule check of the chip with seal ring and fill, density rules
-included, is clean on run chip_8. It leaves out 978 markers of the pad rules
+included, is clean on run chip_10. It leaves out 978 markers of the pad rules
 (Pad.fR_M2 to Pad.fR_TM2) inside the kit's bond pad and I/O cells, where
 each bond pad meets its cell.
+
+9 Hand-off views
+================
+
+``make handoff`` collects the views of each level in build/handoff, from
+the layouts that sign-off judged, and writes a manifest with the size and
+SHA-256 checksum of every file. It fails if any view, log or report is
+missing. Each level has its GDS (the chip's with seal ring and fill), LEF,
+Liberty at the slow, typical and fast corners, routed netlist, SPEF at the
+three corners and SDC for each mode (func, shift, bist), written out
+resolved by the timer so that they hold constraint commands alone. The
+chip's folder also holds the pad list.
+
+The SPEF files are the sign-off extraction of each level, the same files
+that flat timing across both levels, the board-timing reports and the
+chip's timing views rest on. The layout flow's own extraction is not handed
+over: it counts the six stacked pin plates of each bond pad (Metal2 to
+TopMetal2) as separate metal facing the pad's own blockages, and so puts
+about 1.6 pF on each of the 48 bond pad nets, where the kit's layer stack
+gives the pad's bottom plate about 0.07 pF. Over all other nets the two
+extractions differ by about 3% in total. The nets from the pad cells to
+the bond pads carry no routed wire and have no entry in the SPEF.
+
+The logs handed over with the views, each headed by the command and the
+commit of the layout that made it, are the slow and fast board-timing
+reports of the routed chip (section 4.2), the memory-test runs of the chip
+bench (section 6) and the scan flush of the chip and the slice
+(section 7).
