@@ -13,91 +13,121 @@ copies of a hardened slice (`mobara_slice`).
 
 <img src="doc/images/chip_routed.png" width="360" alt="Routed chip">
 
-The picture is the routed chip of run chip_8 (layout of commit a93eb57),
-drawn by `make picture`: six slices in two columns facing the spine, the
-keep-out square at the northeast core corner, the pad ring with its bond
-pads, before the seal ring and fill are merged.
+The picture is the routed chip of run chip_10 (release 1.0, layout of
+commit 9edec4f), drawn by `make picture`: six slices in two columns facing
+the spine, the keep-out square at the northeast core corner, the pad ring
+with its bond pads, before the seal ring and fill are merged.
 
 ## Status
 
-Both levels are **signed off**. The slice (`mobara_slice`, run slice_5,
-layout of commit 3211d4c) and the chip (`mobara_chip`, run chip_8, layout
-of commit a93eb57, with the seal ring and fill) each give SIGNOFF PASS on
-every check of the sign-off command, in every mode (func, shift, bist) and
-at the slow, typical and fast corners. Nothing is open, so there is no
-`signoff/pending`. Both runs were made with `--record`, and their figures
-are in `runs/signoff.csv` as of commit cd27222. A second whole run of each
-level on the same layouts, at commit 9a99af0, compared its figures with
-that record and gave SIGNOFF PASS again (slice 29 checks, chip 31, record
-included). The figures below come from those runs and from the project's
-own checks on the same layouts.
+**Release 1.0** is commit 9edec4f. From a clean checkout with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--record` built every level to
+GDS and judged it, and `make release` then judged the same layouts with the
+release bars (`--release`). Both gave SIGNOFF PASS at both levels: the slice (run
+slice_6) and the chip (run chip_10, with the seal ring and fill), in every
+mode (func, shift, bist) at the slow, typical and fast corners. Every own
+check passed and each of its fault targets failed as it should, and
+`make handoff` collected the views, logs and manifest. The run, with its
+report excerpts, is recorded in [runs/release_1_0.rst](runs/release_1_0.rst);
+its figures are in `runs/signoff.csv` and in the table below. Nothing is
+open against the sign-off command, so there is no `signoff/pending`.
 
-**RTL freeze** is declared at commit 1ee3b98. The last two RTL changes
-before it each came from a report or a test: the decision's reads of the
-replaced slot past bank 5 (the sign-off rtl check, run chip_5) and the
-burst alarm's stamp age taken unsigned (a bench probe against the
-specification, section 9). No RTL has changed since.
+**RTL freeze** is declared at commit 1ee3b98, and no RTL has changed since.
+The last two RTL changes before it each came from a report or a test: the
+decision's reads of the replaced slot past bank 5 (the sign-off rtl check,
+run chip_5) and the burst alarm's stamp age taken unsigned (a bench probe
+against the specification, section 9).
 
 **Outline.** From the placed design of run chip_4 the core is 2016.00 by
 2014.74 um and the die 2.717 mm square, for 53% utilization as the
-specification (section 12.3) defines it. The die's sides are goals of the
-chip's sign-off configuration. The routed chip of run chip_8 measures 53.8%
-by the same rule (`make check-routed-floorplan`).
+specification (section 12.3) defines it. The die's area and sides are goals
+of the chip's sign-off configuration. The routed chip of run chip_10
+measures 54.0% by the same rule (`make check-routed-floorplan`).
 
-**Since run chip_7.** The slice's input budgets were 1.5 to 4.5 ns, while
-flat timing of the routed chip found the spine's command, decision and
-reset signals arriving 0.9 to 3.7 ns later (runs/slice_5.rst). The slice is
-now laid out against the measured arrivals plus about 0.3 ns
-(specification, section 15), and the chip repairs setup with a 0.15 ns
-margin, since sign-off times wires at 1.12 times the flow's RC. Three new
-bench cases raised the chip's mutant score from 80% to 90%. The flat timing
-check had read a later revision of the cell Liberty than layout and
-sign-off; it now reads the same one.
+**Closed for release 1.0**, since runs slice_5 and chip_8:
 
-Known weaknesses, none of which the sign-off command fails:
+- Flat timing across both levels now meets with either revision of the
+  kit's cell Liberty, in every mode and corner: the slice repairs setup
+  with 0.3 ns to spare (run slice_6), which covers the later revision's 3%
+  on the slice's longest path (`make check-flat-timing`,
+  `make check-flat-timing-kit`).
+- The pad ring follows the order of the specification's pin table on every
+  side (it had differed in 24 places on the west and east sides), and the
+  pad list (doc/pad_list.rst) is rebuilt from the routed chip by the
+  sign-off configuration and checked against the pin table
+  (`make check-pad-list`).
+- A lockup latch stands at every scan entry to and exit from a slice, as
+  the specification's scan section states: 13 latches where there were 2
+  (the chain that starts at a slice takes its data from the scan_in pad,
+  with no latch before it).
+- Every transmit pad is driven by a buffer of its own, so the transmit
+  window no longer hangs on the cells that repair leaves in front of a pad
+  (run chip_9 missed it by 0.056 ns before this; runs/chip_9.rst).
+- The hand-off's SPEF is the sign-off extraction, the one that the
+  project's timing reports rest on (doc/integration.rst, section 1).
+- The memory test's result is read over SPI for a stuck read-data bit in
+  each of the twelve macros in turn, in the chip's extra bench
+  (`bist_fault`), and each run shows that macro's fail bit alone.
+- The decision's bank bound is proved on the spine for every input
+  (`make check-survivors`, [formal/README.rst](formal/README.rst)).
+- `make handoff` fails on any missing view, log or report.
 
-- The kit ships the cell Liberty twice. Layout and sign-off use the layout
-  platform's revision 0.1.3. With the kit's revision 0.1.4 in its place,
-  flat timing of run chip_8 misses by 0.046 ns (TNS 0.277 ns) at the slow
-  corner, inside four slices (`probe_stage` to the write buffer); the fast
-  corner meets.
-- Three of the chip's 30 mutants survive: the memory test's fail flag of
-  slice 5 held clear (only a macro that really fails could show it, and
-  the sign-off bench runs the kit's SRAM models), a bit of the decision's
-  centre-column sum that only a bank above 5 could reach, and a
-  cluster-table read of a free slot. The memory test with a stuck bit runs
-  in the project's own check instead (`make check-bist-fault`). The bank
-  bound is proved on the spine for every input (`make check-survivors`,
-  [formal/README.rst](formal/README.rst)). The free-slot rule is not
-  proved: an assertion bound into the table checks it in every bench case
-  of the project's own check (`make check-table-assertion`), though not in
-  the sign-off bench, which refuses a bind.
+**Open**, as known weaknesses, none of which the sign-off command fails:
+
+- The cluster table's read of a free slot is not proved unreachable: an
+  assertion bound into the table checks it in every bench case of the
+  project's own check (`make check-table-assertion`), though not in the
+  sign-off bench, which refuses a bind, so the mutant that changes it
+  survives there.
+- The mutant that holds slice 5's memory-test fail flag clear is killed
+  only by the extra bench (`bist_fault`), which the regular sign-off run
+  counts and the release run does not: the chip's mutant score is 93.3%
+  with it and 90% without it (release bar 85%). Five control mutants of
+  the chip survive (90, 92, 99, 105, 107), for a control score of 75%
+  against its bar.
 - The design rule check leaves out 978 markers of the pad rules
   (Pad.fR_*) inside the kit's bond pad and I/O cells, where each bond pad
   meets its cell.
-- The flow's own SPEF puts 1.5 to 1.9 pF on each bond pad's port net, so
-  the flat and board checks read the sign-off extraction instead.
+- The flow's own extraction puts 1.5 to 1.9 pF on each bond pad's port
+  net: it counts the six stacked pin plates of each bond pad (Metal2 to
+  TopMetal2) as separate metal facing the pad's own blockages, where the
+  kit's layer stack gives the bottom plate about 0.07 pF. The hand-off and every timing check therefore use the
+  sign-off extraction, and the flow's SPEF is not handed over.
+- Capture in scan was not simulated, and no test patterns were generated;
+  only the shift (flush) of every chain is simulated on the routed
+  netlists.
+- The slice has no extra bench; its memory is tested through the chip.
+- The sign-off rtl check of the chip rests 2 of its 17,096 compare points
+  (`u_core.u_alarm.alarm`, `u_core.u_spine.u_table.candidate_take`) on
+  20,000 random cycles rather than a full proof.
+- The chip's release run leaves out the kit's extra design rules, as the
+  sign-off command does at a release of over 10,000 cells; the regular run
+  on the same GDS ran them (863 rules with density) and was clean.
+- No project fault (`[[fault]]`) is listed in the sign-off configurations,
+  so their faults check is not applicable; the own checks' fault targets
+  show each own check failing on a bad input.
 
 The table gives each target against the measured result, with the run that
 measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns, 0.25 ns setup uncertainty, 5% OCV | slice: WNS +0.141 ns, hold +0.078 ns; chip: WNS +0.288 ns, hold +0.091 ns, every mode and corner (sign-off, slices by their views); flat across both levels: +0.141 ns, hold +0.080 ns | slice_5, chip_8 |
+| Core clock, slow corner | 7.5 ns, 0.25 ns setup uncertainty, 5% OCV | slice: WNS +0.213 ns, hold +0.072 ns; chip: WNS +0.337 ns, hold +0.099 ns, every mode and corner (sign-off, slices by their views); flat across both levels: +0.337 ns, hold +0.075 ns with the platform's cell Liberty, +0.165 ns, hold +0.062 ns with the kit's | slice_6, chip_10 |
 | Sustained rate | 5 core cycles per hit + 4 per promotion | 5.000 cycles per hit | bench run test=workload |
-| Size | about 30,000 cells | 29,424 logic cells at the top level and 2,745 in each slice at the first synthesis with 24 table slots; with 16 slots, 29,329 and 2,601 (44,935 in all) | chip_1, chip_8, slice_5 |
-| Core utilization | 53% | 53.8%, routed | chip_8 |
-| Die | square | 2.717 mm x 2.717 mm | chip_4, chip_8 |
-| Keep-out | 250 um square, northeast core corner, empty | no cell, wire or supply shape, routed | chip_8 |
-| Scan | four chains within 10% | 2,248 to 2,249 flip-flops, 2 lockup latches; all four flushed on the routed netlist | chip_8 |
-| Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | margin 0.358 ns (slow), 0.612 ns (fast) | chip_8, `make check-board-timing` |
-| Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.479 ns, hold 1.004 ns (slow) | chip_8, `make check-board-timing` |
-| Memory test | March C- on all 12 SRAMs, per-macro result over SPI | passes; a planted fault shows as its macro alone | `make check-bist-fault` |
-| Static IR drop | 3% per rail (2% chip, 1% slice) | chip 0.83% (10.0 mV), slice 0.045% | chip_8, slice_5 |
-| Electromigration | DC limits of the technology | worst 0.25 of the limit (chip Metal1) | chip_8, `make check-em` |
-| DRC, LVS | clean | clean at both levels, chip with seal ring and fill | slice_5, chip_8 |
-| Coverage | 90% of lines and branches | slice 99.2% / 97.9%, chip 99.5% / 97.7% | slice_5, chip_8 |
-| Mutants | 85% caught | slice 90% (control 80%), chip 90% (control 75%) | slice_5, chip_8 |
+| Size | about 30,000 cells | 29,424 logic cells at the top level and 2,745 in each slice at the first synthesis with 24 table slots; with 16 slots, 29,314 and 2,601 (44,920 in all) | chip_1, chip_10, slice_6 |
+| Core utilization | 53% | 54.0%, routed | chip_10 |
+| Die | square | 2.717 mm x 2.717 mm | chip_4, chip_10 |
+| Keep-out | 250 um square, northeast core corner, empty | no cell, wire or supply shape, routed | chip_10 |
+| Pads | 72, in the pin table's order | 72, every side in the table's order | chip_10, `make check-pad-list` |
+| Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,248 to 2,249 flip-flops, 13 lockup latches; all four flushed on the routed netlist | chip_10 |
+| Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | margin 0.337 ns (slow), 0.648 ns (fast) | chip_10, `make check-board-timing` |
+| Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.567 ns, hold 1.045 ns (slow) | chip_10, `make check-board-timing` |
+| Memory test | March C- on all 12 SRAMs, per-macro result over SPI | passes on the kit's models; a stuck read-data bit in each macro in turn shows as that macro's bit alone | chip_10 (bench runs bist, bist_fault), `make check-bist-fault` |
+| Static IR drop | 3% per rail (2% chip, 1% slice) | chip 1.06% (12.7 mV), slice 0.050% (0.60 mV) | chip_10, slice_6 |
+| Electromigration | DC limits of the technology | worst 0.30 of the limit (chip Metal1) | chip_10, `make check-em` |
+| DRC, LVS | clean | clean at both levels, chip with seal ring and fill | slice_6, chip_10 |
+| Coverage | 90% of lines and branches | slice 99.2% / 97.9%, chip 99.5% / 97.7% | slice_6, chip_10 |
+| Mutants | 85% caught | slice 90% (control 80%), chip 93.3% with the extra bench and 90% without it (control 75%) | slice_6, chip_10 |
 
 ## Test
 
@@ -111,17 +141,24 @@ sign-off run of both placed levels, and the floorplan and scan check
 (`scripts/check_floorplan.py`) with a planted fault that it must catch.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, with the
-chip's seal ring and fill (`make chip-gds`), runs the sign-off command at
-each level and then the project's own checks, each but the routed
-floorplan check with a fault target that shows it failing on a bad input
-(the floorplan check's own fault runs in CI on the placed slice): the SRAM read-data check
-(`check-capture`), the scan flush of each level, the four-state reset
+chip's seal ring and fill (`make chip-gds`), rebuilds the pad list from the
+routed chip, runs the sign-off command at each level and then the project's
+own checks. Each own check but the routed floorplan check and flat timing
+with the kit's cell Liberty has a fault target that shows it failing on a
+bad input (the floorplan check's own fault runs in CI on the placed slice,
+and the flat timing fault target serves both revisions): the SRAM read-data
+check (`check-capture`), the scan flush of each level, the four-state reset
 check, the memory test with a planted fault, the bench's timing-exception
-assertions, the routed floorplan check, flat timing across both levels,
-the board-timing report and the electromigration check. `make handoff`
-collects the GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with
-the board-timing, memory-test and scan logs, a README and a manifest, in
-`build/handoff`, and fails on any view or log that is missing.
+assertions, the routed floorplan check, flat timing across both levels with
+each revision of the cell Liberty, the board-timing report, the
+electromigration check, the pad list against the specification's pin table,
+the proof of the decision's bank bound (`check-survivors`) and the
+cluster-table assertion (`check-table-assertion`). `make release` then runs
+the sign-off command with the release bars at both levels, on the same
+layouts. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and
+SDC of each level, the chip's pad list, the board-timing, memory-test and
+scan logs, a README and a manifest, in `build/handoff`, and fails on any
+view, log or report that is missing.
 
 ## Tools
 
