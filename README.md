@@ -64,7 +64,7 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
   window no longer hangs on the cells that repair leaves in front of a pad
   (run chip_9 missed it by 0.056 ns before this; runs/chip_9.rst).
 - The hand-off's SPEF is the sign-off extraction, the one that the
-  project's timing reports rest on (doc/integration.rst, section 1).
+  project's timing reports rest on (doc/integration.rst, section 9).
 - The memory test's result is read over SPI for a stuck read-data bit in
   each of the twelve macros in turn, in the chip's extra bench
   (`bist_fault`), and each run shows that macro's fail bit alone.
@@ -82,17 +82,22 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
 - The mutant that holds slice 5's memory-test fail flag clear is killed
   only by the extra bench (`bist_fault`), which the regular sign-off run
   counts and the release run does not: the chip's mutant score is 93.3%
-  with it and 90% without it (release bar 85%). Five control mutants of
-  the chip survive (90, 92, 99, 105, 107), for a control score of 75%
-  against its bar.
+  with it and 90% without it (bar 85%). Five control mutants of the chip
+  survive (90, 92, 99, 105, 107), for a control score of 75% (bar 70%).
+- Three mutants of the slice survive, all in the background paths of the
+  state bank: the scrubber's retry after a probe touched the word it read
+  (3), its start address after a sweep (22) and one bit of the write
+  buffer's forwarded word (20), for 90% (bar 85%); four control mutants
+  survive (92, 99, 107, 110), for 80% (bar 70%).
 - The design rule check leaves out 978 markers of the pad rules
   (Pad.fR_*) inside the kit's bond pad and I/O cells, where each bond pad
   meets its cell.
 - The flow's own extraction puts 1.5 to 1.9 pF on each bond pad's port
   net: it counts the six stacked pin plates of each bond pad (Metal2 to
   TopMetal2) as separate metal facing the pad's own blockages, where the
-  kit's layer stack gives the bottom plate about 0.07 pF. The hand-off and every timing check therefore use the
-  sign-off extraction, and the flow's SPEF is not handed over.
+  kit's layer stack gives the bottom plate about 0.07 pF. The hand-off and
+  every timing check therefore use the sign-off extraction, and the flow's
+  SPEF is not handed over.
 - Capture in scan was not simulated, and no test patterns were generated;
   only the shift (flush) of every chain is simulated on the routed
   netlists.
