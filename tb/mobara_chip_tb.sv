@@ -1173,6 +1173,24 @@ module mobara_chip_tb;
     expect_record("left alone", make_record(123, 3, 220, 222, 15008, 0));
     send_scenario();
     checkpoint("slot freed beside a decision");
+
+    // A border hit in ring slot 4 of wire 60 is labeled by the core hit on wire 61,
+    // whose wire 62 neighbors are out of its reach. The next core hit on wire 61 must
+    // find it labeled, or it would add its charge a second time. Slots 6 and 7 of
+    // wire 60 stay empty, so they differ from slot 4 in the same word pair.
+    configure(1, 2, 3);
+    clusterer_enable();
+    base = 1000;
+    for (int i = 0; i < 4; i++)
+      add(60, base - 100 + 10 * i, 1);
+    add(60, base, 10);
+    add(62, base, 20);
+    add(62, base, 30);
+    add(61, base, 40);
+    add(61, base, 50);
+    expect_record("border hit labeled once", make_record(150, 5, 60, 62, base, 0));
+    send_scenario();
+    checkpoint("border hit in ring slot 4");
   endtask
 
   // ==========================================================================
@@ -1979,39 +1997,43 @@ module mobara_chip_tb;
       report_error("bench: stale hits should form no cluster");
     checkpoint("stale hits");
 
-    // Hits written over stale ring slots of slice 0 while its scrubber walks the same
-    // words. A paced stream on wire 0 holds the scrubber at index 0 while the epoch
-    // moves on by two. Each index then gets six hits over stale slots 2 to 7, which hold
-    // the scrubber at word 0, a hit over slot 0, four hits elsewhere and a partner at
-    // the tick of slot 0. A scrub write of word 0 that is not dropped after the probe
-    // has written the word would clear the hit in slot 0 and lose its record.
-    configure(0, 0, 1);
-    clusterer_enable();
-    for (int index = 1; index <= 40; index++)
-      for (int slot = 0; slot < 10; slot++)
-        send_hit(6 * index, 1000 + 10 * index + slot, 10);
-    drain("stale slots");
-    paced_hits = 0;
-    for (int i = 0; i < 10; i++)
-      send_hit(0, 1500 + i, 5, 1'b1, 1'b0);
-    for (int i = 10; i < 300; i++)
-      send_paced(0, 1500 + i, 5);
-    send_paced(0, 10, 5);
-    send_paced(0, 5, 5);
-    for (int index = 1; index <= 40; index++) begin
-      base = 20 + 8 * index;
-      for (int slot = 2; slot < 8; slot++)
-        send_paced(6 * index, base + slot - 2, 7);
-      send_paced(6 * index, base + 6, 100 + index);
-      for (int other = 0; other < 4; other++)
-        send_paced(360 + 6 * other, base + 6, 5);
-      send_paced(6 * index, base + 6, 200);
+    // Hits written over stale ring slots of slice 0, then of slice 3, while its scrubber
+    // walks the same words. A paced stream on the slice's first wire holds the scrubber
+    // at index 0 while the epoch moves on by two. Each index then gets six hits over
+    // stale slots 2 to 7, which hold the scrubber at word 0, a hit over slot 0, four
+    // hits elsewhere and a partner at the tick of slot 0. A scrub write of word 0 that
+    // is not dropped after the probe has written the word would clear the hit in slot 0
+    // and lose its record.
+    for (int bank = 0; bank <= 3; bank += 3) begin
+      configure(0, 0, 1);
+      clusterer_enable();
+      for (int index = 1; index <= 40; index++)
+        for (int slot = 0; slot < 10; slot++)
+          send_hit(6 * index + bank, 1000 + 10 * index + slot, 10);
+      drain("stale slots");
+      paced_hits = 0;
+      for (int i = 0; i < 10; i++)
+        send_hit(bank, 1500 + i, 5, 1'b1, 1'b0);
+      for (int i = 10; i < 300; i++)
+        send_paced(bank, 1500 + i, 5);
+      send_paced(bank, 10, 5);
+      send_paced(bank, 5, 5);
+      for (int index = 1; index <= 40; index++) begin
+        base = 20 + 8 * index;
+        for (int slot = 2; slot < 8; slot++)
+          send_paced(6 * index + bank, base + slot - 2, 7);
+        send_paced(6 * index + bank, base + 6, 100 + index);
+        for (int other = 0; other < 4; other++)
+          send_paced(360 + 6 * other + bank, base + 6, 5);
+        send_paced(6 * index + bank, base + 6, 200);
 
-      // time of the rescan
-      send_idle(3);
-      expect_record("hit over a stale slot", make_record(300 + index, 2, 6 * index, 6 * index, base + 6, 0));
+        // time of the rescan
+        send_idle(3);
+        expect_record("hit over a stale slot",
+                      make_record(300 + index, 2, 6 * index + bank, 6 * index + bank, base + 6, 0));
+      end
+      checkpoint($sformatf("hits over stale slots of slice %0d", bank));
     end
-    checkpoint("hits over stale slots");
   endtask
 
   // ==========================================================================
