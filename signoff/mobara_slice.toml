@@ -45,6 +45,39 @@ name = "bist"
 sdc  = ["constraints/mobara_slice_bist.sdc"]
 
 # ============================================================================
+# Extra bench
+# ============================================================================
+
+# The chip's memory test with a stuck read-data bit in each of the twelve
+# macros in turn, which reaches the slice's compare and fail flags.
+[[extra_bench]]
+top      = "mobara_chip_tb"
+files    = ["rtl/mobara_sync.sv",
+            "rtl/mobara_reset_sync.sv",
+            "rtl/mobara_clock_mux.sv",
+            "rtl/mobara_tick_extend.sv",
+            "rtl/mobara_rescan_queue.sv",
+            "rtl/mobara_scheduler.sv",
+            "rtl/mobara_decision.sv",
+            "rtl/mobara_cluster_table.sv",
+            "rtl/mobara_spine.sv",
+            "rtl/mobara_rx_front.sv",
+            "rtl/mobara_input_fifo.sv",
+            "rtl/mobara_spi_slave.sv",
+            "rtl/mobara_regfile.sv",
+            "rtl/mobara_record_fifo.sv",
+            "rtl/mobara_transmitter.sv",
+            "rtl/mobara_burst_alarm.sv",
+            "rtl/mobara_bist_ctrl.sv",
+            "rtl/mobara_core.sv",
+            "rtl/mobara_chip.sv",
+            "model/mobara_model.sv",
+            "tests/cases/bist/macro_fault.sv",
+            "tb/mobara_chip_tb.sv"]
+defines  = ["MOBARA_MACRO_FAULTS"]
+plusargs = ["+test=bist_fault"]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
