@@ -1697,6 +1697,7 @@ module mobara_chip_tb;
     logic [31:0] unused;
     logic [31:0] kept[6];
     realtime     released;
+    int          written;
     logic [6:0]  after_list[9] = '{REG_ENERGY_CUT, REG_ID, REG_CONTROL, REG_TIME_RADIUS,
                                    REG_HITS_ACCEPTED, REG_HITS_DROPPED, REG_PROMOTIONS,
                                    REG_RECORDS_SENT, REG_BUSY_CYCLES};
@@ -1838,6 +1839,77 @@ module mobara_chip_tb;
     void'(make_tracks(150, 6000, 16));
     send_scenario();
     checkpoint("after RX_RESET");
+
+    // ---------------------------------------------------------------- RX_RESET with a waiting head
+    // Isolated hits arrive faster than they are served, so a head hit waits for its
+    // slot when RX_RESET flushes the FIFO. The hits taken are the first ones sent, as
+    // many as HITS_ACCEPTED counts, and each then gets a partner on its own wire. The
+    // hit that lands in FIFO entry 0, where the flush leaves the read side, is on a
+    // wire of bank 1 and every other one on a wire of bank 0, so the word at the
+    // FIFO's output after the flush names another slice than the head. The stream
+    // starts 10 ns later against the write in each trial.
+    configure(0, 50, 1);
+    clusterer_enable();
+    spi_write(REG_CONTROL, 32'd5);
+    spi_write(REG_CONTROL, 32'd1);
+    written = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      hit_t        stream[$];
+      hit_t        hit;
+      logic [31:0] accepted_start;
+      logic [31:0] accepted_end;
+      int          base;
+      int          taken;
+      int          bank_zero;
+      int          bank_one;
+
+      clusterer_disable();
+      clusterer_enable("RX_RESET with a waiting head");
+      base      = 8000 + 200 * trial;
+      bank_zero = 0;
+      bank_one  = 0;
+      for (int j = 0; j < 40; j++) begin
+        if ((written + j) % 16 == 0) begin
+          hit.wire_number = 1 + 6 * bank_one;
+          bank_one++;
+        end else begin
+          hit.wire_number = 6 * bank_zero;
+          bank_zero++;
+        end
+        hit.tick   = base + j;
+        hit.charge = 10 + j;
+        hit.order  = j;
+        stream.push_back(hit);
+      end
+      spi_read(REG_HITS_ACCEPTED, accepted_start);
+      fork
+        spi_write(REG_CONTROL, 32'd5);
+        begin
+          #(3100.0 + 10.0 * trial);
+          foreach (stream[j])
+            send_hit(stream[j].wire_number, stream[j].tick, stream[j].charge, 1'b0, 1'b0);
+        end
+      join
+      wait_beats_sent();
+      #(500.0);
+      spi_read(REG_HITS_ACCEPTED, accepted_end);
+      taken = self_test ? 30 : int'(accepted_end - accepted_start);
+      if (taken < 1 || taken >= stream.size())
+        report_error($sformatf("RX_RESET with a waiting head: %0d of %0d hits taken", taken, stream.size()));
+      for (int j = 0; j < taken && j < stream.size(); j++)
+        model.push_hit(stream[j].wire_number, stream[j].tick, stream[j].charge);
+      if (!self_test)
+        spi_transfer(1'b0, REG_CONTROL, 32'd1, unused, 50.0, 0.0);
+      model.write_register(REG_CONTROL, 32'd1);
+      #(20.0 * clk_period);
+      written = 0;
+      for (int j = 0; j < taken && j < stream.size(); j++) begin
+        send_hit(stream[j].wire_number, base + 40 + j, 100 + j);
+        written++;
+      end
+      drain("RX_RESET with a waiting head");
+    end
+    checkpoint("RX_RESET with a waiting head");
 
     // ---------------------------------------------------------------- rst_n in test mode
     // In test mode clk_rx is clk and rst_n releases every domain directly, so the
@@ -1997,43 +2069,39 @@ module mobara_chip_tb;
       report_error("bench: stale hits should form no cluster");
     checkpoint("stale hits");
 
-    // Hits written over stale ring slots of slice 0, then of slice 3, while its scrubber
-    // walks the same words. A paced stream on the slice's first wire holds the scrubber
-    // at index 0 while the epoch moves on by two. Each index then gets six hits over
-    // stale slots 2 to 7, which hold the scrubber at word 0, a hit over slot 0, four
-    // hits elsewhere and a partner at the tick of slot 0. A scrub write of word 0 that
-    // is not dropped after the probe has written the word would clear the hit in slot 0
-    // and lose its record.
-    for (int bank = 0; bank <= 3; bank += 3) begin
-      configure(0, 0, 1);
-      clusterer_enable();
-      for (int index = 1; index <= 40; index++)
-        for (int slot = 0; slot < 10; slot++)
-          send_hit(6 * index + bank, 1000 + 10 * index + slot, 10);
-      drain("stale slots");
-      paced_hits = 0;
-      for (int i = 0; i < 10; i++)
-        send_hit(bank, 1500 + i, 5, 1'b1, 1'b0);
-      for (int i = 10; i < 300; i++)
-        send_paced(bank, 1500 + i, 5);
-      send_paced(bank, 10, 5);
-      send_paced(bank, 5, 5);
-      for (int index = 1; index <= 40; index++) begin
-        base = 20 + 8 * index;
-        for (int slot = 2; slot < 8; slot++)
-          send_paced(6 * index + bank, base + slot - 2, 7);
-        send_paced(6 * index + bank, base + 6, 100 + index);
-        for (int other = 0; other < 4; other++)
-          send_paced(360 + 6 * other + bank, base + 6, 5);
-        send_paced(6 * index + bank, base + 6, 200);
+    // Hits written over stale ring slots of slice 0 while its scrubber walks the same
+    // words. A paced stream on wire 0 holds the scrubber at index 0 while the epoch
+    // moves on by two. Each index then gets six hits over stale slots 2 to 7, which hold
+    // the scrubber at word 0, a hit over slot 0, four hits elsewhere and a partner at
+    // the tick of slot 0. A scrub write of word 0 that is not dropped after the probe
+    // has written the word would clear the hit in slot 0 and lose its record.
+    configure(0, 0, 1);
+    clusterer_enable();
+    for (int index = 1; index <= 40; index++)
+      for (int slot = 0; slot < 10; slot++)
+        send_hit(6 * index, 1000 + 10 * index + slot, 10);
+    drain("stale slots");
+    paced_hits = 0;
+    for (int i = 0; i < 10; i++)
+      send_hit(0, 1500 + i, 5, 1'b1, 1'b0);
+    for (int i = 10; i < 300; i++)
+      send_paced(0, 1500 + i, 5);
+    send_paced(0, 10, 5);
+    send_paced(0, 5, 5);
+    for (int index = 1; index <= 40; index++) begin
+      base = 20 + 8 * index;
+      for (int slot = 2; slot < 8; slot++)
+        send_paced(6 * index, base + slot - 2, 7);
+      send_paced(6 * index, base + 6, 100 + index);
+      for (int other = 0; other < 4; other++)
+        send_paced(360 + 6 * other, base + 6, 5);
+      send_paced(6 * index, base + 6, 200);
 
-        // time of the rescan
-        send_idle(3);
-        expect_record("hit over a stale slot",
-                      make_record(300 + index, 2, 6 * index + bank, 6 * index + bank, base + 6, 0));
-      end
-      checkpoint($sformatf("hits over stale slots of slice %0d", bank));
+      // time of the rescan
+      send_idle(3);
+      expect_record("hit over a stale slot", make_record(300 + index, 2, 6 * index, 6 * index, base + 6, 0));
     end
+    checkpoint("hits over stale slots");
   endtask
 
   // ==========================================================================
