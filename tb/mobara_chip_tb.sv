@@ -2102,6 +2102,31 @@ module mobara_chip_tb;
       expect_record("hit over a stale slot", make_record(300 + index, 2, 6 * index, 6 * index, base + 6, 0));
     end
     checkpoint("hits over stale slots");
+
+    // Fourteen hits on each wire of slice 3 up to index 56 leave ring slots 6 and 7
+    // stale after two wraps, and the scrubber clears them as it walks. A hit over
+    // slot 6 of each index from 46 on is then alone in time, so that its writes of
+    // words 2 and 3 fall in cycles in which port A is free. The hits step through the
+    // indices a little faster than the scrubber, so that one of them meets it at
+    // word 3, and a scrub write of word 3 read before the probe wrote it would clear
+    // that hit and lose its record.
+    configure(0, 0, 1);
+    clusterer_enable();
+    for (int index = 1; index <= 56; index++)
+      for (int slot = 0; slot < 14; slot++)
+        send_hit(6 * index + 3, 1000 + 14 * index + slot, 10);
+    drain("stale slots 6 and 7");
+    send_hit(381, 10, 5, 1'b1, 1'b0);
+    send_hit(381, 5, 5, 1'b1, 1'b0);
+    for (int index = 46; index <= 56; index++) begin
+      base = 20 + 4 * index;
+      send_hit(6 * index + 3, base, 100 + index, 1'b1, 1'b0);
+      send_idle(12);
+      send_hit(6 * index + 3, base, 200, 1'b1, 1'b0);
+      expect_record("hit over stale slot 6",
+                    make_record(300 + index, 2, 6 * index + 3, 6 * index + 3, base, 0));
+    end
+    checkpoint("hits over stale slot 6");
   endtask
 
   // ==========================================================================
