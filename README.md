@@ -96,7 +96,8 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
 - Capture in scan was not simulated, and no test patterns were generated;
   only the shift (flush) of every chain is simulated on the routed
   netlists.
-- The slice has no extra bench; its memory is tested through the chip.
+- The slice's memory is tested through the chip, and its extra bench is the
+  chip's `bist_fault` run, which a release run does not count.
 - The sign-off rtl check of the chip rests 2 of its 17,096 compare points
   (`u_core.u_alarm.alarm`, `u_core.u_spine.u_table.candidate_take`) on
   20,000 random cycles rather than a full proof.
