@@ -1173,6 +1173,24 @@ module mobara_chip_tb;
     expect_record("left alone", make_record(123, 3, 220, 222, 15008, 0));
     send_scenario();
     checkpoint("slot freed beside a decision");
+
+    // A border hit in ring slot 4 of wire 60 is labeled by the core hit on wire 61,
+    // whose wire 62 neighbors are out of its reach. The next core hit on wire 61 must
+    // find it labeled, or it would add its charge a second time. Slots 6 and 7 of
+    // wire 60 stay empty, so they differ from slot 4 in the same word pair.
+    configure(1, 2, 3);
+    clusterer_enable();
+    base = 1000;
+    for (int i = 0; i < 4; i++)
+      add(60, base - 100 + 10 * i, 1);
+    add(60, base, 10);
+    add(62, base, 20);
+    add(62, base, 30);
+    add(61, base, 40);
+    add(61, base, 50);
+    expect_record("border hit labeled once", make_record(150, 5, 60, 62, base, 0));
+    send_scenario();
+    checkpoint("border hit in ring slot 4");
   endtask
 
   // ==========================================================================
@@ -1679,6 +1697,7 @@ module mobara_chip_tb;
     logic [31:0] unused;
     logic [31:0] kept[6];
     realtime     released;
+    int          written;
     logic [6:0]  after_list[9] = '{REG_ENERGY_CUT, REG_ID, REG_CONTROL, REG_TIME_RADIUS,
                                    REG_HITS_ACCEPTED, REG_HITS_DROPPED, REG_PROMOTIONS,
                                    REG_RECORDS_SENT, REG_BUSY_CYCLES};
@@ -1820,6 +1839,77 @@ module mobara_chip_tb;
     void'(make_tracks(150, 6000, 16));
     send_scenario();
     checkpoint("after RX_RESET");
+
+    // ---------------------------------------------------------------- RX_RESET with a waiting head
+    // Isolated hits arrive faster than they are served, so a head hit waits for its
+    // slot when RX_RESET flushes the FIFO. The hits taken are the first ones sent, as
+    // many as HITS_ACCEPTED counts, and each then gets a partner on its own wire. The
+    // hit that lands in FIFO entry 0, where the flush leaves the read side, is on a
+    // wire of bank 1 and every other one on a wire of bank 0, so the word at the
+    // FIFO's output after the flush names another slice than the head. The stream
+    // starts 10 ns later against the write in each trial.
+    configure(0, 50, 1);
+    clusterer_enable();
+    spi_write(REG_CONTROL, 32'd5);
+    spi_write(REG_CONTROL, 32'd1);
+    written = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      hit_t        stream[$];
+      hit_t        hit;
+      logic [31:0] accepted_start;
+      logic [31:0] accepted_end;
+      int          base;
+      int          taken;
+      int          bank_zero;
+      int          bank_one;
+
+      clusterer_disable();
+      clusterer_enable("RX_RESET with a waiting head");
+      base      = 8000 + 200 * trial;
+      bank_zero = 0;
+      bank_one  = 0;
+      for (int j = 0; j < 40; j++) begin
+        if ((written + j) % 16 == 0) begin
+          hit.wire_number = 1 + 6 * bank_one;
+          bank_one++;
+        end else begin
+          hit.wire_number = 6 * bank_zero;
+          bank_zero++;
+        end
+        hit.tick   = base + j;
+        hit.charge = 10 + j;
+        hit.order  = j;
+        stream.push_back(hit);
+      end
+      spi_read(REG_HITS_ACCEPTED, accepted_start);
+      fork
+        spi_write(REG_CONTROL, 32'd5);
+        begin
+          #(3100.0 + 10.0 * trial);
+          foreach (stream[j])
+            send_hit(stream[j].wire_number, stream[j].tick, stream[j].charge, 1'b0, 1'b0);
+        end
+      join
+      wait_beats_sent();
+      #(500.0);
+      spi_read(REG_HITS_ACCEPTED, accepted_end);
+      taken = self_test ? 30 : int'(accepted_end - accepted_start);
+      if (taken < 1 || taken >= stream.size())
+        report_error($sformatf("RX_RESET with a waiting head: %0d of %0d hits taken", taken, stream.size()));
+      for (int j = 0; j < taken && j < stream.size(); j++)
+        model.push_hit(stream[j].wire_number, stream[j].tick, stream[j].charge);
+      if (!self_test)
+        spi_transfer(1'b0, REG_CONTROL, 32'd1, unused, 50.0, 0.0);
+      model.write_register(REG_CONTROL, 32'd1);
+      #(20.0 * clk_period);
+      written = 0;
+      for (int j = 0; j < taken && j < stream.size(); j++) begin
+        send_hit(stream[j].wire_number, base + 40 + j, 100 + j);
+        written++;
+      end
+      drain("RX_RESET with a waiting head");
+    end
+    checkpoint("RX_RESET with a waiting head");
 
     // ---------------------------------------------------------------- rst_n in test mode
     // In test mode clk_rx is clk and rst_n releases every domain directly, so the
@@ -2012,6 +2102,31 @@ module mobara_chip_tb;
       expect_record("hit over a stale slot", make_record(300 + index, 2, 6 * index, 6 * index, base + 6, 0));
     end
     checkpoint("hits over stale slots");
+
+    // Fourteen hits on each wire of slice 3 up to index 56 leave ring slots 6 and 7
+    // stale after two wraps, and the scrubber clears them as it walks. A hit over
+    // slot 6 of each index from 46 on is then alone in time, so that its writes of
+    // words 2 and 3 fall in cycles in which port A is free. The hits step through the
+    // indices a little faster than the scrubber, so that one of them meets it at
+    // word 3, and a scrub write of word 3 read before the probe wrote it would clear
+    // that hit and lose its record.
+    configure(0, 0, 1);
+    clusterer_enable();
+    for (int index = 1; index <= 56; index++)
+      for (int slot = 0; slot < 14; slot++)
+        send_hit(6 * index + 3, 1000 + 14 * index + slot, 10);
+    drain("stale slots 6 and 7");
+    send_hit(381, 10, 5, 1'b1, 1'b0);
+    send_hit(381, 5, 5, 1'b1, 1'b0);
+    for (int index = 46; index <= 56; index++) begin
+      base = 20 + 4 * index;
+      send_hit(6 * index + 3, base, 100 + index, 1'b1, 1'b0);
+      send_idle(12);
+      send_hit(6 * index + 3, base, 200, 1'b1, 1'b0);
+      expect_record("hit over stale slot 6",
+                    make_record(300 + index, 2, 6 * index + 3, 6 * index + 3, base, 0));
+    end
+    checkpoint("hits over stale slot 6");
   endtask
 
   // ==========================================================================
