@@ -32,6 +32,12 @@ report excerpts, is recorded in [runs/release_1_0.rst](runs/release_1_0.rst);
 its figures are in `runs/signoff.csv` and in the table below. Nothing is
 open against the sign-off command, so there is no `signoff/pending`.
 
+**Since release 1.0**, commit 183a8de adds bench cases for surviving
+mutants, with no change to the design or its layouts. Both levels were
+judged again on the release layouts at that commit and gave SIGNOFF PASS
+(slice 29, chip 32 checks, record compared), and continuous integration
+passed ([runs/bench_after_1_0.rst](runs/bench_after_1_0.rst)).
+
 **RTL freeze** is declared at commit 1ee3b98, and no RTL has changed since.
 The last two RTL changes before it each came from a report or a test: the
 decision's reads of the replaced slot past bank 5 (the sign-off rtl check,
@@ -82,13 +88,21 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
 - The mutant that holds slice 5's memory-test fail flag clear is killed
   only by the extra bench (`bist_fault`), which the regular sign-off run
   counts and the release run does not: the chip's mutant score is 93.3%
-  with it and 90% without it (bar 85%). Five control mutants of the chip
-  survive (90, 92, 99, 105, 107), for a control score of 75% (bar 70%).
-- Three mutants of the slice survive, all in the background paths of the
-  state bank: the scrubber's retry after a probe touched the word it read
-  (3), its start address after a sweep (22) and one bit of the write
-  buffer's forwarded word (20), for 90% (bar 85%); four control mutants
-  survive (92, 99, 107, 110), for 80% (bar 70%).
+  with it and 90% without it (bar 85%). Four control mutants of the chip
+  survive (92, 99, 105, 107), for 80% (bar 70%) since commit 183a8de.
+- Three mutants of the slice survive: the scrubber's retry after a probe
+  touched the word it read (3), its start address after a sweep (22) and
+  one bit of the write buffer's forwarded word (20), for 90% (bar 85%);
+  two control mutants survive (107, 110), for 90%, or 85% by the own bench
+  alone. Each survivor is argued, not proved, in
+  [formal/README.rst](formal/README.rst), section 5.
+- The scrubber clears a stale hit only once a pass, so a stale hit could
+  become live again if the epoch advanced twice within one scrub pass. The
+  specification (section 7.6) takes that as excluded, but the receive port
+  does not prevent hits whose ticks jump that far, and no test covers it.
+- The bench case that catches the chip's control mutant 90 rests on one
+  hit meeting the scrubber at word 3, so a change to the RTL or to the
+  simulator's event order could lose the catch.
 - The design rule check leaves out 978 markers of the pad rules
   (Pad.fR_*) inside the kit's bond pad and I/O cells, where each bond pad
   meets its cell.
@@ -133,7 +147,7 @@ measured it.
 | Electromigration | DC limits of the technology | worst 0.30 of the limit (chip Metal1) | chip_10, `make check-em` |
 | DRC, LVS | clean | clean at both levels, chip with seal ring and fill | slice_6, chip_10 |
 | Coverage | 90% of lines and branches | slice 99.2% / 97.9%, chip 99.5% / 97.7% | slice_6, chip_10 |
-| Mutants | 85% caught | slice 90% (control 80%), chip 93.3% with the extra bench and 90% without it (control 75%) | slice_6, chip_10 |
+| Mutants | 85% caught | slice 90% (control 90%, 85% without the extra bench), chip 93.3% with the extra bench and 90% without it (control 80%) | slice_6, chip_10, judged again at 183a8de |
 
 ## Test
 
