@@ -34,8 +34,8 @@ period_ns = 7.5                     # 133 MHz core and memory test
 uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
-period_ns = 40.0                    # 25 MHz scan shift
+modes = ["shift", "capture"]
+period_ns = 40.0                    # 25 MHz scan shift, and capture at the shift period
 uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = ["rx_clk"]
@@ -80,7 +80,7 @@ output_ns = [0.0, 10.0]             # valid 10 ns before the master's sampling e
 against = "pin"
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [4.0, 30.0]              # tester inputs from 10 ns before to 4 ns after the edge
 output_ns = [0.0, 10.0]             # strobed 10 ns before the next edge
 against = "pin"

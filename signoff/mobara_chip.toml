@@ -60,6 +60,10 @@ name = "shift"
 sdc  = ["constraints/mobara_chip_shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc  = ["constraints/mobara_chip_capture.sdc"]
+
+[[mode]]
 name = "bist"
 sdc  = ["constraints/mobara_chip_bist.sdc"]
 
@@ -184,6 +188,12 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "in test mode the reset pin bypasses the synchronizers and clears every register directly, timed against clk by the tester's budget"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture"]
+reason = "in capture the tester drives the reset pin from 4 to 30 ns after the clk edge, and through the release multiplexers it clears every register directly, timed for recovery and removal against clk by that budget"
 
 # ============================================================================
 # Test logic

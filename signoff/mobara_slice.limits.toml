@@ -28,8 +28,8 @@ period_ns = 7.5                     # 133 MHz core and memory test
 uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
-period_ns = 40.0                    # 25 MHz scan shift
+modes = ["shift", "capture"]
+period_ns = 40.0                    # 25 MHz scan shift, and capture at the shift period
 uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = ["*"]

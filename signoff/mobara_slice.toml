@@ -41,6 +41,10 @@ name = "shift"
 sdc  = ["constraints/mobara_slice_shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc  = ["constraints/mobara_slice_capture.sdc"]
+
+[[mode]]
 name = "bist"
 sdc  = ["constraints/mobara_slice_bist.sdc"]
 
@@ -110,7 +114,18 @@ name     = ["cmd_epoch*"]
 input_ns = [0.1, 4.6]
 
 [[timing.port]]
+name     = ["rst_n"]
+modes    = ["capture"]
+input_ns = [3.8, 34.5]
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["capture"]
+input_ns = [3.8, 33.8]
+
+[[timing.port]]
 name     = ["rst_n", "scan_en", "test_mode"]
+modes    = ["func", "shift", "bist"]
 input_ns = [0.1, 4.0]
 
 [[timing.port]]
