@@ -83,8 +83,8 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
                    check-scan-chip check-scan-chip-fault check-reset-x check-reset-x-fault \
                    check-bist-fault check-bist-fault-fault check-exceptions-fault \
                    check-routed-floorplan check-flat-timing check-flat-timing-kit check-flat-timing-fault \
-                   check-board-timing check-board-timing-fault check-em check-em-fault \
-                   check-pad-list check-pad-list-fault check-survivors check-survivors-fault \
+                   check-board-timing check-board-timing-fault check-capture-timing check-capture-timing-fault \
+                   check-em check-em-fault check-pad-list check-pad-list-fault check-survivors check-survivors-fault \
                    check-table-assertion check-table-assertion-fault
 
 .PHONY: signoff handoff check-routed-floorplan
@@ -251,6 +251,7 @@ picture: $(CHIP_OUT)/mobara_chip.def
 	  openroad -no_init -exit flow/common/save_image.tcl > $(CHECKS_OUT)/picture.log 2>&1
 
 .PHONY: check-flat-timing check-flat-timing-kit check-flat-timing-fault check-board-timing check-board-timing-fault \
+        check-capture-timing check-capture-timing-fault \
         check-em check-em-fault
 
 # Both levels as one netlist, every mode at the slow and fast corners
@@ -272,6 +273,30 @@ check-flat-timing-fault: $(TIMING_IN) extracted
 	  FLAT_CONSTRAINTS=$(CHECKS_OUT)/fast_clock/constraints \
 	  $(STA) -no_splash -exit scripts/flat_timing.tcl || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "flat timing ended with status $$status at a 5.0 ns clock"; exit 1; fi
+
+# Capture mode at each level: the worst setup and hold, and the worst paths
+# from scan_en and rst_n, which the tester moves from 4 to 30 ns after the
+# clk edge. The slice is timed alone, the chip flat with its slices.
+CAPTURE_RUN = CAPTURE_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef \
+              CAPTURE_SLICE_SPEF=$(EXTRACTED)/mobara_slice_CORNER.spef
+
+check-capture-timing: $(TIMING_IN) extracted
+	mkdir -p $(CHECKS_OUT)/capture_timing
+	scripts/log_head.sh $@ $(CAPTURE_RUN) $(STA) -no_splash -exit scripts/capture_timing.tcl \
+	  > $(CHECKS_OUT)/capture_timing/summary.log
+	$(CAPTURE_RUN) CAPTURE_OUT=$(CHECKS_OUT)/capture_timing $(STA) -no_splash -exit scripts/capture_timing.tcl \
+	  | tee -a $(CHECKS_OUT)/capture_timing/summary.log
+
+# The same check must fail when the tester moves scan_en as late as 39 ns.
+check-capture-timing-fault: $(TIMING_IN) extracted
+	rm -rf $(CHECKS_OUT)/late_scan_en && mkdir -p $(CHECKS_OUT)/late_scan_en/constraints
+	cp constraints/mobara_chip_*.sdc $(CHECKS_OUT)/late_scan_en/constraints/
+	printf 'set_input_delay -clock clk -max 39.0 [get_ports scan_en]\n' \
+	  >> $(CHECKS_OUT)/late_scan_en/constraints/mobara_chip_capture.sdc
+	status=0; $(CAPTURE_RUN) CAPTURE_OUT=$(CHECKS_OUT)/late_scan_en CAPTURE_LEVELS=chip CAPTURE_CORNERS=slow \
+	  CAPTURE_CONSTRAINTS=$(CHECKS_OUT)/late_scan_en/constraints \
+	  $(STA) -no_splash -exit scripts/capture_timing.tcl || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "capture timing ended with status $$status with scan_en at 39 ns"; exit 1; fi
 
 # Transmit, receive and SPI windows at the pins. The table of both corners
 # is kept in summary.log, after the command and the commit.

@@ -14,7 +14,7 @@ set out_dir     [setting FLAT_OUT build/checks/flat_timing]
 set constraints [setting FLAT_CONSTRAINTS constraints]
 set chip_dir    [setting FLAT_CHIP build/chip/final]
 set slice_dir   [setting FLAT_SLICE build/slice/final]
-set modes       [setting FLAT_MODES "func shift bist"]
+set modes       [setting FLAT_MODES "func shift capture bist"]
 set corners     [setting FLAT_CORNERS "slow fast"]
 set threads     [setting FLAT_THREADS 4]
 
