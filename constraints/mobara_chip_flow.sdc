@@ -151,23 +151,29 @@ if {![info exists ::mobara_mode]} {
 }
 
 # The flow times the test inputs against clk, so that the shift paths get hold
-# repair and scan_en a buffer tree. The mode files hold test_mode and scan_en.
+# repair and scan_en a buffer tree. The function and memory-test mode files
+# hold test_mode and scan_en by case analysis.
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay -clock clk 2.0 $test_inputs
 
-# test_mode and scan_en keep one value through each mode, which the mode files
-# state by case analysis, and are left free here only so that the test clock
-# and the shift paths reach repair. A change of either pin is never timed in a
-# mode, so the flow does not time it against the core period either.
+# test_mode and scan_en are left free here only so that the test clock and the
+# shift paths reach repair. A change of test_mode is never timed in a mode.
+# The capture mode times the change of scan_en at sign-off, which the flow
+# leaves out: its extraction puts about 1.6 pF on the bond pad, so the pad
+# alone takes 2.3 ns at the slow corner. A bound of the 9.75 ns that capture
+# leaves made repair put about twenty cells in a row on the scan_en tree,
+# which gained 0.15 ns there and cost 0.1 ns of function setup (run chip_11).
+# The tree that repair builds for fanout alone meets capture with over 3 ns
+# to spare.
 if {![info exists ::mobara_mode]} {
   set_false_path -from [get_ports {test_mode scan_en}]
 }
 
 # In test mode the reset pin reaches every clear directly, through the release
-# multiplexer of each reset synchronizer. The shift mode leaves that path what
-# the tester leaves of its period (40 ns less its 30 ns and the 0.25 ns of
-# uncertainty), so the flow bounds it so, in place of the core period meant
-# for the synchronizers' first stages.
+# multiplexer of each reset synchronizer. The shift and capture modes leave
+# that path what the tester leaves of its period (40 ns less its 30 ns and the
+# 0.25 ns of uncertainty), so the flow bounds it so, in place of the core
+# period meant for the synchronizers' first stages.
 if {![info exists ::mobara_mode]} {
   set_max_delay 9.75 -ignore_clock_latency -from [get_ports rst_n] -through [get_pins *u_release_mux/A1]
 }
