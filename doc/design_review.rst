@@ -7,7 +7,9 @@ Requirements and the specification's limits before design work. Findings 1
 to 14 come from that review. Findings 15 to 20 come from a second review of
 the same plan, which worked its cases through by reading and ran nothing.
 Findings 22 to 24 came later, from the project's own checks of the routed
-chip against the specification.
+chip against the specification. Findings 25 to 29 come from a review of the
+scan capture plan against the released constraints, RTL and sign-off
+configurations.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -395,4 +397,97 @@ Fix         Every transmit pad, tx_clk's included, has a buffer of its own
             cells are the shorter sg13g2_dlygate4sd2_1.
 Covered by  the sign-off output timing and ``make check-board-timing``,
             chip run 10
+==========  ==================================================================
+
+25 The falling-edge spi_miso register samples inside the tester's window
+=========================================================================
+
+==========  ==================================================================
+Case        In test mode ``u_core.u_spi.spi_miso`` is clocked on the fall of
+            clk, 20 ns into the cycle, while the tester may move scan_en and
+            rst_n from 4 to 30 ns after the rise. At the last shift and at
+            the capture cycle it takes its scan input, its data or a racing
+            clear, by tester timing, and its bit is unloaded. The shift
+            mode's false path rests on shifting undoing the value, which
+            does not hold in capture. Its load also equals its predecessor's.
+Severity    high
+Fix         No RTL change. The register's bit is unknown (X) in every
+            capture pattern: its load, its unload and the spi_miso pin. The
+            capture mode keeps a false path from rst_n, spi_cs_n and scan_en
+            to the falling edge, whose reason holds there: the capture test
+            checks on the routed netlist that the register's output reaches
+            only the spi_miso pad and its chain successor's scan input, so
+            an unknown value changes no other captured bit. The capture of
+            its data path is therefore not tested by scan.
+Covered by  the capture mode's timing (``make check-capture-timing``) and
+            the capture simulation (``make check-scan-capture``, its mask
+            list and the fanout check)
+==========  ==================================================================
+
+26 The change of scan_en is never timed
+=======================================
+
+==========  ==================================================================
+Case        Every mode held scan_en by case analysis and the flow cut it, so
+            the change from shift to capture and back, which reaches about
+            9,000 scan flip-flops in seven trees, was held to the tester's
+            budget nowhere.
+Severity    high
+Fix         The capture mode leaves scan_en free and times it against clk
+            with the tester's window at the chip and with its measured
+            arrival at the slice. The flow bounds the path from the scan_en
+            pad to 9.75 ns after its input delay, free of the clock tree,
+            which is what capture leaves of the 40 ns cycle.
+Covered by  the capture mode at both levels in sign-off, and
+            ``make check-capture-timing`` (worst scan_en setup and hold per
+            corner and level)
+==========  ==================================================================
+
+27 The registers behind the macros have no defined capture response
+===================================================================
+
+==========  ==================================================================
+Case        The 576 read-data capture registers (six times 64 plus 32) take
+            the macros' outputs, whose enables come from scan flip-flops, so
+            every shift cycle reads and writes the macros at random and the
+            captured values are unknown.
+Severity    medium
+Fix         Their bits are masked as X in the capture simulation and in the
+            pattern files, which give their count. The hand-off README says
+            so.
+Covered by  the capture simulation's mask list (``make check-scan-capture``)
+==========  ==================================================================
+
+28 A reference taken from the netlist under test cannot catch a broken capture path
+===================================================================================
+
+==========  ==================================================================
+Case        A reference that loads and reads the same netlist by deposit
+            makes a broken copy its own reference, so only a chain fault is
+            caught.
+Severity    medium
+Fix         The expected response comes from the unbroken routed netlist at
+            zero delay, written once as the pattern file. The netlist under
+            test, with its routed delays, is driven from that file.
+Covered by  ``make check-scan-capture-fault``, which breaks a capture path
+            and, separately, a chain's order in copies of the netlist
+==========  ==================================================================
+
+29 The slice is not driven by the tester
+========================================
+
+==========  ==================================================================
+Case        The slice's pins come from spine registers, so the tester's 4 ns
+            minimum input delay would hide the slice-entry hold that capture
+            is meant to find. The slice reads no test_mode, and in test mode
+            its rst_n arrives from the pad through the release multiplexer.
+Severity    medium
+Fix         The slice's capture SDC is its shift SDC with scan_en free. The
+            spine-driven pins keep their functional budgets, with 0.1 ns for
+            hold. scan_en and rst_n take their arrivals at the slice pins
+            from the chip's flat timing in capture, widened by about 0.3 ns.
+            The tester's budgets stand at the chip alone, and the reset
+            pin's capture crossing is listed at the chip.
+Covered by  the capture mode at both levels, ``make check-flat-timing``
+            (capture mode) and ``make check-capture-timing``
 ==========  ==================================================================

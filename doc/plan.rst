@@ -127,23 +127,28 @@ rx_hold                     asynchronous assertion of the clk_rx reset
                             synchronizer, synchronous release
 ==========================  ==================================================
 
-The three timing modes are given below. Mode names are fixed and each has its
+The four timing modes are given below. Mode names are fixed and each has its
 own constraint file.
 
-======  =====================================  =========================================
-Mode    Settings                               Clocks
-======  =====================================  =========================================
-func    test_mode 0, scan_en 0, memory test    all four, clk at 7.5 ns
-        idle
-shift   test_mode 1, scan_en 1                 clk at 40 ns, with the clk_rx and clk_spi
-                                               domains switched onto clk by their muxes
-bist    test_mode 0, scan_en 0, memory test    all four, clk at 7.5 ns
-        running
-======  =====================================  =========================================
+=======  =====================================  =========================================
+Mode     Settings                               Clocks
+=======  =====================================  =========================================
+func     test_mode 0, scan_en 0, memory test    all four, clk at 7.5 ns
+         idle
+shift    test_mode 1, scan_en 1                 clk at 40 ns, with the clk_rx and clk_spi
+                                                domains switched onto clk by their muxes
+capture  test_mode 1, scan_en free              clk at 40 ns, as in shift
+bist     test_mode 0, scan_en 0, memory test    all four, clk at 7.5 ns
+         running
+=======  =====================================  =========================================
 
 In test mode the reset synchronizers are bypassed and rst_n drives each reset
 directly, and the SPI frame logic is reset by rst_n alone. Scan capture cycles
-run at the shift period.
+run at the shift period. In capture the tester moves scan_en and rst_n from
+4 to 30 ns after the rising clk edge, so the capture mode times the shift
+paths, the functional paths and the change of scan_en at 40 ns. The
+spi_miso register, on the falling edge, samples inside that window, and its
+bit is unknown in every capture pattern.
 
 4 Resets
 ========
@@ -922,6 +927,21 @@ Slice inputs                                                measured ns  budget 
 ``sweep_start``, ``cfg_epoch``                              1.83         2.2
 ``scan_in``                                                 0.96         1.5
 ==========================================================  ===========  ===========
+
+In capture, scan_en and rst_n reach the slice from their pads, rst_n through
+the release multiplexer of the pipeline reset, and the tester moves them
+from 4 to 30 ns after the clk edge at the pins. Their budgets at the slice
+pins are the arrivals that flat timing of the routed chip in capture found
+(run chip_10), latest at the slow corner and earliest at the fast one,
+against the clock at the slice registers, widened by about 0.3 ns. The
+other slice inputs keep the budgets above in capture.
+
+============  ===============  ===============  ===============  ===============
+Input         latest, ns       budget max, ns   earliest, ns     budget min, ns
+============  ===============  ===============  ===============  ===============
+``rst_n``     34.2             34.5             4.2              3.8
+``scan_en``   33.5             33.8             4.1              3.8
+============  ===============  ===============  ===============  ===============
 
 The read handshake has 8 turnaround cycles of spi_sclk (800 ns) between the
 address and the data. The request reaches the clk domain within about four
