@@ -6,12 +6,15 @@
   plant_fault.py buffer IN.v OUT.v --driver INSTANCE/PIN
   plant_fault.py scan-swap IN.v OUT.v [--scan-in PORT]
   plant_fault.py scan-cut IN.v OUT.v [--scan-in PORT]
+  plant_fault.py data-invert IN.v OUT.v [--scan-in PORT]
   plant_fault.py pad-swap IN.def OUT.def --pads PAD PAD
 
 buffer moves every load of the driver's net behind a new buffer. scan-swap exchanges the scan
 inputs of the flip-flops a third and two thirds along the chain from PORT,
 which shortens the chain and closes the flip-flops between them in a loop.
-scan-cut ties the scan input of the middle flip-flop low. pad-swap exchanges
+scan-cut ties the scan input of the middle flip-flop low. data-invert puts
+an inverter ahead of the data pin of the first flip-flop from a third along
+the chain on whose data pin no SRAM drives. pad-swap exchanges
 the places of two signal pads, with their bond pads and ports.
 """
 
@@ -24,7 +27,8 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 from check_capture import InputError, read_netlist  # noqa: E402
 
-BUFFER_CELL = "sg13g2_buf_1"
+BUFFER_CELL   = "sg13g2_buf_1"
+INVERTER_CELL = "sg13g2_inv_1"
 
 # Cells that a chain passes through: master, input pin, output pins
 PASS_CELLS = [
@@ -169,6 +173,25 @@ def plant_scan_cut(text, design, port):
     return text[:start] + "1'b0" + text[end:]
 
 
+def plant_data_invert(text, design, port):
+    chain = trace_chain(design, port)
+    for name in chain[len(chain) // 3:]:
+        net = design.pin_nets.get((name, "D"))
+        macros = [inst for inst, _ in design.nets.get(net, []) if design.masters.get(inst, "").startswith("RM_")]
+        if net is not None and not macros:
+            break
+    else:
+        raise InputError(f"no flip-flop behind a third of the chain from {port} takes its data from a cell")
+    start, end = pin_connection(text, instance_span(text, name), "D")
+    source = text[start:end]
+    text = text[:start] + "planted_net" + text[end:]
+    end = text.rindex("endmodule")
+    inverter = (f" wire planted_net;\n {INVERTER_CELL} planted_inverter (.A({source}),\n"
+                f"    .Y(planted_net));\n")
+    print(f"plant_fault: data pin of {name} inverted, flip-flop {chain.index(name)} of {len(chain)} from {port}")
+    return text[:end] + inverter + text[end:]
+
+
 def def_section(text, keyword):
     start = re.search(rf"^{keyword}\s+\d+\s*;", text, re.M)
     end = re.search(rf"^END {keyword}\s*$", text, re.M)
@@ -229,7 +252,7 @@ def plant_pad_swap(text, pads):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawTextHelpFormatter)
-    parser.add_argument("fault", choices=["buffer", "scan-swap", "scan-cut", "pad-swap"])
+    parser.add_argument("fault", choices=["buffer", "scan-swap", "scan-cut", "data-invert", "pad-swap"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--driver")
@@ -250,7 +273,8 @@ def main():
                 raise InputError("buffer needs --driver INSTANCE/PIN")
             text = plant_buffer(text, design, arguments.driver)
         else:
-            plant = plant_scan_swap if arguments.fault == "scan-swap" else plant_scan_cut
+            plant = {"scan-swap": plant_scan_swap, "scan-cut": plant_scan_cut,
+                     "data-invert": plant_data_invert}[arguments.fault]
             text = plant(text, design, arguments.scan_in)
         Path(arguments.output).write_text(text)
     except (InputError, OSError) as error:
