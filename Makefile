@@ -317,6 +317,28 @@ check-em-fault: $(SLICE_OUT)/mobara_slice.def
 	if [ $$status -ne 1 ]; then echo "EM check ended with status $$status at twenty times the current"; exit 1; fi
 
 # ============================================================================
+# Scan capture
+# ============================================================================
+# Routed delays of each level at the slow and fast corners, written from the
+# sign-off extraction for the capture simulation (check-scan-capture in
+# tools/flow.mk). The chip's SDF holds its six slices as well.
+
+CAPTURE_SDF_DIR := $(CHECKS_OUT)/scan_capture
+CAPTURE_SDF_RUN  = SDF_LEVEL=$(1) SDF_CORNER=$(2) SDF_OUT=$(CAPTURE_SDF_DIR)/mobara_$(1)_$(2).sdf \
+  SDF_CHIP_SPEF=$(EXTRACTED)/mobara_chip_CORNER.spef SDF_SLICE_SPEF=$(EXTRACTED)/mobara_slice_CORNER.spef \
+  $(STA) -no_splash -exit scripts/capture_sdf.tcl > $(CAPTURE_SDF_DIR)/sdf_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(CAPTURE_SDF_DIR)/sdf_$(1)_$(2).log; exit 1; }; \
+  tail -2 $(CAPTURE_SDF_DIR)/sdf_$(1)_$(2).log
+
+.PHONY: capture-sdf
+capture-sdf: $(TIMING_IN) extracted
+	mkdir -p $(CAPTURE_SDF_DIR)
+	$(call CAPTURE_SDF_RUN,slice,slow)
+	$(call CAPTURE_SDF_RUN,slice,fast)
+	$(call CAPTURE_SDF_RUN,chip,slow)
+	$(call CAPTURE_SDF_RUN,chip,fast)
+
+# ============================================================================
 # Pad list
 # ============================================================================
 # The pads of the routed chip, as doc/pad_list.rst and a CSV. Sign-off
