@@ -303,6 +303,162 @@ check-scan-chip-fault:
 	  $(call scan_sim,$(CHECKS_DIR)/scan/chip_fault.log,$(CHECKS_DIR)/scan/chip_swapped.v $(SLICE_FINAL),4,$(call scan_flops,$(CHIP_FINAL),$(CHIP_FINAL)),-DSCAN_CHIP,$(call falling_flops,$(CHIP_FINAL),$(CHIP_FINAL))))
 	grep -E '^(scan:|BENCH)|ERROR' $(CHECKS_DIR)/scan/chip_fault.log
 
+# ---------------------------------------------------------------- scan capture
+# The reference run simulates the unbroken routed netlist with the kit's cell
+# models and no delays, and its strobes become the pattern file's expected
+# values. The test runs drive that file into a netlist as a tester would:
+# without delays, with the slow corner's SDF and every input changing 30 ns
+# after the clk edge, and with the fast corner's SDF and every input changing
+# at 4 ns. A timing-check violation makes its flip-flop unknown, and any
+# violation fails the run. The SDF comes from the Makefile (capture-sdf).
+CAPTURE_DIR     := $(CHECKS_DIR)/scan_capture
+CAPTURE_BENCH   := tests/cases/scan/scan_capture_tb.sv
+CAPTURE_SCRIPT  := python3 $(PROJECT_DIR)/scripts/scan_patterns.py
+CAPTURE_TIMEOUT := 1500
+CAPTURE_SEED    := 1
+
+# level: netlists, the pattern script's netlist options, read data
+# flip-flops behind the macros, patterns, defines
+CAPTURE_NETLISTS_slice := $(SLICE_FINAL)
+CAPTURE_OPTIONS_slice  := --netlist $(SLICE_FINAL)
+CAPTURE_MASKED_slice   := 96
+CAPTURE_COUNT_slice    := 12
+CAPTURE_DEFINES_slice  :=
+CAPTURE_NETLISTS_chip  := $(CHIP_FINAL) $(SLICE_FINAL)
+CAPTURE_OPTIONS_chip   := --netlist $(CHIP_FINAL) --slice $(SLICE_FINAL)
+CAPTURE_MASKED_chip    := 576
+CAPTURE_COUNT_chip     := 8
+CAPTURE_DEFINES_chip   := -DSCAN_CHIP
+
+.PHONY: check-scan-capture check-scan-capture-fault capture-slice capture-chip capture-patterns
+
+# $(1) log, $(2) netlists, options and plusargs
+# A run past CAPTURE_TIMEOUT seconds is stopped, and fails.
+capture_sim = cd $(PROJECT_DIR) && simulation=(timeout $(CAPTURE_TIMEOUT) $(POPPY) sim $(CAPTURE_BENCH) $(2) \
+  $(addprefix -v ,$(SIM_MODELS)) --top scan_capture_tb --threads $(CHECK_THREADS) --seed 1) && \
+  { scripts/log_head.sh $@ "$${simulation[@]}" && "$${simulation[@]}"; } > $(1) 2>&1
+
+# $(1) SDF, $(2) min or max, $(3) timing-check report
+capture_delays = -sdf $(2):scan_capture_tb.dut=$(1) -sdf_port_wires -tchk_xgen -tchk_report $(3)
+
+# $(1) log, $(2) timing-check report of an annotated run, or nothing. The
+# simulator's status is in $$status. An annotated run also needs every SDF
+# entry applied and no timing check violated. The summary ends the log too.
+capture_verdict = { \
+  verdict=PASS; \
+  case $$status in \
+    0) ;; \
+    structure) echo "capture: the netlist under test fails its structure check"; verdict=FAIL ;; \
+    *) echo "capture: the simulator ended with status $$status"; verdict=FAIL ;; \
+  esac; \
+  grep -E '^capture: [0-9]+ patterns' $(1) || true; \
+  grep -q '^BENCH PASS' $(1) || { grep -E '^ERROR|^BENCH' $(1) | head -5 || true; verdict=FAIL; }; \
+  if [ -n "$(2)" ]; then \
+    grep -qE '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT ([0-9]+) \(\3 applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\4 applied\);.* parse errors 0;' $(1) \
+      || { echo "capture: the SDF is not applied in full"; grep -E '^\[sdf\]' $(1) || true; verdict=FAIL; }; \
+    if [ -f $(2) ]; then \
+      violations=$$(tail -n +2 $(2) | wc -l); \
+      awk -F'\t' 'NR > 1 && NR <= 21 { sub(/^scan_capture_tb\.dut\./, "", $$2); \
+        print "capture: " $$4 " violated at " $$1 " ps on " $$2 " (" $$3 ")" }' $(2); \
+    else \
+      violations=unknown; \
+      echo "capture: no timing-check report $(2)"; \
+    fi; \
+    echo "capture: $$violations timing-check violations"; \
+    [ "$$violations" = 0 ] || verdict=FAIL; \
+  fi; \
+  echo "CAPTURE $$verdict"; \
+  [ $$verdict = PASS ]; } 2>&1 | tee -a $(1)
+
+# ---------------------------------------------------------------- patterns
+# $(1) level, $(2) design
+define CAPTURE_PATTERNS
+$(CAPTURE_DIR)/$(2).patterns: $$(CAPTURE_NETLISTS_$(1)) $(PROJECT_DIR)/$(CAPTURE_BENCH) \
+    $(PROJECT_DIR)/scripts/scan_patterns.py $(PROJECT_DIR)/scripts/check_capture.py
+	mkdir -p $(CAPTURE_DIR)
+	$(CAPTURE_SCRIPT) stimulus $(1) $$(CAPTURE_OPTIONS_$(1)) --read-data-flops $$(CAPTURE_MASKED_$(1)) \
+	  --patterns $$(CAPTURE_COUNT_$(1)) --seed $(CAPTURE_SEED) --out $(CAPTURE_DIR)/$(1).stimulus \
+	  | tee $(CAPTURE_DIR)/$(1)_stimulus.log
+	status=0; $$(call capture_sim,$(CAPTURE_DIR)/$(1)_reference.log,$$(CAPTURE_NETLISTS_$(1)) -nospecify \
+	  $$(CAPTURE_DEFINES_$(1)) +patterns=$(CAPTURE_DIR)/$(1).stimulus +response=$(CAPTURE_DIR)/$(1).response \
+	  +change_ns=4) || status=$$$$?; \
+	$$(call capture_verdict,$(CAPTURE_DIR)/$(1)_reference.log,)
+	$(CAPTURE_SCRIPT) patterns --stimulus $(CAPTURE_DIR)/$(1).stimulus --response $(CAPTURE_DIR)/$(1).response \
+	  --out $$@.new | tee -a $(CAPTURE_DIR)/$(1)_stimulus.log
+	mv $$@.new $$@
+endef
+
+$(eval $(call CAPTURE_PATTERNS,slice,mobara_slice))
+$(eval $(call CAPTURE_PATTERNS,chip,mobara_chip))
+
+CAPTURE_PATTERN_FILES := $(CAPTURE_DIR)/mobara_slice.patterns $(CAPTURE_DIR)/mobara_chip.patterns
+capture-patterns: $(CAPTURE_PATTERN_FILES)
+
+# ---------------------------------------------------------------- test runs
+# $(1) level, $(2) design, $(3) netlists under test, $(4) run name, $(5)
+# options. Each run first holds the netlist under test to the pattern
+# file's masks.
+capture_test = \
+  status=0; \
+  $(CAPTURE_SCRIPT) structure $(1) --netlist $(firstword $(3)) $(if $(word 2,$(3)),--slice $(word 2,$(3))) \
+    --read-data-flops $(CAPTURE_MASKED_$(1)) --patterns $(CAPTURE_DIR)/$(2).patterns \
+    | tee $(CAPTURE_DIR)/$(1)_$(4)_structure.log || status=structure; \
+  $(call capture_sim,$(CAPTURE_DIR)/$(1)_$(4).log,$(3) $(CAPTURE_DEFINES_$(1)) \
+    +patterns=$(CAPTURE_DIR)/$(2).patterns $(5)) || { code=$$?; [ $$status != 0 ] || status=$$code; }
+
+# $(1) level, $(2) design
+define CAPTURE_LEVEL
+capture-$(1): $(CAPTURE_DIR)/$(2).patterns capture-sdf
+	@echo "==== $(1), no delays"
+	$$(call capture_test,$(1),$(2),$$(CAPTURE_NETLISTS_$(1)),zero,-nospecify +change_ns=4); \
+	$$(call capture_verdict,$(CAPTURE_DIR)/$(1)_zero.log,)
+	@echo "==== $(1), slow corner, inputs at 30 ns"
+	rm -f $(CAPTURE_DIR)/$(1)_slow.tchk
+	$$(call capture_test,$(1),$(2),$$(CAPTURE_NETLISTS_$(1)),slow,+change_ns=30 \
+	  $$(call capture_delays,$(CAPTURE_DIR)/$(2)_slow.sdf,max,$(CAPTURE_DIR)/$(1)_slow.tchk)); \
+	$$(call capture_verdict,$(CAPTURE_DIR)/$(1)_slow.log,$(CAPTURE_DIR)/$(1)_slow.tchk)
+	@echo "==== $(1), fast corner, inputs at 4 ns"
+	rm -f $(CAPTURE_DIR)/$(1)_fast.tchk
+	$$(call capture_test,$(1),$(2),$$(CAPTURE_NETLISTS_$(1)),fast,+change_ns=4 \
+	  $$(call capture_delays,$(CAPTURE_DIR)/$(2)_fast.sdf,min,$(CAPTURE_DIR)/$(1)_fast.tchk)); \
+	$$(call capture_verdict,$(CAPTURE_DIR)/$(1)_fast.log,$(CAPTURE_DIR)/$(1)_fast.tchk)
+endef
+
+$(eval $(call CAPTURE_LEVEL,slice,mobara_slice))
+$(eval $(call CAPTURE_LEVEL,chip,mobara_chip))
+
+# Both levels run, and the status is the worse of them.
+check-scan-capture:
+	test -f $(CHIP_FINAL) || { echo "no $(CHIP_FINAL): run make chip-final first"; exit 1; }
+	status=0; $(MAKE) --no-print-directory -k capture-slice capture-chip || status=1; \
+	echo "scan capture: $$(grep -h '^CAPTURE ' $(CAPTURE_DIR)/{slice,chip}_{zero,slow,fast}.log 2>/dev/null | sort | uniq -c | tr -s ' ')"; \
+	exit $$status
+
+# ---------------------------------------------------------------- capture faults
+# Copies of each level with one flip-flop's data pin inverted and with two
+# scan inputs exchanged, each tested without delays against the unbroken
+# netlist's pattern file. Every copy must end in BENCH FAIL with compare
+# mismatches.
+CAPTURE_FAULTS := data-invert scan-swap
+
+# $(1) level, $(2) design, $(3) fault, $(4) the fault script's options
+capture_fault = \
+  python3 $(PROJECT_DIR)/scripts/plant_fault.py $(3) $(firstword $(CAPTURE_NETLISTS_$(1))) \
+    $(CAPTURE_DIR)/$(1)_$(3).v $(4); \
+  $(call capture_test,$(1),$(2),$(CAPTURE_DIR)/$(1)_$(3).v $(wordlist 2,2,$(CAPTURE_NETLISTS_$(1))),$(3),-nospecify +change_ns=4); \
+  if grep -q '^BENCH PASS' $(CAPTURE_DIR)/$(1)_$(3).log; then echo "the capture check passed with $(3) on the $(1)"; exit 1; fi; \
+  grep -q '^capture: mismatch' $(CAPTURE_DIR)/$(1)_$(3).log \
+    || { tail -20 $(CAPTURE_DIR)/$(1)_$(3).log; echo "the $(1) with $(3) failed before the compare"; exit 1; }; \
+  grep -E '^capture: [0-9]+ patterns|^BENCH' $(CAPTURE_DIR)/$(1)_$(3).log; \
+  grep -m3 '^capture: mismatch' $(CAPTURE_DIR)/$(1)_$(3).log
+
+check-scan-capture-fault: $(CAPTURE_PATTERN_FILES)
+	test -f $(CHIP_FINAL) || { echo "no $(CHIP_FINAL): run make chip-final first"; exit 1; }
+	$(call capture_fault,slice,mobara_slice,data-invert,)
+	$(call capture_fault,slice,mobara_slice,scan-swap,)
+	$(call capture_fault,chip,mobara_chip,data-invert,--scan-in 'scan_in[0]')
+	$(call capture_fault,chip,mobara_chip,scan-swap,--scan-in 'scan_in[0]')
+
 # ---------------------------------------------------------------- reset
 # The fault copy of the transmitter loses the reset of its sending flag.
 RESET_X_FAULT := $(CHECKS_DIR)/reset_x/mobara_transmitter.sv
