@@ -330,7 +330,7 @@ CAPTURE_MASKED_chip    := 576
 CAPTURE_COUNT_chip     := 8
 CAPTURE_DEFINES_chip   := -DSCAN_CHIP
 
-.PHONY: check-scan-capture check-scan-capture-fault capture-slice capture-chip capture-patterns
+.PHONY: check-scan-capture check-scan-capture-fault capture-patterns
 
 # $(1) log, $(2) netlists, options and plusargs
 # A run past CAPTURE_TIMEOUT seconds is stopped, and fails.
@@ -406,18 +406,23 @@ capture_test = \
   $(call capture_sim,$(CAPTURE_DIR)/$(1)_$(4).log,$(3) $(CAPTURE_DEFINES_$(1)) \
     +patterns=$(CAPTURE_DIR)/$(2).patterns $(5)) || { code=$$?; [ $$status != 0 ] || status=$$code; }
 
-# $(1) level, $(2) design
+# $(1) level, $(2) design. Each run is a target of its own, so that make -k
+# runs all three when one fails.
 define CAPTURE_LEVEL
-capture-$(1): $(CAPTURE_DIR)/$(2).patterns capture-sdf
-	@echo "==== $(1), no delays"
+.PHONY: capture-$(1) capture-$(1)-zero capture-$(1)-slow capture-$(1)-fast
+capture-$(1): capture-$(1)-zero capture-$(1)-slow capture-$(1)-fast
+
+capture-$(1)-zero: $(CAPTURE_DIR)/$(2).patterns
 	$$(call capture_test,$(1),$(2),$$(CAPTURE_NETLISTS_$(1)),zero,-nospecify +change_ns=4); \
 	$$(call capture_verdict,$(CAPTURE_DIR)/$(1)_zero.log,)
-	@echo "==== $(1), slow corner, inputs at 30 ns"
+
+capture-$(1)-slow: $(CAPTURE_DIR)/$(2).patterns
 	rm -f $(CAPTURE_DIR)/$(1)_slow.tchk
 	$$(call capture_test,$(1),$(2),$$(CAPTURE_NETLISTS_$(1)),slow,+change_ns=30 \
 	  $$(call capture_delays,$(CAPTURE_DIR)/$(2)_slow.sdf,max,$(CAPTURE_DIR)/$(1)_slow.tchk)); \
 	$$(call capture_verdict,$(CAPTURE_DIR)/$(1)_slow.log,$(CAPTURE_DIR)/$(1)_slow.tchk)
-	@echo "==== $(1), fast corner, inputs at 4 ns"
+
+capture-$(1)-fast: $(CAPTURE_DIR)/$(2).patterns
 	rm -f $(CAPTURE_DIR)/$(1)_fast.tchk
 	$$(call capture_test,$(1),$(2),$$(CAPTURE_NETLISTS_$(1)),fast,+change_ns=4 \
 	  $$(call capture_delays,$(CAPTURE_DIR)/$(2)_fast.sdf,min,$(CAPTURE_DIR)/$(1)_fast.tchk)); \
@@ -427,11 +432,18 @@ endef
 $(eval $(call CAPTURE_LEVEL,slice,mobara_slice))
 $(eval $(call CAPTURE_LEVEL,chip,mobara_chip))
 
-# Both levels run, and the status is the worse of them.
+# Both levels and all runs go ahead when one fails, one at a time, and the
+# status is the worst of them. The SDF is written first.
+CAPTURE_RUNS := $(foreach level,slice chip,$(foreach run,zero slow fast,$(level)_$(run)))
+
 check-scan-capture:
 	test -f $(CHIP_FINAL) || { echo "no $(CHIP_FINAL): run make chip-final first"; exit 1; }
-	status=0; $(MAKE) --no-print-directory -k capture-slice capture-chip || status=1; \
-	echo "scan capture: $$(grep -h '^CAPTURE ' $(CAPTURE_DIR)/{slice,chip}_{zero,slow,fast}.log 2>/dev/null | sort | uniq -c | tr -s ' ')"; \
+	rm -f $(addprefix $(CAPTURE_DIR)/,$(addsuffix .log,$(CAPTURE_RUNS)))
+	$(MAKE) --no-print-directory capture-sdf
+	status=0; $(MAKE) --no-print-directory -k -j1 capture-slice capture-chip || status=1; \
+	for run in $(CAPTURE_RUNS); do \
+	  printf '%-12s %s\n' $$run "$$(grep -h '^CAPTURE ' $(CAPTURE_DIR)/$$run.log 2>/dev/null || echo 'did not run')"; \
+	done; \
 	exit $$status
 
 # ---------------------------------------------------------------- capture faults
