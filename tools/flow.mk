@@ -416,9 +416,14 @@ capture-$(1)-zero: $(CAPTURE_DIR)/$(2).patterns
 	$$(call capture_test,$(1),$(2),$$(CAPTURE_NETLISTS_$(1)),zero,-nospecify +change_ns=4); \
 	$$(call capture_verdict,$(CAPTURE_DIR)/$(1)_zero.log,)
 
+# The slow run lowers rst_n at 4 ns. Lowered at 30 ns, the clears reach the
+# data pins of registers without a reset 1.7 ns after the last shift edge,
+# where scan_en selects the scan input. The kit's cell model checks the data
+# pin there all the same and turns those registers X (11 at the chip), so a
+# late fall is judged by make check-capture-timing instead.
 capture-$(1)-slow: $(CAPTURE_DIR)/$(2).patterns
 	rm -f $(CAPTURE_DIR)/$(1)_slow.tchk
-	$$(call capture_test,$(1),$(2),$$(CAPTURE_NETLISTS_$(1)),slow,+change_ns=30 \
+	$$(call capture_test,$(1),$(2),$$(CAPTURE_NETLISTS_$(1)),slow,+change_ns=30 +reset_fall_ns=4 \
 	  $$(call capture_delays,$(CAPTURE_DIR)/$(2)_slow.sdf,max,$(CAPTURE_DIR)/$(1)_slow.tchk)); \
 	$$(call capture_verdict,$(CAPTURE_DIR)/$(1)_slow.log,$(CAPTURE_DIR)/$(1)_slow.tchk)
 
@@ -450,7 +455,8 @@ check-scan-capture:
 # Copies of each level with one flip-flop's data pin inverted and with two
 # scan inputs exchanged, each tested without delays against the unbroken
 # netlist's pattern file. Every copy must end in BENCH FAIL with compare
-# mismatches.
+# mismatches. A run that lowers rst_n in the capture cycle, not in the last
+# shift cycle, must fail on the bench's check of the tester sequence.
 CAPTURE_FAULTS := data-invert scan-swap
 
 # $(1) level, $(2) design, $(3) fault, $(4) the fault script's options
@@ -470,6 +476,9 @@ check-scan-capture-fault: $(CAPTURE_PATTERN_FILES)
 	$(call capture_fault,slice,mobara_slice,scan-swap,)
 	$(call capture_fault,chip,mobara_chip,data-invert,--scan-in 'scan_in[0]')
 	$(call capture_fault,chip,mobara_chip,scan-swap,--scan-in 'scan_in[0]')
+	$(call capture_test,slice,mobara_slice,$(CAPTURE_NETLISTS_slice),late_reset,-nospecify +change_ns=4 +late_reset); \
+	if grep -q '^BENCH PASS' $(CAPTURE_DIR)/slice_late_reset.log; then echo "the capture check passed rst_n falling in a capture cycle"; exit 1; fi; \
+	grep -m1 'rst_n changes in a capture cycle' $(CAPTURE_DIR)/slice_late_reset.log
 
 # ---------------------------------------------------------------- reset
 # The fault copy of the transmitter loses the reset of its sending flag.
