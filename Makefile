@@ -85,7 +85,7 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
                    check-routed-floorplan check-flat-timing check-flat-timing-kit check-flat-timing-fault \
                    check-board-timing check-board-timing-fault check-capture-timing check-capture-timing-fault \
                    check-em check-em-fault check-pad-list check-pad-list-fault check-survivors check-survivors-fault \
-                   check-table-assertion check-table-assertion-fault
+                   check-table-assertion check-table-assertion-fault check-scan-capture check-scan-capture-fault
 
 .PHONY: signoff handoff check-routed-floorplan
 

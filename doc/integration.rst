@@ -418,7 +418,104 @@ The routed slice holds one chain of 587 flip-flops, and its scan flush
 gives a delay of 587 cycles (``make check-scan-slice``, slice_6).
 
 Each scan_out pin is driven by the last flip-flop of its chain, also outside
-test mode. Capture was not simulated, and no test patterns were generated.
+test mode.
+
+7.1 Capture
+-----------
+
+A capture pattern is shifted in with scan_en 1, then scan_en is lowered for
+one cycle, whose rising edge captures, and raised again for the unload,
+which shifts in the next pattern. Every pin keeps the tester's window of
+the shift: inputs, scan_en among them, change from 4 to 30 ns after the
+rising clk edge, and outputs are strobed 10 ns before the next one. The
+sequence of one pattern is given below.
+
+=========================  ===================================================
+Cycle                      Pins
+=========================  ===================================================
+shift (chain length)       scan_en 1, rst_n 1, a load bit on each scan_in
+last shift                 as above. A pattern with reset lowers rst_n here.
+capture                    scan_en 0, the primary inputs applied, rst_n held;
+                           the edge that ends this cycle captures
+first unload               scan_en 1, rst_n 1 again; the expected outputs and
+                           the first unload bit are strobed
+=========================  ===================================================
+
+rst_n must not change in the capture cycle. Through the clears and the logic
+behind them it reaches the data pins of registers without a reset up to
+11.7 ns after it falls (slow corner), too late for a fall at 30 ns to settle
+before the capture edge. Lowered in the last shift cycle, it has two cycles
+to those data pins, and one to the scan inputs behind the cleared
+registers, which it meets with 1.29 ns to spare at the slow corner. At the
+last shift edge the registers with a reset hold their cleared value, and a
+register behind one in its chain takes that value in place of its load bit.
+
+The capture response of some registers is not defined, and the patterns
+give X for them:
+
+- the 96 read-data registers behind each slice's two macros (576 in all),
+  because shifting drives the macros' enables at random, so their contents
+  are unknown;
+- the spi_miso register, which in test mode takes the falling clk edge at
+  20 ns, inside the tester's window for scan_en and rst_n. It takes its
+  scan input or its data by the tester's timing, so it has no load bit of
+  its own, its unload bit is X, and so is the spi_miso pin in every
+  pattern. Its output reaches only the spi_miso pad and the scan input of
+  its chain successor, so an unknown value there changes no other captured
+  bit. Its predecessor's captured bit is not observed.
+
+The capture mode is timed at sign-off at both levels, with scan_en free.
+The worst figures are given below (``make check-capture-timing``, the slice
+alone and the chip flat with its slices, run chip_10 and slice_6).
+
+=====================================  ==========  ==========  ==========  ==========
+Slack, ns                              chip slow   chip fast   slice slow  slice fast
+=====================================  ==========  ==========  ==========  ==========
+setup, every path                      +1.504      +6.165      +2.120      +3.499
+hold, every path                       +0.224      +0.075      +0.212      +0.072
+scan_en setup                          +3.317      +7.484      +3.997      +5.127
+scan_en hold                           +2.854      +3.413      +4.151      +3.925
+rst_n recovery                         +3.502      +7.328      +3.269      +4.459
+rst_n removal                          +2.671      +3.331      +4.228      +3.929
+rst_n fall to scan inputs, one cycle   +1.290      +6.405      +1.521      +3.779
+=====================================  ==========  ==========  ==========  ==========
+
+The worst setup at the chip is the spi_miso pin, and the worst hold the
+data inputs of the slices' state macros. The worst scan_en setup at the
+chip ends at ``u_core.u_spine.u_decision.probe_farthest[2]``.
+
+7.2 Capture patterns
+--------------------
+
+``make check-scan-capture`` writes a pattern file for each level from the
+routed netlist simulated without delays, and drives the same netlist with
+its routed delays from that file as a tester would: at the slow corner with
+every input changing 30 ns after the edge, and at the fast corner with
+every change at 4 ns. In the slow run rst_n falls at 4 ns. At 30 ns its
+clears reach the data pins of registers without a reset 1.7 ns after the
+last shift edge, where scan_en selects the scan input, and the kit's cell
+model checks the data pin there all the same and turns 11 registers X. The
+late fall is judged by the timing above instead.
+
+=======  ========  ===============  ===========  ===================================
+Level    Patterns  Bits compared    Bits masked  Runs, all without a mismatch or a
+                   a run            a run        timing-check violation
+=======  ========  ===============  ===========  ===================================
+slice    12        6,924            1,152        no delays, slow, fast
+chip     8         67,432           4,624        no delays, slow, fast
+=======  ========  ===============  ===========  ===================================
+
+The first two patterns of each level are a random load and its complement,
+so every register but the masked ones is loaded with both values, and the
+third holds rst_n low over the last shift edge and the capture edge. The
+files are the hand-off's ``LEVEL.patterns`` and give, for each pattern,
+each chain's load, the primary inputs, the expected outputs and each
+chain's expected unload, with the clocking and the bit order in their
+header.
+
+These patterns are a capture test of the chains and the test-mode clocking.
+They are not a production pattern set: no test generator was used, and
+their stuck-at fault coverage was not measured.
 
 8 Layout features
 =================

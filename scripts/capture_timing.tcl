@@ -28,7 +28,16 @@ set figures {
   {scan_en   hold      {-path_delay min -from [get_ports scan_en]}}
   {rst_n     recovery  {-path_delay max -from [get_ports rst_n]}}
   {rst_n     removal   {-path_delay min -from [get_ports rst_n]}}
+  {clears    shift     {-path_delay max -fall_from [get_ports rst_n] -to $::scan_data_pins}}
+  {clears    capture   {-path_delay max -fall_from [get_ports rst_n] -to $::data_pins}}
 }
+
+# The last two rows follow a fall of rst_n through the clears it drives and
+# the logic behind them, which the timer leaves out unless told. A pattern
+# with reset lowers rst_n in its last shift cycle (Mobara-CLS Integration
+# Notes, section 7), so such a path has one cycle to a scan data pin and two
+# to a functional data pin, whose next edge is the capture edge. The capture
+# bench refuses a change of rst_n in a capture cycle.
 
 # ============================================================================
 # Summary of every session
@@ -125,6 +134,12 @@ set report [open $out_dir/${level}_$corner.rpt w]
 set rows {}
 foreach figure $figures {
   lassign $figure from check options
+  if {$from eq "clears" && ![info exists ::data_pins]} {
+    sta::set_preset_clr_arcs_enabled 1
+    set ::scan_data_pins [get_pins -hierarchical */SCD]
+    set ::data_pins [get_pins -hierarchical -filter "direction == input" */D]
+    set_multicycle_path 2 -setup -fall_from [get_ports rst_n] -to $::data_pins
+  }
   set text [timer_text "report_checks $options -format full_clock_expanded -fields {slew cap fanout} -digits 3"]
   puts $report "==== $level $corner: worst $check from $from"
   puts $report $text

@@ -13,7 +13,7 @@ bench_logs=("$@")
 out=$build/handoff
 checks=$build/checks
 corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
-modes="func shift bist"
+modes="func shift capture bist"
 
 # ============================================================================
 # Inputs
@@ -44,6 +44,17 @@ origin[logs/bist_march.log]=$checks/bist/kit.log
 origin[logs/bist_planted_fault.log]=$checks/bist/faulty.log
 origin[logs/scan_chip.log]=$checks/scan/chip.log
 origin[logs/scan_slice.log]=$checks/scan/slice.log
+origin[logs/capture_timing.log]=$checks/capture_timing/summary.log
+
+# Scan capture: the pattern file of each level, and its runs without delays
+# and with the routed delays of the slow and fast corners
+for level in mobara_slice mobara_chip; do
+    short=${level#mobara_}
+    origin[$level/$level.patterns]=$checks/scan_capture/$level.patterns
+    for run in zero slow fast; do
+        origin[logs/capture_${short}_$run.log]=$checks/scan_capture/${short}_$run.log
+    done
+done
 
 # Per-macro memory-test fault runs of the chip testbench, given by the caller
 for log in "${bench_logs[@]}"; do
@@ -66,7 +77,13 @@ declare -A verdict=(
     [logs/bist_planted_fault.log]='^BENCH PASS'
     [logs/scan_chip.log]='^BENCH PASS'
     [logs/scan_slice.log]='^BENCH PASS'
+    [logs/capture_timing.log]='^CAPTURE TIMING PASS'
 )
+for level in slice chip; do
+    for run in zero slow fast; do
+        verdict[logs/capture_${level}_$run.log]='^CAPTURE PASS'
+    done
+done
 for log in "${bench_logs[@]}"; do
     verdict[logs/bist_bench/$(basename "$log")]='^BENCH PASS'
 done
@@ -159,12 +176,27 @@ LEVEL.lef                          abstract
 LEVEL_CORNER.lib                   timing view at slow, typical and fast corner
 LEVEL.v                            routed netlist
 LEVEL_CORNER.spef                  parasitics at each corner
-LEVEL_MODE.sdc                     constraints of mode func, shift or bist
+LEVEL_MODE.sdc                     constraints of mode func, shift, capture or bist
+LEVEL.patterns                     scan capture patterns, with their format
 =================================  ==================================================
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
 chip's folder also holds its pad list (pad_list.rst and pad_list.csv), made
 from the routed chip.
+
+The pattern files are a capture test of the scan chains and the test-mode
+clocking: each pattern loads every chain, applies the inputs, captures once
+and gives the expected outputs and unloads. They are not a production
+pattern set, and their stuck-at fault coverage was not measured. The
+expected values come from the routed netlist simulated without delays, and
+the same netlist with its routed delays matched them at the slow and fast
+corners (logs/capture_*). In every pattern the 96 read-data registers behind
+each slice's macros (576 at the chip) and, at the chip, the falling-edge
+spi_miso register and the spi_miso pin are X, because their captured values
+depend on the macros' contents or on when the tester moves scan_en. A
+pattern with reset lowers rst_n in its last shift cycle, never in the
+capture cycle. Each file's header gives its clocking, chains, bit order and
+masked bits.
 
 3 Parasitics
 ============
@@ -195,7 +227,9 @@ alone. Clocks are propagated. The chip's constraints name only its ports.
 A port delay of the slice counts from the clock at one named register, the
 one nearest the mean clock arrival at the slice's registers. The memory-test
 mode is timed with the function mode's constraints, so the two files are
-equal.
+equal. The capture mode leaves scan_en free: the chip's tester pins change
+from 4 to 30 ns after the clk edge, and the slice's scan_en and rst_n
+arrive as the chip's flat timing found them.
 
 5 Logs
 ======
@@ -215,6 +249,13 @@ logs/bist_planted_fault.log       the same run with one stuck bit in slice 3's s
                                   bank, which fails that macro alone
 logs/scan_chip.log                scan flush through the chip's four chains
 logs/scan_slice.log               scan flush through the slice's chain
+logs/capture_timing.log           capture-mode slack of each level at the slow and fast
+                                  corners, with the worst paths from scan_en and rst_n
+logs/capture_LEVEL_zero.log       capture patterns on the routed netlist, no delays
+logs/capture_LEVEL_slow.log       the same with routed delays at the slow corner,
+                                  inputs changing 30 ns after the edge
+logs/capture_LEVEL_fast.log       the same at the fast corner, inputs changing 4 ns
+                                  after the edge
 ================================  =====================================================
 
 $bench_note

@@ -304,7 +304,7 @@ def write_stimulus(arguments):
 
     # Pattern 0 is random, pattern 1 its complement, so that every
     # flip-flop is loaded with both values. Pattern 2 holds rst_n low over
-    # the capture edge.
+    # its last shift edge and the capture edge.
     rng = random.Random(arguments.seed)
     loaded = {}
     input_width = len(bits(settings["inputs"]))
@@ -444,9 +444,15 @@ def pattern_header(fields, records, masks, lengths, patterns):
         "# Sequence of each pattern",
         f"#   1. shift   {max(lengths)} cycles with scan_en 1. In each cycle the next load bit",
         "#              is driven on every scan_in and the previous pattern's next unload",
-        "#              bit is strobed on every scan_out.",
-        "#   2. setup   1 cycle: scan_en 0, the pattern's inputs applied, rst_n 0 if the",
-        "#              pattern's reset is 1 (rst_n 1 otherwise).",
+        "#              bit is strobed on every scan_out. rst_n is 1, except in the last",
+        "#              shift cycle of a pattern whose reset is 1, where it falls to 0.",
+        "#              The last shift edge then finds every clear active: registers",
+        "#              with a reset hold their cleared value, and a register behind one",
+        "#              in its chain takes that value in place of its load bit.",
+        "#   2. setup   1 cycle: scan_en 0 and the pattern's inputs applied. rst_n holds",
+        "#              its value from the last shift cycle and must not change here:",
+        "#              through the clears and the logic behind them it reaches registers",
+        "#              without a reset up to 11.7 ns after it falls (slow corner).",
         "#   3. capture the rising edge that ends the setup cycle.",
         "#   4. The cycle after the capture edge is the next pattern's first shift cycle.",
         "#              scan_en and rst_n return to 1 in it, and the expected outputs and",

@@ -218,11 +218,14 @@ module scan_capture_tb;
   // +patterns=FILE   pattern file, or the stimulus for a reference run
   // +response=FILE   reference run: write the strobed values here
   // +change_ns=T     where every input changes after the rising edge (4 to 30)
+  // +reset_fall_ns=T where rst_n falls in a reset pattern's last shift cycle,
+  //                  change_ns unless given
 
   string pattern_path;
   string response_path;
   bit    reference = 1'b0;
   real   change_ns = 4.0;
+  real   reset_fall_ns = -1.0;
   int    failures  = 0;
 
   // ---------------------------------------------------------------------------
@@ -395,8 +398,23 @@ module scan_capture_tb;
   logic [MAX_CHAINS-1:0]   scan_sample;
   logic [OUTPUT_WIDTH-1:0] output_sample;
 
+  // rst_n must hold through a cycle that ends with a capture edge. Falling
+  // there, it reaches registers without a reset through the clears and the
+  // logic behind them up to 11.7 ns later at the slow corner, after the edge.
   task automatic cycle(input logic [MAX_CHAINS-1:0] scan_bits, input logic shift_enable,
                        input logic reset_n, input logic [INPUT_WIDTH-1:0] values);
+    if (!shift_enable && reset_n !== rst_n) begin
+      $error("capture: rst_n changes in a capture cycle");
+      failures++;
+    end
+    if (shift_enable && rst_n === 1'b1 && reset_n === 1'b0 && reset_fall_ns != change_ns) begin
+      fork
+        begin
+          #(reset_fall_ns);
+          rst_n = 1'b0;
+        end
+      join_none
+    end
     if (change_ns < STROBE_NS) begin
       #(change_ns);
       scan_in = scan_bits;
@@ -508,13 +526,33 @@ module scan_capture_tb;
 
   logic [MAX_CHAINS-1:0] scan_bits;
 
+  // A pattern with reset lowers rst_n in its last shift cycle, so the last
+  // shift edge already finds every clear active. +late_reset lowers it in
+  // the capture cycle instead, which the check above must refuse.
+  bit late_reset;
+
+  function automatic logic shift_reset(int pattern, int index);
+    if (late_reset || pattern >= patterns || index != shift - 1) begin
+      return 1'b1;
+    end
+    return !resets[pattern];
+  endfunction
+
   initial begin
     if (!$value$plusargs("patterns=%s", pattern_path)) begin
       $error("capture: give +patterns=FILE");
       failures++;
     end
     reference = $value$plusargs("response=%s", response_path);
+    late_reset = $test$plusargs("late_reset");
     void'($value$plusargs("change_ns=%f", change_ns));
+    if (!$value$plusargs("reset_fall_ns=%f", reset_fall_ns)) begin
+      reset_fall_ns = change_ns;
+    end
+    if (reset_fall_ns < 4.0 || reset_fall_ns > 30.0) begin
+      $error("capture: rst_n falls from 4 to 30 ns after the edge, not at %0.1f ns", reset_fall_ns);
+      failures++;
+    end
     if (change_ns < 4.0 || change_ns > 30.0) begin
       $error("capture: inputs change from 4 to 30 ns after the edge, not at %0.1f ns", change_ns);
       failures++;
@@ -555,7 +593,7 @@ module scan_capture_tb;
         for (int chain = 0; chain < MAX_CHAINS; chain++) begin
           scan_bits[chain] = load_bit(pattern, chain, index);
         end
-        cycle(scan_bits, 1'b1, 1'b1, input_values(pattern - 1));
+        cycle(scan_bits, 1'b1, shift_reset(pattern, index), input_values(pattern - 1));
         if (pattern > 0) begin
           for (int chain = 0; chain < chains; chain++) begin
             if (index < lengths[chain]) begin
