@@ -9,7 +9,7 @@ the same plan, which worked its cases through by reading and ran nothing.
 Findings 22 to 24 came later, from the project's own checks of the routed
 chip against the specification. Findings 25 to 29 come from a review of the
 scan capture plan against the released constraints, RTL and sign-off
-configurations.
+configurations, and finding 30 from the capture simulation that followed.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -490,4 +490,29 @@ Fix         The slice's capture SDC is its shift SDC with scan_en free. The
             pin's capture crossing is listed at the chip.
 Covered by  the capture mode at both levels, ``make check-flat-timing``
             (capture mode) and ``make check-capture-timing``
+==========  ==================================================================
+
+30 rst_n falling in the capture cycle reaches registers without a reset late
+============================================================================
+
+==========  ==================================================================
+Case        The capture simulation of the routed chip at the slow corner,
+            with rst_n lowered 30 ns into the capture cycle, found seven
+            registers of slices 1 and 5 wrong in the pattern with reset. In
+            test mode rst_n clears registers directly, and through their
+            outputs and the logic behind them reaches the data pins of
+            registers without a reset, for example from
+            ``u_core.u_slice2/lane_self[0]`` through the spine to
+            ``u_core.u_slice5/lane_labeled[0]``: 11.7 ns after the fall,
+            1.7 ns after the capture edge. The timer leaves paths through
+            clears out, so no mode had timed it.
+Severity    medium
+Fix         A pattern with reset lowers rst_n in its last shift cycle, and
+            rst_n does not change in the capture cycle. The clears then have
+            two cycles to the data pins and one to the scan inputs behind
+            cleared registers. A shorter path is out of reach, since it
+            holds a full core-cycle path between slices.
+Covered by  ``make check-scan-capture`` (the bench refuses a change of rst_n
+            in a capture cycle, and ``check-scan-capture-fault`` shows it),
+            ``make check-capture-timing`` (rst_n's fall through the clears)
 ==========  ==================================================================

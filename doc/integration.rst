@@ -23,8 +23,10 @@ come from chip run chip_10 and slice figures from slice run slice_6, either
 from the sign-off command or from the project's own checks on the same
 layouts (``make check-board-timing``, ``make check-em``,
 ``make check-bist-fault``, ``make check-scan-chip``). Both runs were made
-at release 1.0 from a clean checkout with an empty build folder, and the
-logs behind the figures are collected by ``make handoff``.
+at release 1.0 from a clean checkout with an empty build folder, and built
+again with the same layouts at release 1.1, whose run gives the capture
+figures of section 7. The logs behind the figures are collected by
+``make handoff``.
 
 The order of the pads on every side is that of the pin table of Mobara-CLS
 Specification, section 2, and the sign-off configuration rebuilds the pad

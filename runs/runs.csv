@@ -19,3 +19,5 @@ slice_6,slice,final,0.213,0.000,0.072,0,0,70756,9edec4f
 chip_9,chip,final,-0.056,-0.200,,,,,7b2f98e
 chip_10,chip,final,0.337,0.000,0.099,0,0,630357,9edec4f
 chip_11,chip,final,0.235,0.000,0.093,,,,not committed
+release_1_1_slice,slice,final,0.213,0.000,0.072,0,0,70756,353f281
+release_1_1_chip,chip,final,0.337,0.000,0.099,0,0,630357,353f281

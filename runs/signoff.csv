@@ -4,8 +4,8 @@ mobara_chip,cell_area_um2,630357
 mobara_chip,core_area_um2,4.06172e+06
 mobara_chip,die_area_um2,7.38209e+06
 mobara_chip,die_aspect,1
-mobara_chip,excepted_endpoints,2081
-mobara_chip,exceptions,25
+mobara_chip,excepted_endpoints,2083
+mobara_chip,exceptions,27
 mobara_chip,hold_slack_ns,0.098614
 mobara_chip,max_delays_ns,7.5
 mobara_chip,multicycles,2
@@ -13,19 +13,19 @@ mobara_chip,period_ns,7.5
 mobara_chip,power_mw,85.4503
 mobara_chip,setup_slack_ns,0.33654
 mobara_chip,synth_cells,31352
-mobara_chip,timed_endpoints,37215
+mobara_chip,timed_endpoints,55092
 mobara_chip,wire_length_um,2.19925e+06
 mobara_slice,bench_cycles_per_hit,5
 mobara_slice,cell_area_um2,70756.2
 mobara_slice,core_area_um2,204686
 mobara_slice,die_area_um2,311534
-mobara_slice,excepted_endpoints,36
-mobara_slice,exceptions,7
+mobara_slice,excepted_endpoints,48
+mobara_slice,exceptions,8
 mobara_slice,hold_slack_ns,0.071525
 mobara_slice,max_delays_ns,7.5
 mobara_slice,period_ns,7.5
 mobara_slice,power_mw,5.87052
 mobara_slice,setup_slack_ns,0.213013
 mobara_slice,synth_cells,2735
-mobara_slice,timed_endpoints,5067
+mobara_slice,timed_endpoints,7343
 mobara_slice,wire_length_um,256301

@@ -13,14 +13,27 @@ copies of a hardened slice (`mobara_slice`).
 
 <img src="doc/images/chip_routed.png" width="360" alt="Routed chip">
 
-The picture is the routed chip of run chip_10 (release 1.0, layout of
-commit 9edec4f), drawn by `make picture`: six slices in two columns facing
+The picture is the routed chip of run chip_10 (layout of commit 9edec4f,
+built again unchanged at release 1.1), drawn by `make picture`: six slices in two columns facing
 the spine, the keep-out square at the northeast core corner, the pad ring
 with its bond pads, before the seal ring and fill are merged.
 
 ## Status
 
-**Release 1.0** is commit 9edec4f. From a clean checkout with an empty
+**Release 1.1** is commit 353f281. It adds scan capture to release 1.0,
+with no change to the RTL or the layouts: the capture mode is timed at both
+levels, the routed netlists of both levels are simulated through capture
+with their routed delays, and the hand-off gains a pattern file of each
+level. From a clean checkout with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record` rebuilt both levels, whose layouts
+equal those of runs slice_6 and chip_10, and `make release` judged them with
+the release bars. Both gave SIGNOFF PASS at both levels in every mode (func,
+shift, capture, bist) at the slow, typical and fast corners, every own
+check passed with each fault target failing as it should, and
+`make handoff` was complete. The run is recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst).
+
+**Release 1.0** is commit 9edec4f (tag release-1.0). From a clean checkout with an empty
 build folder, `make signoff SIGNOFF_FLAGS=--record` built every level to
 GDS and judged it, and `make release` then judged the same layouts with the
 release bars (`--release`). Both gave SIGNOFF PASS at both levels: the slice (run
@@ -49,6 +62,26 @@ against the specification, section 9).
 specification (section 12.3) defines it. The die's area and sides are goals
 of the chip's sign-off configuration. The routed chip of run chip_10
 measures 54.0% by the same rule (`make check-routed-floorplan`).
+
+**Closed for release 1.1**:
+
+- A capture mode at both levels, at every corner, leaves scan_en free and
+  times it with the tester's window at the chip and with its measured
+  arrival at the slice: worst scan_en setup +3.317 ns and hold +2.854 ns at
+  the chip (slow corner), and capture setup +1.504 ns and hold +0.099 ns
+  (fast) at sign-off (`make check-capture-timing`,
+  [doc/integration.rst](doc/integration.rst), section 7.1).
+- The capture simulation (`make check-scan-capture`) drives pattern files
+  written from the routed netlists without delays into the same netlists
+  with the slow and fast corners' delays: 12 patterns at the slice and 8 at
+  the chip, no mismatch and no timing-check violation. Its fault target
+  breaks a capture path and a chain's order in copies of each level.
+- It found that rst_n, lowered in the capture cycle, reaches registers
+  without a reset through the clears 1.7 ns after the capture edge at the
+  slow corner. A pattern with reset now lowers rst_n in its last shift
+  cycle, which the bench enforces (doc/design_review.rst, finding 30).
+- The hand-off holds each level's capture SDC, pattern file and capture
+  logs, and the integration notes give the capture procedure.
 
 **Closed for release 1.0**, since runs slice_5 and chip_8:
 
@@ -112,9 +145,28 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
   kit's layer stack gives the bottom plate about 0.07 pF. The hand-off and
   every timing check therefore use the sign-off extraction, and the flow's
   SPEF is not handed over.
-- Capture in scan was not simulated, and no test patterns were generated;
-  only the shift (flush) of every chain is simulated on the routed
-  netlists.
+- The capture patterns are a capture test of the chains and the test-mode
+  clocking, not a production pattern set: no test generator serves this
+  design here, and their stuck-at coverage was not measured. The 576
+  read-data registers behind the macros and the falling-edge spi_miso
+  register are X in every pattern, so the spi_miso register's data path,
+  and its predecessor's captured bit, are not tested by scan.
+- The spi_miso register's scan enable is timed in no mode: shift holds it,
+  and capture keeps a false path into the falling edge, whose reason the
+  capture check holds (the register reaches only its pad and its chain
+  successor).
+- The slow capture run lowers rst_n at 4 ns into the last shift cycle, not
+  at 30 ns: at 30 ns the kit's cell model checks the data pin of 11
+  registers at the last shift edge, where scan_en selects the scan input,
+  and turns them X. The late fall is judged by timing through the clears
+  (`make check-capture-timing`, +1.290 ns), not by the simulation.
+- The capture simulation rewrites the SRAM timing checks of the SDF into
+  the form of the kit's SRAM models, which check the byte mask on writes
+  only; 18 path rows of the macros' memory-test clock stay at the models'
+  defaults, and 12 negative-limit checks at the slow corner are marked
+  infeasible by the simulator.
+- The layout flow does not bound the change of scan_en: a bound tried in
+  run chip_11 cost function setup and gained nothing needed.
 - The slice's memory is tested through the chip, and its extra bench is the
   chip's `bist_fault` run, which a release run does not count.
 - The sign-off rtl check of the chip rests 2 of its 17,096 compare points
@@ -140,6 +192,7 @@ measured it.
 | Keep-out | 250 um square, northeast core corner, empty | no cell, wire or supply shape, routed | chip_10 |
 | Pads | 72, in the pin table's order | 72, every side in the table's order | chip_10, `make check-pad-list` |
 | Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,248 to 2,249 flip-flops, 13 lockup latches; all four flushed on the routed netlist | chip_10 |
+| Scan capture | capture at the shift period, tester window 4 to 30 ns | capture setup +1.504 ns, hold +0.099 ns; scan_en setup +3.317 ns, hold +2.854 ns; 8 chip and 12 slice patterns pass with routed delays at both corners | chip_10, slice_6, release 1.1 |
 | Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | margin 0.337 ns (slow), 0.648 ns (fast) | chip_10, `make check-board-timing` |
 | Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.567 ns, hold 1.045 ns (slow) | chip_10, `make check-board-timing` |
 | Memory test | March C- on all 12 SRAMs, per-macro result over SPI | passes on the kit's models; a stuck read-data bit in each macro in turn shows as that macro's bit alone | chip_10 (bench runs bist, bist_fault), `make check-bist-fault` |
@@ -172,12 +225,17 @@ check, the memory test with a planted fault, the bench's timing-exception
 assertions, the routed floorplan check, flat timing across both levels with
 each revision of the cell Liberty, the board-timing report, the
 electromigration check, the pad list against the specification's pin table,
-the proof of the decision's bank bound (`check-survivors`) and the
-cluster-table assertion (`check-table-assertion`). `make release` then runs
+the proof of the decision's bank bound (`check-survivors`), the
+cluster-table assertion (`check-table-assertion`), capture-mode timing of
+each level (`check-capture-timing`) and the scan capture simulation of both
+routed levels without delays and with the slow and fast corners' delays
+(`check-scan-capture`, whose fault target breaks a capture path and a
+chain's order in copies of each netlist). `make release` then runs
 the sign-off command with the release bars at both levels, on the same
 layouts. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and
-SDC of each level, the chip's pad list, the board-timing, memory-test and
-scan logs, a README and a manifest, in `build/handoff`, and fails on any
+SDC of each level in every mode, the scan capture patterns of each level,
+the chip's pad list, the board-timing, memory-test, scan and capture logs,
+a README and a manifest, in `build/handoff`, and fails on any
 view, log or report that is missing.
 
 ## Tools
