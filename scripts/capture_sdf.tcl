@@ -32,38 +32,7 @@ switch -- $level {
       $constraints/mobara_chip_shift.sdc $spef_log
   }
   slice {
-    if {![info exists ::liberty($corner)]} {
-      puts "ERROR unknown corner $corner"
-      exit 1
-    }
-    set slice_spef [string map [list CORNER $corner] $slice_spef]
-    set sdc $constraints/mobara_slice_shift.sdc
-    foreach path [concat $::liberty($corner) [list $slice_dir/mobara_slice.v $slice_spef $sdc]] {
-      if {![file readable $path]} {
-        puts "ERROR missing input $path"
-        exit 1
-      }
-    }
-    foreach path $::liberty($corner) {
-      read_liberty $path
-    }
-    read_verilog $slice_dir/mobara_slice.v
-    link_design mobara_slice
-    set ::clock_tree_built 1
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-
-    # parasitics, where only antenna diodes may be missing from the netlist
-    log_begin $spef_log
-    read_spef $slice_spef
-    log_end
-    set channel [open $spef_log]
-    set missing [regexp -all -line {^Warning 16(48|50): .* (instance|net) (?!ANTENNA_)\S+ not found} [read $channel]]
-    close $channel
-    if {$missing > 0} {
-      fail "$missing names in the parasitics are not in the netlist"
-    }
-    puts "parasitics $slice_spef"
+    read_slice_design $corner $slice_dir $slice_spef $constraints/mobara_slice_shift.sdc $spef_log
   }
   default {
     puts "ERROR SDF_LEVEL is chip or slice"

@@ -102,23 +102,8 @@ switch -- $level {
       $constraints/mobara_chip_capture.sdc $out_dir/chip_${corner}_spef.log
   }
   slice {
-    set spef [string map [list CORNER $corner] $slice_spef]
-    set sdc  $constraints/mobara_slice_capture.sdc
-    foreach path [concat $::liberty($corner) [list $slice_dir/mobara_slice.v $spef $sdc]] {
-      if {![file readable $path]} {
-        puts "ERROR missing input $path"
-        exit 1
-      }
-    }
-    foreach path $::liberty($corner) {
-      read_liberty $path
-    }
-    read_verilog $slice_dir/mobara_slice.v
-    link_design mobara_slice
-    set ::clock_tree_built 1
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-    read_spef $spef
+    read_slice_design $corner $slice_dir $slice_spef $constraints/mobara_slice_capture.sdc \
+      $out_dir/slice_${corner}_spef.log
   }
   default {
     puts "ERROR unknown level $level"

@@ -130,3 +130,44 @@ proc read_flat_design {corner chip_dir slice_dir chip_spef slice_spef sdc spef_l
   puts "parasitics $chip_spef, and $slice_spef on [llength $slices] slices"
   return [list $slices $physical]
 }
+
+# ============================================================================
+# The slice alone
+# ============================================================================
+# Netlist, constraints and parasitics of the slice by itself, where only
+# antenna diodes may be missing from the netlist. A missing input ends the
+# session.
+
+proc read_slice_design {corner slice_dir slice_spef sdc spef_log} {
+  if {![info exists ::liberty($corner)]} {
+    puts "ERROR unknown corner $corner"
+    exit 1
+  }
+  set slice_spef [string map [list CORNER $corner] $slice_spef]
+  foreach path [concat $::liberty($corner) [list $slice_dir/mobara_slice.v $slice_spef $sdc]] {
+    if {![file readable $path]} {
+      puts "ERROR missing input $path"
+      exit 1
+    }
+  }
+
+  foreach path $::liberty($corner) {
+    read_liberty $path
+  }
+  read_verilog $slice_dir/mobara_slice.v
+  link_design mobara_slice
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+
+  log_begin $spef_log
+  read_spef $slice_spef
+  log_end
+  set channel [open $spef_log]
+  set missing [regexp -all -line {^Warning 16(48|50): .* (instance|net) (?!ANTENNA_)\S+ not found} [read $channel]]
+  close $channel
+  if {$missing > 0} {
+    fail "$missing names in the parasitics are not in the netlist"
+  }
+  puts "parasitics $slice_spef"
+}
