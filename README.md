@@ -31,7 +31,11 @@ the release bars. Both gave SIGNOFF PASS at both levels in every mode (func,
 shift, capture, bist) at the slow, typical and fast corners, every own
 check passed with each fault target failing as it should, and
 `make handoff` was complete. The run is recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst).
+[runs/release_1_1.rst](runs/release_1_1.rst), and its figures in
+`runs/signoff.csv`. Nothing is open against the sign-off command, so there
+is no `signoff/pending`. Later commits add the run's record and documents,
+and move one procedure that two timing scripts share, whose outputs were
+checked unchanged.
 
 **Release 1.0** is commit 9edec4f (tag release-1.0). From a clean checkout with an empty
 build folder, `make signoff SIGNOFF_FLAGS=--record` built every level to
@@ -41,9 +45,10 @@ slice_6) and the chip (run chip_10, with the seal ring and fill), in every
 mode (func, shift, bist) at the slow, typical and fast corners. Every own
 check passed and each of its fault targets failed as it should, and
 `make handoff` collected the views, logs and manifest. The run, with its
-report excerpts, is recorded in [runs/release_1_0.rst](runs/release_1_0.rst);
-its figures are in `runs/signoff.csv` and in the table below. Nothing is
-open against the sign-off command, so there is no `signoff/pending`.
+report excerpts, is recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+Its layout figures are those in the table below; release 1.1's record in
+`runs/signoff.csv` differs from it only in the counts of exceptions and
+timed endpoints that the capture mode adds.
 
 **Since release 1.0**, commit 183a8de adds bench cases for surviving
 mutants, with no change to the design or its layouts. Both levels were
