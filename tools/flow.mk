@@ -575,3 +575,39 @@ check-table-assertion-fault:
 	  tail -20 $(CHECKS_DIR)/table/fault.log; echo "the simulator ended with status $$status on a slot left free"; exit 1; \
 	fi
 	grep -m1 -A1 'cluster table: free slot .* read' $(CHECKS_DIR)/table/fault.log
+
+# ---------------------------------------------------------------- hold assertions
+# From release 1.2 every bench case also runs with the epoch-step hold's
+# assertions bound in: a held head ends, no step comes before each slice's
+# pass, and each slice's pass report follows its walk. The fault copies are
+# the patches in tests/cases/scrub, applied to a copy of the RTL: slice 3's
+# pass pin held low, and a spine that steps without waiting. Each must end
+# with its assertion's message.
+HOLD_SOURCES = $(ASSERTION_SOURCES) tb/mobara_hold_assertions.sv
+HOLD_FAULTS  := pass_pin_low:'head held for over' step_unheld:'before every slice reported a pass'
+
+.PHONY: check-hold-assertion check-hold-assertion-fault
+check-hold-assertion:
+	mkdir -p $(CHECKS_DIR)/hold
+	for case in $(call design_field,design.json,bench.plusargs); do \
+	  log=$(CHECKS_DIR)/hold/$${case#+test=}.log; status=0; \
+	  $(call check_sim,$$log,mobara_chip_tb,$(HOLD_SOURCES) -notimingchecks $$case) || status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+	    tail -20 $$log; echo "$$case failed with the hold's assertions bound in"; exit 1; \
+	  fi; \
+	  echo "$$case: $$(tail -1 $$log)"; \
+	done
+
+check-hold-assertion-fault:
+	for fault in $(HOLD_FAULTS); do \
+	  name=$${fault%%:*}; message=$${fault#*:}; copy=$(CHECKS_DIR)/hold/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(PROJECT_DIR)/rtl $$copy/ || exit 1; \
+	  patch -p1 -s -d $$copy < tests/cases/scrub/$$name.patch || exit 1; \
+	  status=0; \
+	  $(call check_sim,$$copy/fault.log,mobara_chip_tb,$$(echo $(HOLD_SOURCES) | sed "s#\brtl/#$$copy/rtl/#g") -notimingchecks +test=epoch) \
+	    || status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    tail -20 $$copy/fault.log; echo "the simulator ended with status $$status on $$name"; exit 1; \
+	  fi; \
+	  grep -m1 "$$message" $$copy/fault.log || { echo "$$name failed without the hold's message"; exit 1; }; \
+	done
