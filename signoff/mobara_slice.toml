@@ -2,179 +2,13 @@
 # mobara_slice.toml : sign-off of the hardened slice
 # ============================================================================
 
-include = "signoff/mobara_slice.limits.toml"
+include = ["signoff/mobara_slice.limits.toml", "signoff/mobara_slice.common.toml"]
 design  = "designs/mobara_slice.json"
+
+[vars]
+src = "."
 
 [files]
 synth = "build/slice/synth/mobara_slice.v"
 def   = "build/slice/final/mobara_slice.def"
 gds   = "build/slice/final/mobara_slice.gds"
-
-# ============================================================================
-# Corners
-# ============================================================================
-
-# The slice is tested where it stands, in the chip's bench, whose pads take
-# their models from the pads' Liberty.
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/mobara_slice_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/mobara_slice_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/mobara_slice_capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/mobara_slice_bist.sdc"]
-
-# ============================================================================
-# Extra bench
-# ============================================================================
-
-# The chip's memory test with a stuck read-data bit in each of the twelve
-# macros in turn, which reaches the slice's compare and fail flags.
-[[extra_bench]]
-top      = "mobara_chip_tb"
-files    = ["rtl/mobara_sync.sv",
-            "rtl/mobara_reset_sync.sv",
-            "rtl/mobara_clock_mux.sv",
-            "rtl/mobara_tick_extend.sv",
-            "rtl/mobara_rescan_queue.sv",
-            "rtl/mobara_scheduler.sv",
-            "rtl/mobara_decision.sv",
-            "rtl/mobara_cluster_table.sv",
-            "rtl/mobara_spine.sv",
-            "rtl/mobara_rx_front.sv",
-            "rtl/mobara_input_fifo.sv",
-            "rtl/mobara_spi_slave.sv",
-            "rtl/mobara_regfile.sv",
-            "rtl/mobara_record_fifo.sv",
-            "rtl/mobara_transmitter.sv",
-            "rtl/mobara_burst_alarm.sv",
-            "rtl/mobara_bist_ctrl.sv",
-            "rtl/mobara_core.sv",
-            "rtl/mobara_chip.sv",
-            "model/mobara_model.sv",
-            "tests/cases/bist/macro_fault.sv",
-            "tb/mobara_chip_tb.sv"]
-defines  = ["MOBARA_MACRO_FAULTS"]
-plusargs = ["+test=bist_fault"]
-
-# ============================================================================
-# Macros
-# ============================================================================
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# ============================================================================
-# Port budgets, from the chip's paths through the slice
-# ============================================================================
-
-# Input budgets of the specification's timing budgets, from the arrivals
-# that flat timing of the routed chip measures at the slices' pins
-[[timing.port]]
-name     = ["cmd_tick*"]
-input_ns = [0.1, 5.5]
-
-[[timing.port]]
-name     = ["dec_slot*", "dec_count*"]
-input_ns = [0.1, 5.3]
-
-[[timing.port]]
-name     = ["dec_valid", "dec_self", "dec_core", "dec_border"]
-input_ns = [0.1, 4.8]
-
-[[timing.port]]
-name     = ["cmd_epoch*"]
-input_ns = [0.1, 4.6]
-
-[[timing.port]]
-name     = ["rst_n"]
-modes    = ["capture"]
-input_ns = [3.8, 34.5]
-
-[[timing.port]]
-name     = ["scan_en"]
-modes    = ["capture"]
-input_ns = [3.8, 33.8]
-
-[[timing.port]]
-name     = ["rst_n", "scan_en", "test_mode"]
-modes    = ["func", "shift", "bist"]
-input_ns = [0.1, 4.0]
-
-[[timing.port]]
-name     = ["cmd_hit*", "cmd_index*", "cmd_self_valid"]
-input_ns = [0.1, 3.8]
-
-[[timing.port]]
-name     = ["bist_*"]
-input_ns = [0.1, 3.2]
-
-[[timing.port]]
-name     = ["cfg_time_radius*", "cfg_core_threshold*"]
-input_ns = [0.1, 3.1]
-
-[[timing.port]]
-name     = ["cmd_own", "cmd_valid", "cmd_issue", "cmd_rescan", "cmd_self_slot*"]
-input_ns = [0.1, 3.0]
-
-[[timing.port]]
-name     = ["sweep_start", "cfg_epoch*"]
-input_ns = [0.1, 2.2]
-
-[[timing.port]]
-name     = ["scan_in"]
-input_ns = [0.1, 1.5]
-
-# Register outputs into the spine's logic
-[[timing.port]]
-name      = ["*"]
-output_ns = [0.0, 5.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 60
-
-# ============================================================================
-# Static inputs and test logic
-# ============================================================================
-
-[[crossing]]
-scheme = "static"
-from   = ["cfg_time_radius*", "cfg_core_threshold*"]
-reason = "TIME_RADIUS and CORE_THRESHOLD are written only while the clusterer is disabled, and no probe reads them before the sweep that follows enable"
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the slice holds no clock multiplexer or reset bypass, so its scan needs scan_en alone; test_mode stays in the fixed port list"
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in", "scan_out"]
-stage  = "layout"
-reason = "the scan flip-flops are swapped in and stitched by the layout flow"
