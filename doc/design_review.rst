@@ -10,6 +10,10 @@ Findings 22 to 24 came later, from the project's own checks of the routed
 chip against the specification. Findings 25 to 29 come from a review of the
 scan capture plan against the released constraints, RTL and sign-off
 configurations, and finding 30 from the capture simulation that followed.
+Findings 31 to 35 come from a review of the ECO plan of release 1.2, the
+scrub guarantee, read against the released RTL, specification and sign-off
+configurations. It confirmed the plan's alias case, in which three steps of
+the epoch between two visits of a word make a stale hit live again.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -515,4 +519,115 @@ Fix         A pattern with reset lowers rst_n in its last shift cycle, and
 Covered by  ``make check-scan-capture`` (the bench refuses a change of rst_n
             in a capture cycle, and ``check-scan-capture-fault`` shows it),
             ``make check-capture-timing`` (rst_n's fall through the clears)
+==========  ==================================================================
+
+31 A scrub pass counted in the spine holds ordinary streams
+===========================================================
+
+==========  ==================================================================
+Case        A guard in the spine alone credits a pass after 1,280 quiet
+            cycles. At about 5 million hits a second (one every 27 core
+            cycles) no such run comes between two wraps, so the head is held
+            at every second wrap for about 9.7 us, and of the 48 hits that
+            arrive meanwhile about 32 are dropped. Crediting passes from the
+            traffic is not sound either, because a scrubber reads a word again
+            whenever a probe or buffered write touches its index, and traffic
+            on one wire group can keep it on one word.
+Severity    high
+Fix         Each slice reports on a new registered pin, scrub_pass, that its
+            scrubber has finished a whole pass begun after it took the current
+            epoch. The spine holds a head that would step the epoch until all
+            six slices have reported one since the previous step. The slices
+            are changed by the ECO as well (Mobara-CLS Specification, sections
+            7.6 and 7.8).
+Covered by  ``bench run test=wraps`` (a continuous stream at the sustained
+            limit across three wraps a few passes apart, with no hold, no drop
+            and the records unchanged), ``bench run test=alias`` (tick
+            decreases within one pass and a stored hit placed to alias)
+==========  ==================================================================
+
+32 The idle timer fires under a held head
+=========================================
+
+==========  ==================================================================
+Case        The idle timer needs only its period, quiet and no take, and
+            quiet has no FIFO-empty term, so a held head meets it. With an
+            idle period of 1,000 cycles the timer fires during a hold, closes
+            every root, steps the epoch by two and sweeps, and the held hit is
+            then decoded one epoch later than the stream gives.
+Severity    medium
+Fix         A held head disarms the idle timer, so it neither counts nor
+            fires during a hold, and the take of the held hit arms it again.
+            Only the next state of the timer's armed register changes, so
+            its count and fire condition keep their logic. Discards
+            while enable is 0 are not held, because no probe runs then and
+            the enable sweeps the window (Mobara-CLS Specification, section
+            8.3).
+Covered by  ``bench run test=idle_hold`` (an idle period shorter than a hold)
+==========  ==================================================================
+
+33 The start database is rebuilt over the result
+================================================
+
+==========  ==================================================================
+Case        The chip's sign-off configuration names build/chip/final, which
+            a start database rebuilt in place would overwrite, and a
+            checkout without the repository's history cannot rebuild release
+            1.1 from the release commit.
+Severity    medium
+Fix         Release 1.1's RTL and scripts stay unchanged in the checkout, so
+            make rebuilds the release-1.1 routed databases from it, each into
+            a build folder of its own, and needs no history. The ECO stages
+            start from those databases and write into build/eco. Release
+            1.2's RTL and bench change is the patch eco/scrub_guarantee.patch,
+            which make applies to a copy in the build folder. The
+            configurations signoff/mobara_slice_eco.toml and
+            signoff/mobara_chip_eco.toml judge the result with the same
+            limits, a ``[frozen]`` table against the start and targets of
+            their own. The plan rebuilt the start from the release commit out
+            of the history and changed the RTL in place. The review also
+            claimed that Mobara-CLS Requirements say nothing of keeping the
+            RTL unchanged and putting the change in a patch folder. That
+            claim is wrong. The requirements ask for exactly this in their
+            section on verification and sign-off, for a change asked for as
+            an ECO.
+Covered by  the release run from a clean checkout, which rebuilds both start
+            databases and both ECO levels
+==========  ==================================================================
+
+34 A new flip-flop on the nearest clock leaf breaks its fanout
+==============================================================
+
+==========  ==================================================================
+Case        Clock leaves are built with eight sinks and split above that for
+            the kit's fanout limit. A new flip-flop on the nearest leaf makes
+            a ninth sink, which fails fanout and slew and moves the arrival of
+            that leaf's registers, where hold has +0.099 ns. The
+            ``[frozen]`` clock tree check counts any added flip-flop.
+Severity    medium
+Fix         The new flip-flops hang on a new leaf buffer from the parent net
+            of the nearest leaf, which drives them alone. The buffer and the
+            flip-flops are listed under the ``[frozen]`` table's ``except``
+            with a reason, and their arrival is reported against that leaf's.
+Covered by  the ECO run's clock report, and sign-off of both ECO
+            configurations
+==========  ==================================================================
+
+35 A hold term in the issue logic lands on the tightest command path
+====================================================================
+
+==========  ==================================================================
+Case        A hold term in issue_new changes the cones of cmd_valid and
+            cmd_issue into all six slices, which arrive at 2.66 ns against
+            their 3.0 ns budget, and of every register that take feeds. With
+            the start cells locked that margin cannot be counted on, and the
+            patch grows.
+Severity    medium
+Fix         The hold enters only the next state of the head decode's valid
+            register, so issue, take, discard and the command pins keep their
+            logic. The idle timer's term of finding 32 enters only the next
+            state of its armed register, so the close, sweep and epoch logic
+            keep theirs too.
+Covered by  the ECO's cells_added and nets_rerouted figures, and flat timing
+            at the slice pins (``make check-flat-timing``)
 ==========  ==================================================================

@@ -90,6 +90,17 @@ can deliver one hit per three rx_clk cycles, 33.3 million hits per second,
 and the clusterer serves one hit per five core cycles plus four per
 promotion.
 
+While enable is 1, a hit whose tick wraps waits at the head of the FIFO
+until the scrubbers have cleared the window of hits made stale by the
+previous wrap (Mobara-CLS Specification, section 7.6). In a real-time
+stream the wraps are hundreds of thousands of core cycles apart and no hit
+waits. A hold can act only where the tick falls again within two scrub
+passes (about 2,600 core cycles) of its last fall, as in a replayed or
+corrupted stream. No hit is then taken for up to about 2,600 core cycles,
+the FIFO fills, and the hits that find it full are dropped and counted in
+HITS_DROPPED as at any other time. No register flags a hold. Apart from the
+hits it causes to be dropped, a hold changes no record.
+
 3 Transmit port
 ===============
 
@@ -204,7 +215,9 @@ A write to an RW-L register while enable is 1 is ignored and sets
 STATUS.config_refused. The flags of STATUS are sticky. CONTROL.pipe_reset and CONTROL.rx_reset hold their domain in reset
 while they are 1. STATUS.fifo_empty is the input FIFO's read-side empty flag.
 When the idle timer fires, the window is cleared by a sweep before the next
-hit is taken.
+hit is taken. A hit held at the head of the FIFO for a
+wrap (section 2) disarms the idle timer until it is taken, so the timer
+cannot fire during the hold.
 
 A write of 1 to BIST_CONTROL.start while enable is 0 and no test is running
 starts the memory test, which sets busy and clears done, and at the end
@@ -216,8 +229,9 @@ The counters are 32 bits wide and wrap. They count the events listed below.
 Counter          Counts
 ===============  ==========================================================
 HITS_ACCEPTED    hits taken from the input FIFO while enabled
-HITS_DROPPED     receive-side drops, hits that found the FIFO full, and hits
-                 taken and discarded while disabled
+HITS_DROPPED     receive-side drops, hits that found the FIFO full (also
+                 during a hold at a wrap), and hits taken and discarded while
+                 disabled
 PROMOTIONS       promoted hits
 TABLE_FULL       probes that needed a new cluster slot and found none
 RECORDS_SENT     records whose last byte has been sent
@@ -283,6 +297,15 @@ write during traffic              effect, to the stamps already held
 IDLE_PERIOD write during a        applies at once, and fires the timer in the next
 silence                           cycle if the silence is already as long as the new
                                   period and the timer has not fired in it
+a wrap within two scrub passes    the hit waits at the head of the FIFO until every
+of the previous wrap              slice has scrubbed a pass since that wrap (section
+                                  2), and hits that find the FIFO full are dropped
+                                  and counted
+idle period shorter than a hold   the timer does not fire during the hold, and
+                                  counts from 0 again once the held hit is taken
+enable written to 0 while a hit   the hold ends, and the hit is discarded and
+is held at a wrap                 counted as dropped once the work in flight has
+                                  finished
 counter read while it counts      the value held at the clk edge at which the
                                   request was taken
 counter write in a cycle with     the counter is cleared and then holds the events

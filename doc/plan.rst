@@ -283,6 +283,15 @@ The last tick then takes the new tick. E_cur is the epoch of the newest hit
 taken. A stored hit is live when its valid bit is set and its epoch is E_cur
 or E_cur - 1 (mod 4), with E_cur read when the probe is issued.
 
+For every input stream, a stored hit is a neighbor only if its tick, counted
+without wrapping, lies within Rt of the center's. The two epoch bits give
+this only while stale hits are cleared in time. A hit stored in epoch e is
+stale once E_cur reaches e + 2, and it would be live again at e + 4, about
+65,536 ticks later. A hit that would step the epoch therefore waits at the
+head of the FIFO until every slice has scrubbed a whole pass since the
+previous step (section 7.6), so each hit made stale by one step is cleared
+before the next. The reference model keeps the epoch as an unbounded count.
+
 6.3 Neighbors and counts
 ------------------------
 
@@ -500,22 +509,72 @@ writes no state for the center.
 7.6 Scrubber and sweep
 ----------------------
 
-A scrubber in each slice walks the 256 state words. It reads a word in a
-cycle in which port A is not read by a probe, and writes it back in the next
-cycle in which port B is not written, with the valid bit cleared in each half
-whose epoch is neither E_cur nor E_cur - 1. If any probe command or pending
-buffered write of the slice has touched that word's index since the read, the
-write is dropped and the same word is tried again. A new hit leaves at least
-one free read cycle per slot, so a pass takes about 1,300 cycles
-under new hits alone. Long runs of rescans hold it back. Without traffic a
-pass takes about 256 cycles. The idle timer clears the window with a sweep
-(section 8.3), so stale hits cannot become live again through two advances
-of the epoch within one pass.
+A scrubber in each slice clears stale hits. It walks the 256 state words in
+turn, and from word 255 on to word 0 again. It reads a word in a cycle in
+which port A is not read by a probe, and checks it three cycles later, once
+the data is captured. A half is stale when its valid bit is set and its
+epoch is neither the slice's epoch nor the one before it. A word with a stale half is written back in the
+next cycle in which port B is not written, with the valid bit of each stale
+half cleared under a bit mask. A word without one is not written. If a probe
+command or a buffered probe write of the slice touches the word's index
+between its read and its write back, or its check where nothing is written,
+nothing is written and the same word is read again. The scrubber stops while
+the memory test runs.
+
+A word takes four cycles (read, access, capture and check), and five when it
+is written back. The time of one pass follows from the port cycles that
+probes leave free, as given below.
+
+=========================  =====================================  ======================
+Probe traffic in slice     Free port cycles                       Pass
+=========================  =====================================  ======================
+none                       every cycle                            1,024 to 1,280 cycles
+new hits back to back      one read and one write cycle in each   about 1,300 cycles
+                           five-cycle slot
+rescans back to back       no read cycle                          held for as long as
+                                                                  they run
+probes on the word's       as above, and the word is read again   held on that word for
+index                      after each touch                       as long as they run
+=========================  =====================================  ======================
+
+Each slice reports on its scrub_pass pin that its scrubber has finished a
+whole pass, with every word from 0 to 255 checked and cleared, that began
+after the slice took the current epoch. A pass opens when the walk moves on
+from word 255 to word 0, and when a sweep starts, because a sweep clears
+every word. When the walk next moves on from word 255, or the sweep writes
+word 255, scrub_pass rises if a pass was open, and it then stays at 1. The slice
+registers cfg_epoch and so takes a step of the epoch one cycle after the spine. At that edge it closes the open
+pass and clears scrub_pass. A slice therefore reports between one and two
+passes after a step.
+
+The spine keeps one bit per slice and a copy of the epoch one cycle old.
+In the cycle after a step of the epoch, by a take or by the idle timer, the
+epoch differs from its copy, the pins still show the report of the old
+epoch, and the bits are cleared. Otherwise each bit is set while its
+slice's scrub_pass is 1. While enable is 1, a head hit whose tick is lower
+than the last tick, so that its take would step the epoch, is held until
+all six bits are set and the epoch equals its copy. Every hit made stale by the
+previous step is then cleared before the next one (section 6.2). The hold
+acts on the head decode alone. A held head is not offered to the scheduler,
+which goes on issuing rescans, and the issue, take and command logic has no
+hold term.
+
+In a real-time stream the ticks wrap hundreds of thousands of cycles apart
+and the hold never acts. While it acts no new hit is issued, so the rescans
+and buffered writes drain, and every scrubber finishes a pass begun after
+the step within two passes of quiet cycles (about 2,600 cycles). The input
+FIFO fills meanwhile, and hits that find it full are dropped and counted as
+usual. Section 8.3 gives how the hold meets the idle timer and a disable.
+The memory test runs only while enable is 0, so no head is held while the
+scrubber stops for it. The pass report and the hold were added in release
+1.2, as an ECO on the layouts of release 1.1.
 
 The sweep writes zero to all 256 words of each state bank through port B and
 holds sweep_busy until it ends. It runs when enable rises, after every
 release of the pipeline reset while enable is 1, and after the idle timer
-has closed every root.
+has closed every root. The idle timer steps the epoch by two without a hold,
+which can make stale hits live again, so no hit is taken until its sweep has
+cleared the window.
 
 7.7 Rates
 ---------
@@ -528,6 +587,13 @@ rate and without promotions an empty FIFO fills in about 2.4 us (80 hits),
 after which hits are dropped and counted. The sustained workload reports the
 core cycles per hit in steady state less four for each promotion, and the
 specification's limit for it is 5.0.
+
+The hold of section 7.6 acts only when the tick falls again within two scrub
+passes of its last fall, which a real-time stream never does, so the
+sustained workload stays at 5.000 cycles per hit. While a hold acts no hit
+is taken for up to the 2,600 core cycles of section 7.6 (19.5 us). At the
+full receive rate the FIFO is full after 16 hits, and about 630 more are
+dropped and counted in that time.
 
 Receive drops can come one per rx_clk cycle, when beats 0 follow each other,
 and every one of them is counted.
@@ -543,9 +609,9 @@ Group               Pins                                                    Timi
 ==================  ======================================================  ========================
 clock, reset, test  clk, rst_n (pipeline reset), test_mode, scan_en,        \-
                     scan_in, scan_out
-configuration       cfg_time_radius[7:0], cfg_core_threshold[3:0],          static while enabled
-                    cfg_epoch[1:0]
-sweep               sweep_start (pulse), sweep_busy                         \-
+configuration       cfg_time_radius[7:0], cfg_core_threshold[3:0]           static while enabled
+epoch               cfg_epoch[1:0]                                          registered in the slice
+sweep               sweep_start (pulse), sweep_busy, scrub_pass             \-
 command             cmd_valid, cmd_rescan, cmd_own, cmd_index[5:0],         registered at edge 0
                     cmd_tick[15:0], cmd_epoch[1:0], cmd_self_slot[2:0],
                     cmd_self_valid, cmd_hit[31:0], cmd_issue
@@ -560,6 +626,14 @@ memory test         bist_en, bist_write, bist_read, bist_addr[7:0],         regi
                     bist_data, bist_clear, bist_fail_window,
                     bist_fail_state
 ==================  ======================================================  ========================
+
+cfg_epoch is the spine's epoch. The slice registers it for the scrubber, so
+a step reaches the scrubber one cycle after the spine takes it, while the
+lanes use cmd_epoch. scrub_pass is the pass report of section 7.6, driven
+from a register. It clears at the edge at which the slice takes a new epoch,
+so in the cycle after a step it still shows the report of the old epoch, and
+the spine clears its bits then. The pin stands on the inner edge beside the sweep
+pins.
 
 8 Cluster table, closing and output
 ===================================
@@ -606,7 +680,11 @@ with no work pending, the idle timer closes every root as in section 8.2,
 advances the epoch by two and clears the window with the sweep of section
 7.6. No hit is taken until the sweep ends. Every slot is
 freed, a root that has a record once that record has entered the FIFO. The
-timer fires once per silence, and the next hit re-arms it.
+timer fires once per silence, and the next hit re-arms it. A head held
+for a scrub pass (section 7.6) disarms the idle timer, because a hit has
+arrived and the stream has not gone quiet. The timer then neither counts nor
+fires until the held hit is taken, which arms it again from 0. The timer's
+count and fire condition are unchanged.
 
 While enable is 0, the scheduler takes hits from the FIFO and discards them,
 and they are counted as dropped. When enable falls, the probes, rescans and
@@ -615,6 +693,11 @@ timer, without a change of epoch. When enable rises, and after every release
 of the pipeline reset while enable is 1, the sweep of section 7.6 clears
 every state word, and no hit is taken until it ends. If enable rises again
 before the closes of a disable have finished, the sweep starts after them.
+
+A discard is not held for a scrub pass, because no probe runs while enable
+is 0 and the next enable sweeps the window. A head that is held when enable
+falls is released, and it is discarded once the work in flight has
+finished.
 
 8.4 Record FIFO and transmitter
 -------------------------------
