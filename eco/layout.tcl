@@ -26,6 +26,13 @@ if {[file extension $start] eq ".odb"} {
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# A DEF keeps no supply connection rules, so the cells placed here would
+# stay off the supply nets.
+if {[file extension $start] ne ".odb"} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+}
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -410,24 +417,44 @@ if {[llength $new_registers] > 0} {
 # Each new flip-flop goes into the chain after the nearest scan flip-flop of
 # the start, ahead of whatever that flip-flop's scan output fed, buffers
 # included, and takes its scan enable from a nearby net with room.
+# The way from a flip-flop's output to its successor's scan input, through
+# buffers and delay cells that carry the scan data alone. It returns the
+# successor's pin and the first pin of the way, which moves to the new
+# flip-flop's output, or nothing where a buffer on the way also feeds logic.
 proc scan_successor {flop} {
   set net [[$flop findITerm Q] getNet]
-  set frontier [list $net]
-  for {set depth 0} {$depth < 6} {incr depth} {
-    set next {}
-    foreach current $frontier {
-      foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
-          return [list $iterm $current $depth]
-        }
-        set master [[$inst getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
-          lappend next [[$inst findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+      return [list $iterm $iterm]
+    }
+  }
+  foreach first [$net getITerms] {
+    set master [[[$first getInst] getMaster] getName]
+    if {![$first isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      continue
+    }
+    set current $first
+    for {set depth 0} {$depth < 6} {incr depth} {
+      set out [[[$current getInst] findITerm X] getNet]
+      set loads {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
         }
       }
+      if {[llength $loads] != 1 || [llength [$out getBTerms]] != 0} {
+        break
+      }
+      set load [lindex $loads 0]
+      if {[[$load getMTerm] getName] eq "SCD"} {
+        return [list $load $first]
+      }
+      set master [[[$load getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+        break
+      }
+      set current $load
     }
-    set frontier $next
   }
   return {}
 }
@@ -463,22 +490,10 @@ foreach name $new_registers {
     if {$path eq ""} {
       continue
     }
-    lassign $path successor_pin successor_net depth
-    # the first pin of the way from the previous flip-flop to its successor
+    lassign $path successor_pin moved
     set q_net [[$previous findITerm Q] getNet]
-    if {$depth == 0} {
-      set moved $successor_pin
-    } else {
-      set moved ""
-      foreach iterm [$q_net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
-          set moved $iterm
-        }
-      }
-    }
     set enable [[$previous findITerm SCE] getNet]
-    if {$moved eq "" || [net_loads $enable] >= $max_fanout} {
+    if {[net_loads $enable] >= $max_fanout} {
       continue
     }
     eco_connect $name SCD [$q_net getName]

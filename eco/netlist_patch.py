@@ -498,6 +498,30 @@ def proved_equal(new, new_net, old, old_net, solver):
     return answer == "unsat"
 
 
+def prove_all(new, old, pairs, solver, seconds=5):
+    """The pairs (instance, pin, new net, old net) not proved equal, in one solver run."""
+    definitions = []
+    sources = set()
+    new_done = {}
+    old_done = {}
+    checks = []
+    for name, pin, new_net, old_net in pairs:
+        left = cone_terms(new, new_net, "n", definitions, sources, new_done)
+        right = cone_terms(old, old_net, "o", definitions, sources, old_done)
+        checks.append(f"(push 1)(assert (not (= {left} {right})))(check-sat)(pop 1)")
+    query = [f"(set-option :timeout {seconds * 1000})"]
+    query += [f"(declare-const {source} Bool)" for source in sorted(sources)]
+    query += definitions + checks
+    result = subprocess.run([solver, "-in", "-smt2"], input="\n".join(query), capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+        raise SystemExit(f"netlist_patch: the solver answered {len(answers)} of {len(pairs)} checks: "
+                         f"{result.stderr[-300:]}")
+    differing = [pair for pair, answer in zip(pairs, answers) if answer != "unsat"]
+    print(f"netlist_patch: {len(pairs) - len(differing)} of {len(pairs)} unchanged next states proved equal")
+    return differing
+
+
 _compiled = {}
 
 
@@ -591,6 +615,7 @@ def main():
 
     # Roots: data pins of sequential instances and macros, and output ports
     roots = []
+    unproved = []
     new_registers = []
     changed_registers = []
     for name, (cell, pins) in sorted(new.netlist.instances.items()):
@@ -616,6 +641,16 @@ def main():
                 roots.append((name, pin, net))
                 if name not in changed_registers:
                     changed_registers.append(name)
+            else:
+                unproved.append((name, pin, net, old_net))
+
+    # Synthesis may settle the RTL's free choices otherwise in the new
+    # netlist, so a next state that the vectors find equal is proved too, and
+    # one that the solver does not prove equal within its time is a root.
+    for name, pin, net, old_net in prove_all(new, old, unproved, arguments.solver):
+        roots.append((name, pin, net))
+        if name not in changed_registers:
+            changed_registers.append(name)
     new_ports = []
     for port, direction in sorted(new.netlist.ports.items()):
         if direction != "output" or any(re.fullmatch(pattern.replace("*", ".*"), port)

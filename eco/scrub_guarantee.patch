@@ -288,7 +288,7 @@ index 6ff8624..7cfadc8 100644
        end
      end
 diff --git a/tb/mobara_chip_tb.sv b/tb/mobara_chip_tb.sv
-index be5cb89..df590d5 100644
+index be5cb89..6b4609a 100644
 --- a/tb/mobara_chip_tb.sv
 +++ b/tb/mobara_chip_tb.sv
 @@ -276,6 +276,18 @@ module mobara_chip_tb;
@@ -419,7 +419,7 @@ index be5cb89..df590d5 100644
      send_hit(381, 5, 5, 1'b1, 1'b0);
      for (int index = 46; index <= 56; index++) begin
        base = 20 + 4 * index;
-@@ -2129,6 +2180,212 @@ module mobara_chip_tb;
+@@ -2129,6 +2180,255 @@ module mobara_chip_tb;
      checkpoint("hits over stale slot 6");
    endtask
  
@@ -429,7 +429,7 @@ index be5cb89..df590d5 100644
 +  // A hit stored in epoch e is live again in epoch e + 4 unless the scrubber has
 +  // visited its word while the epoch was e + 2 or e + 3. Three steps in a row
 +  // leave it no time for that, unless each step waits for whole passes.
-+  // The four epoch cases share one run, each from a reset, since the bench
++  // The five epoch cases share one run, each from a reset, since the bench
 +  // has room for one more run.
 +  task automatic run_epoch();
 +    run_alias();
@@ -439,6 +439,8 @@ index be5cb89..df590d5 100644
 +    run_wraps_hold();
 +    chip_reset();
 +    run_idle_hold();
++    chip_reset();
++    run_partial();
 +  endtask
 +
 +  task automatic run_alias();
@@ -629,10 +631,51 @@ index be5cb89..df590d5 100644
 +    configure(1, 8, 3, 0, 1024, 0, 0);
 +  endtask
 +
++  // ==========================================================================
++  // Run: partial
++  // ==========================================================================
++  // A step waits for a whole pass begun after the step before, not for the
++  // next wrap. The hits sent behind the enable write are taken as the sweep
++  // ends, when every walk starts at word 0, so the second step waits about
++  // 2,048 cycles with no traffic, and a wrap alone would let it go at about
++  // 1,024. A square sent at about 1,560 cycles finds the FIFO full behind the
++  // held step and must be dropped, and it makes a record if the step has gone.
++  task automatic run_partial();
++    int fillers;
++
++    configure(1, 16, 3);
++    spi_write(REG_CONTROL, 32'd1);
++
++    // a square in epoch 0, then two steps queued behind the sweep
++    add_square(100, 9000, 50);
++    expect_record("square before the steps", make_record(4 * 50 + 6, 4, 100, 101, 9000, 1));
++    foreach (scenario[i])
++      send_hit(scenario[i].wire_number, scenario[i].tick, scenario[i].charge, 1'b1, 1'b0);
++    scenario.delete();
++    send_hit(200, 100, 60, 1'b1, 1'b0);
++    send_hit(210, 50, 61, 1'b1, 1'b0);
++
++    // The FIFO holds 16 hits, the held step and the first 15 isolated hits.
++    #(400.0 * clk_period);
++    fillers = 18;
++    for (int i = 0; i < fillers; i++)
++      send_hit(40 + 17 * i, 1000 + 20 * i, 70 + i, i < 15, 1'b0);
++    model.add_dropped(fillers - 15);
++
++    // square halfway between the wrap and the end of the whole pass
++    #(1400.0 * clk_period);
++    send_hit(30, 2000, 90, 1'b0, 1'b0);
++    send_hit(31, 2000, 91, 1'b0, 1'b0);
++    send_hit(30, 2001, 92, 1'b0, 1'b0);
++    send_hit(31, 2001, 93, 1'b0, 1'b0);
++    model.add_dropped(4);
++    checkpoint("partial");
++  endtask
++
    // ==========================================================================
    // Run: output (table full, xoff, burst alarm)
    // ==========================================================================
-@@ -2501,6 +2758,11 @@ module mobara_chip_tb;
+@@ -2501,6 +2801,12 @@ module mobara_chip_tb;
        "resets":     run_resets();
        "idle":       run_idle();
        "scrub":      run_scrub();
@@ -641,6 +684,7 @@ index be5cb89..df590d5 100644
 +      "wraps":      run_wraps();
 +      "wraps_hold": run_wraps_hold();
 +      "idle_hold":  run_idle_hold();
++      "partial":    run_partial();
        "output":     run_output();
        "overflow":   run_overflow();
        "bist":       run_bist();
