@@ -3,7 +3,8 @@
 # ============================================================================
 
 # $src and $build are the source tree and build folder that the including
-# configuration judges, $slice_build the slice's build folder in it.
+# configuration judges, $slice_build the slice's build folder in it, and
+# $slice_report the slice's sign-off report on the same layout.
 
 # ============================================================================
 # Kit views
@@ -85,6 +86,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name  = "mobara_slice"
 lef   = "$slice_views/mobara_slice.lef"
 gds   = "$slice_build/final/mobara_slice.gds"
+report = "$slice_report"
 lib   = { slow = "$slice_views/mobara_slice_slow.lib", typical = "$slice_views/mobara_slice_typ.lib", fast = "$slice_views/mobara_slice_fast.lib" }
 model = ["$src/rtl/mobara_window_ram.sv", "$src/rtl/mobara_state_ram.sv", "$src/rtl/mobara_lane.sv", "$src/rtl/mobara_write_buffer.sv",
          "$src/rtl/mobara_scrubber.sv", "$src/rtl/mobara_slice_bist.sv", "$src/rtl/mobara_slice.sv"]

@@ -7,10 +7,11 @@ design   = "design.json"
 patience = 3
 
 [vars]
-src         = "."
-build       = "build"
-slice_build = "build/slice"
-slice_views = "build/slice/views"
+src          = "."
+build        = "build"
+slice_build  = "build/slice"
+slice_views  = "build/slice/views"
+slice_report = "build/signoff/mobara_slice/report.json"
 
 [files]
 synth = "build/chip/synth/mobara_chip.v"

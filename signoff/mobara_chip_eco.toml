@@ -7,10 +7,11 @@ design   = "build/eco/designs/mobara_chip.json"
 patience = 3
 
 [vars]
-src         = "build/eco/src"
-build       = "build/eco/src/build"
-slice_build = "build/eco/src/build/slice"
-slice_views = "build/eco/src/build/slice/views"
+src          = "build/eco/src"
+build        = "build/eco/src/build"
+slice_build  = "build/eco/src/build/slice"
+slice_views  = "build/eco/src/build/slice/views"
+slice_report = "build/signoff/mobara_slice_eco/report.json"
 
 [files]
 synth = "build/eco/src/build/chip/synth/mobara_chip.v"
