@@ -265,7 +265,8 @@ expect_bench_fail = $(2) || true; \
 # ---------------------------------------------------------------- scan shift
 # Netlists run with the kit's cell models and no delays. The pattern is
 # flops + 100 bits long, so each chain passes at least 100 bits through.
-scan_flops = $$(( $$(grep -cE '^ *sg13g2_sdf' $(1)) + $(if $(2),$$(grep -cE '^ *mobara_slice ' $(2)) * $$(grep -cE '^ *sg13g2_sdf' $(SLICE_FINAL)),0) ))
+# Spare flip-flops (spare_*) stand outside the chains, every input tied low.
+scan_flops = $$(( $$(grep -E '^ *sg13g2_sdf' $(1) | grep -cvE '^ *[^ ]+ spare_' || true) + $(if $(2),$$(grep -cE '^ *mobara_slice ' $(2)) * $$(grep -cE '^ *sg13g2_sdf' $(SLICE_FINAL)),0) ))
 
 # Falling-edge flip-flops keep the synthesis names of their kind.
 falling_flops = $$(( $$(grep -E '^ *sg13g2_sdf' $(1) | grep -cE '_DFFE?_N' || true) + $(if $(2),$$(grep -cE '^ *mobara_slice ' $(2)) * $$(grep -E '^ *sg13g2_sdf' $(SLICE_FINAL) | grep -cE '_DFFE?_N' || true),0) ))
