@@ -294,7 +294,9 @@ def write_stimulus(arguments):
             print(f"FAIL  {name} reaches {problem}")
         failures += len(problems)
 
-    all_flops = sum(1 for master in design.masters.values() if SCAN_FLOP.match(master))
+    # Spare flip-flops stand outside the chains, every input tied low.
+    all_flops = sum(1 for inst, master in design.masters.items()
+                    if SCAN_FLOP.match(master) and not inst.startswith("spare_"))
     if arguments.slice:
         slice_flops = sum(1 for master in read_netlist(arguments.slice).masters.values() if SCAN_FLOP.match(master))
         all_flops += slice_flops * sum(1 for master in design.masters.values() if master == SLICE_MASTER)
