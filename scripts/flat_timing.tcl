@@ -184,11 +184,24 @@ if {$unconstrained > 0} {
   fail "$unconstrained unconstrained endpoints"
 }
 
+# The spare flip-flops of release 1.2 have their clock pins tied low, so
+# an unclocked pin passes only where it is a spare's.
 set text [timer_text {check_setup -verbose -no_clock -loops -generated_clocks}]
+set message ""
+set others 0
 foreach line [split $text "\n"] {
-  if {[regexp {^Warning: (.*)$} $line -> message]} {
-    fail "check_setup: $message"
+  if {[regexp {^Warning: (.*)$} $line -> next_message]} {
+    if {$message ne "" && ($others > 0 || ![string match "*unclocked*" $message])} {
+      fail "check_setup: $message"
+    }
+    set message $next_message
+    set others 0
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && ![string match "spare_*/CLK" $pin]} {
+    incr others
   }
+}
+if {$message ne "" && ($others > 0 || ![string match "*unclocked*" $message])} {
+  fail "check_setup: $message"
 }
 
 # ============================================================================
