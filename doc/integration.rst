@@ -594,3 +594,112 @@ commit of the layout that made it, are the slow and fast board-timing
 reports of the routed chip (section 4.2), the memory-test runs of the chip
 bench (section 6) and the scan flush of the chip and the slice
 (section 7).
+
+10 Release 1.2
+==============
+
+Release 1.2 adds the scrub guarantee of Mobara-CLS Specification, section
+7.6, as an ECO on the routed layouts of release 1.1. The RTL and scripts of
+release 1.1 are kept as released, so that make rebuilds its layouts, and the
+change to the RTL and bench is a patch that make applies to a copy of the
+project. Sections 1 to 9 give the figures of release 1.1 where this section
+does not give new ones (section 10.5).
+
+10.1 Slice pin scrub_pass
+-------------------------
+
+Each slice has one new output, listed below with its place. No other pin
+moved, and the chip routes each slice's scrub_pass to the spine.
+
+==========  =========  ==============================  ===========  ===================
+Pin         Layer      Place in the slice (um)         Edge         Budget at the pin
+==========  =========  ==============================  ===========  ===================
+scrub_pass  Metal3     0.36, 159.18, after sweep_start  inner (west) 0 to 5.0 ns after clk
+==========  =========  ==============================  ===========  ===================
+
+The pin is driven by a register through an output buffer, like every other
+slice output, and takes the slice's common output budget with a load of
+60 fF.
+
+10.2 Epoch-step hold at the receive port
+----------------------------------------
+
+While the clusterer is enabled, a hit whose tick falls below the last tick
+waits at the head of the input FIFO until every slice has scrubbed a whole
+pass since the previous fall. In a real-time stream the wraps are hundreds
+of thousands of core cycles apart, and the hold never acts. A replayed, generated or
+corrupted stream that falls again within two passes is held for up to about
+2,600 core cycles (19.5 us). The FIFO fills behind the held hit and the hits
+that find it full are dropped and counted in HITS_DROPPED, as at any other
+time. The longest hold seen in the bench was 2,095 cycles. A held hit
+disarms the idle timer until it is taken.
+
+10.3 The ECO
+------------
+
+``make eco`` runs these stages after the release 1.1 layouts, each saving
+its database in the copy's ``build/LEVEL/results/.../eco/``.
+
+=====================  =====================================================================
+Stage                  What it does
+=====================  =====================================================================
+start                  the release 1.1 layouts, rebuilt from the checkout, whose DEFs must
+                       equal those of runs slice_6 and chip_10 (``eco/start.sha256``)
+synthesis              the patched RTL with the level's own synthesis script
+netlist patch          each register whose next state changed, each new register and port,
+                       and the cone that feeds it, cut at routed nets proved equal by an
+                       SMT solver; gates left without loads stay in place as tied spares
+5_eco_1_patch          the patch on the routed database, and the slice's new pin
+5_eco_2_place          new cells placed by their fan-in with every start cell locked, new
+                       flip-flops as scan flip-flops in the nearest chain and on a new leaf
+                       buffer from the parent net of the nearest clock leaf, the chip's
+                       spare groups, and repair of the new cells alone
+5_eco_3_route          incremental global and detailed routing of the changed nets, antenna
+                       repair and fill cells; the chip then takes its seal ring and fill
+=====================  =====================================================================
+
+Each level's sign-off configuration (``signoff/LEVEL_eco.toml``) holds the
+release 1.1 layout as the start of a ``[frozen]`` check of pins, pin order,
+outline, placement and clock tree, with the new pin, the new leaf buffer,
+the new flip-flops and the spare flip-flops as its only exceptions.
+
+10.4 Spare cells
+----------------
+
+Fifteen groups of spare cells stand at the top level, seven along the spine
+between the slice columns and eight in the bands south and north of the
+slices, clear of the empty square. Each group holds two each of
+sg13g2_nand2_1, sg13g2_nor2_1 and sg13g2_inv_1, and one each of
+sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_buf_2
+and sg13g2_sdfrbpq_1, 163.3 um2 a group. Their inputs are tied low by four
+sg13g2_tielo cells a group, and their outputs are open. The 180 spare cells
+and 60 ties take 2,885 um2. Two gates of the chip's old idle-timer logic,
+left without loads by the patch, stay in place as tied spares as well.
+
+10.5 Figures of release 1.2
+---------------------------
+
+The table gives the figures of release 1.2 that differ from those of
+sections 2 to 7, from the release run (Mobara-CLS run record of release
+1.2), beside those of release 1.1.
+
+================================  ====================  ====================
+Figure                            Release 1.1           Release 1.2
+================================  ====================  ====================
+chip setup slack, slow            +0.337 ns             +0.236 ns
+chip hold slack, fast             +0.099 ns             +0.099 ns
+slice setup slack, slow           +0.213 ns             +0.172 ns
+slice hold slack, fast            +0.072 ns             +0.084 ns
+flat setup, platform Liberty      +0.337 ns             +0.236 ns
+flat setup, kit Liberty           +0.165 ns             +0.054 ns
+transmit margin, slow             0.337 ns              0.336 ns
+chip IR drop (VDD)                1.06%                 1.063%
+slice IR drop (VDD)               0.050%                0.058%
+chip power, workload              85.45 mW              85.68 mW
+slice power, workload             5.871 mW              5.896 mW
+scan chains                       2,248 to 2,249        2,247 to 2,261
+================================  ====================  ====================
+
+The ECO added 56 cells to each slice and 349 to the chip, moved, resized
+and removed none, and routed 109 nets of the slice and 386 of the chip
+again.

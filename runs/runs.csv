@@ -21,3 +21,11 @@ chip_10,chip,final,0.337,0.000,0.099,0,0,630357,9edec4f
 chip_11,chip,final,0.235,0.000,0.093,,,,not committed
 release_1_1_slice,slice,final,0.213,0.000,0.072,0,0,70756,353f281
 release_1_1_chip,chip,final,0.337,0.000,0.099,0,0,630357,353f281
+eco_1,slice,eco,,,,,,,not committed
+eco_2,slice,eco,-1.356,,,,,,not committed
+eco_3,chip,eco,-0.466,,,,,,not committed
+eco_4,chip,eco,-0.473,,0.073,,,,not committed
+eco_5_slice,slice,eco,0.172,0.000,0.084,,,,not committed
+eco_5_chip,chip,eco,0.275,0.000,0.099,,,,not committed
+release_1_2_slice,slice,final,0.172,0.000,0.084,0,0,71388,942cfdc
+release_1_2_chip,chip,final,0.236,0.000,0.099,0,0,634690,942cfdc

@@ -13,12 +13,46 @@ copies of a hardened slice (`mobara_slice`).
 
 <img src="doc/images/chip_routed.png" width="360" alt="Routed chip">
 
-The picture is the routed chip of run chip_10 (layout of commit 9edec4f,
-built again unchanged at release 1.1), drawn by `make picture`: six slices in two columns facing
-the spine, the keep-out square at the northeast core corner, the pad ring
-with its bond pads, before the seal ring and fill are merged.
+The picture is the routed chip of release 1.2 (the ECO run of commit
+942cfdc on the layout of run chip_10), drawn by `make picture`: six slices
+in two columns facing the spine, the keep-out square at the northeast core
+corner, the pad ring with its bond pads, before the seal ring and fill are merged.
 
 ## Status
+
+**Release 1.2** is commit 942cfdc. It makes the scrub guarantee the
+design's own: for every input stream, a stored hit is a neighbor only if
+its tick, counted without wrapping, lies within the time radius of the
+center's (specification, sections 6.2 and 7.6). Each slice reports on a new
+registered pin, scrub_pass, that its scrubber has finished a whole pass
+begun after it took the current epoch, and the spine holds a head hit that
+would step the epoch until all six slices have reported such a pass since
+the previous step. A held head disarms the idle timer. Real-time streams,
+whose ticks wrap hundreds of thousands of cycles apart, never meet the hold,
+and the sustained workload stays at 5.000 cycles per hit.
+
+The change is an ECO on the routed layouts of release 1.1. The RTL and
+layout scripts of release 1.1 stay as released, so that `make` rebuilds
+those layouts, which must equal runs slice_6 and chip_10
+(`eco/start.sha256`). The RTL and bench change is the patch
+`eco/scrub_guarantee.patch`, which `make eco-src` applies to a copy of the
+project in `build/eco/src`, and the ECO stages in `eco/` patch the routed
+netlist of each level with the changed cones of the resynthesized one,
+place and route the new cells with every start cell locked, and finish the
+level. The ECO sign-off configurations (`signoff/mobara_slice_eco.toml`,
+`signoff/mobara_chip_eco.toml`) carry the locked limits and a `[frozen]`
+check against the release 1.1 start. From a clean clone with an empty build folder, `make signoff` rebuilt the
+release 1.1 layouts, ran the ECO stages and signed off both levels; the
+chip's first ECO failed its equivalence and grid checks, and the fixes,
+pulled into the same clone, were followed by the ECO stages again, the
+sign-off runs with `--record` and with `--release`, and the own checks. Both
+levels gave SIGNOFF PASS, regular and with the release bars, in func,
+shift, capture and bist at the slow, typical and fast corners, and every
+own check passed with each fault target failing as it should. The run, its
+report lines and the figures before and after are recorded in
+[runs/release_1_2.rst](runs/release_1_2.rst), the bring-up of the ECO in
+[runs/eco_1.rst](runs/eco_1.rst), and the figures in `runs/signoff.csv`.
+Later commits change only records and documents.
 
 **Release 1.1** is commit 353f281. It adds scan capture to release 1.0,
 with no change to the RTL or the layouts: the capture mode is timed at both
@@ -67,6 +101,31 @@ against the specification, section 9).
 specification (section 12.3) defines it. The die's area and sides are goals
 of the chip's sign-off configuration. The routed chip of run chip_10
 measures 54.0% by the same rule (`make check-routed-floorplan`).
+
+**Closed for release 1.2**:
+
+- The scrub premise of the specification (section 7.6), listed as open
+  since release 1.0, is now the design's guarantee for every input stream.
+  The bench run `epoch` sends at least three tick decreases within one scrub
+  pass with stored hits placed to alias; on the release 1.1 RTL it fails
+  (12 records with a stale hit counted, runs/release_1_2.rst), and with the
+  change it passes. The same run sends a stream at the sustained limit
+  across three wraps a few passes apart (no hold, no drop, every record and
+  counter as the model gives), the same stream with the wraps inside one
+  pass (the hold acts, the drops are counted, no alias), an idle period
+  shorter than a hold, and a held step that must wait for a whole pass
+  begun after the previous step.
+- The hold always ends: assertions bound into the RTL in every bench case
+  (`make check-hold-assertion`) bound a hold at 3,941 cycles outside the
+  memory test, and require every step to follow a pass of every slice; a
+  slice whose pass pin stays low and a spine that steps without waiting
+  each fail them (`make check-hold-assertion-fault`).
+- The scrubber's pass time is stated as it is: four or five cycles a word,
+  about 1,024 cycles a pass without traffic (specification, section 7.6).
+- The ECO stages are scripted and rebuild from the checkout, with the
+  frozen start, the netlist patch proved net by net, the new slice pin,
+  scan flip-flops on a new leaf buffer, 15 spare groups at the top level
+  and incremental routing (integration notes, section 10).
 
 **Closed for release 1.1**:
 
@@ -118,6 +177,22 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
 
 **Open**, as known weaknesses, none of which the sign-off command fails:
 
+- Release 1.2 is not proved formally to end every hold: the bound is held
+  by assertions over the bench cases, no bench hold has a rescan in flight,
+  and no case presents a stepping head while the clusterer is disabled, so
+  the rule that such heads are not held is not seen to fail. A hand-made
+  change that lets the walk count word 255 while a probe has touched it is
+  caught by no bench case or assertion.
+- The bench case of a held step that waits for a whole pass rests on fixed
+  times from the enable write to the end of the sweep and on the input
+  FIFO's 16 entries, so a change to the SPI or sweep timing could move it.
+- The slice's control mutant 107 (the sweep's last word counted while a
+  sweep starts) survives; a sweep never starts while one runs, which is
+  argued, not proved.
+- The spare flip-flops stand outside the scan chains with every input tied
+  low, and the project's scan checks leave them out of their counts.
+- Sections 2 to 9 of the integration notes give the figures of release
+  1.1; section 10 and runs/release_1_2.rst give those of release 1.2.
 - The cluster table's read of a free slot is not proved unreachable: an
   assertion bound into the table checks it in every bench case of the
   project's own check (`make check-table-assertion`), though not in the
@@ -134,10 +209,6 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
   two control mutants survive (107, 110), for 90%, or 85% by the own bench
   alone. Each survivor is argued, not proved, in
   [formal/README.rst](formal/README.rst), section 5.
-- The scrubber clears a stale hit only once a pass, so a stale hit could
-  become live again if the epoch advanced twice within one scrub pass. The
-  specification (section 7.6) takes that as excluded, but the receive port
-  does not prevent hits whose ticks jump that far, and no test covers it.
 - The bench case that catches the chip's control mutant 90 rests on one
   hit meeting the scrubber at word 3, so a change to the RTL or to the
   simulator's event order could lose the catch.
@@ -189,39 +260,44 @@ measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns, 0.25 ns setup uncertainty, 5% OCV | slice: WNS +0.213 ns, hold +0.072 ns; chip: WNS +0.337 ns, hold +0.099 ns, every mode and corner (sign-off, slices by their views); flat across both levels: +0.337 ns, hold +0.075 ns with the platform's cell Liberty, +0.165 ns, hold +0.062 ns with the kit's | slice_6, chip_10 |
-| Sustained rate | 5 core cycles per hit + 4 per promotion | 5.000 cycles per hit | bench run test=workload |
+| Core clock, slow corner | 7.5 ns, 0.25 ns setup uncertainty, 5% OCV | slice: WNS +0.172 ns, hold +0.084 ns; chip: WNS +0.236 ns, hold +0.099 ns, every mode and corner (sign-off, slices by their views); flat across both levels: +0.236 ns, hold +0.087 ns with the platform's cell Liberty, +0.054 ns, hold +0.071 ns with the kit's | release 1.2 |
+| Sustained rate | 5 core cycles per hit + 4 per promotion | 5.000 cycles per hit | bench run test=workload, release 1.2 |
+| Scrub guarantee | a stored hit is a neighbor only if its unwrapped tick is within the time radius | bench run test=epoch passes; on the release 1.1 RTL it fails with 12 aliased records | release 1.2 |
 | Size | about 30,000 cells | 29,424 logic cells at the top level and 2,745 in each slice at the first synthesis with 24 table slots; with 16 slots, 29,314 and 2,601 (44,920 in all) | chip_1, chip_10, slice_6 |
 | Core utilization | 53% | 54.0%, routed | chip_10 |
 | Die | square | 2.717 mm x 2.717 mm | chip_4, chip_10 |
 | Keep-out | 250 um square, northeast core corner, empty | no cell, wire or supply shape, routed | chip_10 |
 | Pads | 72, in the pin table's order | 72, every side in the table's order | chip_10, `make check-pad-list` |
-| Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,248 to 2,249 flip-flops, 13 lockup latches; all four flushed on the routed netlist | chip_10 |
-| Scan capture | capture at the shift period, tester window 4 to 30 ns | capture setup +1.504 ns, hold +0.099 ns; scan_en setup +3.317 ns, hold +2.854 ns; 8 chip and 12 slice patterns pass with routed delays at both corners | chip_10, slice_6, release 1.1 |
-| Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | margin 0.337 ns (slow), 0.648 ns (fast) | chip_10, `make check-board-timing` |
-| Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.567 ns, hold 1.045 ns (slow) | chip_10, `make check-board-timing` |
-| Memory test | March C- on all 12 SRAMs, per-macro result over SPI | passes on the kit's models; a stuck read-data bit in each macro in turn shows as that macro's bit alone | chip_10 (bench runs bist, bist_fault), `make check-bist-fault` |
-| Static IR drop | 3% per rail (2% chip, 1% slice) | chip 1.06% (12.7 mV), slice 0.050% (0.60 mV) | chip_10, slice_6 |
+| Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,247 to 2,261 flip-flops, 13 lockup latches; all four flushed on the routed netlist | release 1.2 |
+| Scan capture | capture at the shift period, tester window 4 to 30 ns | capture setup +1.504 ns, hold +0.099 ns; scan_en setup +3.316 ns, hold +2.853 ns; 8 chip and 12 slice patterns pass with routed delays at both corners | release 1.2 |
+| Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | margin 0.336 ns (slow), 0.648 ns (fast) | release 1.2, `make check-board-timing` |
+| Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.567 ns, hold 1.045 ns (slow) | release 1.2, `make check-board-timing` |
+| Memory test | March C- on all 12 SRAMs, per-macro result over SPI | passes on the kit's models; a stuck read-data bit in each macro in turn shows as that macro's bit alone | release 1.2 (bench runs bist, bist_fault), `make check-bist-fault` |
+| Static IR drop | 3% per rail (2% chip, 1% slice) | chip 1.063% (12.8 mV), slice 0.058% (0.70 mV) | release 1.2 |
 | Electromigration | DC limits of the technology | worst 0.30 of the limit (chip Metal1) | chip_10, `make check-em` |
-| DRC, LVS | clean | clean at both levels, chip with seal ring and fill | slice_6, chip_10 |
-| Coverage | 90% of lines and branches | slice 99.2% / 97.9%, chip 99.5% / 97.7% | slice_6, chip_10 |
-| Mutants | 85% caught | slice 90% (control 90%, 85% without the extra bench), chip 93.3% with the extra bench and 90% without it (control 80%) | slice_6, chip_10, judged again at 183a8de |
+| DRC, LVS | clean | clean at both levels, chip with seal ring and fill | release 1.2 |
+| Coverage | 90% of lines and branches | slice 100% / 99.0%, chip 99.6% / 97.9% | release 1.2 |
+| Mutants | 85% caught | slice 90% (control 90%), chip 93.3% (control 80%) | release 1.2 |
 
 ## Test
 
     make ci
 
 runs what continuous integration runs (`.ci/run` calls it): the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels,
+command's lock, design, bench, coverage and mutant checks at both levels of
+release 1.2 (the patched copy),
 the slice through global placement with an equivalence proof of its placed
 netlist against the RTL, the chip through global placement, the early
 sign-off run of both placed levels, and the floorplan and scan check
 (`scripts/check_floorplan.py`) with a planted fault that it must catch.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, with the
-chip's seal ring and fill (`make chip-gds`), rebuilds the pad list from the
-routed chip, runs the sign-off command at each level and then the project's
-own checks. Each own check but the routed floorplan check and flat timing
+`make signoff` rebuilds the release 1.1 layouts of every level from a clean
+checkout, runs the ECO stages of release 1.2 on them (`make eco`), with the
+chip's seal ring and fill, rebuilds the pad list from the routed chip, runs
+the sign-off command with the ECO configurations at each level and then the
+project's own checks in the patched copy (`build/eco/src`).
+`make signoff-1.1` signs off the release 1.1 layouts with their own
+configurations. Each own check but the routed floorplan check and flat timing
 with the kit's cell Liberty has a fault target that shows it failing on a
 bad input (the floorplan check's own fault runs in CI on the placed slice,
 and the flat timing fault target serves both revisions): the SRAM read-data
@@ -231,7 +307,8 @@ assertions, the routed floorplan check, flat timing across both levels with
 each revision of the cell Liberty, the board-timing report, the
 electromigration check, the pad list against the specification's pin table,
 the proof of the decision's bank bound (`check-survivors`), the
-cluster-table assertion (`check-table-assertion`), capture-mode timing of
+cluster-table assertion (`check-table-assertion`), the epoch-step hold's
+assertions (`check-hold-assertion`), capture-mode timing of
 each level (`check-capture-timing`) and the scan capture simulation of both
 routed levels without delays and with the slow and fast corners' delays
 (`check-scan-capture`, whose fault target breaks a capture path and a
@@ -255,12 +332,13 @@ libraries.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, as released in 1.1 |
+| `eco/` | release 1.2: the RTL and bench patch, the netlist patch and the ECO layout stages |
 | `model/`, `tb/`, `tests/` | reference model, chip testbench, own checks and their inputs |
 | `formal/` | property proofs of the RTL |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | floorplan, pad ring, power grid, scan, clock tree and stage scripts |
 | `tools/` | tool layer: make include, synthesis scripts, tool notes |
 | `signoff/` | sign-off configurations, locked limits, open items when there are any |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
