@@ -138,11 +138,16 @@ done
 # README and manifest
 # ============================================================================
 
-commit=$(git rev-parse HEAD)
-if [ -z "$(git status --porcelain)" ]; then
-    tree=clean
+# The patched copy of a release has no history, and names its commit in .source.
+if git rev-parse HEAD >/dev/null 2>&1; then
+    commit=$(git rev-parse HEAD)
+    if [ -z "$(git status --porcelain)" ]; then
+        source_text="commit $commit, with a clean work tree"
+    else
+        source_text="commit $commit, with a modified (uncommitted changes) work tree"
+    fi
 else
-    tree="modified (uncommitted changes)"
+    source_text=$(cat .source)
 fi
 
 if [ ${#bench_logs[@]} -eq 0 ]; then
@@ -161,7 +166,7 @@ Mobara-CLS Hand-off Views
 
 Mobara-CLS is a density-based hit clusterer on IHP SG13G2, a 72-pad chip
 (mobara_chip) that holds six hardened slices (mobara_slice). The views were
-collected from commit $commit, with a $tree work tree.
+collected from $source_text.
 
 2 Views
 =======
