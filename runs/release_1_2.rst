@@ -124,8 +124,8 @@ chip    power (typical, workload)    85.45 mW        85.68 mW
 chip    IR drop                      1.06%           1.063%
 ======  ===========================  ==============  ==============
 
-5. Own checks
-=============
+5. Own checks and hand-off
+==========================
 
 Every own check passed in the patched copy on these layouts, and each fault
 target failed as it should. Flat timing was run again after its fix for
@@ -146,3 +146,16 @@ hold assertions                        every bench case; longest hold 2,095 cycl
 memory test, reset, exceptions         pass, each fault target failing
 routed floorplan, pad list, EM         pass
 =====================================  ====================================================
+
+``make handoff`` in the clone ended with status 0 and wrote 48 files,
+headed by the release 1.2 source line of the patched copy.
+
+6. Targets of the ECO configurations
+====================================
+
+The ECO configurations gained goals of their own after these runs (the
+patch's size, no removed cell, the sustained rate), judged on the same
+layouts with ``--only frozen,bench,placement,goals``::
+
+  PASS  goals        3 of 3 items passed     (slice: cells_added 56 of at most 100)
+  PASS  goals        12 of 12 items passed   (chip: cells_added 349 of at most 400)
