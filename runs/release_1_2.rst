@@ -69,7 +69,7 @@ corners::
   SIGNOFF PASS mobara_slice_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
   SIGNOFF PASS mobara_chip_eco: 32 passed; not applicable: faults, record
   SIGNOFF PASS mobara_slice_eco: 30 passed; not applicable: rebuilt, levels, goals, faults   (--release)
-  @CHIPRELEASE@
+  SIGNOFF PASS mobara_chip_eco: 33 passed; not applicable: faults                           (--release)
 
 The slice's regular run was made at 9c08266 on the slice that the ECO of
 4f3c20c had made, which the ECO at 168b2c1 made again byte for byte (DEF
