@@ -52,7 +52,9 @@ own check passed with each fault target failing as it should. The run, its
 report lines and the figures before and after are recorded in
 [runs/release_1_2.rst](runs/release_1_2.rst), the bring-up of the ECO in
 [runs/eco_1.rst](runs/eco_1.rst), and the figures in `runs/signoff.csv`.
-Later commits change only records and documents.
+Later commits add goals of their own to the ECO configurations, judged on
+the same layouts, let the hand-off name the patched copy's source commit,
+and add records and documents.
 
 **Release 1.1** is commit 353f281. It adds scan capture to release 1.0,
 with no change to the RTL or the layouts: the capture mode is timed at both
