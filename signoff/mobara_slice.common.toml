@@ -43,6 +43,19 @@ name = "bist"
 sdc  = ["constraints/mobara_slice_bist.sdc"]
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# The steady stream of the workload run: 2,400 hits at the sustained limit,
+# with the counter reads over SPI that run beside them. The times are those
+# at which the bench starts and ends that stream, the same on every build of
+# the locked bench (runs/power_baseline.rst).
+[power]
+workload = "test=workload"
+from_ns  = 76744
+to_ns    = 242423
+
+# ============================================================================
 # Extra bench
 # ============================================================================
 
