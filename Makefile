@@ -43,10 +43,9 @@ KIT_LEFS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcel
 
 ci: ci-function ci-slice ci-early ci-floorplan ci-floorplan-fault
 
-# The function checks judge release 1.2, the patched copy's RTL and bench.
-ci-function: eco-src
-	$(SIGNOFF) run signoff/mobara_slice_eco.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/slice_function
-	$(SIGNOFF) run signoff/mobara_chip_eco.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/chip_function
+ci-function:
+	$(SIGNOFF) run signoff/mobara_slice.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run signoff/mobara_chip.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/chip_function
 
 ci-slice: slice-place $(slice_RESULTS)/3_place.v
 	$(MAKE) slice-equiv NETLIST=$(slice_RESULTS)/3_place.v
@@ -86,29 +85,12 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
                    check-routed-floorplan check-flat-timing check-flat-timing-kit check-flat-timing-fault \
                    check-board-timing check-board-timing-fault check-capture-timing check-capture-timing-fault \
                    check-em check-em-fault check-pad-list check-pad-list-fault check-survivors check-survivors-fault \
-                   check-table-assertion check-table-assertion-fault check-scan-capture check-scan-capture-fault
-
-# The epoch-step hold of release 1.2 has its own assertions, in the patched copy.
-ifneq ($(wildcard tb/mobara_hold_assertions.sv),)
-OWN_CHECKS      += check-hold-assertion check-hold-assertion-fault
-endif
+                   check-table-assertion check-table-assertion-fault check-scan-capture check-scan-capture-fault \
+                   check-hold-assertion check-hold-assertion-fault
 
 .PHONY: signoff handoff handoff-views check-routed-floorplan
 
-# Release 1.2: the release 1.1 layouts, the ECO on them, sign-off of the
-# result and the own checks, which run in the patched copy on its layouts.
-signoff: eco
-	status=0; \
-	$(ECO_MAKE) pad-list || status=1; \
-	$(SIGNOFF) run signoff/mobara_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/mobara_chip_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-signoff-runs || status=1; \
-	$(ECO_MAKE) -k $(OWN_CHECKS) || status=1; \
-	exit $$status
-
-# Release 1.1 as it was signed off, on the layouts that the ECO starts from
-.PHONY: signoff-1.1
-signoff-1.1: slice-views chip-gds
+signoff: slice-views chip-gds
 	status=0; \
 	$(MAKE) pad-list || status=1; \
 	$(SIGNOFF) run signoff/mobara_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -123,10 +105,11 @@ RELEASE_OUT := $(BUILD)/release
 .PHONY: release
 release:
 	status=0; \
-	$(SIGNOFF) run signoff/mobara_slice_eco.toml --release -j $(SIGNOFF_THREADS) \
-	  --out $(RELEASE_OUT)/mobara_slice_eco || status=1; \
-	$(SIGNOFF) run signoff/mobara_chip_eco.toml --release -j $(SIGNOFF_THREADS) \
-	  --out $(RELEASE_OUT)/mobara_chip_eco || status=1; \
+	$(SIGNOFF) run signoff/mobara_slice.toml --release -j $(SIGNOFF_THREADS) \
+	  --out $(RELEASE_OUT)/mobara_slice || status=1; \
+	$(SIGNOFF) run signoff/mobara_chip.toml --release -j $(SIGNOFF_THREADS) \
+	  -D slice_report=$(RELEASE_OUT)/mobara_slice/report.json \
+	  --out $(RELEASE_OUT)/mobara_chip || status=1; \
 	exit $$status
 
 # The routed chip against the floorplan targets: utilization, keep-out, pad
@@ -157,10 +140,7 @@ handoff-bench:
 handoff-views: $(slice_VIEWS) $(chip_VIEWS) $(CHIP_GDS) pad-list extracted handoff-bench
 	scripts/handoff.sh $(BUILD) $(HANDOFF_BENCH_LOGS)
 
-# The hand-off of release 1.2 is made in the patched copy, from its layouts.
-handoff: eco
-	$(MAKE) eco-signoff-runs
-	$(ECO_MAKE) handoff-views
+handoff: handoff-views
 
 # ============================================================================
 # Chip GDS
@@ -459,139 +439,3 @@ check-survivors-fault:
 	  fi; \
 	done
 	grep -E 'failed assertion|counterexample trace' $(FORMAL_FAULT)/trace.log
-
-# ============================================================================
-# Release 1.2: the scrub guarantee, an ECO on the layouts of release 1.1
-# ============================================================================
-# The RTL and scripts above stay as released, so that make rebuilds the
-# release 1.1 layouts, which are the ECO's start. The change to the RTL and
-# the bench is a patch that make applies to a copy of the project in
-# build/eco/src. The ECO stages run in that copy, whose build folder takes
-# their results in the usual places, so that its own checks, views and
-# hand-off run there unchanged. Files are copied by content, so only a real
-# change redoes a stage.
-
-ECO_PATCH   := eco/scrub_guarantee.patch
-ECO_STAGE   := $(BUILD)/eco/stage
-ECO_SRC     := $(BUILD)/eco/src
-ECO_DESIGNS := $(BUILD)/eco/designs
-ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_START_BUILD=$(realpath $(BUILD)) \
-               SLICE_VIEWS=$(realpath $(ECO_SRC))/build/slice/views \
-               $(foreach level,slice:mobara_slice chip:mobara_chip,-o $(realpath $(ECO_SRC))/build/$(subst :,/results/ihp-sg13g2/,$(level))/base/6_final.odb)
-ECO_RESULTS  = $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(2)/eco
-ECO_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
-
-.PHONY: eco-src eco-slice eco-chip eco
-
-eco-src:
-	mkdir -p $(ECO_STAGE) $(ECO_SRC)/build
-	rsync -a --delete --exclude /build --exclude /.git ./ $(ECO_STAGE)/
-	patch -p1 -s -d $(ECO_STAGE) --no-backup-if-mismatch < $(ECO_PATCH)
-	printf 'commit %s, %s work tree, with %s applied\n' "$$(git rev-parse HEAD)" \
-	  "$$(if [ -z "$$(git status --porcelain)" ]; then echo clean; else echo modified; fi)" $(ECO_PATCH) \
-	  > $(ECO_STAGE)/.source
-	rsync -rlpc --delete --exclude /build $(ECO_STAGE)/ $(ECO_SRC)/
-	mkdir -p $(ECO_DESIGNS)
-	python3 eco/rebase_design.py $(ECO_SRC)/designs/mobara_slice.json $(ECO_SRC) $(ECO_DESIGNS)/mobara_slice.json
-	python3 eco/rebase_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DESIGNS)/mobara_chip.json
-
-# The start is each level's routed release 1.1 layout, rebuilt here from the
-# checkout, whose DEF must equal that of runs slice_6 and chip_10.
-eco-slice: eco-src $(slice_RESULTS)/6_final.odb
-	sha256sum -c eco/start.sha256 --ignore-missing --quiet \
-	  || { echo "the rebuilt release 1.1 layouts differ from runs slice_6 and chip_10"; exit 1; }
-	$(ECO_MAKE) eco-level-slice
-
-eco-chip: eco-slice chip-final
-	sha256sum -c eco/start.sha256 --quiet \
-	  || { echo "the rebuilt release 1.1 layouts differ from runs slice_6 and chip_10"; exit 1; }
-	$(ECO_MAKE) eco-level-chip
-
-eco: eco-chip
-
-# The copy's own checks read its levels' sign-off runs, which run from here
-# under the ECO configurations' names.
-.PHONY: eco-signoff-runs
-eco-signoff-runs:
-	mkdir -p $(ECO_SRC)/build/signoff
-	for level in mobara_slice mobara_chip; do \
-	  test -d $(BUILD)/signoff/$${level}_eco || { echo "no sign-off run of $${level}_eco"; exit 1; }; \
-	  ln -sfn $(realpath $(BUILD))/signoff/$${level}_eco $(ECO_SRC)/build/signoff/$$level; \
-	done
-
-# ---------------------------------------------------------------- in the copy
-# These run in build/eco/src, with ECO_START_BUILD naming the start's build.
-
-ECO_START_BUILD ?=
-
-.PHONY: eco-level-slice eco-level-chip
-
-# Netlist patch: the changed registers' cones of the new netlist, copied
-# into the routed one.
-$(call ECO_RESULTS,slice,mobara_slice)/patch.tcl: $(slice_NETLIST) eco/netlist_patch.py Makefile
-	mkdir -p $(@D)
-	python3 eco/netlist_patch.py --old $(ECO_START_BUILD)/slice/final/mobara_slice.v --new $< \
-	  --def $(ECO_START_BUILD)/slice/final/mobara_slice.def \
-	  $(addprefix --liberty ,$(ECO_LIBS)) --hold scan_en=0 --skip-port 'scan_out*' \
-	  --scan-map sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 --scan-map sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
-	  --skip-pin sg13g2_dfrbpq_1:CLK --skip-pin sg13g2_dfrbpq_2:CLK \
-	  --tcl $@ --report $(@D)/patch.rpt
-
-$(call ECO_RESULTS,slice,mobara_slice)/5_route.odb: $(call ECO_RESULTS,slice,mobara_slice)/patch.tcl eco/layout.tcl \
-  $(ECO_START_BUILD)/slice/results/ihp-sg13g2/mobara_slice/base/6_final.odb
-	$(slice_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/eco/layout.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_START=$(ECO_START_BUILD)/slice/results/ihp-sg13g2/mobara_slice/base/6_final.odb \
-	  ECO_SDC=$(ECO_START_BUILD)/slice/results/ihp-sg13g2/mobara_slice/base/6_final.sdc \
-	  ECO_PATCH=$< ECO_PIN="scrub_pass sweep_start"
-
-$(call ECO_RESULTS,chip,mobara_chip)/patch.tcl: $(chip_NETLIST) eco/netlist_patch.py Makefile
-	mkdir -p $(@D)
-	python3 eco/netlist_patch.py --old $(ECO_START_BUILD)/chip/final/mobara_chip.v --new $< \
-	  --def $(ECO_START_BUILD)/chip/final/mobara_chip.def \
-	  $(addprefix --liberty ,$(ECO_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-	    $(SLICE_VIEWS)/mobara_slice_slow.lib) \
-	  --hold scan_en=0 --skip-port 'scan_out*' --skip-pin mobara_slice:scan_in \
-	  --scan-map sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 --scan-map sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
-	  --skip-pin sg13g2_dfrbpq_1:CLK --skip-pin sg13g2_dfrbpq_2:CLK \
-	  --tcl $@ --report $(@D)/patch.rpt
-
-# Spare groups at the top level: seven along the spine between the slice
-# columns, and four in each of the bands south and north of the slices,
-# clear of the keep-out square at the northeast corner (um)
-ECO_SPARE_SITES := 1358:420 1358:700 1358:1000 1358:1300 1358:1600 1358:1900 1358:2250 \
-                   500:560 1000:560 1700:560 2200:560 \
-                   500:2150 1000:2150 1700:2150 2000:2000
-ECO_SPARE_KINDS := sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 \
-                   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1
-
-$(call ECO_RESULTS,chip,mobara_chip)/5_route.odb: $(call ECO_RESULTS,chip,mobara_chip)/patch.tcl eco/layout.tcl \
-  $(ECO_START_BUILD)/chip/results/ihp-sg13g2/mobara_chip/base/6_final.def
-	$(chip_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/eco/layout.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_START=$(ECO_START_BUILD)/chip/results/ihp-sg13g2/mobara_chip/base/6_final.def \
-	  ECO_SDC=$(ECO_START_BUILD)/chip/results/ihp-sg13g2/mobara_chip/base/6_final.sdc \
-	  ECO_PATCH=$< ECO_SPARE_KINDS="$(ECO_SPARE_KINDS)" ECO_SPARE_SITES="$(ECO_SPARE_SITES)"
-
-# Finish as the flow does, then put the results where the flow's own
-# would stand, for the views, the GDS and the checks.
-$(call ECO_RESULTS,slice,mobara_slice)/6_final.odb: $(call ECO_RESULTS,slice,mobara_slice)/5_route.odb
-	$(slice_ORFS) FLOW_VARIANT=eco do-finish do-gds
-
-$(call ECO_RESULTS,chip,mobara_chip)/6_final.odb: $(call ECO_RESULTS,chip,mobara_chip)/5_route.odb
-	$(chip_ORFS) FLOW_VARIANT=eco do-finish do-gds
-
-eco_publish = mkdir -p $($(1)_RESULTS) $(BUILD_DIR)/$(1)/final && \
-  for kind in odb def v spef sdc gds; do \
-    cmp -s $(call ECO_RESULTS,$(1),$(2))/6_final.$$kind $($(1)_RESULTS)/6_final.$$kind \
-      || cp $(call ECO_RESULTS,$(1),$(2))/6_final.$$kind $($(1)_RESULTS)/6_final.$$kind || exit 1; done && \
-  for kind in $($(1)_FINAL_KINDS); do \
-    cmp -s $($(1)_RESULTS)/6_final.$$kind $(BUILD_DIR)/$(1)/final/$(2).$$kind \
-      || cp $($(1)_RESULTS)/6_final.$$kind $(BUILD_DIR)/$(1)/final/$(2).$$kind || exit 1; done
-
-eco-level-slice: $(call ECO_RESULTS,slice,mobara_slice)/6_final.odb
-	$(call eco_publish,slice,mobara_slice)
-	$(MAKE) --no-print-directory -o $(slice_RESULTS)/6_final.odb $(slice_VIEWS)
-
-eco-level-chip: $(call ECO_RESULTS,chip,mobara_chip)/6_final.odb
-	$(call eco_publish,chip,mobara_chip)
-	$(MAKE) --no-print-directory -o $(chip_RESULTS)/6_final.odb $(CHIP_GDS)

@@ -70,6 +70,7 @@
       "+test=resets",
       "+test=idle",
       "+test=scrub",
+      "+test=epoch",
       "+test=output",
       "+test=overflow",
       "+test=bist"

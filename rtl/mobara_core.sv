@@ -105,6 +105,7 @@ module mobara_core (
   logic [5:0][1:0]  slice_cfg_epoch;
   logic             slice_sweep_start;
   logic [5:0]       slice_sweep_busy;
+  logic [5:0]       slice_scrub_pass;
   logic [5:0]       slice_cmd_valid;
   logic [5:0]       slice_cmd_rescan;
   logic [5:0]       slice_cmd_own;
@@ -264,6 +265,7 @@ module mobara_core (
     .slice_cfg_epoch          (slice_cfg_epoch),
     .slice_sweep_start        (slice_sweep_start),
     .slice_sweep_busy         (slice_sweep_busy),
+    .slice_scrub_pass         (slice_scrub_pass),
     .slice_cmd_valid          (slice_cmd_valid),
     .slice_cmd_rescan         (slice_cmd_rescan),
     .slice_cmd_own            (slice_cmd_own),
@@ -323,6 +325,7 @@ module mobara_core (
     .cfg_epoch          (slice_cfg_epoch[0]),
     .sweep_start        (slice_sweep_start),
     .sweep_busy         (slice_sweep_busy[0]),
+    .scrub_pass         (slice_scrub_pass[0]),
     .cmd_valid          (slice_cmd_valid[0]),
     .cmd_rescan         (slice_cmd_rescan[0]),
     .cmd_own            (slice_cmd_own[0]),
@@ -373,6 +376,7 @@ module mobara_core (
     .cfg_epoch          (slice_cfg_epoch[1]),
     .sweep_start        (slice_sweep_start),
     .sweep_busy         (slice_sweep_busy[1]),
+    .scrub_pass         (slice_scrub_pass[1]),
     .cmd_valid          (slice_cmd_valid[1]),
     .cmd_rescan         (slice_cmd_rescan[1]),
     .cmd_own            (slice_cmd_own[1]),
@@ -423,6 +427,7 @@ module mobara_core (
     .cfg_epoch          (slice_cfg_epoch[2]),
     .sweep_start        (slice_sweep_start),
     .sweep_busy         (slice_sweep_busy[2]),
+    .scrub_pass         (slice_scrub_pass[2]),
     .cmd_valid          (slice_cmd_valid[2]),
     .cmd_rescan         (slice_cmd_rescan[2]),
     .cmd_own            (slice_cmd_own[2]),
@@ -473,6 +478,7 @@ module mobara_core (
     .cfg_epoch          (slice_cfg_epoch[3]),
     .sweep_start        (slice_sweep_start),
     .sweep_busy         (slice_sweep_busy[3]),
+    .scrub_pass         (slice_scrub_pass[3]),
     .cmd_valid          (slice_cmd_valid[3]),
     .cmd_rescan         (slice_cmd_rescan[3]),
     .cmd_own            (slice_cmd_own[3]),
@@ -523,6 +529,7 @@ module mobara_core (
     .cfg_epoch          (slice_cfg_epoch[4]),
     .sweep_start        (slice_sweep_start),
     .sweep_busy         (slice_sweep_busy[4]),
+    .scrub_pass         (slice_scrub_pass[4]),
     .cmd_valid          (slice_cmd_valid[4]),
     .cmd_rescan         (slice_cmd_rescan[4]),
     .cmd_own            (slice_cmd_own[4]),
@@ -573,6 +580,7 @@ module mobara_core (
     .cfg_epoch          (slice_cfg_epoch[5]),
     .sweep_start        (slice_sweep_start),
     .sweep_busy         (slice_sweep_busy[5]),
+    .scrub_pass         (slice_scrub_pass[5]),
     .cmd_valid          (slice_cmd_valid[5]),
     .cmd_rescan         (slice_cmd_rescan[5]),
     .cmd_own            (slice_cmd_own[5]),

@@ -7,10 +7,12 @@ module mobara_scrubber (
   input  logic        rst_n,
   input  logic        hold,
   input  logic [1:0]  epoch,
+  input  logic        epoch_change,
 
   // sweep
   input  logic        sweep_start,
   output logic        sweep_busy,
+  output logic        pass_done,
 
   // state port A
   output logic        read_request,
@@ -47,6 +49,9 @@ module mobara_scrubber (
   logic       dirty;
   logic       touched;
   logic [1:0] stale;
+  logic       advance;
+  logic       sweep_wrap;
+  logic       pass_open;
 
   // --------------------------------------------------------------------------
   // Stale halves and probe hazards
@@ -141,6 +146,32 @@ module mobara_scrubber (
           end
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Whole passes under the current epoch
+  // --------------------------------------------------------------------------
+
+  assign advance    = !sweep_start && !sweep_busy && !hold
+                      && ((phase == CHECK && !dirty && !touched && stale == 2'b00)
+                          || (phase == WRITE && write_issue));
+  assign sweep_wrap = !sweep_start && sweep_busy && !sweep_tail && write_issue;
+
+  // A pass counts only if it began after this slice took the current epoch. A
+  // sweep clears every word, so it opens a pass as the walk from word 0 does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_open <= 1'b0;
+      pass_done <= 1'b0;
+    end else if (epoch_change) begin
+      pass_open <= 1'b0;
+      pass_done <= 1'b0;
+    end else if (sweep_start) begin
+      pass_open <= 1'b1;
+    end else if (address == 8'd255 && (advance || sweep_wrap)) begin
+      pass_open <= 1'b1;
+      pass_done <= pass_done || pass_open;
     end
   end
 

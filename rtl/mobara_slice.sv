@@ -16,6 +16,7 @@ module mobara_slice (
   input  logic [1:0]  cfg_epoch,
   input  logic        sweep_start,
   output logic        sweep_busy,
+  output logic        scrub_pass,
 
   // probe command
   input  logic        cmd_valid,
@@ -382,8 +383,10 @@ module mobara_slice (
     .rst_n         (rst_n),
     .hold          (test_enable),
     .epoch         (current_epoch),
+    .epoch_change  (cfg_epoch != current_epoch),
     .sweep_start   (sweep_start),
     .sweep_busy    (sweep_busy),
+    .pass_done     (scrub_pass),
     .read_request  (scrub_read_request),
     .read_address  (scrub_read_address),
     .read_issue    (scrub_read_issue),

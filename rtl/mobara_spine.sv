@@ -28,6 +28,7 @@ module mobara_spine #(
   output logic [5:0][1:0]   slice_cfg_epoch,
   output logic              slice_sweep_start,
   input  logic [5:0]        slice_sweep_busy,
+  input  logic [5:0]        slice_scrub_pass,
 
   // slice probe commands
   output logic [5:0]        slice_cmd_valid,
@@ -118,7 +119,9 @@ module mobara_spine #(
   mobara_tick_extend u_tick (
     .clk             (clk),
     .rst_n           (rst_n),
+    .cfg_enable      (cfg_enable),
     .cfg_idle_period (cfg_idle_period),
+    .scrub_pass      (slice_scrub_pass),
     .fifo_empty      (fifo_empty),
     .fifo_data       (fifo_data),
     .take            (take),

@@ -7,7 +7,11 @@ module mobara_tick_extend (
   input  logic        rst_n,
 
   // configuration
+  input  logic        cfg_enable,
   input  logic [23:0] cfg_idle_period,
+
+  // whole scrub passes of the slices under the current epoch
+  input  logic [5:0]  scrub_pass,
 
   // input FIFO read side
   input  logic        fifo_empty,
@@ -39,6 +43,10 @@ module mobara_tick_extend (
   logic [2:0]  fifo_bank;
   logic [13:0] last_tick;
   logic [1:0]  fifo_epoch;
+  logic        fifo_step;
+  logic        step_hold;
+  logic [5:0]  pass_seen;
+  logic [1:0]  epoch_last;
 
   assign fifo_wire = fifo_data[40:32];
   assign fifo_tick = fifo_data[31:18];
@@ -47,7 +55,15 @@ module mobara_tick_extend (
   assign fifo_index = 6'((18'(fifo_wire) * 18'd171) >> 10);
   assign fifo_bank  = 3'(fifo_wire - 9'(fifo_index) * 9'd6);
 
-  assign fifo_epoch = (fifo_tick < last_tick) ? epoch + 2'd1 : epoch;
+  assign fifo_step  = fifo_tick < last_tick;
+  assign fifo_epoch = fifo_step ? epoch + 2'd1 : epoch;
+
+  // A head that steps the epoch waits until every slice has scrubbed a whole
+  // pass since the last step, so that no stale hit lives to see its epoch bits
+  // come round again. In the cycle after a step the passes seen are not yet
+  // cleared, and the changed epoch holds the head instead. Hits discarded
+  // while disabled are not held, because enable sweeps the window.
+  assign step_hold = fifo_step && cfg_enable && (pass_seen != 6'b111111 || epoch != epoch_last);
 
   // The head is decoded again after every take and every idle retirement,
   // because both change the epoch and the last tick it depends on.
@@ -55,7 +71,7 @@ module mobara_tick_extend (
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= !fifo_empty && !take && !idle_fire;
+      head_valid <= !fifo_empty && !take && !idle_fire && !step_hold;
     end
   end
 
@@ -84,6 +100,23 @@ module mobara_tick_extend (
     end
   end
 
+  // A slice takes the epoch a cycle after it steps and clears its pass pin
+  // then, so the passes seen are cleared in the cycle after a step, in which
+  // the pins still show the last epoch's passes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_seen  <= 6'b000000;
+      epoch_last <= 2'd0;
+    end else begin
+      epoch_last <= epoch;
+      if (epoch != epoch_last) begin
+        pass_seen <= 6'b000000;
+      end else begin
+        pass_seen <= pass_seen | scrub_pass;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Idle timer
   // --------------------------------------------------------------------------
@@ -106,7 +139,9 @@ module mobara_tick_extend (
       if (idle_armed && !idle_expired && idle_count != '1) begin
         idle_count <= idle_count + 24'd1;
       end
-      if (idle_fire) begin
+      // A held head is a hit that has arrived, so the timer stops until it
+      // is taken, which arms it again.
+      if (idle_fire || (!fifo_empty && step_hold)) begin
         idle_armed <= 1'b0;
       end
     end

@@ -276,6 +276,18 @@ module mobara_chip_tb;
       send_idle(3);
   endtask
 
+  // The same pace with three beats (four cycles) for each promotion of the hit.
+  // A burst hit goes at the full receive rate, to leave some hits in the FIFO.
+  task automatic send_sustained(int wire_number, int tick, int charge, bit burst = 1'b0);
+    send_hit(wire_number, tick, charge, 1'b1, 1'b0);
+    if (burst)
+      return;
+    paced_hits++;
+    if (paced_hits % 4 == 0)
+      send_idle(3);
+    send_idle(3 * model.last_promotions + model.last_merges);
+  endtask
+
   // Background traffic for the runs that act while hits flow
   hit_t scenario[$];
   hit_t background_list[$];
@@ -632,6 +644,23 @@ module mobara_chip_tb;
     #(1000.0);
   endtask
 
+  // A held step can keep the input FIFO full for two scrub passes
+  task automatic wait_fifo_empty(string where, real timeout_ns);
+    logic [31:0] status;
+    realtime     limit;
+    if (self_test)
+      return;
+    wait (beat_queue.size() == 0);
+    limit  = $realtime + timeout_ns;
+    status = '0;
+    while (!status[3] && $realtime < limit) begin
+      #(1000.0);
+      spi_read(REG_STATUS, status);
+    end
+    if (!status[3])
+      report_error($sformatf("%s: STATUS.fifo_empty stays low for %0.0f ns", where, timeout_ns));
+  endtask
+
   // ==========================================================================
   // Checks
   // ==========================================================================
@@ -907,6 +936,20 @@ module mobara_chip_tb;
       end
     end
     sort_scenario();
+  endfunction
+
+  // Isolated hits on wires 64 to 383, eight ticks apart
+  function automatic void add_background(int first_tick, int last_tick);
+    for (int tick = first_tick; tick <= last_tick; tick += 8)
+      add(64 + (tick / 8 * 97) % 320, tick, 20 + (tick / 8) % 1000);
+  endfunction
+
+  // Two wires over two ticks: with threshold 3 the last hit promotes the other three
+  function automatic void add_square(int wire_number, int tick, int charge, int span = 1);
+    add(wire_number, tick, charge);
+    add(wire_number + 1, tick, charge + 1);
+    add(wire_number, tick + span, charge + 2);
+    add(wire_number + 1, tick + span, charge + 3);
   endfunction
 
   // ==========================================================================
@@ -2045,7 +2088,10 @@ module mobara_chip_tb;
   // ==========================================================================
   task automatic run_scrub();
     int base;
+    int quiet_beats;
 
+    // three scrub passes without traffic, 1,024 cycles each
+    quiet_beats = int'(3.0 * 1024.0 * clk_period / RX_PERIOD);
     configure(1, 16, 3);
     clusterer_enable();
 
@@ -2070,23 +2116,26 @@ module mobara_chip_tb;
     checkpoint("stale hits");
 
     // Hits written over stale ring slots of slice 0 while its scrubber walks the same
-    // words. A paced stream on wire 0 holds the scrubber at index 0 while the epoch
-    // moves on by two. Each index then gets six hits over stale slots 2 to 7, which hold
-    // the scrubber at word 0, a hit over slot 0, four hits elsewhere and a partner at
-    // the tick of slot 0. A scrub write of word 0 that is not dropped after the probe
-    // has written the word would clear the hit in slot 0 and lose its record.
+    // words. The epoch moves on by two, and a step waits for whole scrub passes
+    // after the one before, so the stream pauses for them after the first step. A
+    // paced stream on wire 0 then holds the scrubber at index 0 up to the second
+    // step. Each index then gets six hits over stale slots 2 to 7, which hold the
+    // scrubber at word 0, a hit over slot 0, four hits elsewhere and a partner at the
+    // tick of slot 0. A scrub write of word 0 that is not dropped after the probe has
+    // written the word would clear the hit in slot 0 and lose its record.
     configure(0, 0, 1);
     clusterer_enable();
     for (int index = 1; index <= 40; index++)
       for (int slot = 0; slot < 10; slot++)
         send_hit(6 * index, 1000 + 10 * index + slot, 10);
     drain("stale slots");
+    send_hit(0, 10, 5, 1'b1, 1'b0);
+    send_idle(quiet_beats);
     paced_hits = 0;
     for (int i = 0; i < 10; i++)
-      send_hit(0, 1500 + i, 5, 1'b1, 1'b0);
+      send_hit(0, 11 + i, 5, 1'b1, 1'b0);
     for (int i = 10; i < 300; i++)
-      send_paced(0, 1500 + i, 5);
-    send_paced(0, 10, 5);
+      send_paced(0, 11 + i, 5);
     send_paced(0, 5, 5);
     for (int index = 1; index <= 40; index++) begin
       base = 20 + 8 * index;
@@ -2109,7 +2158,8 @@ module mobara_chip_tb;
     // words 2 and 3 fall in cycles in which port A is free. The hits step through the
     // indices a little faster than the scrubber, so that one of them meets it at
     // word 3, and a scrub write of word 3 read before the probe wrote it would clear
-    // that hit and lose its record.
+    // that hit and lose its record. The two steps are three whole passes apart, so
+    // the second is not held and finds the scrubber at the word of the first.
     configure(0, 0, 1);
     clusterer_enable();
     for (int index = 1; index <= 56; index++)
@@ -2117,6 +2167,7 @@ module mobara_chip_tb;
         send_hit(6 * index + 3, 1000 + 14 * index + slot, 10);
     drain("stale slots 6 and 7");
     send_hit(381, 10, 5, 1'b1, 1'b0);
+    send_idle(quiet_beats);
     send_hit(381, 5, 5, 1'b1, 1'b0);
     for (int index = 46; index <= 56; index++) begin
       base = 20 + 4 * index;
@@ -2127,6 +2178,255 @@ module mobara_chip_tb;
                     make_record(300 + index, 2, 6 * index + 3, 6 * index + 3, base, 0));
     end
     checkpoint("hits over stale slot 6");
+  endtask
+
+  // ==========================================================================
+  // Run: alias
+  // ==========================================================================
+  // A hit stored in epoch e is live again in epoch e + 4 unless the scrubber has
+  // visited its word while the epoch was e + 2 or e + 3. Three steps in a row
+  // leave it no time for that, unless each step waits for whole passes.
+  // The five epoch cases share one run, each from a reset, since the bench
+  // has room for one more run.
+  task automatic run_epoch();
+    run_alias();
+    chip_reset();
+    run_wraps();
+    chip_reset();
+    run_wraps_hold();
+    chip_reset();
+    run_idle_hold();
+    chip_reset();
+    run_partial();
+  endtask
+
+  task automatic run_alias();
+    int bait_wire;
+
+    configure(1, 4, 3);
+    clusterer_enable();
+
+    // twelve isolated baits at tick 8000, two in each slice, in ring slots 0 to 5
+    for (int k = 0; k < 12; k++) begin
+      bait_wire = 10 + 31 * k;
+      for (int slot = 0; slot < k % 6; slot++)
+        add(bait_wire, 6000 + 100 * slot + k, 5);
+      add(bait_wire, 8000, 300 + k);
+    end
+    sort_scenario();
+    send_scenario();
+    drain("alias baits");
+
+    // four steps in consecutive hits
+    send_hit(380, 7000, 5, 1'b1, 1'b0);
+    send_hit(374, 6000, 5, 1'b1, 1'b0);
+    send_hit(368, 5000, 5, 1'b1, 1'b0);
+    send_hit(362, 4000, 5, 1'b1, 1'b0);
+    wait_fifo_empty("alias steps", 100000.0);
+
+    // A square beside each bait at its tick, 65,536 ticks later. A bait taken as a
+    // neighbor joins the record and takes one promotion away.
+    for (int k = 0; k < 12; k++) begin
+      bait_wire = 10 + 31 * k;
+      add_square(bait_wire + 1, 8000, 20 + 10 * k);
+      expect_record("square beside a bait four epochs old",
+                    make_record(4 * (20 + 10 * k) + 6, 4, bait_wire + 1, bait_wire + 2, 8000, 1));
+    end
+    sort_scenario();
+    send_scenario();
+    checkpoint("alias");
+  endtask
+
+  // ==========================================================================
+  // Run: wraps
+  // ==========================================================================
+  // Three wraps about 10,000 cycles apart at the sustained rate. No step waits,
+  // so no hit may be dropped.
+  task automatic run_wraps();
+    int hits;
+
+    configure(1, 4, 3);
+    clusterer_enable();
+    scenario.delete();
+    add_background(15000, 50550);
+    for (int tick = 15250; tick < 50500; tick += 500)
+      add_square(2 + (tick / 500 * 13) % 56, tick, 100 + (tick / 500) % 200);
+    for (int wrap = 1; wrap <= 3; wrap++) begin
+      add_square(58, wrap * WRAP - 1, 600 + wrap, 2);
+      expect_record("square across a wrap", make_record(4 * (600 + wrap) + 6, 4, 58, 59, WRAP - 1, 2));
+    end
+    sort_scenario();
+    hits       = scenario.size();
+    paced_hits = 0;
+    foreach (scenario[i])
+      send_sustained(scenario[i].wire_number, scenario[i].tick, scenario[i].charge, i < 20);
+    scenario.delete();
+    note($sformatf("wraps: %0d hits across three wraps", hits));
+    checkpoint("wraps");
+  endtask
+
+  // ==========================================================================
+  // Run: wraps_hold
+  // ==========================================================================
+  // Four wraps within ten hits of a stream at the sustained rate. The second,
+  // third and fourth steps wait for whole passes, and the FIFO drops hits of the
+  // stream behind them. Every hit up to the fourth step fits in the FIFO behind
+  // the second, and the hits after it are isolated and lie in one epoch, so the
+  // drops change no record and no epoch.
+  task automatic run_wraps_hold();
+    int     bait_wire[6] = '{2, 9, 16, 23, 30, 37};
+    longint accepted;
+    longint dropped;
+    longint promotions;
+    longint busy;
+
+    configure(1, 4, 3);
+    clusterer_enable();
+
+    // stream in epoch 0 with a bait in each slice at tick 12500
+    scenario.delete();
+    add_background(12000, 16376);
+    for (int tick = 12250; tick < 16300; tick += 500)
+      add_square(44 + (tick / 500 * 5) % 14, tick, 100 + tick / 500);
+    foreach (bait_wire[k])
+      add(bait_wire[k], 12500, 300 + k);
+
+    // wraps
+    add(100, WRAP + 100, 20);
+    add(200, WRAP + 108, 20);
+    add(300, WRAP + 116, 20);
+    add(110, 2 * WRAP + 50, 20);
+    add(210, 2 * WRAP + 58, 20);
+    add(310, 2 * WRAP + 66, 20);
+    add(120, 3 * WRAP + 20, 20);
+    add(220, 3 * WRAP + 28, 20);
+    add(320, 3 * WRAP + 36, 20);
+    add(130, 4 * WRAP + 10, 20);
+    add_background(4 * WRAP + 18, 4 * WRAP + 4800);
+    sort_scenario();
+    paced_hits = 0;
+    foreach (scenario[i])
+      send_sustained(scenario[i].wire_number, scenario[i].tick, scenario[i].charge, i < 20);
+    scenario.delete();
+
+    // squares beside the baits four epochs on, once no step is held
+    wait_fifo_empty("wraps_hold", 200000.0);
+    foreach (bait_wire[k]) begin
+      add_square(bait_wire[k] + 1, 4 * WRAP + 12500, 400 + 10 * k);
+      expect_record("square beside a bait four epochs old",
+                    make_record(4 * (400 + 10 * k) + 6, 4, bait_wire[k] + 1, bait_wire[k] + 2, 12500, 1));
+    end
+    sort_scenario();
+    send_scenario();
+
+    // The model takes every hit, so the counts of taken and dropped hits are
+    // checked by their sum and by BUSY_CYCLES.
+    drain("wraps_hold");
+    clusterer_disable();
+    check_records("wraps_hold");
+    check_counters("wraps_hold", 6'b100011);
+    if (!self_test) begin
+      accepted   = longint'(counter_value[0]) - counter_base[0];
+      dropped    = longint'(counter_value[1]) - counter_base[1];
+      promotions = longint'(counter_value[2]) - counter_base[2];
+      busy       = longint'(counter_value[5]) - counter_base[5];
+      note($sformatf("wraps_hold: %0d hits sent, %0d accepted, %0d dropped", model.accepted + model.dropped,
+                     accepted, dropped));
+      if (dropped == 0)
+        report_error("wraps_hold: no hit was dropped behind a held step");
+      if (accepted + dropped != model.accepted + model.dropped)
+        report_error($sformatf("wraps_hold: accepted %0d + dropped %0d differs from %0d sent",
+                               accepted, dropped, model.accepted + model.dropped));
+      if (busy != 5 * accepted + 4 * promotions)
+        report_error($sformatf("wraps_hold: BUSY_CYCLES %0d for %0d hits and %0d promotions",
+                               busy, accepted, promotions));
+    end
+    check_free_cases("wraps_hold", 1'b1);
+    check_alarm("wraps_hold");
+    rebase_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: idle_hold
+  // ==========================================================================
+  // A second step within one pass is held for longer than the idle period. The
+  // timer must wait, or it would close the square before the held hit joins it.
+  task automatic run_idle_hold();
+    int          idle;
+    longint      taken;
+    logic [31:0] value;
+
+    idle = 200;
+    configure(1, 8, 3, 0, 1024, 0, idle);
+    clusterer_enable();
+
+    // first step, a square, then a second step whose hits join the square
+    send_hit(300, 16000, 5, 1'b1, 1'b0);
+    send_hit(306, 10, 6, 1'b1, 1'b0);
+    send_hit(100, 16380, 10, 1'b1, 1'b0);
+    send_hit(101, 16380, 11, 1'b1, 1'b0);
+    send_hit(100, 16381, 12, 1'b1, 1'b0);
+    send_hit(101, 16381, 13, 1'b1, 1'b0);
+    taken = model.accepted;
+    send_hit(100, 1, 14, 1'b1, 1'b0);
+    send_hit(101, 2, 15, 1'b1, 1'b0);
+    send_hit(100, 3, 16, 1'b1, 1'b0);
+
+    // HITS_ACCEPTED is taken about 250 cycles after the first step, well within the hold
+    wait_beats_sent();
+    spi_read(REG_HITS_ACCEPTED, value);
+    if (!self_test && 64'(value) != counter_base[0] + taken)
+      report_error($sformatf("idle_hold: HITS_ACCEPTED %0d during the hold, expected %0d",
+                             value, counter_base[0] + taken));
+
+    drain("idle_hold");
+    #(2.5 * idle * clk_period);
+    model.idle_fire();
+    expect_record("joined across a held step", make_record(91, 7, 100, 101, 16380, 7));
+    check_records("closed by the idle timer after the hold");
+    checkpoint("idle_hold");
+    configure(1, 8, 3, 0, 1024, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // Run: partial
+  // ==========================================================================
+  // A step waits for a whole pass begun after the step before, not for the
+  // next wrap. The hits sent behind the enable write are taken as the sweep
+  // ends, when every walk starts at word 0, so the second step waits about
+  // 2,048 cycles with no traffic, and a wrap alone would let it go at about
+  // 1,024. A square sent at about 1,560 cycles finds the FIFO full behind the
+  // held step and must be dropped, and it makes a record if the step has gone.
+  task automatic run_partial();
+    int fillers;
+
+    configure(1, 16, 3);
+    spi_write(REG_CONTROL, 32'd1);
+
+    // a square in epoch 0, then two steps queued behind the sweep
+    add_square(100, 9000, 50);
+    expect_record("square before the steps", make_record(4 * 50 + 6, 4, 100, 101, 9000, 1));
+    foreach (scenario[i])
+      send_hit(scenario[i].wire_number, scenario[i].tick, scenario[i].charge, 1'b1, 1'b0);
+    scenario.delete();
+    send_hit(200, 100, 60, 1'b1, 1'b0);
+    send_hit(210, 50, 61, 1'b1, 1'b0);
+
+    // The FIFO holds 16 hits, the held step and the first 15 isolated hits.
+    #(400.0 * clk_period);
+    fillers = 18;
+    for (int i = 0; i < fillers; i++)
+      send_hit(40 + 17 * i, 1000 + 20 * i, 70 + i, i < 15, 1'b0);
+    model.add_dropped(fillers - 15);
+
+    // square halfway between the wrap and the end of the whole pass
+    #(1400.0 * clk_period);
+    send_hit(30, 2000, 90, 1'b0, 1'b0);
+    send_hit(31, 2000, 91, 1'b0, 1'b0);
+    send_hit(30, 2001, 92, 1'b0, 1'b0);
+    send_hit(31, 2001, 93, 1'b0, 1'b0);
+    model.add_dropped(4);
+    checkpoint("partial");
   endtask
 
   // ==========================================================================
@@ -2501,6 +2801,12 @@ module mobara_chip_tb;
       "resets":     run_resets();
       "idle":       run_idle();
       "scrub":      run_scrub();
+      "epoch":      run_epoch();
+      "alias":      run_alias();
+      "wraps":      run_wraps();
+      "wraps_hold": run_wraps_hold();
+      "idle_hold":  run_idle_hold();
+      "partial":    run_partial();
       "output":     run_output();
       "overflow":   run_overflow();
       "bist":       run_bist();

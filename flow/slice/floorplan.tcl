@@ -124,9 +124,11 @@ set pin_groups {
   {bist_*}
 }
 
+# scrub_pass came with release 1.2 and is placed beside sweep_start below,
+# so that the pins of release 1.1 keep their places.
 set ports {}
 foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ne "scrub_pass"} {
     lappend ports [$bterm getName]
   }
 }
@@ -178,3 +180,11 @@ foreach members $ordered {
   }
   incr slot $group_gap
 }
+
+# ---------------------------------------------------------------- pass report pin
+# One routing pitch above sweep_start, on its layer
+set neighbour [lindex [[$block findBTerm sweep_start] getBPins] 0]
+set box       [lindex [$neighbour getBoxes] 0]
+set layer     [[$box getTechLayer] getName]
+set y         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + 0.84}]
+place_pin -pin_name scrub_pass -layer $layer -location [list $die_left $y] -force_to_die_boundary
