@@ -2,6 +2,7 @@
   "top": "mobara_chip",
   "files": [
     "rtl/mobara_pkg.sv",
+    "rtl/mobara_clock_gate.sv",
     "rtl/mobara_window_ram.sv",
     "rtl/mobara_state_ram.sv",
     "rtl/mobara_lane.sv",

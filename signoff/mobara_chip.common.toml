@@ -101,7 +101,7 @@ lef   = "$slice_views/mobara_slice.lef"
 gds   = "$slice_build/final/mobara_slice.gds"
 report = "$slice_report"
 lib   = { slow = "$slice_views/mobara_slice_slow.lib", typical = "$slice_views/mobara_slice_typ.lib", fast = "$slice_views/mobara_slice_fast.lib" }
-model = ["$src/rtl/mobara_window_ram.sv", "$src/rtl/mobara_state_ram.sv", "$src/rtl/mobara_lane.sv", "$src/rtl/mobara_write_buffer.sv",
+model = ["$src/rtl/mobara_clock_gate.sv", "$src/rtl/mobara_window_ram.sv", "$src/rtl/mobara_state_ram.sv", "$src/rtl/mobara_lane.sv", "$src/rtl/mobara_write_buffer.sv",
          "$src/rtl/mobara_scrubber.sv", "$src/rtl/mobara_slice_bist.sv", "$src/rtl/mobara_slice.sv"]
 
 # ============================================================================

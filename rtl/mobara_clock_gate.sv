@@ -1,0 +1,21 @@
+// ============================================================================
+// mobara_clock_gate.sv : integrated clock gate with test enable
+// ============================================================================
+
+module mobara_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // The kit's latch-based gate: enable is sampled while clk is low, and
+  // test_enable (scan_en) opens the gate for shift.
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
