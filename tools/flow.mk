@@ -612,3 +612,53 @@ check-hold-assertion-fault:
 	  fi; \
 	  grep -m1 "$$message" $$copy/fault.log || { echo "$$name failed without the hold's message"; exit 1; }; \
 	done
+
+# ============================================================================
+# Register duty
+# ============================================================================
+# The workload case runs with the dump module as a second top, which dumps
+# the core (without the macro models) over the [power] window of the chip's
+# sign-off configuration. The duty script then reads the dump with the RTL.
+DUTY_DIR      := $(BUILD_DIR)/chip/duty
+DUTY_VCD      := $(DUTY_DIR)/workload.vcd
+DUTY_SOURCES   = $(BENCH_SOURCES) tests/cases/power/power_dump.sv
+DUTY_SCRIPT   := python3 $(PROJECT_DIR)/scripts/register_duty.py
+DUTY_SCOPE    := --root mobara_chip_tb.dut.u_core --root-module mobara_core --clock clk \
+                 --partition-module mobara_slice
+power_window   = $(shell python3 -c 'import sys, tomllib; \
+  print(tomllib.load(open(sys.argv[1], "rb"))["power"][sys.argv[2]])' \
+  $(PROJECT_DIR)/signoff/mobara_chip.common.toml $(1))
+
+.PHONY: power-duty power-duty-fault
+
+power-duty:
+	mkdir -p $(DUTY_DIR)
+	rm -f $(DUTY_VCD) $(DUTY_VCD).gz
+	$(call check_sim,$(DUTY_DIR)/workload.log,mobara_chip_tb --top power_dump,$(DUTY_SOURCES) \
+	  -notimingchecks +test=workload +vcd_arrays +dump_file=$(DUTY_VCD) \
+	  +dump_from_ns=$(call power_window,from_ns) +dump_to_ns=$(call power_window,to_ns)) \
+	  || { tail -20 $(DUTY_DIR)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(DUTY_DIR)/workload.log || { tail -20 $(DUTY_DIR)/workload.log; exit 1; }
+	gzip -1 $(DUTY_VCD)
+	cd $(PROJECT_DIR) && $(DUTY_SCRIPT) --vcd $(DUTY_VCD).gz $(DUTY_SCOPE) \
+	  --from-ns $(call power_window,from_ns) --to-ns $(call power_window,to_ns) \
+	  --table $(DUTY_DIR)/register_duty.txt --csv $(DUTY_DIR)/register_duty.csv $(CHIP_SIM_RTL) > /dev/null
+	sed -n '1,/^Registers/p' $(DUTY_DIR)/register_duty.txt
+
+# $(1) dump, $(2) window, $(3) log, $(4) message that the script must give
+expect_duty_fail = status=0; \
+  cd $(PROJECT_DIR) && $(DUTY_SCRIPT) --vcd $(1) $(DUTY_SCOPE) $(2) $(CHIP_SIM_RTL) > $(3) 2>&1 || status=$$?; \
+  if [ $$status -ne 1 ]; then tail -5 $(3); echo "the duty script ended with status $$status"; exit 1; fi; \
+  grep -m1 '$(4)' $(3) || { tail -5 $(3); echo "the duty script failed for another reason"; exit 1; }
+
+# The dump's window moved past the end of the run, and a copy of the dump
+# whose core clock never changes, must both fail.
+power-duty-fault:
+	test -f $(DUTY_VCD).gz || { echo "no $(DUTY_VCD).gz: run make power-duty first"; exit 1; }
+	$(call expect_duty_fail,$(DUTY_VCD).gz,--from-ns 330000 --to-ns 340000,$(DUTY_DIR)/fault_window.log,not inside the dumped run)
+	zcat $(DUTY_VCD).gz | awk '/^\$$scope/ { scope = scope "." $$3 } /^\$$upscope/ { sub(/\.[^.]*$$/, "", scope) } \
+	  /^\$$var/ && $$5 == "clk" && scope ~ /\.u_core$$/ && clock == "" { clock = $$4 } \
+	  !(clock != "" && index("01xzXZ", substr($$0, 1, 1)) && substr($$0, 2) == clock)' \
+	  | gzip -1 > $(DUTY_DIR)/stopped_clock.vcd.gz
+	$(call expect_duty_fail,$(DUTY_DIR)/stopped_clock.vcd.gz,--from-ns $(call power_window,from_ns) \
+	  --to-ns $(call power_window,to_ns),$(DUTY_DIR)/fault_clock.log,has no rising edge in the window)
