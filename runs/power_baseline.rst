@@ -103,7 +103,7 @@ Bank                                        bits    duty
 cluster table ``sums[0..15]``               74 x 16 0 to 1.9%
 cluster table ``parent``, ``state``         80, 32  0 to 0.15%
 rescan queue ``low_tick`` (80 words)        640     1.4 to 6.3%
-input FIFO ``storage[0..9]`` (rx_clk)       41 x 10 0.9%
+input FIFO ``storage[0..15]`` (rx_clk)      41 x 16 0.9%
 record FIFO ``storage[0..7]``               64 x 8  0.04%
 burst window ``stamp[0..15]``               16 x 16 0.02%
 event counters ``counter[0..4]``            32 x 5  0 to 10.9%
