@@ -208,14 +208,15 @@ $(eval $(call LEVEL_RULES,slice,mobara_slice))
 # chip
 # ============================================================================
 # The top level takes the slice as a black box from its abstract and timing
-# views, so its RTL is design.json's list less the slice's own files.
+# views, so its RTL is design.json's list less the slice's own files. The
+# package and the clock gate wrapper serve both levels.
 
 SLICE_VIEWS ?= $(BUILD_DIR)/slice/views
 export SLICE_VIEWS
 
 chip_json_files = $(shell python3 -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(1))
-CHIP_SLICE_FILES := $(filter-out rtl/mobara_pkg.sv,$(call chip_json_files,designs/mobara_slice.json))
+CHIP_SLICE_FILES := $(filter-out rtl/mobara_pkg.sv rtl/mobara_clock_gate.sv,$(call chip_json_files,designs/mobara_slice.json))
 override chip_RTL = $(addprefix $(PROJECT_DIR)/,$(filter-out $(CHIP_SLICE_FILES), \
                       $(call chip_json_files,design.json)))
 
