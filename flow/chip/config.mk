@@ -11,10 +11,11 @@ export DESIGN_NAME     = mobara_chip
 export DESIGN_NICKNAME = mobara_chip
 export PLATFORM        = ihp-sg13g2
 
-# The slice is hardened on its own, so its RTL (all but the shared package)
-# stays out of the top level's synthesis.
+# The slice is hardened on its own, so its RTL stays out of the top level's
+# synthesis, all but the package and the clock gate wrapper that both use.
+SHARED_FILES = rtl/mobara_pkg.sv rtl/mobara_clock_gate.sv
 LIST_FILES   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
-SLICE_FILES := $(filter-out rtl/mobara_pkg.sv,$(shell $(LIST_FILES) $(PROJECT_ROOT)/designs/mobara_slice.json))
+SLICE_FILES := $(filter-out $(SHARED_FILES),$(shell $(LIST_FILES) $(PROJECT_ROOT)/designs/mobara_slice.json))
 CHIP_FILES  := $(filter-out $(SLICE_FILES),$(shell $(LIST_FILES) $(PROJECT_ROOT)/design.json))
 
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(CHIP_FILES))
