@@ -63,21 +63,54 @@ if {$unplaced > 0} {
 
 # ---------------------------------------------------------------- elements
 # An element is a scan flip-flop on the scan enable, or a hardened block
-# that carries a segment of its own. Each is {name input output clock
-# weight x y root falling}, where a clock net behind an inverter has the
-# inverter's input as its root and clocks its element on the falling edge.
-proc clock_root {net} {
+# that carries a segment of its own. A clock gate has SCE on the scan enable
+# too, but no scan input or output, so it is never one. Each element is
+# {name input output clock weight x y root falling}.
+#
+# The root is found by walking the clock net back through inverters, buffers
+# and clock gates (GCLK to CLK). A gated bank thus stays in the domain of
+# the tree that feeds its gate and needs no lockup latch, and an odd count of
+# inverters on the way clocks the element on the falling edge.
+proc clock_driver {net} {
   foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match *_inv_* [[$driver getMaster] getName]]} {
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] != "NULL"} {
-          return [list [[$input getNet] getName] 1]
-        }
-      }
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  return [list [$net getName] 0]
+  return NULL
+}
+
+proc clock_root {net} {
+  set falling 0
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver == "NULL"} {
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *_inv_* $master] || [string match *_buf_* $master]} {
+      set input [$inst findITerm A]
+    } elseif {[[$driver getMTerm] getName] eq "GCLK"} {
+      set input [$inst findITerm CLK]
+    } else {
+      break
+    }
+    if {$input == "NULL" || [$input getNet] == "NULL"} {
+      break
+    }
+    if {[string match *_inv_* $master]} {
+      set falling [expr {!$falling}]
+    }
+    set net [$input getNet]
+  }
+  return [list [$net getName] $falling]
+}
+
+proc is_scan_flop {inst enable_net} {
+  set enable [$inst findITerm SCE]
+  return [expr {$enable != "NULL" && [$enable getNet] == $enable_net
+                && [$inst findITerm SCD] != "NULL" && [$inst findITerm Q] != "NULL"}]
 }
 
 set enable_net     [[named_terminal $block $::env(SCAN_ENABLE)] getNet]
@@ -90,8 +123,7 @@ foreach inst [$block getInsts] {
   set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 
-  set enable [$inst findITerm SCE]
-  if {$enable != "NULL" && [$enable getNet] == $enable_net} {
+  if {[is_scan_flop $inst $enable_net]} {
     set clock [[$inst findITerm CLK] getNet]
     lappend elements [list [$inst getName] [$inst findITerm SCD] [$inst findITerm Q] \
       [$clock getName] 1 $x $y {*}[clock_root $clock]]
