@@ -8,6 +8,42 @@ proc pad_output_net { pad_name } {
   return [[[[ord::get_db_block] findInst $pad_name] findITerm p2c] getNet]
 }
 
+# Output nets of the clock gates below a clock net, through buffers,
+# inverters and other gates. A tree that is built on a listed net leaves the
+# nets behind its gates as they are, so these are listed with their root.
+proc gated_nets { net } {
+  set found {}
+  set nets  [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set gate   [expr { [$master findMTerm GCLK] != "NULL" }]
+      if { $gate } {
+        set output [$inst findITerm GCLK]
+      } elseif { [string match *_buf_* [$master getName]] } {
+        set output [$inst findITerm X]
+      } elseif { [string match *_inv_* [$master getName]] } {
+        set output [$inst findITerm Y]
+      } else {
+        continue
+      }
+      if { [$output getNet] == "NULL" } {
+        continue
+      }
+      if { $gate } {
+        lappend found [[$output getNet] getName]
+      }
+      lappend nets [$output getNet]
+    }
+  }
+  return $found
+}
+
 # ---------------------------------------------------------------- local trees
 # The receive and SPI domains sit behind the test clock multiplexers beside
 # their pads. Each multiplexer's output is the root of a local tree, so that
@@ -30,32 +66,60 @@ if { [llength $local_nets] != 2 } {
 
 repair_clock_inverters
 
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+# ---------------------------------------------------------------- gated banks
+# A clock gate drives its bank directly or through a subtree of its own.
+# These subtrees are built first and held, so that the local and core trees
+# find them behind their gates and balance each gated bank against the
+# free registers. Listed together with their roots, the gated branches were
+# left unbalanced, and their banks were reached up to 3.2 ns after the clk
+# pin, against 2.5 ns for the latest free register.
+set core_net [pad_output_net u_pad_clk]
+set gated    [gated_nets $core_net]
+foreach net_name $local_nets {
+  lappend gated {*}[gated_nets [$block findNet $net_name]]
 }
 
+proc hold_new_cells { existing } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![dict exists $existing [$inst getName]] } {
+      $inst setDoNotTouch 1
+      lappend ::held_tree_cells $inst
+    }
+  }
+}
+
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+set ::held_tree_cells {}
+if { [llength $gated] > 0 } {
+  set existing [cell_names]
+  clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -repair_clock_nets -clk_nets $gated
+  hold_new_cells $existing
+}
+utl::info FLW 924 "[llength $gated] gated nets, [llength $::held_tree_cells] cells in their subtrees"
+
+# ---------------------------------------------------------------- local trees
+set existing [cell_names]
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -repair_clock_nets -clk_nets $local_nets
 
 # The flow's tree step clones each clock inverter once for every load it
 # drives, which put up to 56 leaf inverters on one net of the receive tree.
 # The local trees' cells are held until the core tree is built.
-set ::local_tree_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend ::local_tree_cells $inst
-  }
-}
-utl::info FLW 923 "[llength $::local_tree_cells] cells in the local trees"
+hold_new_cells $existing
+utl::info FLW 923 "[llength $::held_tree_cells] cells in the gated subtrees and local trees"
 
 # ---------------------------------------------------------------- core tree
 # The core tree runs from the clk pad up the spine. It takes the slices'
 # own latency from the clock tree paths of their timing views, so the slice
 # clock pins are reached about 0.9 ns ahead of the top-level registers.
-set core_net [[pad_output_net u_pad_clk] getName]
 set ::env(CTS_ARGS) [list \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -repair_clock_nets \
-  -clk_nets $core_net]
-utl::info FLW 922 "local clock trees on [join $local_nets {, }], core tree on $core_net"
+  -clk_nets [$core_net getName]]
+utl::info FLW 922 "local clock trees on [join $local_nets {, }], core tree on [$core_net getName]"

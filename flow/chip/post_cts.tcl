@@ -4,7 +4,7 @@
 
 set block [ord::get_db_block]
 
-foreach inst $::local_tree_cells {
+foreach inst $::held_tree_cells {
   $inst setDoNotTouch 0
 }
 
