@@ -109,7 +109,8 @@ export SCAN_SEGMENT_LENGTH = $(shell grep -cE '^ *sg13g2_sdf' $(SLICE_NETLIST) 2
 export SCAN_SYNC_FIRST     = *u_sync_*.stage* *u_rst_*.stage*
 
 # ---------------------------------------------------------------- placement
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY         = 0.65
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/enable_report.tcl
 
 # ---------------------------------------------------------------- clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too.
@@ -129,6 +130,8 @@ export SETUP_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
 
 # ---------------------------------------------------------------- finish
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/clock_report.tcl
+
 # Decap cells break the kit's Metal1 spacing rule (M1.b), so rows are
 # filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

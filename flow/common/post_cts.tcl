@@ -13,3 +13,9 @@ repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+set ::clock_report_stage  4_cts
+set ::enable_report_stage 4_cts
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] enable_report.tcl]

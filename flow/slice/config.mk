@@ -63,8 +63,9 @@ export SCAN_IN     = scan_in
 export SCAN_OUT    = scan_out
 
 # ---------------------------------------------------------------- placement
-export PLACE_DENSITY        = 0.60
+export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/enable_report.tcl
 
 # ---------------------------------------------------------------- clock tree
 export CTS_CLUSTER_SIZE       = 8
@@ -80,4 +81,5 @@ export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.3
 
 # ---------------------------------------------------------------- finish
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/clock_report.tcl
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
