@@ -112,6 +112,16 @@ export SCAN_SYNC_FIRST     = *u_sync_*.stage* *u_rst_*.stage*
 export PLACE_DENSITY         = 0.65
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/enable_report.tcl
 
+# Spare groups for metal-only changes, placed after global placement: seven
+# along the spine between the slice columns and four in each of the bands
+# south and north of the slices, clear of the keep-out square (um).
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/spares.tcl
+export SPARE_SITES = 1358:420 1358:700 1358:1000 1358:1300 1358:1600 1358:1900 1358:2250 \
+                     500:560 1000:560 1700:560 2200:560 \
+                     500:2150 1000:2150 1700:2150 2000:2000
+export SPARE_KINDS = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 \
+                     sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1
+
 # ---------------------------------------------------------------- clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE       = 8

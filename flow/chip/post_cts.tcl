@@ -8,6 +8,19 @@ foreach inst $::held_tree_cells {
   $inst setDoNotTouch 0
 }
 
+# ---------------------------------------------------------------- spares
+# The spare flip-flops are not held, so every group is counted again here.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]} {
+    incr spares
+  }
+}
+set expected [expr {[llength $::env(SPARE_SITES)] * [llength $::env(SPARE_KINDS)]}]
+if {$spares != $expected} {
+  utl::error FLW 937 "$spares spare cells left of $expected"
+}
+
 # ---------------------------------------------------------------- transmit paths
 # Each transmit pad is traced back from its core-side pin, through the
 # buffers and inverters that stand between, to the register that drives it.
