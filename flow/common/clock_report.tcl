@@ -110,9 +110,10 @@ set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 puts $report "Clock gates at $stage: [llength $gates]"
 puts $report "Rising clock edge at the slow corner, in ns: the late arrival at the gate's"
 puts $report "CLK pin, the earliest early arrival at its sinks, the least and greatest late"
-puts $report "arrival at its sinks, and their spread as skew.\n"
-puts $report [format "%-48s %-8s %6s %5s %5s %8s %8s %8s %8s %8s" \
-  gate clock direct cells sinks "gate CLK" early "late min" "late max" skew]
+puts $report "arrival at its sinks, and their spread as skew. Reach is the farthest sink"
+puts $report "from the gate (um, Manhattan).\n"
+puts $report [format "%-48s %-8s %6s %5s %5s %6s %8s %8s %8s %8s %8s" \
+  gate clock direct cells sinks reach "gate CLK" early "late min" "late max" skew]
 
 set gated_sinks [dict create]
 set over_fanout 0
@@ -129,6 +130,14 @@ foreach gate $gates {
   }
   lassign [clock_sinks $net] sinks cells
 
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$gate getLocation] gate_x gate_y
+  set reach 0.0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set reach [expr {max($reach, (abs($sink_x - $gate_x) + abs($sink_y - $gate_y)) / double($dbu))}]
+  }
+
   # A gate behind a test clock multiplexer is reached by both of its clocks.
   set clock_pin [sta_pin [$gate findITerm CLK]]
   foreach sink $sinks {
@@ -143,8 +152,8 @@ foreach gate $gates {
         lappend arrivals $arrival
       }
     }
-    puts $report [format "%-48s %-8s %6d %5d %5d %8s %8s %8s %8s %8s" [$gate getName] $clock \
-      $direct $cells [llength $sinks] [expr {$gate_arrival eq {} ? "-" : [format %.3f $gate_arrival]}] \
+    puts $report [format "%-48s %-8s %6d %5d %5d %6.0f %8s %8s %8s %8s %8s" [$gate getName] $clock \
+      $direct $cells [llength $sinks] $reach [expr {$gate_arrival eq {} ? "-" : [format %.3f $gate_arrival]}] \
       {*}[spread $arrivals]]
   }
 }
