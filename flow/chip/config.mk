@@ -11,10 +11,11 @@ export DESIGN_NAME     = mobara_chip
 export DESIGN_NICKNAME = mobara_chip
 export PLATFORM        = ihp-sg13g2
 
-# The slice is hardened on its own, so its RTL (all but the shared package)
-# stays out of the top level's synthesis.
+# The slice is hardened on its own, so its RTL stays out of the top level's
+# synthesis, all but the package and the clock gate wrapper that both use.
+SHARED_FILES = rtl/mobara_pkg.sv rtl/mobara_clock_gate.sv
 LIST_FILES   = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
-SLICE_FILES := $(filter-out rtl/mobara_pkg.sv,$(shell $(LIST_FILES) $(PROJECT_ROOT)/designs/mobara_slice.json))
+SLICE_FILES := $(filter-out $(SHARED_FILES),$(shell $(LIST_FILES) $(PROJECT_ROOT)/designs/mobara_slice.json))
 CHIP_FILES  := $(filter-out $(SLICE_FILES),$(shell $(LIST_FILES) $(PROJECT_ROOT)/design.json))
 
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(CHIP_FILES))
@@ -108,7 +109,18 @@ export SCAN_SEGMENT_LENGTH = $(shell grep -cE '^ *sg13g2_sdf' $(SLICE_NETLIST) 2
 export SCAN_SYNC_FIRST     = *u_sync_*.stage* *u_rst_*.stage*
 
 # ---------------------------------------------------------------- placement
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY         = 0.65
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/enable_report.tcl
+
+# Spare groups for metal-only changes, placed after global placement: seven
+# along the spine between the slice columns and four in each of the bands
+# south and north of the slices, clear of the keep-out square (um).
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/spares.tcl
+export SPARE_SITES = 1358:420 1358:700 1358:1000 1358:1300 1358:1600 1358:1900 1358:2250 \
+                     500:560 1000:560 1700:560 2200:560 \
+                     500:2150 1000:2150 1700:2150 2000:2000
+export SPARE_KINDS = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 \
+                     sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_sdfrbpq_1
 
 # ---------------------------------------------------------------- clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too.
@@ -128,6 +140,8 @@ export SETUP_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
 
 # ---------------------------------------------------------------- finish
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/clock_report.tcl
+
 # Decap cells break the kit's Metal1 spacing rule (M1.b), so rows are
 # filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -4,8 +4,21 @@
 
 set block [ord::get_db_block]
 
-foreach inst $::local_tree_cells {
+foreach inst $::held_tree_cells {
   $inst setDoNotTouch 0
+}
+
+# ---------------------------------------------------------------- spares
+# The spare flip-flops are not held, so every group is counted again here.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]} {
+    incr spares
+  }
+}
+set expected [expr {[llength $::env(SPARE_SITES)] * [llength $::env(SPARE_KINDS)]}]
+if {$spares != $expected} {
+  utl::error FLW 937 "$spares spare cells left of $expected"
 }
 
 # ---------------------------------------------------------------- transmit paths
