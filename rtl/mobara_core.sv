@@ -251,6 +251,7 @@ module mobara_core (
     .clk                      (clk),
     .rst_n                    (pipe_rst_n),
     .test_mode                (test_mode),
+    .test_enable              (scan_en),
     .cfg_enable               (cfg_enable),
     .cfg_channel_radius       (cfg_channel_radius),
     .cfg_time_radius          (cfg_time_radius),

@@ -8,6 +8,7 @@ module mobara_spine #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
+  input  logic              test_enable,
 
   // configuration
   input  logic              cfg_enable,
