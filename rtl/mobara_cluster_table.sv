@@ -7,6 +7,7 @@ module mobara_cluster_table #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
 
   // configuration
   input  logic [7:0]               cfg_time_radius,
@@ -249,16 +250,29 @@ module mobara_cluster_table #(
   logic [1:0]  held_entry;
   sums_t       held_delta;
 
+  logic        held_clk;
+
   always_ff @(posedge clk) begin
     if (decide) begin
       decided_target_valid <= decide_target_valid;
       decided_target       <= decide_target;
     end
-    if (sums_valid) begin
-      held_target_valid <= decided_target_valid;
-      held_target       <= decided_target;
-      held_entry        <= sums_entry;
-    end
+  end
+
+  mobara_clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (sums_valid),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_target_valid <= decided_target_valid;
+    held_target       <= decided_target;
+    held_entry        <= sums_entry;
+    held_delta        <= '{energy: sums_energy, count: sums_count,
+                           low: sums_low_wire, high: sums_high_wire,
+                           first: sums_first, last: sums_last};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -268,14 +282,6 @@ module mobara_cluster_table #(
       delta_held <= 1'b0;
     end else if (sums_valid) begin
       delta_held <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sums_valid) begin
-      held_delta <= '{energy: sums_energy, count: sums_count,
-                      low: sums_low_wire, high: sums_high_wire,
-                      first: sums_first, last: sums_last};
     end
   end
 
@@ -455,24 +461,49 @@ module mobara_cluster_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_merge_first) begin
-      merge_into <= candidate_into;
-      merge_from <= candidate_root;
-      merge_sums <= read_data;
-    end
-    if (read_for_write) begin
-      write_merge   <= read_merge_second;
-      write_slot    <= read_slot;
-      write_from    <= merge_from;
-      write_read    <= (state[read_slot] == SLOT_ROOT) ? read_data : '0;
-      write_operand <= read_merge_second ? merge_sums : delta;
-    end
-    if (alias_label) begin
-      write_alias_slot <= delta_target;
-      write_alias_last <= delta.last;
-      write_alias_old  <= last_read;
-    end
+  logic merge_clk;
+  logic write_clk;
+  logic alias_clk;
+
+  mobara_clock_gate u_gate_merge (
+    .clk         (clk),
+    .enable      (read_merge_first),
+    .test_enable (test_enable),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_into <= candidate_into;
+    merge_from <= candidate_root;
+    merge_sums <= read_data;
+  end
+
+  mobara_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (read_for_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_merge   <= read_merge_second;
+    write_slot    <= read_slot;
+    write_from    <= merge_from;
+    write_read    <= (state[read_slot] == SLOT_ROOT) ? read_data : '0;
+    write_operand <= read_merge_second ? merge_sums : delta;
+  end
+
+  mobara_clock_gate u_gate_alias (
+    .clk         (clk),
+    .enable      (alias_label),
+    .test_enable (test_enable),
+    .gated_clk   (alias_clk)
+  );
+
+  always_ff @(posedge alias_clk) begin
+    write_alias_slot <= delta_target;
+    write_alias_last <= delta.last;
+    write_alias_old  <= last_read;
   end
 
   assign written_sums = combine(write_read, write_operand);
@@ -532,19 +563,66 @@ module mobara_cluster_table #(
     end
   end
 
-  // A merged root keeps its sums, so its last tick serves as its own last tick.
-  always_ff @(posedge clk) begin
+  // Slot gates
+  // A slot's sums, its last tick and its parent load under different conditions,
+  // so each has a gate of its own. An alias's last tick is written without the
+  // rest of its sums.
+  slot_mask_t sums_write;
+  slot_mask_t last_write;
+  slot_mask_t parent_write;
+  slot_mask_t sums_clk;
+  slot_mask_t last_clk;
+  slot_mask_t parent_clk;
+  logic       alias_later;
+
+  assign alias_later = earlier(write_alias_old, write_alias_last);
+
+  always_comb begin
     for (int s = 0; s < CLUSTER_SLOTS; s++) begin
-      if (write_valid && write_merge
-          && (write_from == 5'(s) || (is_alias[s] && parent[s] == write_from))) begin
-        parent[s] <= write_slot;
-      end
-      if (write_valid && write_slot == 5'(s)) begin
-        sums[s] <= written_sums;
-      end else if (write_alias && write_alias_slot == 5'(s)
-                   && earlier(write_alias_old, write_alias_last)) begin
-        sums[s].last <= write_alias_last;
-      end
+      sums_write[s]   = write_valid && write_slot == 5'(s);
+      last_write[s]   = sums_write[s] || (write_alias && write_alias_slot == 5'(s) && alias_later);
+      parent_write[s] = write_valid && write_merge
+                        && (write_from == 5'(s) || (is_alias[s] && parent[s] == write_from));
+    end
+  end
+
+  mobara_clock_gate u_gate_sums [CLUSTER_SLOTS-1:0] (
+    .clk         (clk),
+    .enable      (sums_write),
+    .test_enable (test_enable),
+    .gated_clk   (sums_clk)
+  );
+
+  mobara_clock_gate u_gate_last [CLUSTER_SLOTS-1:0] (
+    .clk         (clk),
+    .enable      (last_write),
+    .test_enable (test_enable),
+    .gated_clk   (last_clk)
+  );
+
+  mobara_clock_gate u_gate_parent [CLUSTER_SLOTS-1:0] (
+    .clk         (clk),
+    .enable      (parent_write),
+    .test_enable (test_enable),
+    .gated_clk   (parent_clk)
+  );
+
+  // A merged root keeps its sums, so its last tick serves as its own last tick.
+  for (genvar s = 0; s < CLUSTER_SLOTS; s++) begin : slot
+    always_ff @(posedge sums_clk[s]) begin
+      sums[s].energy <= written_sums.energy;
+      sums[s].count  <= written_sums.count;
+      sums[s].low    <= written_sums.low;
+      sums[s].high   <= written_sums.high;
+      sums[s].first  <= written_sums.first;
+    end
+
+    always_ff @(posedge last_clk[s]) begin
+      sums[s].last <= sums_write[s] ? written_sums.last : write_alias_last;
+    end
+
+    always_ff @(posedge parent_clk[s]) begin
+      parent[s] <= write_slot;
     end
   end
 
@@ -658,10 +736,17 @@ module mobara_cluster_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_close) begin
-      record_sums <= read_data;
-    end
+  logic record_clk;
+
+  mobara_clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (read_close),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_sums <= read_data;
   end
 
   assign quiet = queue_valid == '0 && !delta_held && !merge_second && !write_valid

@@ -423,6 +423,7 @@ module mobara_spine #(
   ) u_table (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_enable         (test_enable),
     .cfg_time_radius     (cfg_time_radius),
     .cfg_energy_cut      (cfg_energy_cut),
     .free_slot           (free_slot),
