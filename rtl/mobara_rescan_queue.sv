@@ -8,6 +8,7 @@ module mobara_rescan_queue #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_enable,
 
   // reservation by a new hit at its issue
   input  logic                        reserve,
@@ -179,6 +180,66 @@ module mobara_rescan_queue #(
     end
   end
 
+  // Entry gates
+  // A new hit fills one word of its entry per lane cycle, so the promotion words
+  // are gated by word. A rescan clears one mask bit, which opens that bit's word.
+  logic [DEPTH-1:0]      entry_fill;
+  logic [DEPTH-1:0][3:0] tick_load;
+  logic [DEPTH-1:0][3:0] mask_load;
+  logic [DEPTH-1:0][3:0] tick_clk;
+  logic [DEPTH-1:0][3:0] mask_clk;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_fill[e] = fill && fill_entry == ENTRY_BITS'(e);
+      for (int word = 0; word < 4; word++) begin
+        tick_load[e][word] = entry_fill[e] && fill_word == 2'(word);
+        mask_load[e][word] = tick_load[e][word]
+                             || (!entry_fill[e] && consume && next_entry == ENTRY_BITS'(e)
+                                 && next_position[2:1] == 2'(word));
+      end
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : entry
+    mobara_clock_gate u_gate_tick [3:0] (
+      .clk         (clk),
+      .enable      (tick_load[e]),
+      .test_enable (test_enable),
+      .gated_clk   (tick_clk[e])
+    );
+
+    mobara_clock_gate u_gate_mask [3:0] (
+      .clk         (clk),
+      .enable      (mask_load[e]),
+      .test_enable (test_enable),
+      .gated_clk   (mask_clk[e])
+    );
+
+    // Every position is written during the four words, so no clear is needed. A
+    // promoted hit lies within the time radius before the new hit, so the low
+    // eight bits of its tick give it back.
+    for (genvar position = 0; position < POSITIONS; position++) begin : bit_of
+      localparam int WORD   = (position % 8) / 2;
+      localparam int COLUMN = position / 8;
+      localparam int HALF   = position % 2;
+
+      always_ff @(posedge tick_clk[e][WORD]) begin
+        low_tick[e][position] <= fill_tick[COLUMN][HALF];
+      end
+
+      always_ff @(posedge mask_clk[e][WORD]) begin
+        if (entry_fill[e]) begin
+          mask[e][position] <= fill_promoted[COLUMN][HALF];
+        end else if (next_position == 6'(position)) begin
+          mask[e][position] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The reserve fields stay on the ungated clock. Their load is the issue
+  // decision, which crosses the scheduler, this queue and the table in one cycle.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (reserve && reserve_entry == ENTRY_BITS'(e)) begin
@@ -187,20 +248,6 @@ module mobara_rescan_queue #(
         index[e]       <= reserve_index;
         tick[e]        <= reserve_tick;
         completion[e]  <= reserve_completion;
-      end
-
-      // Every position is written during the four words, so no clear is needed. A
-      // promoted hit lies within the time radius before the new hit, so the low
-      // eight bits of its tick give it back.
-      if (fill && fill_entry == ENTRY_BITS'(e)) begin
-        for (int column = 0; column < 5; column++) begin
-          for (int half = 0; half < 2; half++) begin
-            mask[e][8*column + 2*fill_word + half]     <= fill_promoted[column][half];
-            low_tick[e][8*column + 2*fill_word + half] <= fill_tick[column][half];
-          end
-        end
-      end else if (consume && next_entry == ENTRY_BITS'(e)) begin
-        mask[e][next_position] <= 1'b0;
       end
 
       if (replace_hit && replace_entry == ENTRY_BITS'(e)) begin

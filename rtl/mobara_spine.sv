@@ -370,6 +370,7 @@ module mobara_spine #(
   ) u_rescan (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .reserve            (reserve),
     .reserve_wire       (head_wire),
     .reserve_bank       (head_bank),
