@@ -8,6 +8,7 @@ module mobara_spine #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
+  input  logic              test_enable,
 
   // configuration
   input  logic              cfg_enable,
@@ -369,6 +370,7 @@ module mobara_spine #(
   ) u_rescan (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .reserve            (reserve),
     .reserve_wire       (head_wire),
     .reserve_bank       (head_bank),
@@ -422,6 +424,7 @@ module mobara_spine #(
   ) u_table (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_enable         (test_enable),
     .cfg_time_radius     (cfg_time_radius),
     .cfg_energy_cut      (cfg_energy_cut),
     .free_slot           (free_slot),
