@@ -231,16 +231,17 @@ module mobara_core (
   );
 
   mobara_input_fifo u_fifo (
-    .wr_clk   (clk_rx),
-    .wr_rst_n (rx_rst_n),
-    .wr_en    (rx_fifo_write),
-    .wr_data  (rx_fifo_data),
-    .wr_full  (rx_fifo_full),
-    .rd_clk   (clk),
-    .rd_rst_n (fifo_rst_n),
-    .rd_pop   (fifo_pop),
-    .rd_data  (fifo_data),
-    .rd_empty (fifo_empty)
+    .wr_clk      (clk_rx),
+    .wr_rst_n    (rx_rst_n),
+    .wr_en       (rx_fifo_write),
+    .wr_data     (rx_fifo_data),
+    .wr_full     (rx_fifo_full),
+    .rd_clk      (clk),
+    .rd_rst_n    (fifo_rst_n),
+    .rd_pop      (fifo_pop),
+    .rd_data     (fifo_data),
+    .rd_empty    (fifo_empty),
+    .test_enable (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -624,14 +625,15 @@ module mobara_core (
   // ---------------------------------------------------------------------------
 
   mobara_record_fifo u_records (
-    .clk        (clk),
-    .rst_n      (pipe_rst_n),
-    .push_valid (record_valid),
-    .push_data  (record_data),
-    .push_ready (record_ready),
-    .pop_valid  (tx_record_valid),
-    .pop_data   (tx_record_data),
-    .pop        (tx_record_pop)
+    .clk         (clk),
+    .rst_n       (pipe_rst_n),
+    .push_valid  (record_valid),
+    .push_data   (record_data),
+    .push_ready  (record_ready),
+    .pop_valid   (tx_record_valid),
+    .pop_data    (tx_record_data),
+    .pop         (tx_record_pop),
+    .test_enable (scan_en)
   );
 
   mobara_transmitter u_tx (

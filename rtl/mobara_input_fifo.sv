@@ -18,7 +18,10 @@ module mobara_input_fifo #(
   input  logic             rd_rst_n,
   input  logic             rd_pop,
   output logic [WIDTH-1:0] rd_data,
-  output logic             rd_empty
+  output logic             rd_empty,
+
+  // scan
+  input  logic             test_enable
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
@@ -67,9 +70,22 @@ module mobara_input_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      storage[wr_binary[ADDRESS_BITS-1:0]] <= wr_data;
+  // One gate per entry, on the write clock
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write && (wr_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry));
+
+    mobara_clock_gate u_gate_entry (
+      .clk         (wr_clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= wr_data;
     end
   end
 

@@ -17,7 +17,10 @@ module mobara_record_fifo #(
   // to the transmitter
   output logic             pop_valid,
   output logic [WIDTH-1:0] pop_data,
-  input  logic             pop
+  input  logic             pop,
+
+  // scan
+  input  logic             test_enable
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
@@ -39,9 +42,22 @@ module mobara_record_fifo #(
   assign pop_data   = storage[read_address];
   assign count_next = count + count_t'(push) - count_t'(take);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_address] <= push_data;
+  // One gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = push && (write_address == address_t'(entry));
+
+    mobara_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= push_data;
     end
   end
 
