@@ -710,7 +710,8 @@ module mobara_core (
     .event_promotions       (event_promotions),
     .event_table_full       (event_table_full),
     .event_record_sent      (event_record_sent),
-    .busy                   (busy)
+    .busy                   (busy),
+    .test_enable            (scan_en)
   );
 
   // ---------------------------------------------------------------------------
