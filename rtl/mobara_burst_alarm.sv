@@ -14,7 +14,10 @@ module mobara_burst_alarm (
   input  logic        record_entered,
   input  logic [15:0] close_time,
 
-  output logic        alarm
+  output logic        alarm,
+
+  // scan
+  input  logic        test_enable
 );
 
   localparam int         STAMPS      = 16;
@@ -34,9 +37,22 @@ module mobara_burst_alarm (
   // Close-time stamps of the last 16 records
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (record_entered) begin
-      stamp[stamp_pointer] <= close_time;
+  // One gate per stamp
+  for (genvar entry = 0; entry < STAMPS; entry++) begin : g_stamp
+    logic stamp_write;
+    logic stamp_clk;
+
+    assign stamp_write = record_entered && (stamp_pointer == 4'(entry));
+
+    mobara_clock_gate u_gate_stamp (
+      .clk         (clk),
+      .enable      (stamp_write),
+      .test_enable (test_enable),
+      .gated_clk   (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk) begin
+      stamp[entry] <= close_time;
     end
   end
 

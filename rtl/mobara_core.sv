@@ -658,7 +658,8 @@ module mobara_core (
     .cfg_burst_threshold (cfg_burst_threshold),
     .record_entered      (record_valid && record_ready),
     .close_time          (close_time),
-    .alarm               (alarm)
+    .alarm               (alarm),
+    .test_enable         (scan_en)
   );
 
   // ---------------------------------------------------------------------------
