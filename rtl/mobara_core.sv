@@ -733,7 +733,8 @@ module mobara_core (
     .bist_data   (bist_data),
     .bist_clear  (bist_clear),
     .fail_window (bist_fail_window),
-    .fail_state  (bist_fail_state)
+    .fail_state  (bist_fail_state),
+    .test_enable (scan_en)
   );
 
 endmodule
