@@ -353,7 +353,8 @@ module mobara_slice (
     .dec_count          (dec_count),
     .write_address_next (buffer_write_address),
     .write_word0        (write_word0),
-    .write_data_next    (write_data_next)
+    .write_data_next    (write_data_next),
+    .test_enable        (scan_en)
   );
 
   // --------------------------------------------------------------------------

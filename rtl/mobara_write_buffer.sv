@@ -30,7 +30,10 @@ module mobara_write_buffer (
   // write back
   output logic [7:0]  write_address_next,
   output logic [31:0] write_word0,
-  output logic [31:0] write_data_next
+  output logic [31:0] write_data_next,
+
+  // scan
+  input  logic        test_enable
 );
 
   // --------------------------------------------------------------------------
@@ -73,17 +76,44 @@ module mobara_write_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 4; word++) begin
-      if (load && load_word == 2'(word)) begin
-        buffer_state[word]    <= load_state;
-        buffer_neighbor[word] <= load_neighbor;
-        buffer_self[word]     <= load_self;
-        buffer_claim[word]    <= load_claim;
-        buffer_index[word]    <= load_index;
-      end else if (decide) begin
-        buffer_state[word] <= merged_state[word];
-      end
+  // --------------------------------------------------------------------------
+  // Word banks
+  // --------------------------------------------------------------------------
+
+  // A word's state loads from the lanes and again at the decision, its tags
+  // from the lanes only, so each word has two gates.
+  for (genvar word = 0; word < 4; word++) begin : g_bank
+    logic word_load;
+    logic state_step;
+    logic state_clk;
+    logic tag_clk;
+
+    assign word_load  = load && (load_word == 2'(word));
+    assign state_step = word_load || decide;
+
+    mobara_clock_gate u_gate_state (
+      .clk         (clk),
+      .enable      (state_step),
+      .test_enable (test_enable),
+      .gated_clk   (state_clk)
+    );
+
+    mobara_clock_gate u_gate_tag (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      buffer_state[word] <= word_load ? load_state : merged_state[word];
+    end
+
+    always_ff @(posedge tag_clk) begin
+      buffer_neighbor[word] <= load_neighbor;
+      buffer_self[word]     <= load_self;
+      buffer_claim[word]    <= load_claim;
+      buffer_index[word]    <= load_index;
     end
   end
 
