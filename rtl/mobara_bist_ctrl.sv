@@ -85,11 +85,13 @@ module mobara_bist_ctrl (
 
   // Idle without a start, every register holds. The strobes are part of the
   // enable too, so that the gated block loads as the free one would in any
-  // state, not only in those that a test reaches.
+  // state, not only in those that a test reaches. The gate is open in reset,
+  // because a reset that is low from the start gives no falling edge, and a
+  // simulation would then apply it only on a clock edge.
   logic sequencer_step;
   logic sequencer_clk;
 
-  assign sequencer_step = start || (state != IDLE) || bist_clear || bist_write || bist_read;
+  assign sequencer_step = !rst_n || start || (state != IDLE) || bist_clear || bist_write || bist_read;
 
   mobara_clock_gate u_gate_sequencer (
     .clk         (clk),

@@ -68,6 +68,7 @@ module mobara_regfile
   logic [31:0] counter   [COUNTERS];
   logic [5:0]  increment [COUNTERS];
   logic        write_protected;
+  logic        in_reset;
   logic        control_write;
   logic        channel_radius_write;
   logic        time_radius_write;
@@ -125,6 +126,11 @@ module mobara_regfile
     end
   end
 
+  // The gates are open in reset as well. A register whose reset is low from
+  // the start sees no falling edge, so without a clock edge its simulation
+  // would never take the reset value.
+  assign in_reset = !rst_n;
+
   // Write strobes
   assign control_write         = reg_write && (reg_address == REG_CONTROL);
   assign channel_radius_write  = reg_write && (reg_address == REG_CHANNEL_RADIUS) && !cfg_enable;
@@ -138,7 +144,7 @@ module mobara_regfile
   // Control
   mobara_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (control_write),
+    .enable      (control_write || in_reset),
     .test_enable (test_enable),
     .gated_clk   (control_clk)
   );
@@ -160,7 +166,7 @@ module mobara_regfile
   // Channel radius
   mobara_clock_gate u_gate_channel_radius (
     .clk         (clk),
-    .enable      (channel_radius_write),
+    .enable      (channel_radius_write || in_reset),
     .test_enable (test_enable),
     .gated_clk   (channel_radius_clk)
   );
@@ -176,7 +182,7 @@ module mobara_regfile
   // Time radius
   mobara_clock_gate u_gate_time_radius (
     .clk         (clk),
-    .enable      (time_radius_write),
+    .enable      (time_radius_write || in_reset),
     .test_enable (test_enable),
     .gated_clk   (time_radius_clk)
   );
@@ -192,7 +198,7 @@ module mobara_regfile
   // Core threshold
   mobara_clock_gate u_gate_core_threshold (
     .clk         (clk),
-    .enable      (core_threshold_write),
+    .enable      (core_threshold_write || in_reset),
     .test_enable (test_enable),
     .gated_clk   (core_threshold_clk)
   );
@@ -208,7 +214,7 @@ module mobara_regfile
   // Energy cut
   mobara_clock_gate u_gate_energy_cut (
     .clk         (clk),
-    .enable      (energy_cut_write),
+    .enable      (energy_cut_write || in_reset),
     .test_enable (test_enable),
     .gated_clk   (energy_cut_clk)
   );
@@ -224,7 +230,7 @@ module mobara_regfile
   // Burst window
   mobara_clock_gate u_gate_burst_window (
     .clk         (clk),
-    .enable      (burst_window_write),
+    .enable      (burst_window_write || in_reset),
     .test_enable (test_enable),
     .gated_clk   (burst_window_clk)
   );
@@ -240,7 +246,7 @@ module mobara_regfile
   // Burst threshold
   mobara_clock_gate u_gate_burst_threshold (
     .clk         (clk),
-    .enable      (burst_threshold_write),
+    .enable      (burst_threshold_write || in_reset),
     .test_enable (test_enable),
     .gated_clk   (burst_threshold_clk)
   );
@@ -256,7 +262,7 @@ module mobara_regfile
   // Idle period
   mobara_clock_gate u_gate_idle_period (
     .clk         (clk),
-    .enable      (idle_period_write),
+    .enable      (idle_period_write || in_reset),
     .test_enable (test_enable),
     .gated_clk   (idle_period_clk)
   );
@@ -323,7 +329,7 @@ module mobara_regfile
       logic counter_step;
       logic counter_clk;
 
-      assign counter_step = counter_write || (increment[i] != 6'd0);
+      assign counter_step = in_reset || counter_write || (increment[i] != 6'd0);
 
       mobara_clock_gate u_gate_counter (
         .clk         (clk),
