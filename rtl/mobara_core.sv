@@ -307,7 +307,8 @@ module mobara_core (
     .event_table_full         (event_table_full),
     .busy                     (busy),
     .sweep_busy               (sweep_busy),
-    .epoch                    (unused_epoch)
+    .epoch                    (unused_epoch),
+    .test_enable              (scan_en)
   );
 
   // ---------------------------------------------------------------------------
