@@ -231,16 +231,17 @@ module mobara_core (
   );
 
   mobara_input_fifo u_fifo (
-    .wr_clk   (clk_rx),
-    .wr_rst_n (rx_rst_n),
-    .wr_en    (rx_fifo_write),
-    .wr_data  (rx_fifo_data),
-    .wr_full  (rx_fifo_full),
-    .rd_clk   (clk),
-    .rd_rst_n (fifo_rst_n),
-    .rd_pop   (fifo_pop),
-    .rd_data  (fifo_data),
-    .rd_empty (fifo_empty)
+    .wr_clk      (clk_rx),
+    .wr_rst_n    (rx_rst_n),
+    .wr_en       (rx_fifo_write),
+    .wr_data     (rx_fifo_data),
+    .wr_full     (rx_fifo_full),
+    .rd_clk      (clk),
+    .rd_rst_n    (fifo_rst_n),
+    .rd_pop      (fifo_pop),
+    .rd_data     (fifo_data),
+    .rd_empty    (fifo_empty),
+    .test_enable (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -307,7 +308,8 @@ module mobara_core (
     .event_table_full         (event_table_full),
     .busy                     (busy),
     .sweep_busy               (sweep_busy),
-    .epoch                    (unused_epoch)
+    .epoch                    (unused_epoch),
+    .test_enable              (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -625,14 +627,15 @@ module mobara_core (
   // ---------------------------------------------------------------------------
 
   mobara_record_fifo u_records (
-    .clk        (clk),
-    .rst_n      (pipe_rst_n),
-    .push_valid (record_valid),
-    .push_data  (record_data),
-    .push_ready (record_ready),
-    .pop_valid  (tx_record_valid),
-    .pop_data   (tx_record_data),
-    .pop        (tx_record_pop)
+    .clk         (clk),
+    .rst_n       (pipe_rst_n),
+    .push_valid  (record_valid),
+    .push_data   (record_data),
+    .push_ready  (record_ready),
+    .pop_valid   (tx_record_valid),
+    .pop_data    (tx_record_data),
+    .pop         (tx_record_pop),
+    .test_enable (scan_en)
   );
 
   mobara_transmitter u_tx (
@@ -657,7 +660,8 @@ module mobara_core (
     .cfg_burst_threshold (cfg_burst_threshold),
     .record_entered      (record_valid && record_ready),
     .close_time          (close_time),
-    .alarm               (alarm)
+    .alarm               (alarm),
+    .test_enable         (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -709,7 +713,8 @@ module mobara_core (
     .event_promotions       (event_promotions),
     .event_table_full       (event_table_full),
     .event_record_sent      (event_record_sent),
-    .busy                   (busy)
+    .busy                   (busy),
+    .test_enable            (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -730,7 +735,8 @@ module mobara_core (
     .bist_data   (bist_data),
     .bist_clear  (bist_clear),
     .fail_window (bist_fail_window),
-    .fail_state  (bist_fail_state)
+    .fail_state  (bist_fail_state),
+    .test_enable (scan_en)
   );
 
 endmodule
