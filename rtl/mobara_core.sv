@@ -308,8 +308,7 @@ module mobara_core (
     .event_table_full         (event_table_full),
     .busy                     (busy),
     .sweep_busy               (sweep_busy),
-    .epoch                    (unused_epoch),
-    .test_enable              (scan_en)
+    .epoch                    (unused_epoch)
   );
 
   // ---------------------------------------------------------------------------
