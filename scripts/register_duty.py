@@ -102,6 +102,7 @@ class Module:
         self.element_bits = {}       # packed array -> bits of its outer element
         self.instances = {}          # instance name -> module name
         self.generate_blocks = set()
+        self.gated_sources = {}      # gated clock name -> the gate's clock name
 
 
 def read_rtl(paths):
@@ -139,6 +140,14 @@ def read_rtl(paths):
                 bits *= abs(int(high) - int(low)) + 1
             module.element_bits[declaration.group(2)] = bits
 
+        # Gated clocks that are vectors, one bit a gate
+        for use in re.finditer(r"\bmobara_clock_gate\s+\w+\s*(?:\[[^\]]*\]\s*)?\(", text):
+            ports = text[use.end():balanced_end(text, use.end() - 1)]
+            source = re.search(r"\.clk\s*\(\s*([A-Za-z_]\w*)", ports)
+            output = re.search(r"\.gated_clk\s*\(\s*([A-Za-z_]\w*)", ports)
+            if source and output:
+                module.gated_sources[output.group(1)] = source.group(1)
+
         # Instances and generate blocks
         module.generate_blocks.update(re.findall(r"\bbegin\s*:\s*(\w+)", text))
         for other in modules:
@@ -147,7 +156,7 @@ def read_rtl(paths):
                 if text.startswith("#", position):
                     opening = text.index("(", position)
                     position = re.compile(r"\s*").match(text, balanced_end(text, opening)).end()
-                instance = re.compile(r"([A-Za-z_]\w*)\s*\(").match(text, position)
+                instance = re.compile(r"([A-Za-z_]\w*)\s*(?:\[[^\]]*\]\s*)?\(").match(text, position)
                 if instance:
                     module.instances[instance.group(1)] = other
     return modules
@@ -321,6 +330,10 @@ def collect(scope, module_name, modules, level, partition_module, root_path, ban
             if base in module.registers:
                 edge, clock_name = module.registers[base]
                 clock = find_clock(current, module, clock_name, name)
+                # A bit of a vector of gated clocks is counted on the gate's
+                # own clock: the bank changes only on edges that it passes.
+                if (clock is None or clock.width != 1) and clock_name in module.gated_sources:
+                    clock = find_clock(current, module, module.gated_sources[clock_name], name)
                 if clock is None or clock.width != 1:
                     raise DutyError(f"{instance}: clock {clock_name} of {name} is not a one-bit net of the dump")
                 element = module.element_bits.get(base, variable.width)
