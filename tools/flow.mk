@@ -612,3 +612,109 @@ check-hold-assertion-fault:
 	  fi; \
 	  grep -m1 "$$message" $$copy/fault.log || { echo "$$name failed without the hold's message"; exit 1; }; \
 	done
+
+# ============================================================================
+# Clock gating proof
+# ============================================================================
+# Release 1.3's synthesized netlist of each level against release 1.2's RTL,
+# register by register, each clock gate taken as the load enable of its
+# flip-flops, with scan_en held low and scan_out taken off both sides. The
+# chip takes the slice as a box from its timing view, as in its synthesis.
+# Only exit 0 of the equivalence checker passes. The fault target proves a
+# copy of each netlist whose first clock gate (or GATING_FAULT_GATE_LEVEL)
+# opens a cycle late, and passes only where the checker exits 1 and names
+# a flip-flop behind that gate among the differing points.
+GATING_COMMIT := 1cc7e4e
+GATING_DIR    := $(BUILD_DIR)/gating
+GATING_GOLDEN := $(GATING_DIR)/release_1_2
+
+GATING_DESIGN_slice  := mobara_slice
+GATING_NETLIST_slice := $(slice_NETLIST)
+GATING_LIBS_slice    := $(SLOW_LIBS)
+GATING_CLOCKS_slice  := clk
+GATING_DESIGN_chip   := mobara_chip
+GATING_NETLIST_chip  := $(chip_NETLIST)
+GATING_LIBS_chip     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(SLICE_VIEWS)/mobara_slice_slow.lib
+GATING_CLOCKS_chip   := clk rx_clk spi_sclk
+
+GATING_FAULT_GATE_slice ?=
+GATING_FAULT_GATE_chip  ?=
+
+# Release 1.2 stands at its own commit, which folded its patch into rtl/.
+$(GATING_GOLDEN)/design.json:
+	git -C $(PROJECT_DIR) rev-parse --verify --quiet '$(GATING_COMMIT)^{commit}' > /dev/null \
+	  || { echo "commit $(GATING_COMMIT) (release 1.2) is not in this checkout"; exit 1; }
+	rm -rf $(GATING_GOLDEN) && mkdir -p $(GATING_GOLDEN)
+	git -C $(PROJECT_DIR) archive $(GATING_COMMIT) rtl design.json designs | tar -x -C $(GATING_GOLDEN)
+
+# Release 1.2's files of a level. The chip's are design.json's less the
+# slice's own, the package excepted.
+gating_files = $$(python3 -c 'import json, sys; \
+  slice = json.load(open("designs/mobara_slice.json"))["files"]; \
+  chip = json.load(open("design.json"))["files"]; \
+  files = slice if sys.argv[1] == "slice" else [name for name in chip if name not in slice or name.endswith("_pkg.sv")]; \
+  print(" ".join(files))' $(1))
+
+# $(1) level, $(2) run folder, $(3) candidate netlist. The status of the
+# checker is left in $(2)/status.
+gating_proof = \
+  rm -rf $(2) && mkdir -p $(2)/in && \
+  cd $(GATING_GOLDEN) && $(GATESYN) ref --top $(GATING_DESIGN_$(1)) $(addprefix --lib ,$(GATING_LIBS_$(1))) \
+    --remove-port scan_out --findings $(2)/in/ref.found -o $(2)/in/ref.v $(call gating_files,$(1)) \
+    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }; \
+  sed -E -e 's/^( *)output +(\[[0-9]+:[0-9]+\] +)?scan_out *;/\1wire \2scan_out;/' \
+    -e 's/\bscan_out *,//' -e 's/, *scan_out *\)/)/' $(3) > $(2)/in/net.v; \
+  printf '%s\n' \
+    "input_paths: [in/ref.v, in/net.v]" \
+    "verilog_design1_top: $(GATING_DESIGN_$(1))" \
+    "verilog_design2_top: $(GATING_DESIGN_$(1))" \
+    "liberty_files: [$$(realpath $(GATING_LIBS_$(1)) | paste -sd , | sed 's/,/, /g')]" \
+    "registers: paired" \
+    "clock_gates: as_enables" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: [$(subst $(eval) ,$(comma) ,$(GATING_CLOCKS_$(1)))]" \
+    $(if $(word 2,$(GATING_CLOCKS_$(1))),"control_rule: off") \
+    "constants: {scan_en: 0}" \
+    "hints: [$$(realpath $(BUILD_DIR)/$(1)/synth/stages)]" \
+    "budget_wall_s: 1800" \
+    "threads: 4" \
+    "report_json: report.json" \
+    > $(2)/job.yaml; \
+  cd $$(realpath $(2)); status=0; \
+  $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+  echo $$status > status; \
+  grep -E 'diagnosis|Verdict' eqcheck.log | cut -c 1-400 | tail -12
+
+.PHONY: check-gating-equiv check-gating-equiv-fault
+check-gating-equiv: check-gating-equiv-slice check-gating-equiv-chip
+check-gating-equiv-fault: check-gating-equiv-slice-fault check-gating-equiv-chip-fault
+
+# $(1) level
+define GATING_LEVEL
+.PHONY: check-gating-equiv-$(1) check-gating-equiv-$(1)-fault
+check-gating-equiv-$(1): $(GATING_GOLDEN)/design.json $$(GATING_NETLIST_$(1))
+	$$(call gating_proof,$(1),$(GATING_DIR)/$(1),$$(GATING_NETLIST_$(1)))
+	status=$$$$(cat $(GATING_DIR)/$(1)/status); \
+	[ "$$$$status" = 0 ] || { echo "$(1): the equivalence checker ended with status $$$$status"; exit 1; }
+
+check-gating-equiv-$(1)-fault: $(GATING_GOLDEN)/design.json $$(GATING_NETLIST_$(1))
+	mkdir -p $(GATING_DIR)
+	python3 $(PROJECT_DIR)/scripts/late_gate_enable.py $$(GATING_NETLIST_$(1)) $(GATING_DIR)/$(1)_late.v \
+	  --registers $(GATING_DIR)/$(1)_late.registers \
+	  $$(if $$(GATING_FAULT_GATE_$(1)),--gate '$$(GATING_FAULT_GATE_$(1))')
+	$$(call gating_proof,$(1),$(GATING_DIR)/$(1)_fault,$(GATING_DIR)/$(1)_late.v)
+	status=$$$$(cat $(GATING_DIR)/$(1)_fault/status); \
+	[ "$$$$status" = 1 ] || { echo "$(1): the late gate ended with status $$$$status, not 1"; exit 1; }
+	python3 -c 'import json, sys; \
+	  behind = set(open(sys.argv[2]).read().split()); \
+	  failing = json.load(open(sys.argv[1])).get("diagnosis", {}).get("failing", []); \
+	  named = sorted({point["candidate"].rsplit(":", 1)[0] for point in failing} & behind); \
+	  print("$(1): differing flip-flops behind the late gate:", ", ".join(named) or "none"); \
+	  sys.exit(0 if named else 1)' $(GATING_DIR)/$(1)_fault/report.json $(GATING_DIR)/$(1)_late.registers
+endef
+
+$(eval $(call GATING_LEVEL,slice))
+$(eval $(call GATING_LEVEL,chip))
