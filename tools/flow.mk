@@ -616,17 +616,23 @@ check-hold-assertion-fault:
 # ============================================================================
 # Clock gating proof
 # ============================================================================
-# Release 1.3's synthesized netlist of each level against release 1.2's RTL,
+# Release 1.3's synthesized netlist of each level against release 1.2's,
 # register by register, each clock gate taken as the load enable of its
-# flip-flops, with scan_en held low and scan_out taken off both sides. The
-# chip takes the slice as a box from its timing view, as in its synthesis.
-# Only exit 0 of the equivalence checker passes. The fault target proves a
-# copy of each netlist whose first clock gate (or GATING_FAULT_GATE_LEVEL)
-# opens a cycle late, and passes only where the checker exits 1 and names
-# a flip-flop behind that gate among the differing points.
+# flip-flops, with scan_en held low and scan_out taken off both sides.
+# Release 1.2's netlist comes from its own RTL through the same synthesis
+# script and constraints, so that both sides hold the same complemented
+# preset registers and drop the same dead ones. The chip takes the slice as
+# a box from its timing view on both sides. Only exit 0 of the equivalence
+# checker passes, and the flip-flop names of the two netlists must match
+# first, because the checker pairs by behaviour where a name differs. The
+# fault targets prove a copy whose first clock gate (or
+# GATING_FAULT_GATE_LEVEL) opens a cycle late, which must end in exit 1
+# naming a flip-flop behind that gate, and check the names of a copy with
+# one flip-flop renamed, which must fail.
 GATING_COMMIT := 1cc7e4e
 GATING_DIR    := $(BUILD_DIR)/gating
 GATING_GOLDEN := $(GATING_DIR)/release_1_2
+GATING_CELLS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 GATING_DESIGN_slice  := mobara_slice
 GATING_NETLIST_slice := $(slice_NETLIST)
@@ -634,7 +640,7 @@ GATING_LIBS_slice    := $(SLOW_LIBS)
 GATING_CLOCKS_slice  := clk
 GATING_DESIGN_chip   := mobara_chip
 GATING_NETLIST_chip  := $(chip_NETLIST)
-GATING_LIBS_chip     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+GATING_LIBS_chip     := $(GATING_CELLS) \
                         $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                         $(SLICE_VIEWS)/mobara_slice_slow.lib
 GATING_CLOCKS_chip   := clk rx_clk spi_sclk
@@ -657,15 +663,22 @@ gating_files = $$(python3 -c 'import json, sys; \
   files = slice if sys.argv[1] == "slice" else [name for name in chip if name not in slice or name.endswith("_pkg.sv")]; \
   print(" ".join(files))' $(1))
 
+# $(1) netlist, $(2) copy for the proof, without the scan_out port
+# The input pad of scan_en becomes a plain wire in the copy, because the
+# equivalence checker reads a pad as a box whose output is free, and the
+# constant on scan_en would then never reach the clock gates' test enable.
+gating_copy = sed -E -e 's/^( *)output +(\[[0-9]+:[0-9]+\] +)?scan_out *;/\1wire \2scan_out;/' \
+    -e 's/\bscan_out *,//' -e 's/, *scan_out *\)/)/' $(1) \
+  | perl -0pe 's/^( *)sg13g2_IOPadIn +\\?\S+ *\(\s*\.p2c\(([^()]*)\),\s*\.pad\(scan_en\)\s*\);/$$1assign $$2 = scan_en;/m' \
+  > $(2) && \
+  ! grep -q '\.pad(scan_en)' $(2)
+
 # $(1) level, $(2) run folder, $(3) candidate netlist. The status of the
 # checker is left in $(2)/status.
 gating_proof = \
   rm -rf $(2) && mkdir -p $(2)/in && \
-  cd $(GATING_GOLDEN) && $(GATESYN) ref --top $(GATING_DESIGN_$(1)) $(addprefix --lib ,$(GATING_LIBS_$(1))) \
-    --remove-port scan_out --findings $(2)/in/ref.found -o $(2)/in/ref.v $(call gating_files,$(1)) \
-    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }; \
-  sed -E -e 's/^( *)output +(\[[0-9]+:[0-9]+\] +)?scan_out *;/\1wire \2scan_out;/' \
-    -e 's/\bscan_out *,//' -e 's/, *scan_out *\)/)/' $(3) > $(2)/in/net.v; \
+  $(call gating_copy,$(GATING_REFERENCE_$(1)),$(2)/in/ref.v) && \
+  $(call gating_copy,$(3),$(2)/in/net.v) && \
   printf '%s\n' \
     "input_paths: [in/ref.v, in/net.v]" \
     "verilog_design1_top: $(GATING_DESIGN_$(1))" \
@@ -673,12 +686,10 @@ gating_proof = \
     "liberty_files: [$$(realpath $(GATING_LIBS_$(1)) | paste -sd , | sed 's/,/, /g')]" \
     "registers: paired" \
     "clock_gates: as_enables" \
-    "golden_x: free" \
-    "coarse_cells: true" \
     "clock: [$(subst $(eval) ,$(comma) ,$(GATING_CLOCKS_$(1)))]" \
     $(if $(word 2,$(GATING_CLOCKS_$(1))),"control_rule: off") \
     "constants: {scan_en: 0}" \
-    "hints: [$$(realpath $(BUILD_DIR)/$(1)/synth/stages)]" \
+    "hints: [$$(realpath $(BUILD_DIR)/$(1)/synth/stages), $$(realpath $(dir $(GATING_REFERENCE_$(1)))stages)]" \
     "budget_wall_s: 1800" \
     "threads: 4" \
     "report_json: report.json" \
@@ -688,19 +699,34 @@ gating_proof = \
   echo $$status > status; \
   grep -E 'diagnosis|Verdict' eqcheck.log | cut -c 1-400 | tail -12
 
-.PHONY: check-gating-equiv check-gating-equiv-fault
+# $(1) level, $(2) candidate netlist
+gating_names = python3 $(PROJECT_DIR)/scripts/check_flop_names.py $(GATING_REFERENCE_$(1)) $(2) \
+  --liberty $(GATING_CELLS) $(if $(wildcard $(GATING_NEW_FLOPS_$(1))),--new $(GATING_NEW_FLOPS_$(1)))
+
+.PHONY: check-gating-equiv check-gating-equiv-fault check-gating-names-fault
 check-gating-equiv: check-gating-equiv-slice check-gating-equiv-chip
-check-gating-equiv-fault: check-gating-equiv-slice-fault check-gating-equiv-chip-fault
+check-gating-equiv-fault: check-gating-equiv-slice-fault check-gating-equiv-chip-fault check-gating-names-fault
+check-gating-names-fault: check-gating-names-slice-fault check-gating-names-chip-fault
 
 # $(1) level
 define GATING_LEVEL
-.PHONY: check-gating-equiv-$(1) check-gating-equiv-$(1)-fault
-check-gating-equiv-$(1): $(GATING_GOLDEN)/design.json $$(GATING_NETLIST_$(1))
+GATING_REFERENCE_$(1) := $(GATING_DIR)/release_1_2_$(1)/$(GATING_DESIGN_$(1)).v
+GATING_NEW_FLOPS_$(1) := $(PROJECT_DIR)/tests/cases/gating/$(1)_new_flops.txt
+
+$$(GATING_REFERENCE_$(1)): $(GATING_GOLDEN)/design.json $$($(1)_SDC) $(TOOLS_DIR)/synth_$(1).tcl
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cd $(GATING_GOLDEN) && $(GATESYN) $(TOOLS_DIR)/synth_$(1).tcl $$(@D) $$($(1)_SDC) $$(call gating_files,$(1)) \
+	  > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
+	grep -E '^(area|cells|registers|worst slack) ' $$(@D)/synth.log
+
+.PHONY: check-gating-equiv-$(1) check-gating-equiv-$(1)-fault check-gating-names-$(1)-fault
+check-gating-equiv-$(1): $$(GATING_REFERENCE_$(1)) $$(GATING_NETLIST_$(1))
+	$$(call gating_names,$(1),$$(GATING_NETLIST_$(1)))
 	$$(call gating_proof,$(1),$(GATING_DIR)/$(1),$$(GATING_NETLIST_$(1)))
 	status=$$$$(cat $(GATING_DIR)/$(1)/status); \
 	[ "$$$$status" = 0 ] || { echo "$(1): the equivalence checker ended with status $$$$status"; exit 1; }
 
-check-gating-equiv-$(1)-fault: $(GATING_GOLDEN)/design.json $$(GATING_NETLIST_$(1))
+check-gating-equiv-$(1)-fault: $$(GATING_REFERENCE_$(1)) $$(GATING_NETLIST_$(1))
 	mkdir -p $(GATING_DIR)
 	python3 $(PROJECT_DIR)/scripts/late_gate_enable.py $$(GATING_NETLIST_$(1)) $(GATING_DIR)/$(1)_late.v \
 	  --registers $(GATING_DIR)/$(1)_late.registers \
@@ -714,7 +740,20 @@ check-gating-equiv-$(1)-fault: $(GATING_GOLDEN)/design.json $$(GATING_NETLIST_$(
 	  named = sorted({point["candidate"].rsplit(":", 1)[0] for point in failing} & behind); \
 	  print("$(1): differing flip-flops behind the late gate:", ", ".join(named) or "none"); \
 	  sys.exit(0 if named else 1)' $(GATING_DIR)/$(1)_fault/report.json $(GATING_DIR)/$(1)_late.registers
+
+# The first kit flip-flop of the candidate gets a name that release 1.2 lacks.
+check-gating-names-$(1)-fault: $$(GATING_REFERENCE_$(1)) $$(GATING_NETLIST_$(1))
+	mkdir -p $(GATING_DIR)
+	sed -E '0,/^( *sg13g2_s?df[a-z0-9_]* +\\?)([^ $$$$[]+)/s//\1\2_renamed/' $$(GATING_NETLIST_$(1)) \
+	  > $(GATING_DIR)/$(1)_renamed.v
+	grep -m1 -E '^ *sg13g2_s?df[a-z0-9_]* +[^ ]+_renamed' $(GATING_DIR)/$(1)_renamed.v
+	status=0; $$(call gating_names,$(1),$(GATING_DIR)/$(1)_renamed.v) > $(GATING_DIR)/$(1)_renamed.log 2>&1 || status=$$$$?; \
+	cat $(GATING_DIR)/$(1)_renamed.log; \
+	[ "$$$$status" = 1 ] || { echo "$(1): the name check ended with status $$$$status on a renamed flip-flop, not 1"; exit 1; }; \
+	grep -q '_renamed' $(GATING_DIR)/$(1)_renamed.log || { echo "$(1): the name check did not name the renamed flip-flop"; exit 1; }
 endef
 
 $(eval $(call GATING_LEVEL,slice))
 $(eval $(call GATING_LEVEL,chip))
+
+$(GATING_REFERENCE_chip): $(SLICE_VIEWS)/mobara_slice_slow.lib $(SLICE_VIEWS)/mobara_slice.lef
