@@ -696,8 +696,8 @@ GATING_LIBS_chip     := $(GATING_CELLS) \
                         $(SLICE_VIEWS)/mobara_slice_slow.lib
 GATING_CLOCKS_chip   := clk rx_clk spi_sclk
 
-GATING_FAULT_GATE_slice ?=
-GATING_FAULT_GATE_chip  ?=
+GATING_FAULT_GATE_slice ?= u_buffer.g_bank[0].u_gate_tag.u_gate
+GATING_FAULT_GATE_chip  ?= u_core.u_fifo.g_entry[0].u_gate_entry.u_gate
 
 # Release 1.2 stands at its own commit, which folded its patch into rtl/.
 $(GATING_GOLDEN)/design.json:
