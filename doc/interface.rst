@@ -11,6 +11,11 @@ of records, and is configured over SPI. The ports of ``mobara_chip`` are
 listed below. Port names are fixed, and the pad placement is given in
 Mobara-CLS Specification, section 2.
 
+The clock gates of release 1.3 change nothing that is seen at the ports or
+in the registers: every register takes the same value on every cycle as in
+release 1.2, and the ports, their timing windows and the register map are
+those of release 1.2.
+
 ===========  =====  =====  ===================  ===============================================
 Port         Dir    Width  Timed by             Function
 ===========  =====  =====  ===================  ===============================================

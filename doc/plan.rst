@@ -1030,3 +1030,97 @@ The read handshake has 8 turnaround cycles of spi_sclk (800 ns) between the
 address and the data. The request reaches the clk domain within about four
 core cycles and the acknowledge returns within two spi_sclk edges, so the
 read data is ready several sclk periods before the end of the turnaround.
+
+16 Clock gates
+==============
+
+From release 1.3 the register banks that load on few cycles of the steady
+stream take their clock through an integrated clock gate. Every gate is an
+instance of the wrapper ``mobara_clock_gate`` around the kit's
+``sg13g2_slgcp_1``, whose latch samples the enable while clk is low. Its
+test enable is scan_en, so that shift opens every gate and a capture cycle
+tests the enable logic. A gated register keeps its name and reset, and its
+gate is its only load enable. Every register takes the same next state as
+in release 1.2 on every cycle, with each gate taken as a load enable.
+
+16.1 Gated banks
+----------------
+
+The gates are given below. Duty is the share of clk cycles (rx_clk cycles
+for the input FIFO) on which the enable is high in the steady window of the
+workload run, from the RTL simulation of ``make power-duty``.
+
+=====================================  =======  =====  =====================================  ============
+Bank (instance under ``u_core``)       gates    bits   enable                                 duty
+=====================================  =======  =====  =====================================  ============
+input FIFO ``storage[n]`` (rx_clk)     16       656    write of entry n                       0.9%
+record FIFO ``storage[n]``             8        512    push into entry n                      0.04%
+burst window ``stamp[n]``              16       256    record entered at stamp n              0.02%
+configuration registers                8        79     write of the register, or reset        0
+event counters ``counter[0..4]``       5        160    write, non-zero increment, or reset    0 to 10.9%
+memory test controller                 1        45     start, test running, strobes, reset    0
+table ``sums[s]`` (all but ``last``)   16       928    write of slot s                        0 to 1.9%
+table ``sums[s].last``                 16       256    write of slot s, or later alias tick   0 to 1.9%
+table ``parent[s]``                    16       80     merge into or through slot s           0
+table update stages                    5        436    each stage's own load                  0 to 16.9%
+rescan queue ``low_tick``, per word    8        640    fill of that word of the entry         3.9 to 7.0%
+rescan queue ``mask``, per word        8        80     fill, or a rescan of a bit of it       4.3 to 8.3%
+slice ``buffer_state[w]``              4        128    lane write of word w, or retire        15.2 to 17.1%
+slice write-buffer tags, per word      4        48     lane write of word w                   8.4 to 8.6%
+=====================================  =======  =====  =====================================  ============
+
+The top level has 123 gates over 4,128 of its 5,493 flip-flops, and each
+slice 8 gates over 176 of its 589. The table's update stages are
+``held_*`` (82 bits), ``merge_*`` (84), ``write_*`` (159), the alias
+registers (37) and ``record_sums`` (74). A slot of the table loads its sums
+on a write of its root, its last tick also on a later tick of an alias, and
+its parent on a merge, so each slot has three gates. Each new hit fills one
+word of a rescan entry a lane cycle, so the queue is gated by word. A rescan
+clears one mask bit, and the other nine of its word then load their own
+value.
+
+Each gate of a bank with a reset is also open while that reset is asserted.
+The hardware needs no clock for an asynchronous reset, but a two-state
+simulation that holds the reset low from time zero sees no falling edge and
+applies it only at a clock edge of the register.
+
+16.2 Banks left on the free clock
+---------------------------------
+
+The following banks stay ungated, for the reason given.
+
+==========================================  ==================================================
+Registers                                   Reason
+==========================================  ==================================================
+busy counter ``counter[5]``                 steps on 78.5% of the window's cycles
+lanes' registers, slice memory test block   load on four cycles of every probe; the memory
+                                            test block samples every cycle and must see
+                                            bist_en fall
+transmit output registers and divider       0.34 ns of transmit window margin
+receive capture registers, synchronizers,   never gated
+read-data capture registers
+table ``state[s]``                          six load conditions, one of them the close of
+                                            every cluster, for 2 bits a slot
+table ``complete_tick_of``, rescan reserve  loaded by the same cycle's issue decision, too
+fields                                      late for the gate's earlier clock
+FIFO pointers, record FIFO addresses,       small, or loaded on every cycle
+alarm pointers, status flags
+==========================================  ==================================================
+
+16.3 Enable timing and the clock tree
+-------------------------------------
+
+A gate's clock pin is reached earlier than its flip-flops, by the subtree
+behind it, so its enable must settle by that earlier edge less the latch's
+setup. Every enable is built from registered terms through a few levels of
+logic, and none had to be moved a cycle earlier. The gates are nodes of the
+clk tree, and the input FIFO's of the rx_clk tree. Each drives a buffered
+subtree to its bank, built and balanced before the tree above it, so gated
+and free registers share one arrival spread. The layout reports latency and
+skew per gate and per tree after the tree is built and on the final
+database (``*_clock_gates.rpt``), and the setup slack of every enable
+(``*_clock_enables.rpt``).
+
+The scan stitcher takes only scan flip-flops as chain elements, and traces a
+clock gate from its output to its clock input, so a gated bank stays in its
+tree's domain and needs no lockup latch.

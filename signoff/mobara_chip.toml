@@ -17,3 +17,13 @@ slice_report = "build/signoff/mobara_slice/report.json"
 synth = "build/chip/synth/mobara_chip.v"
 def   = "build/chip/final/mobara_chip.def"
 gds   = "build/chip/final/mobara_chip.gds"
+
+# ============================================================================
+# Power recovery
+# ============================================================================
+
+# 80% of release 1.2's 97.917 mW in the steady window, measured on its own
+# layouts with the same window (runs/power_baseline.rst)
+[[goal]]
+figure = "power_mw"
+max    = 78.33
