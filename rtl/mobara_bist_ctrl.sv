@@ -22,10 +22,7 @@ module mobara_bist_ctrl (
 
   // sticky flags of slices 0 to 5
   input  logic [5:0]  fail_window,
-  input  logic [5:0]  fail_state,
-
-  // scan
-  input  logic        test_enable
+  input  logic [5:0]  fail_state
 );
 
   // The last read sets its flag four cycles after it leaves this block, and
@@ -83,24 +80,7 @@ module mobara_bist_ctrl (
   // Sequencer
   // ---------------------------------------------------------------------------
 
-  // Idle without a start, every register holds. The strobes are part of the
-  // enable too, so that the gated block loads as the free one would in any
-  // state, not only in those that a test reaches. The gate is open in reset,
-  // because a reset that is low from the start gives no falling edge, and a
-  // simulation would then apply it only on a clock edge.
-  logic sequencer_step;
-  logic sequencer_clk;
-
-  assign sequencer_step = !rst_n || start || (state != IDLE) || bist_clear || bist_write || bist_read;
-
-  mobara_clock_gate u_gate_sequencer (
-    .clk         (clk),
-    .enable      (sequencer_step),
-    .test_enable (test_enable),
-    .gated_clk   (sequencer_clk)
-  );
-
-  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       element     <= '0;

@@ -712,8 +712,7 @@ module mobara_core (
     .event_promotions       (event_promotions),
     .event_table_full       (event_table_full),
     .event_record_sent      (event_record_sent),
-    .busy                   (busy),
-    .test_enable            (scan_en)
+    .busy                   (busy)
   );
 
   // ---------------------------------------------------------------------------
@@ -734,8 +733,7 @@ module mobara_core (
     .bist_data   (bist_data),
     .bist_clear  (bist_clear),
     .fail_window (bist_fail_window),
-    .fail_state  (bist_fail_state),
-    .test_enable (scan_en)
+    .fail_state  (bist_fail_state)
   );
 
 endmodule

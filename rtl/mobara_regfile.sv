@@ -44,10 +44,7 @@ module mobara_regfile
   input  logic [5:0]  event_promotions,
   input  logic        event_table_full,
   input  logic        event_record_sent,
-  input  logic        busy,
-
-  // scan
-  input  logic        test_enable
+  input  logic        busy
 );
 
   // Counters in the order of their addresses
@@ -68,23 +65,6 @@ module mobara_regfile
   logic [31:0] counter   [COUNTERS];
   logic [5:0]  increment [COUNTERS];
   logic        write_protected;
-  logic        in_reset;
-  logic        control_write;
-  logic        channel_radius_write;
-  logic        time_radius_write;
-  logic        core_threshold_write;
-  logic        energy_cut_write;
-  logic        burst_window_write;
-  logic        burst_threshold_write;
-  logic        idle_period_write;
-  logic        control_clk;
-  logic        channel_radius_clk;
-  logic        time_radius_clk;
-  logic        core_threshold_clk;
-  logic        energy_cut_clk;
-  logic        burst_window_clk;
-  logic        burst_threshold_clk;
-  logic        idle_period_clk;
 
   // ---------------------------------------------------------------------------
   // Control and configuration
@@ -94,21 +74,52 @@ module mobara_regfile
                         || (reg_address == REG_TIME_RADIUS)
                         || (reg_address == REG_CORE_THRESHOLD);
 
-  // Status flags and the start pulse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_refused <= 1'b0;
-      bist_refused   <= 1'b0;
-      bist_start     <= 1'b0;
+      cfg_enable          <= 1'b0;
+      cfg_pipe_reset      <= 1'b0;
+      cfg_rx_reset        <= 1'b0;
+      cfg_rx_hold         <= 1'b0;
+      cfg_channel_radius  <= RESET_CHANNEL_RADIUS;
+      cfg_time_radius     <= RESET_TIME_RADIUS;
+      cfg_core_threshold  <= RESET_CORE_THRESHOLD;
+      cfg_energy_cut      <= '0;
+      cfg_burst_window    <= RESET_BURST_WINDOW;
+      cfg_burst_threshold <= '0;
+      cfg_idle_period     <= '0;
+      config_refused      <= 1'b0;
+      bist_refused        <= 1'b0;
+      bist_start          <= 1'b0;
     end else begin
       bist_start <= 1'b0;
 
       if (reg_write) begin
         case (reg_address)
+          REG_CONTROL: begin
+            cfg_enable     <= reg_write_data[0];
+            cfg_pipe_reset <= reg_write_data[1];
+            cfg_rx_reset   <= reg_write_data[2];
+            cfg_rx_hold    <= reg_write_data[1] || reg_write_data[2];
+          end
           REG_STATUS: begin
             if (reg_write_data[0]) config_refused <= 1'b0;
             if (reg_write_data[1]) bist_refused   <= 1'b0;
           end
+          REG_CHANNEL_RADIUS: begin
+            if (!cfg_enable) begin
+              cfg_channel_radius <= (reg_write_data[1:0] == 2'd3) ? 2'd2 : reg_write_data[1:0];
+            end
+          end
+          REG_TIME_RADIUS: begin
+            if (!cfg_enable) cfg_time_radius <= reg_write_data[7:0];
+          end
+          REG_CORE_THRESHOLD: begin
+            if (!cfg_enable) cfg_core_threshold <= reg_write_data[3:0];
+          end
+          REG_ENERGY_CUT:      cfg_energy_cut      <= reg_write_data[15:0];
+          REG_BURST_WINDOW:    cfg_burst_window    <= reg_write_data[15:0];
+          REG_BURST_THRESHOLD: cfg_burst_threshold <= reg_write_data[4:0];
+          REG_IDLE_PERIOD:     cfg_idle_period     <= reg_write_data[23:0];
           REG_BIST_CONTROL: begin
             if (reg_write_data[0] && cfg_enable) begin
               bist_refused <= 1'b1;
@@ -123,155 +134,6 @@ module mobara_regfile
           config_refused <= 1'b1;
         end
       end
-    end
-  end
-
-  // The gates are open in reset as well. A register whose reset is low from
-  // the start sees no falling edge, so without a clock edge its simulation
-  // would never take the reset value.
-  assign in_reset = !rst_n;
-
-  // Write strobes
-  assign control_write         = reg_write && (reg_address == REG_CONTROL);
-  assign channel_radius_write  = reg_write && (reg_address == REG_CHANNEL_RADIUS) && !cfg_enable;
-  assign time_radius_write     = reg_write && (reg_address == REG_TIME_RADIUS) && !cfg_enable;
-  assign core_threshold_write  = reg_write && (reg_address == REG_CORE_THRESHOLD) && !cfg_enable;
-  assign energy_cut_write      = reg_write && (reg_address == REG_ENERGY_CUT);
-  assign burst_window_write    = reg_write && (reg_address == REG_BURST_WINDOW);
-  assign burst_threshold_write = reg_write && (reg_address == REG_BURST_THRESHOLD);
-  assign idle_period_write     = reg_write && (reg_address == REG_IDLE_PERIOD);
-
-  // Control
-  mobara_clock_gate u_gate_control (
-    .clk         (clk),
-    .enable      (control_write || in_reset),
-    .test_enable (test_enable),
-    .gated_clk   (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_enable     <= 1'b0;
-      cfg_pipe_reset <= 1'b0;
-      cfg_rx_reset   <= 1'b0;
-      cfg_rx_hold    <= 1'b0;
-    end else begin
-      cfg_enable     <= reg_write_data[0];
-      cfg_pipe_reset <= reg_write_data[1];
-      cfg_rx_reset   <= reg_write_data[2];
-      cfg_rx_hold    <= reg_write_data[1] || reg_write_data[2];
-    end
-  end
-
-  // Channel radius
-  mobara_clock_gate u_gate_channel_radius (
-    .clk         (clk),
-    .enable      (channel_radius_write || in_reset),
-    .test_enable (test_enable),
-    .gated_clk   (channel_radius_clk)
-  );
-
-  always_ff @(posedge channel_radius_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_channel_radius <= RESET_CHANNEL_RADIUS;
-    end else begin
-      cfg_channel_radius <= (reg_write_data[1:0] == 2'd3) ? 2'd2 : reg_write_data[1:0];
-    end
-  end
-
-  // Time radius
-  mobara_clock_gate u_gate_time_radius (
-    .clk         (clk),
-    .enable      (time_radius_write || in_reset),
-    .test_enable (test_enable),
-    .gated_clk   (time_radius_clk)
-  );
-
-  always_ff @(posedge time_radius_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_time_radius <= RESET_TIME_RADIUS;
-    end else begin
-      cfg_time_radius <= reg_write_data[7:0];
-    end
-  end
-
-  // Core threshold
-  mobara_clock_gate u_gate_core_threshold (
-    .clk         (clk),
-    .enable      (core_threshold_write || in_reset),
-    .test_enable (test_enable),
-    .gated_clk   (core_threshold_clk)
-  );
-
-  always_ff @(posedge core_threshold_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_core_threshold <= RESET_CORE_THRESHOLD;
-    end else begin
-      cfg_core_threshold <= reg_write_data[3:0];
-    end
-  end
-
-  // Energy cut
-  mobara_clock_gate u_gate_energy_cut (
-    .clk         (clk),
-    .enable      (energy_cut_write || in_reset),
-    .test_enable (test_enable),
-    .gated_clk   (energy_cut_clk)
-  );
-
-  always_ff @(posedge energy_cut_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_energy_cut <= '0;
-    end else begin
-      cfg_energy_cut <= reg_write_data[15:0];
-    end
-  end
-
-  // Burst window
-  mobara_clock_gate u_gate_burst_window (
-    .clk         (clk),
-    .enable      (burst_window_write || in_reset),
-    .test_enable (test_enable),
-    .gated_clk   (burst_window_clk)
-  );
-
-  always_ff @(posedge burst_window_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_burst_window <= RESET_BURST_WINDOW;
-    end else begin
-      cfg_burst_window <= reg_write_data[15:0];
-    end
-  end
-
-  // Burst threshold
-  mobara_clock_gate u_gate_burst_threshold (
-    .clk         (clk),
-    .enable      (burst_threshold_write || in_reset),
-    .test_enable (test_enable),
-    .gated_clk   (burst_threshold_clk)
-  );
-
-  always_ff @(posedge burst_threshold_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_burst_threshold <= '0;
-    end else begin
-      cfg_burst_threshold <= reg_write_data[4:0];
-    end
-  end
-
-  // Idle period
-  mobara_clock_gate u_gate_idle_period (
-    .clk         (clk),
-    .enable      (idle_period_write || in_reset),
-    .test_enable (test_enable),
-    .gated_clk   (idle_period_clk)
-  );
-
-  always_ff @(posedge idle_period_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_idle_period <= '0;
-    end else begin
-      cfg_idle_period <= reg_write_data[23:0];
     end
   end
 
@@ -309,43 +171,13 @@ module mobara_regfile
 
   // A write clears the counter, and an event of the same cycle is counted.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    logic counter_write;
-
-    assign counter_write = reg_write && (reg_address == REG_HITS_ACCEPTED + 7'(i));
-
-    // The busy counter steps on nearly every cycle of the stream, so it
-    // stays on the free clock.
-    if (i == COUNT_BUSY) begin : g_free
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          counter[i] <= '0;
-        end else if (counter_write) begin
-          counter[i] <= {26'd0, increment[i]};
-        end else begin
-          counter[i] <= counter[i] + {26'd0, increment[i]};
-        end
-      end
-    end else begin : g_gated
-      logic counter_step;
-      logic counter_clk;
-
-      assign counter_step = in_reset || counter_write || (increment[i] != 6'd0);
-
-      mobara_clock_gate u_gate_counter (
-        .clk         (clk),
-        .enable      (counter_step),
-        .test_enable (test_enable),
-        .gated_clk   (counter_clk)
-      );
-
-      always_ff @(posedge counter_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          counter[i] <= '0;
-        end else if (counter_write) begin
-          counter[i] <= {26'd0, increment[i]};
-        end else begin
-          counter[i] <= counter[i] + {26'd0, increment[i]};
-        end
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[i] <= '0;
+      end else if (reg_write && (reg_address == REG_HITS_ACCEPTED + 7'(i))) begin
+        counter[i] <= {26'd0, increment[i]};
+      end else begin
+        counter[i] <= counter[i] + {26'd0, increment[i]};
       end
     end
   end
