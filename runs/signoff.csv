@@ -32,19 +32,19 @@ mobara_chip_eco,synth_cells,31442
 mobara_chip_eco,timed_endpoints,55196
 mobara_chip_eco,wire_length_um,2.21866e+06
 mobara_slice,bench_cycles_per_hit,5
-mobara_slice,cell_area_um2,70756.2
+mobara_slice,cell_area_um2,68203.3
 mobara_slice,core_area_um2,204686
 mobara_slice,die_area_um2,311534
-mobara_slice,excepted_endpoints,48
+mobara_slice,excepted_endpoints,56
 mobara_slice,exceptions,8
-mobara_slice,hold_slack_ns,0.071525
+mobara_slice,hold_slack_ns,0.081623
 mobara_slice,max_delays_ns,7.5
 mobara_slice,period_ns,7.5
-mobara_slice,power_mw,5.87052
-mobara_slice,setup_slack_ns,0.213013
-mobara_slice,synth_cells,2735
-mobara_slice,timed_endpoints,7343
-mobara_slice,wire_length_um,256301
+mobara_slice,power_mw,6.60534
+mobara_slice,setup_slack_ns,0.040012
+mobara_slice,synth_cells,2542
+mobara_slice,timed_endpoints,7421
+mobara_slice,wire_length_um,275056
 mobara_slice_eco,bench_cycles_per_hit,5
 mobara_slice_eco,cell_area_um2,71387.6
 mobara_slice_eco,core_area_um2,204686
