@@ -1056,9 +1056,6 @@ Bank (instance under ``u_core``)       gates    bits   enable                   
 input FIFO ``storage[n]`` (rx_clk)     16       656    write of entry n                       0.9%
 record FIFO ``storage[n]``             8        512    push into entry n                      0.04%
 burst window ``stamp[n]``              16       256    record entered at stamp n              0.02%
-configuration registers                8        79     write of the register, or reset        0
-event counters ``counter[0..4]``       5        160    write, non-zero increment, or reset    0 to 10.9%
-memory test controller                 1        45     start, test running, strobes, reset    0
 table ``sums[s]`` (all but ``last``)   16       928    write of slot s                        0 to 1.9%
 table ``sums[s].last``                 16       256    write of slot s, or later alias tick   0 to 1.9%
 table ``parent[s]``                    16       80     merge into or through slot s           0
@@ -1069,7 +1066,7 @@ slice ``buffer_state[w]``              4        128    lane write of word w, or 
 slice write-buffer tags, per word      4        48     lane write of word w                   8.4 to 8.6%
 =====================================  =======  =====  =====================================  ============
 
-The top level has 123 gates over 4,128 of its 5,493 flip-flops, and each
+The top level has 109 gates over 3,844 of its 5,493 flip-flops, and each
 slice 8 gates over 176 of its 589. The table's update stages are
 ``held_*`` (82 bits), ``merge_*`` (84), ``write_*`` (159), the alias
 registers (37) and ``record_sums`` (74). A slot of the table loads its sums
@@ -1078,11 +1075,6 @@ its parent on a merge, so each slot has three gates. Each new hit fills one
 word of a rescan entry a lane cycle, so the queue is gated by word. A rescan
 clears one mask bit, and the other nine of its word then load their own
 value.
-
-Each gate of a bank with a reset is also open while that reset is asserted.
-The hardware needs no clock for an asynchronous reset, but a two-state
-simulation that holds the reset low from time zero sees no falling edge and
-applies it only at a clock edge of the register.
 
 16.2 Banks left on the free clock
 ---------------------------------
@@ -1093,6 +1085,12 @@ The following banks stay ungated, for the reason given.
 Registers                                   Reason
 ==========================================  ==================================================
 busy counter ``counter[5]``                 steps on 78.5% of the window's cycles
+configuration registers, event counters     their gates would have to open while the reset
+``counter[0..4]``, memory test controller   is asserted (a two-state simulation applies an
+                                            asynchronous reset only at a clock edge), and
+                                            such a gate also passes the edge on which the
+                                            reset ends, which the gating proof reads as a
+                                            load where release 1.2 holds (284 flip-flops)
 lanes' registers, slice memory test block   load on four cycles of every probe; the memory
                                             test block samples every cycle and must see
                                             bist_en fall
