@@ -14,6 +14,10 @@ Findings 31 to 35 come from a review of the ECO plan of release 1.2, the
 scrub guarantee, read against the released RTL, specification and sign-off
 configurations. It confirmed the plan's alias case, in which three steps of
 the epoch between two visits of a word make a stale hit live again.
+Findings 36 to 40 come from a review of the power recovery plan of
+release 1.3, read against the released RTL, flow scripts, bench and sign-off
+documentation. It found every listed bank's enable to come from registered
+terms with several nanoseconds of setup slack.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -630,4 +634,107 @@ Fix         The hold enters only the next state of the head decode's valid
             keep theirs too.
 Covered by  the ECO's cells_added and nets_rerouted figures, and flat timing
             at the slice pins (``make check-flat-timing``)
+==========  ==================================================================
+
+36 The power target is judged on a run that is half idle
+=======================================================
+
+==========  ==================================================================
+Case        With no power window, sign-off averages the whole workload run,
+            of which about 17,000 of 31,000 cycles carry no hit (sweep,
+            warm-up, drains and counter reads). Gating removes mostly the
+            power of idle cycles, so a design that saves 40% idle and 10% busy
+            passes a 20% target on that run while the power at the sustained
+            rate falls by a tenth. The static IR analysis is loaded with the
+            same average.
+Severity    high
+Fix         A ``[power]`` window (76,744 to 242,423 ns) on the steady stream
+            of 2,400 hits and the counter reads beside it, fixed from the
+            bench's run. Release 1.2 was measured again with that window on
+            its own layouts, and the 20% is judged against that, with the
+            whole run reported beside it. IR drop follows the window's power.
+Covered by  the power runs of both releases with the same window
+            (runs/power_baseline.rst and the release 1.3 runs)
+==========  ==================================================================
+
+37 The scan stitcher breaks on a clock gate
+===========================================
+
+==========  ==================================================================
+Case        The stitcher took every instance with SCE on the scan-enable net
+            as a chain element. The gate cell has SCE but no SCD or Q, so the
+            place stage stopped. With the test enable on test_mode, the clock
+            root followed inverters only, so every gated bank would have been
+            a clock domain of its own, with about a hundred lockup latches
+            against 13.
+Severity    high
+Fix         Only scan flip-flops are chain elements, and the clock root is
+            traced through a gate from its output to its clock input, so a
+            gated bank stays in its tree's domain. The test enable is scan_en,
+            so capture tests the enable logic. Shift hold at chain links across
+            a gate boundary is repaired by the flow and reported.
+Covered by  scan flush and capture simulation of both routed levels, the
+            lockup latch count (12) and chain lengths in the chip's placement
+            log, and the slice's structure check
+==========  ==================================================================
+
+38 Several banks in the plan do not load as it assumes
+======================================================
+
+==========  ==================================================================
+Case        Each new hit writes one of the rescan queue's two entries, so a
+            gate per entry is open half the time. The counters have no load
+            enable and the busy counter steps on nearly every busy cycle. The
+            slice's lane registers load on four cycles of every probe, and its
+            memory test block samples every cycle: gated by bist_en it would
+            miss the edge on which bist_en falls. The table has 16 slots, not
+            24, and a merge rewrites the parent of every alias, so a slot has
+            more than one load condition.
+Severity    high
+Fix         The rescan queue is gated per fill word, a table slot is three
+            banks (sums, last tick, parent), the lanes and the slice memory
+            test block stay ungated, and the banks were chosen from their
+            measured duty in the window (``make power-duty``). The counters,
+            the configuration registers and the memory test controller were
+            gated first and then returned to the free clock: their gates had
+            to open in reset for two-state simulation, which the proof reads
+            as a load on the edge on which the reset ends. The busy counter
+            was never gated.
+Covered by  ``make check-gating-equiv`` (each gate as a load enable, every
+            register as in release 1.2, at both levels) and its fault target
+            with one gate's enable a cycle late, and the locked bench
+==========  ==================================================================
+
+39 Folding the patch breaks continuous integration
+==================================================
+
+==========  ==================================================================
+Case        The CI function target, sign-off and hand-off went through the
+            target that applied the ECO patch to a copy of the head. Once the
+            patch is in ``rtl/``, the patch refuses it and the first landing
+            fails.
+Severity    medium
+Fix         The commit that folds the patch points those targets at the main
+            configurations and takes the ECO folder and configurations out of
+            the head. Release 1.2 is built from its own commit.
+Covered by  CI on the folding commit and after it
+==========  ==================================================================
+
+40 Clock gate drive, the receive clock tree and the transmit registers
+======================================================================
+
+==========  ==================================================================
+Case        The gate cell has one drive strength and reaches the 150 ps clock
+            slew bar at about 35 fF, about eight flip-flops. The input FIFO's
+            write side is on the rx_clk local tree, built first and held. A
+            gate on the transmit output registers and divider would take most
+            of their 0.336 ns window margin.
+Severity    medium
+Fix         Each gate drives one buffered subtree to its bank, built and
+            balanced before the tree above it. The rx_clk tree is built
+            through its gates. The transmit registers, the divider and the
+            receive capture registers stay ungated, and the scrubber's macro
+            reads keep their rate.
+Covered by  clock slew and skew at sign-off, the per-gate clock report of the
+            layout, and the board timing check
 ==========  ==================================================================
