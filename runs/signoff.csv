@@ -1,20 +1,20 @@
 name,figure,value
 mobara_chip,bench_cycles_per_hit,5
-mobara_chip,cell_area_um2,630357
+mobara_chip,cell_area_um2,578687
 mobara_chip,core_area_um2,4.06172e+06
 mobara_chip,die_area_um2,7.38209e+06
 mobara_chip,die_aspect,1
-mobara_chip,excepted_endpoints,2083
+mobara_chip,excepted_endpoints,2091
 mobara_chip,exceptions,27
-mobara_chip,hold_slack_ns,0.098614
+mobara_chip,hold_slack_ns,0.085849
 mobara_chip,max_delays_ns,7.5
 mobara_chip,multicycles,2
 mobara_chip,period_ns,7.5
-mobara_chip,power_mw,85.4503
-mobara_chip,setup_slack_ns,0.33654
-mobara_chip,synth_cells,31352
-mobara_chip,timed_endpoints,55092
-mobara_chip,wire_length_um,2.19925e+06
+mobara_chip,power_mw,70.3865
+mobara_chip,setup_slack_ns,0.377308
+mobara_chip,synth_cells,22469
+mobara_chip,timed_endpoints,55733
+mobara_chip,wire_length_um,1.91654e+06
 mobara_chip_eco,bench_cycles_per_hit,5
 mobara_chip_eco,cell_area_um2,634690
 mobara_chip_eco,core_area_um2,4.06172e+06

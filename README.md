@@ -13,12 +13,55 @@ copies of a hardened slice (`mobara_slice`).
 
 <img src="doc/images/chip_routed.png" width="360" alt="Routed chip">
 
-The picture is the routed chip of release 1.2 (the ECO run of commit
-942cfdc on the layout of run chip_10), drawn by `make picture`: six slices
+The picture is the routed chip of release 1.3's first gated run
+(runs/gating_1.rst), drawn by `make picture`: six slices
 in two columns facing the spine, the keep-out square at the northeast core
 corner, the pad ring with its bond pads, before the seal ring and fill are merged.
 
 ## Status
+
+**Release 1.3, in progress (not signed off, not released).** The head
+holds release 1.2 folded into `rtl/` and the bench (commit 1cc7e4e), so
+the bench and model equal the specification's locked ones, and adds clock
+gating for power: 109 hand-instantiated gates at the top level and 8 in
+each slice, specified in section 16 of the specification. With each gate
+taken as a load enable, every register takes release 1.2's next state on
+every cycle, proved by `make check-gating-equiv` at both levels against
+release 1.2's synthesized netlists, and the proof fails on a copy with one
+gate's enable a cycle late (`make check-gating-equiv-fault`). The ECO
+folder and ECO configurations left the head; release 1.2 is built from its
+commit 942cfdc with `make signoff`, which applies the ECO there.
+
+The first sign-off run of the gated layouts (runs/gating_1.rst, figures
+from one build folder at commit 4b3d582 and the records after it):
+
+| Figure | Release 1.2 | Release 1.3 run 1 |
+|---|---|---|
+| chip power in the steady window (goal at most 78.33 mW) | 97.917 mW (runs/power_baseline.rst) | 70.387 mW |
+| top-level registers and clock, window | 37.185 mW | 16.179 mW |
+| slice power, window | 7.598 mW | 6.605 mW |
+| chip setup / hold | +0.236 / +0.099 ns | +0.377 / +0.086 ns |
+| slice setup / hold | +0.172 / +0.084 ns | +0.040 / +0.082 ns |
+| slice verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) |
+| chip verdict | SIGNOFF PASS | SIGNOFF FAIL: rtl, antenna, mutants (in signoff/pending); drc and lvs not run |
+
+Open for release 1.3: the chip's `rtl` check, which stops on the gated
+arrays that Yosys's memory mapping refuses (a `tool:` row, with the
+stand-ins named there; a run of the RTL against the routed netlist with the
+equivalence checker differed only at the scan_out pads, which it did not
+take off); one antenna net at a slice pin (ratio 285.8 against 200); chip
+mutants at 83.3% against 85% (two survivors are caught by the scan flush
+and the gating proof, three the locked bench does not reach); chip DRC and
+LVS; the own checks that read the sign-off extraction (flat, board and
+capture timing, capture simulation, EM); the whole-run power; the
+integration notes' figures; the hand-off; and the release run from a clean
+checkout. The own checks that ran on this build passed with their fault
+targets failing: scan flush at both levels (12 lockup latches, chains
+2,253 to 2,254), four-state reset, memory-test faults, exceptions, routed
+floorplan, read-data capture, pad list, table and hold assertions, the
+decision proof through a model of the gate, and the gating proof.
+The figures and text below describe release 1.2 and earlier at their
+commits.
 
 **Release 1.2** is commit 942cfdc. It makes the scrub guarantee the
 design's own: for every input stream, a stored hit is a neighbor only if
