@@ -248,12 +248,13 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
   counts and the release run does not: the chip's mutant score is 93.3%
   with it and 90% without it (bar 85%). Four control mutants of the chip
   survive (92, 99, 105, 107), for 80% (bar 70%) since commit 183a8de.
-- Three mutants of the slice survive: the scrubber's retry after a probe
-  touched the word it read (3), its start address after a sweep (22) and
-  one bit of the write buffer's forwarded word (20), for 90% (bar 85%);
-  two control mutants survive (107, 110), for 90%, or 85% by the own bench
-  alone. Each survivor is argued, not proved, in
-  [formal/README.rst](formal/README.rst), section 5.
+- Mutants, by the numbers of release 1.3's run 1 (runs/gating_1.rst): in
+  the slice 11, 12, 23 and 26 survive (86.7%, bar 85%; write buffer and
+  scrubber) and control mutant 108 (90%); at the chip 12, 14, 19, 28 and
+  29 survive (83.3%, a pending row) and control mutants 92, 97, 100, 107
+  and 109 (75%, bar 70%). The arguments of
+  [formal/README.rst](formal/README.rst), section 5, were written for
+  release 1.1's numbering and have not been redone for these.
 - The bench case that catches the chip's control mutant 90 rests on one
   hit meeting the scrubber at word 3, so a change to the RTL or to the
   simulator's event order could lose the catch.
