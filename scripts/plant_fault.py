@@ -14,7 +14,8 @@ inputs of the flip-flops a third and two thirds along the chain from PORT,
 which shortens the chain and closes the flip-flops between them in a loop.
 scan-cut ties the scan input of the middle flip-flop low. data-invert puts
 an inverter ahead of the data pin of the first flip-flop from a third along
-the chain on whose data pin no SRAM drives. pad-swap exchanges
+the chain on whose data pin no SRAM drives and whose clock comes from no
+clock gate, since a closed gate would hold the flip-flop in capture. pad-swap exchanges
 the places of two signal pads, with their bond pads and ports.
 """
 
@@ -173,15 +174,32 @@ def plant_scan_cut(text, design, port):
     return text[:start] + "1'b0" + text[end:]
 
 
+def clock_gated(design, flop):
+    """Whether a clock gate drives the flip-flop's clock, through buffers and inverters."""
+    net, seen = design.pin_nets.get((flop, "CLK")), set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        drivers = [(inst, pin) for inst, pin in design.nets.get(net, []) if pin in ("X", "Y", "GCLK")]
+        if not drivers:
+            return False
+        inst, pin = drivers[0]
+        if pin == "GCLK":
+            return True
+        if not re.match(r"sg13g2_(buf|inv)", design.masters.get(inst, "")):
+            return False
+        net = design.pin_nets.get((inst, "A"))
+    return False
+
+
 def plant_data_invert(text, design, port):
     chain = trace_chain(design, port)
     for name in chain[len(chain) // 3:]:
         net = design.pin_nets.get((name, "D"))
         macros = [inst for inst, _ in design.nets.get(net, []) if design.masters.get(inst, "").startswith("RM_")]
-        if net is not None and not macros:
+        if net is not None and not macros and not clock_gated(design, name):
             break
     else:
-        raise InputError(f"no flip-flop behind a third of the chain from {port} takes its data from a cell")
+        raise InputError(f"no ungated flip-flop behind a third of the chain from {port} takes its data from a cell")
     start, end = pin_connection(text, instance_span(text, name), "D")
     source = text[start:end]
     text = text[:start] + "planted_net" + text[end:]
