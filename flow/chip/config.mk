@@ -139,6 +139,11 @@ export SETUP_SLACK_MARGIN = 0.15
 # ---------------------------------------------------------------- routing
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
 
+# OpenROAD's antenna check, the one sign-off makes, judges the routed nets
+# before the rows are filled.
+export PRE_FILLCELL_TCL   = $(CHIP_FLOW)/antenna_repair.tcl
+export ANTENNA_CHECK_EXE ?= $(shell command -v openroad)
+
 # ---------------------------------------------------------------- finish
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/clock_report.tcl
 
