@@ -78,7 +78,12 @@ export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
 # the slice's longest paths (probe stage to write buffer, 6.9 ns of logic)
 # 0.19 ns slower than the layout platform's copy that the flow reads.
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.4
+
+# The kit's later Liberty parts most from the platform's copy at high slew.
+# A weak gate driving a long net reached 1.09 ns of slew on that path, so
+# repair keeps slews within a fifth of the cells' 2.5 ns limit.
+export SLEW_MARGIN = 80
 
 # ---------------------------------------------------------------- finish
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/clock_report.tcl
