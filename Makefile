@@ -86,7 +86,9 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
                    check-board-timing check-board-timing-fault check-capture-timing check-capture-timing-fault \
                    check-em check-em-fault check-pad-list check-pad-list-fault check-survivors check-survivors-fault \
                    check-table-assertion check-table-assertion-fault check-scan-capture check-scan-capture-fault \
-                   check-hold-assertion check-hold-assertion-fault check-gating-equiv check-gating-equiv-fault
+                   check-hold-assertion check-hold-assertion-fault check-gating-equiv check-gating-equiv-fault \
+                   check-survivor-tests check-survivor-tests-fault check-survivor-proof check-survivor-proof-fault \
+                   check-rtl-equiv check-rtl-equiv-fault
 
 .PHONY: signoff handoff handoff-views check-routed-floorplan
 
