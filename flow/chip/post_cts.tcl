@@ -84,6 +84,24 @@ if { $driven != 11 } {
   utl::error FLW 936 "expected 11 transmit pads, found $driven"
 }
 
+# ---------------------------------------------------------------- forwarded clock
+# Synthesis can reach the tx_clk pad through inverters that the divider's
+# own feedback shares. Once that pair, and a small buffer ahead of it, put
+# 0.77 ns into the forwarded clock, and the data left their window by
+# 0.34 ns at the slow corner. Where the cells between the divider register
+# and the pad's driver invert an even number of times, the driver takes the
+# register's output directly.
+lassign [transmit_path [$block findInst u_pad_tx_clk]] register load cells nets
+set between [lrange $cells 1 end-1]
+set inverting [llength [lsearch -all -regexp [lmap inst $between {[$inst getMaster] getName}] {^sg13g2_inv_}]]
+set passing   [llength [lsearch -all -regexp [lmap inst $between {[$inst getMaster] getName}] {^sg13g2_(inv|buf)_}]]
+if { [llength $between] > 0 && $passing == [llength $between] && $inverting % 2 == 0 } {
+  set input [[lindex $cells 0] findITerm A]
+  $input disconnect
+  $input connect [lindex $nets end]
+  utl::info FLW 938 "tx_clk pad driver moved onto [$register getName] past [llength $between] cells"
+}
+
 # ---------------------------------------------------------------- transmit delay
 # The tx_clk pad rises about 0.75 ns slower than a data pad falls, and the
 # divider's clock-to-output is the slower one, so the data would leave their
