@@ -132,9 +132,17 @@ export POST_CTS_TCL           = $(CHIP_FLOW)/post_cts.tcl
 # ---------------------------------------------------------------- repair
 # The flow times wires at nominal RC and sign-off at 1.12 times it for
 # setup. Run 8 at a 0.05 ns setup margin left one spine path (a NAND4
-# into 39 fF) 0.036 ns short at sign-off, so setup is repaired with 0.15 ns.
+# into 39 fF) 0.036 ns short at sign-off, so setup was repaired with 0.15 ns.
+# The kit's later cell Liberty times the spine's longest paths (6 to 7 ns
+# of logic) about 0.22 ns slower than the platform's copy, and at 0.15 ns
+# the tick scheduler's head index missed flat timing with it by 0.094 ns.
 export HOLD_SLACK_MARGIN  = 0.05
-export SETUP_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.3
+
+# As in the slice, slews stay within a fifth of the cells' 2.5 ns limit, for
+# the kit's later Liberty: a spine path between two slices ran through
+# three cells at 0.5 to 0.6 ns of slew and missed flat timing there.
+export SLEW_MARGIN = 80
 
 # ---------------------------------------------------------------- routing
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
