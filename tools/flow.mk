@@ -12,6 +12,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
 FLOW_THREADS ?= 8
 
+# laypnr's results follow its thread count, so each level's layout is built
+# at the count at which the release's layouts were judged.
+slice_THREADS ?= 5
+chip_THREADS  ?= 8
+
 TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR  := $(abspath $(TOOLS_DIR)/..)
 BUILD_DIR    := $(PROJECT_DIR)/build
@@ -61,7 +66,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=$$(shell command -v $(YOSYS)) \
-  NUM_CORES=$(FLOW_THREADS) \
+  NUM_CORES=$$($(1)_THREADS) \
   SDC_FILE=$$($(1)_SDC) \
   SYNTH_NETLIST_FILES=$$($(1)_NETLIST)
 
