@@ -17,7 +17,8 @@ the epoch between two visits of a word make a stale hit live again.
 Findings 36 to 40 come from a review of the power recovery plan of
 release 1.3, read against the released RTL, flow scripts, bench and sign-off
 documentation. It found every listed bank's enable to come from registered
-terms with several nanoseconds of setup slack.
+terms with several nanoseconds of setup slack. Findings 41 to 46 came from
+the project's own checks and sign-off runs of release 1.3.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -637,7 +638,7 @@ Covered by  the ECO's cells_added and nets_rerouted figures, and flat timing
 ==========  ==================================================================
 
 36 The power target is judged on a run that is half idle
-=======================================================
+========================================================
 
 ==========  ==================================================================
 Case        With no power window, sign-off averages the whole workload run,
@@ -737,4 +738,110 @@ Fix         Each gate drives one buffered subtree to its bank, built and
             reads keep their rate.
 Covered by  clock slew and skew at sign-off, the per-gate clock report of the
             layout, and the board timing check
+==========  ==================================================================
+
+41 The router's antenna check passes a fault at a slice pin
+===========================================================
+
+==========  ==================================================================
+Case        The chip's routed net to u_core.u_slice4 cmd_tick[11] joined
+            the pin to a 258 um Metal4 riser, and the diode beside the pin
+            through Metal5 alone. The router's check reported the net at
+            Metal5 only and passed it. Sign-off's check gave a Metal4 ratio
+            of 287 against 200.
+Severity    high
+Fix         Before the rows are filled, the flow writes the routed DEF, runs
+            OpenROAD's antenna check on it, and gives each input that breaks
+            a rule a buffer beside the net's nearest diode, then routes the
+            changed nets again, up to three rounds. A second route of the
+            same net alone had repeated its wires.
+Covered by  sign-off antenna check of the chip, and the stage's log line for
+            each round
+==========  ==================================================================
+
+42 A cluster closes early across a long tick gap
+================================================
+
+==========  ==================================================================
+Case        The cluster table judges a root closable by the sign of a
+            16-bit tick difference. A root whose last tick lies 32,769 ticks
+            or more past the close limit is taken as closable. The close
+            time trails the newest hit by up to four hits and stops while
+            the record FIFO is full, so a sparse stream with large tick
+            steps under xoff can close a live cluster before its last hit
+            joins, which then leaves a second record. Found by the bench of
+            surviving mutant 29.
+Severity    medium
+Fix         None in release 1.3, which keeps the function of release 1.2:
+            the gating proof requires every register to take release 1.2's
+            next state. The compare must take the epoch into account in a
+            later release.
+Covered by  make check-early-close, which fails on the design (a listed
+            miss), and make check-survivor-tests
+==========  ==================================================================
+
+43 The kit's later Liberty leaves no margin on the longest paths
+================================================================
+
+==========  ==================================================================
+Case        Flat timing with the kit's later cell Liberty, which times the
+            longest paths about 3% slower than the layout platform's copy,
+            missed by 0.023 ns on the slice's probe stage to write buffer
+            path, where a nand2_1 drove 0.112 pF at 0.71 ns of slew. After
+            the slice was mended, a spine path between two slices and the
+            tick scheduler's head index missed by up to 0.094 ns.
+Severity    medium
+Fix         Both levels repair slews to within a fifth of the cells' limit
+            (SLEW_MARGIN 80), the slice's setup with 0.4 ns in hand and the
+            chip's with 0.3 ns. Each level's layout is built at a pinned
+            thread count, since the results follow it.
+Covered by  make check-flat-timing-kit and make check-flat-timing
+==========  ==================================================================
+
+44 The forwarded clock passes through shared inverters
+======================================================
+
+==========  ==================================================================
+Case        After the slice's new views the chip's synthesis reached the
+            tx_clk pad through a buffer and two inverters that the
+            divider's feedback shares. They put 0.77 ns into the forwarded
+            clock, and the transmit data left their hold window by 0.339 ns
+            at the slow corner.
+Severity    high
+Fix         The tx_clk pad's driver takes the divider register's output
+            directly where the cells between invert an even number of
+            times, which the flow reports.
+Covered by  output hold at sign-off, and make check-board-timing
+==========  ==================================================================
+
+45 A planted capture fault lies behind a closed clock gate
+==========================================================
+
+==========  ==================================================================
+Case        The capture fault target inverted the data pin of an input
+            FIFO entry, whose clock gate stays closed in capture, so the
+            capture simulation passed on the faulty netlist.
+Severity    low
+Fix         The fault goes on the first flip-flop from a third along the
+            chain whose clock comes through buffers and inverters alone.
+Covered by  make check-scan-capture-fault
+==========  ==================================================================
+
+46 The cluster table reads module variables inside a function
+=============================================================
+
+==========  ==================================================================
+Case        root_of reads state and parent inside a function called from
+            continuous assignments. The netlist follows a change of either
+            at once, while an event-driven RTL simulation updates the
+            result only when the argument changes, and an index beyond the
+            16 slots reads x there. Reported by the synthesis reference of
+            make check-rtl-equiv.
+Severity    medium
+Fix         None in release 1.3. The bench passes on the RTL, the
+            synthesized and the routed netlists, and make check-rtl-equiv
+            proves the routed netlist equal to the RTL as synthesis reads
+            it. The function must take both as arguments in a later
+            release.
+Covered by  the bench on the netlists (sign-off gatesim) and make check-rtl-equiv
 ==========  ==================================================================
