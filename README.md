@@ -45,21 +45,26 @@ from one build folder at commit 4b3d582 and the records after it):
 | slice verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) |
 | chip verdict | SIGNOFF PASS | SIGNOFF FAIL: rtl, antenna, mutants (in signoff/pending); drc and lvs not run |
 
-Open for release 1.3: the chip's `rtl` check, which stops on the gated
-arrays that Yosys's memory mapping refuses (a `tool:` row, with the
-stand-ins named there; a run of the RTL against the routed netlist with the
-equivalence checker differed only at the scan_out pads, which it did not
-take off); one antenna net at a slice pin (ratio 285.8 against 200); chip
-mutants at 83.3% against 85% (two survivors are caught by the scan flush
-and the gating proof, three the locked bench does not reach); chip DRC and
-LVS; the own checks that read the sign-off extraction (flat, board and
-capture timing, capture simulation, EM); the whole-run power; the
-integration notes' figures; the hand-off; and the release run from a clean
-checkout. The own checks that ran on this build passed with their fault
-targets failing: scan flush at both levels (12 lockup latches, chains
-2,253 to 2,254), four-state reset, memory-test faults, exceptions, routed
-floorplan, read-data capture, pad list, table and hold assertions, the
-decision proof through a model of the gate, and the gating proof.
+Since run 1, the head mends what it left open. The routed chip's antenna
+fault at a slice pin, passed by the router's own check, is now found by
+OpenROAD's check before the rows are filled and mended with a buffer beside
+the pin's diode. Flat timing with the kit's later cell Liberty had missed by
+0.023 ns: both levels now repair slews to within a fifth of the cells'
+limit and setup with more margin (0.4 ns at the slice, 0.3 ns at the chip),
+and the tx_clk pad's driver takes the divider register's output directly.
+`make check-rtl-equiv` proves the chip RTL equal to the routed netlist
+through the synthesized one and stands in for the `rtl` row; each chip
+mutant survivor has an own check (`signoff/pending`). On a development
+build of these settings the chip's DRC and LVS, flat timing with both
+Liberty revisions, EM, board and capture timing and the capture simulation
+passed. Release 1.3's run from a clean clone of commit 8c953c8 is in
+progress, and until its record lands in `runs/` nothing of release 1.3 is
+signed off. Open by design: the `rtl` row (`tool:`), chip mutants at 83.3%
+against 85% by the locked bench, and two weaknesses kept from release 1.2's
+function, listed in the design review as findings 42 (a cluster closed
+early across a tick gap of over 32,768 ticks, `make check-early-close`
+fails) and 46 (a table function that reads module variables, which an
+event-driven RTL simulation can follow late).
 The figures and text below describe release 1.2 and earlier at their
 commits.
 
