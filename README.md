@@ -54,10 +54,10 @@ limit and setup with more margin (0.4 ns at the slice, 0.3 ns at the chip),
 and the tx_clk pad's driver takes the divider register's output directly.
 `make check-rtl-equiv` proves the chip RTL equal to the routed netlist
 through the synthesized one and stands in for the `rtl` row; each chip
-mutant survivor has an own check (`signoff/pending`). On a development
-build of these settings the chip's DRC and LVS, flat timing with both
-Liberty revisions, EM, board and capture timing and the capture simulation
-passed. Release 1.3's run from a clean clone of commit 8c953c8 is in
+mutant survivor has an own check (`signoff/pending`). On development
+builds, the chip's DRC and LVS, EM, board and capture timing and the
+capture simulation passed on run 1's layouts, and flat timing with both
+Liberty revisions on a build of the head's settings. Release 1.3's run from a clean clone of commit 8c953c8 is in
 progress, and until its record lands in `runs/` nothing of release 1.3 is
 signed off. Open by design: the `rtl` row (`tool:`), chip mutants at 83.3%
 against 85% by the locked bench, and two weaknesses kept from release 1.2's
