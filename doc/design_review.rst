@@ -17,7 +17,7 @@ the epoch between two visits of a word make a stale hit live again.
 Findings 36 to 40 come from a review of the power recovery plan of
 release 1.3, read against the released RTL, flow scripts, bench and sign-off
 documentation. It found every listed bank's enable to come from registered
-terms with several nanoseconds of setup slack. Findings 41 to 46 came from
+terms with several nanoseconds of setup slack. Findings 41 to 47 came from
 the project's own checks and sign-off runs of release 1.3.
 
 Each finding below is a short table of the failing case, its severity, the
@@ -844,4 +844,21 @@ Fix         None in release 1.3. The bench passes on the RTL, the
             it. The function must take both as arguments in a later
             release.
 Covered by  the bench on the netlists (sign-off gatesim) and make check-rtl-equiv
+==========  ==================================================================
+
+47 The scan outputs toggle in function mode
+===========================================
+
+==========  ==================================================================
+Case        Each scan output pad follows the last flip-flop of its chain in
+            function mode. In release 1.3's layout two chains end on
+            registers that toggle in the workload, and their pads draw
+            2.5 mW of the window's 73.717 mW (1.9 mW more than at run
+            gating_1, whose chains ended elsewhere).
+Severity    low
+Fix         None in release 1.3, whose power goal is met with it. The scan
+            outputs must be held low outside shift, by scan_en, in a later
+            release.
+Covered by  the power check's per-instance report, split by
+            scripts/power_parts.py (runs/release_1_3.rst, section 2)
 ==========  ==================================================================
