@@ -31,3 +31,5 @@ release_1_2_slice,slice,final,0.172,0.000,0.084,0,0,71388,942cfdc
 release_1_2_chip,chip,final,0.236,0.000,0.099,0,0,634690,942cfdc
 gating_1_slice,slice,final,0.040,0.000,0.082,0,0,68203,4b3d582
 gating_1_chip,chip,final,0.377,0.000,0.086,0,,578687,4b3d582
+release_1_3_slice,slice,final,0.082,0.000,0.103,0,0,73568,8c953c8
+release_1_3_chip,chip,final,0.059,0.000,0.078,0,0,588082,8c953c8
