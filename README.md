@@ -13,58 +13,69 @@ copies of a hardened slice (`mobara_slice`).
 
 <img src="doc/images/chip_routed.png" width="360" alt="Routed chip">
 
-The picture is the routed chip of release 1.3's first gated run
-(runs/gating_1.rst), drawn by `make picture`: six slices
+The picture is the routed chip of release 1.3 (runs/release_1_3.rst),
+drawn by `make picture`: six slices
 in two columns facing the spine, the keep-out square at the northeast core
 corner, the pad ring with its bond pads, before the seal ring and fill are merged.
 
 ## Status
 
-**Release 1.3, in progress (not signed off, not released).** The head
-holds release 1.2 folded into `rtl/` and the bench (commit 1cc7e4e), so
-the bench and model equal the specification's locked ones, and adds clock
-gating for power: 109 hand-instantiated gates at the top level and 8 in
-each slice, specified in section 16 of the specification. With each gate
-taken as a load enable, every register takes release 1.2's next state on
-every cycle, proved by `make check-gating-equiv` at both levels against
-release 1.2's synthesized netlists, and the proof fails on a copy with one
-gate's enable a cycle late (`make check-gating-equiv-fault`). The ECO
-folder and ECO configurations left the head; release 1.2 is built from its
-commit 942cfdc with `make signoff`, which applies the ECO there.
+**Release 1.3** is commit 8c953c8: power recovery by clock gating, with
+the function, pins and board interface of release 1.2. It is released with
+two items open, so the chip is not signed off (SIGNOFF OPEN, and FAIL at
+the release bars): the sign-off `rtl` check cannot read the gated arrays
+(a `tool:` row in `signoff/pending`, with `make check-rtl-equiv` standing
+in), and the chip's mutants reach 83.3% (80.0% with the locked bench
+alone) against 85%, each survivor covered by an own check. The slice gives
+SIGNOFF PASS, regular and with the release bars.
 
-The first sign-off run of the gated layouts (runs/gating_1.rst, figures
-from one build folder at commit 4b3d582 and the records after it):
+Release 1.2 is folded into `rtl/` and the bench (commit 1cc7e4e), so the
+bench and model equal the specification's locked ones. 109
+hand-instantiated clock gates at the top level and 8 in each slice are
+specified in section 16 of the specification. With each gate taken as a
+load enable, every register takes release 1.2's next state on every cycle,
+proved by `make check-gating-equiv` at both levels against release 1.2's
+synthesized netlists, and the proof fails on a copy with one gate's enable
+a cycle late. Release 1.2 is built from its commit 942cfdc with
+`make signoff`, which applies the ECO there.
 
-| Figure | Release 1.2 | Release 1.3 run 1 |
+From a clean clone of 8c953c8 with an empty build folder, the flow built
+both levels (the slice at 5 threads and the chip at 8, as it pins them),
+`make signoff SIGNOFF_FLAGS=--record` judged them and ran the own checks,
+the two runs of `make release` ran beside it, and `make handoff` collected
+the views. The run, its report lines and the figures before and after are
+in [runs/release_1_3.rst](runs/release_1_3.rst), and the records in
+`runs/signoff.csv`.
+
+| Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| chip power in the steady window (goal at most 78.33 mW) | 97.917 mW (runs/power_baseline.rst) | 70.387 mW |
-| top-level registers and clock, window | 37.185 mW | 16.179 mW |
-| slice power, window | 7.598 mW | 6.605 mW |
-| chip setup / hold | +0.236 / +0.099 ns | +0.377 / +0.086 ns |
-| slice setup / hold | +0.172 / +0.084 ns | +0.040 / +0.082 ns |
-| slice verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) |
-| chip verdict | SIGNOFF PASS | SIGNOFF FAIL: rtl, antenna, mutants (in signoff/pending); drc and lvs not run |
+| chip power, steady window (goal at most 78.33 mW) | 97.917 mW | 73.717 mW (75.3%) |
+| chip power, whole workload run | 85.683 mW | 59.346 mW |
+| top-level registers and clock, window | 37.185 mW | 16.081 mW |
+| slice power, window | 7.598 mW | 6.790 mW |
+| chip setup / hold (slow / fast) | +0.236 / +0.099 ns | +0.059 / +0.078 ns |
+| slice setup / hold | +0.172 / +0.084 ns | +0.082 / +0.103 ns |
+| flat timing, kit's later Liberty | +0.054 ns | +0.014 ns |
+| chip cell area | 634,690 um2 | 588,082 um2 |
+| chip static IR drop | 1.063% | 0.967% |
+| slice verdict, regular / release | PASS / PASS | PASS / PASS |
+| chip verdict, regular / release | PASS / PASS | OPEN / FAIL (rtl, mutants) |
 
-Since run 1, the head mends what it left open. The routed chip's antenna
-fault at a slice pin, passed by the router's own check, is now found by
-OpenROAD's check before the rows are filled and mended with a buffer beside
-the pin's diode. Flat timing with the kit's later cell Liberty had missed by
-0.023 ns: both levels now repair slews to within a fifth of the cells'
-limit and setup with more margin (0.4 ns at the slice, 0.3 ns at the chip),
-and the tx_clk pad's driver takes the divider register's output directly.
-`make check-rtl-equiv` proves the chip RTL equal to the routed netlist
-through the synthesized one and stands in for the `rtl` row; each chip
-mutant survivor has an own check (`signoff/pending`). On development
-builds, the chip's DRC and LVS, EM, board and capture timing and the
-capture simulation passed on run 1's layouts, and flat timing with both
-Liberty revisions on a build of the head's settings. Release 1.3's run from a clean clone of commit 8c953c8 is in
-progress, and until its record lands in `runs/` nothing of release 1.3 is
-signed off. Open by design: the `rtl` row (`tool:`), chip mutants at 83.3%
-against 85% by the locked bench, and two weaknesses kept from release 1.2's
-function, listed in the design review as findings 42 (a cluster closed
-early across a tick gap of over 32,768 ticks, `make check-early-close`
-fails) and 46 (a table function that reads module variables, which an
-event-driven RTL simulation can follow late).
+Closed since the first gated run (runs/gating_1.rst): the antenna fault at
+a slice pin, which the router's own check passed, is found by OpenROAD's
+check before the rows are filled and mended with a buffer; both levels
+repair slews to within a fifth of the cells' limit and setup with more
+margin, for the kit's later Liberty; the tx_clk pad's driver takes the
+divider register's output directly; and the chip's DRC and LVS pass.
+
+Open, beside the two items above: two weaknesses kept with release 1.2's
+function, findings 42 (a cluster closed early across a tick gap of over
+32,768 ticks; `make check-early-close` fails on the design, a listed miss)
+and 46 (a cluster-table function that reads module variables, which an
+event-driven RTL simulation can follow late) of the design review, and
+finding 47, the scan output pads that toggle in function mode (2.5 mW of
+the window). The integration notes give release 1.3's figures.
+
 The figures and text below describe release 1.2 and earlier at their
 commits.
 
@@ -335,41 +346,42 @@ measured it.
     make ci
 
 runs what continuous integration runs (`.ci/run` calls it): the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels of
-release 1.2 (the patched copy),
+command's lock, design, bench, coverage and mutant checks at both levels,
 the slice through global placement with an equivalence proof of its placed
 netlist against the RTL, the chip through global placement, the early
 sign-off run of both placed levels, and the floorplan and scan check
 (`scripts/check_floorplan.py`) with a planted fault that it must catch.
 
-`make signoff` rebuilds the release 1.1 layouts of every level from a clean
-checkout, runs the ECO stages of release 1.2 on them (`make eco`), with the
-chip's seal ring and fill, rebuilds the pad list from the routed chip, runs
-the sign-off command with the ECO configurations at each level and then the
-project's own checks in the patched copy (`build/eco/src`).
-`make signoff-1.1` signs off the release 1.1 layouts with their own
-configurations. Each own check but the routed floorplan check and flat timing
-with the kit's cell Liberty has a fault target that shows it failing on a
-bad input (the floorplan check's own fault runs in CI on the placed slice,
-and the flat timing fault target serves both revisions): the SRAM read-data
-check (`check-capture`), the scan flush of each level, the four-state reset
+`make signoff` builds every level from the checkout to GDS, with the chip's
+seal ring and fill, rebuilds the pad list from the routed chip, runs the
+sign-off command at each level and then the project's own checks. Each own
+check but the routed floorplan check and flat timing with the kit's cell
+Liberty has a fault target that shows it failing on a bad input (the
+floorplan check's own fault runs in CI on the placed slice, and the flat
+timing fault target serves both revisions): the SRAM read-data check
+(`check-capture`), the scan flush of each level, the four-state reset
 check, the memory test with a planted fault, the bench's timing-exception
 assertions, the routed floorplan check, flat timing across both levels with
 each revision of the cell Liberty, the board-timing report, the
-electromigration check, the pad list against the specification's pin table,
-the proof of the decision's bank bound (`check-survivors`), the
+electromigration check, the pad list against the specification's pin
+table, the proof of the decision's bank bound (`check-survivors`), the
 cluster-table assertion (`check-table-assertion`), the epoch-step hold's
-assertions (`check-hold-assertion`), capture-mode timing of
-each level (`check-capture-timing`) and the scan capture simulation of both
-routed levels without delays and with the slow and fast corners' delays
-(`check-scan-capture`, whose fault target breaks a capture path and a
-chain's order in copies of each netlist). `make release` then runs
-the sign-off command with the release bars at both levels, on the same
-layouts. `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and
-SDC of each level in every mode, the scan capture patterns of each level,
-the chip's pad list, the board-timing, memory-test, scan and capture logs,
-a README and a manifest, in `build/handoff`, and fails on any
-view, log or report that is missing.
+assertions (`check-hold-assertion`), capture-mode timing of each level
+(`check-capture-timing`), the scan capture simulation of both routed levels
+without delays and with the slow and fast corners' delays
+(`check-scan-capture`), the clock gating proof against release 1.2
+(`check-gating-equiv`), the chip RTL against the routed netlist
+(`check-rtl-equiv`, standing in for the sign-off `rtl` check), and the
+bench and proof of the chip's surviving mutants 29 and 12
+(`check-survivor-tests`, `check-survivor-proof`). `make check-early-close`
+is a listed miss: it fails on the design (finding 42 of the design review)
+and stays out of `make signoff`. `make release` then runs the sign-off
+command with the release bars at both levels, on the same layouts.
+`make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC of
+each level in every mode, the scan capture patterns of each level, the
+chip's pad list, the board-timing, memory-test, scan and capture logs, a
+README and a manifest, in `build/handoff`, and fails on any view, log or
+report that is missing.
 
 ## Tools
 
@@ -383,8 +395,7 @@ libraries.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, as released in 1.1 |
-| `eco/` | release 1.2: the RTL and bench patch, the netlist patch and the ECO layout stages |
+| `rtl/` | SystemVerilog, one module per file, with release 1.2's change folded in and release 1.3's clock gates |
 | `model/`, `tb/`, `tests/` | reference model, chip testbench, own checks and their inputs |
 | `formal/` | property proofs of the RTL |
 | `constraints/` | SDC of each level and mode |
