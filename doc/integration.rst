@@ -18,14 +18,19 @@ pad centre, is listed in Mobara-CLS Pad List, which is generated from the
 routed chip. The ports and their formats are specified in Mobara-CLS
 Interface, and the design in Mobara-CLS Specification.
 
+These notes describe release 1.3, which gates the clocks of idle register
+banks inside the chip to save power and changes nothing at the pins, the
+pads, the board timing budgets or the programming (section 11).
+
 Every measured figure below names the run that measured it. Chip figures
-come from chip run chip_10 and slice figures from slice run slice_6, either
-from the sign-off command or from the project's own checks on the same
-layouts (``make check-board-timing``, ``make check-em``,
-``make check-bist-fault``, ``make check-scan-chip``). Both runs were made
-at release 1.0 from a clean checkout with an empty build folder, and built
-again with the same layouts at release 1.1, whose run gives the capture
-figures of section 7. The logs behind the figures are collected by
+come from run release_1_3_chip and slice figures from run
+release_1_3_slice, the release 1.3 build of commit 8c953c8 in a clean
+clone, either from the sign-off command or from the project's own checks on
+the same layouts (``make check-board-timing``, ``make check-em``,
+``make check-bist-fault``, ``make check-scan-chip``,
+``make check-capture-timing``, ``make check-scan-capture``). In that build
+the slice gave SIGNOFF PASS and the chip SIGNOFF OPEN, so release 1.3 is
+not signed off (section 11.5). The logs behind the figures are collected by
 ``make handoff``.
 
 The order of the pads on every side is that of the pin table of Mobara-CLS
@@ -42,7 +47,8 @@ The chip has two supply domains. The core ring (VDD, VSS) feeds the
 standard cells, the six slices and their twelve SRAM macros. The I/O ring
 (IOVDD, IOVSS) feeds the pad ring only. Every signal pad joins both rings.
 The supply pads are listed below, with their positions from Mobara-CLS Pad
-List.
+List. The list rebuilt from the routed chip of run release_1_3_chip equals
+the committed one line for line.
 
 ======  ========  ==================  =====  ====================================
 Net     Domain    Cell                Pads   Positions (side and position)
@@ -69,28 +75,30 @@ simulated.
 2.2 Static IR drop
 ------------------
 
-The limit of 3% per rail is shared between the levels, 2% for the chip
+The limit of 3% per rail is divided between the levels, 2% for the chip
 (24 mV at 1.2 V) and 1% for the slice (12 mV). The analysis is static, at
-1.2 V, with ideal supplies at the eight pad pins of each net, and loads the
-grid with the power of the sustained workload, 73.7 mW on VDD at the chip
-level. The pads' own current is left out. The results are given below.
+1.2 V, with ideal supplies at the eight pad pins of each net of the chip and
+at the 16 TopMetal1 pins of each net of the slice. It loads the grid with
+the power of the steady window of the sustained workload (section 2.4),
+59.3 mW on VDD at the chip level and 6.79 mW in each slice. The pads'
+own current is left out. The results are given below.
 
-=====  ======  ==========  =========  ====================================  ========
+=====  ======  ==========  =========  ====================================  =================
 Level  Net     Worst drop  Limit      Where                                 Run
-=====  ======  ==========  =========  ====================================  ========
-chip   VDD     12.7 mV     2% (24     u_core.u_slice0, at (753, 966) um     chip_10
-               (1.06%)     mV)
-chip   VSS     6.82 mV     2%         a clock buffer leaf, at (1542, 986)   chip_10
-               (0.57%)                um
-slice  VDD     0.595 mV    1% (12     a clock buffer leaf, at (723, 12) um  slice_6
-               (0.050%)    mV)
-slice  VSS     0.527 mV    1%         a clock buffer leaf, at (786, 15) um  slice_6
-               (0.044%)
-=====  ======  ==========  =========  ====================================  ========
+=====  ======  ==========  =========  ====================================  =================
+chip   VDD     11.6 mV     2% (24     in slice 1 (u_core.u_slice1), at      release_1_3_chip
+               (0.97%)     mV)        (753, 1359) um
+chip   VSS     6.23 mV     2%         a clock buffer of the clk tree        release_1_3_chip
+               (0.52%)                (sg13g2_buf_16), at (1400.40,
+                                      1228.11) um
+slice  VDD     0.467 mV    1% (12     an output buffer (output900), at      release_1_3_slice
+               (0.039%)    mV)        (4.83, 192.95) um
+slice  VSS     0.474 mV    1%         a logic cell (sg13g2_a22oi_1), at     release_1_3_slice
+               (0.040%)               (284.64, 211.97) um
+=====  ======  ==========  =========  ====================================  =================
 
-The average drop on the chip's VDD is 8.84 mV. The worst drop lies in slice
-0, the slice farthest from the west side's core supply pair, which stands
-at the south end of that side in the specification's pad order. IOVDD and IOVSS were not
+The average drop on the chip's VDD is 7.13 mV. The worst drop lies in
+slice 1, the middle slice of the west column. IOVDD and IOVSS were not
 analysed, since they feed no logic cell or macro. Dynamic drop was not
 analysed.
 
@@ -98,46 +106,55 @@ analysed.
 --------------------
 
 The supply currents of the static analysis are compared with the DC limits
-of the technology, wire by wire and via by via (``make check-em``). The
-worst ratio of current to limit is given below for the layers that carry
-most of the current. A ratio below 1 passes.
+of the technology, wire by wire and via by via (``make check-em``, on the
+layouts of runs release_1_3_chip and release_1_3_slice). The worst ratio of
+current to limit is given below for the layers that carry most of the
+current. A ratio below 1 passes.
 
-=====  =========  ============  =============  ======  ===  ===========  ========
-Level  Layer      Limit         Worst current  Ratio   Net  Shape        Run
-=====  =========  ============  =============  ======  ===  ===========  ========
-chip   Metal1     1 mA/um       0.0779 mA      0.299   VSS  0.26 um      chip_10
-chip   Metal3     2 mA/um       3.948 mA       0.110   VDD  18.00 um     chip_10
-chip   Metal4     2 mA/um       3.469 mA       0.110   VDD  15.80 um     chip_10
-chip   Metal5     2 mA/um       3.948 mA       0.110   VDD  18.00 um     chip_10
-chip   TopMetal1  15 mA/um      2.036 mA       0.062   VDD  2.20 um      chip_10
-chip   TopMetal2  16 mA/um      5.541 mA       0.087   VDD  4.00 um      chip_10
-chip   TopVia2    10 mA/cut     1.347 mA       0.067   VDD  2 cuts       chip_10
-slice  Metal1     1 mA/um       0.0257 mA      0.099   VDD  0.26 um      slice_6
-slice  TopVia1    1.4 mA/cut    0.0300 mA      0.011   VDD  2 cuts       slice_6
-=====  =========  ============  =============  ======  ===  ===========  ========
+=====  =========  ==========  =============  =====  ===  ========  =================
+Level  Layer      Limit       Worst current  Ratio  Net  Shape     Run
+=====  =========  ==========  =============  =====  ===  ========  =================
+chip   Metal1     1 mA/um     0.101 mA       0.388  VDD  0.26 um   release_1_3_chip
+chip   Metal3     2 mA/um     3.394 mA       0.094  VDD  18.00 um  release_1_3_chip
+chip   Metal4     2 mA/um     2.981 mA       0.094  VDD  15.80 um  release_1_3_chip
+chip   Metal5     2 mA/um     3.394 mA       0.094  VDD  18.00 um  release_1_3_chip
+chip   TopMetal1  15 mA/um    2.060 mA       0.062  VDD  2.20 um   release_1_3_chip
+chip   TopVia2    10 mA/cut   1.271 mA       0.064  VDD  2 cuts    release_1_3_chip
+chip   TopMetal2  16 mA/um    5.225 mA       0.082  VDD  4.00 um   release_1_3_chip
+slice  Metal1     1 mA/um     0.0255 mA      0.098  VDD  0.26 um   release_1_3_slice
+slice  Via1       0.4 mA/cut  0.0258 mA      0.013  VSS  5 cuts    release_1_3_slice
+=====  =========  ==========  =============  =====  ===  ========  =================
 
-Every other layer and via of both levels stays below 0.03 of its limit. The
-current through the supply pads and their bond pads is not analysed.
+Every other layer and via of both levels stays below 0.02 of its limit,
+and the check passed at both levels. The current through the supply pads
+and their bond pads is not analysed.
 
 2.4 Power
 ---------
 
-The power of the chip under the sustained workload, in function mode at the
-typical corner, is given below (sign-off, run chip_10).
+The power of the chip in function mode at the typical corner is given
+below, from sign-off (runs release_1_3_chip and release_1_3_slice), split by
+part with ``scripts/power_parts.py``. The activity is that of the steady
+window of the sustained workload run, the 2,400 hits sent at the sustained
+limit, from 76,744 to 242,423 ns of the run (22,090 clk cycles). Sign-off
+counts that window alone.
 
 ===================================  ==========
 Part                                 mW
 ===================================  ==========
-six slices, 5.87 mW each (slice_6)   35.2
-top-level registers                  26.2
-pads                                 11.8
-top-level clock network              10.7
-top-level combinational logic        1.5
-total                                85.5
+six slices, 6.790 mW each            40.74
+pads                                 14.38
+top-level registers                  10.37
+top-level clock network              5.71
+top-level combinational logic        2.51
+total                                73.72
 ===================================  ==========
 
+Each slice's 6.790 mW divides into 2.551 mW in its two macros, 2.570 mW in
+its registers, 1.092 mW in its clock network and 0.576 mW in its logic.
 Leakage is 0.0075 mW of the total. The activity comes from a simulation
-without cell delays, so glitch power is left out.
+without cell delays, so glitch power is left out. The power over the whole
+workload run was not measured by this run.
 
 3 Power-up and reset
 ====================
@@ -211,27 +228,31 @@ in function mode, at the slow corner (1.08 V, 125 C) and the fast corner
 and earliest change of the data against the rising edge of tx_clk, the
 receive and SPI figures the setup and hold that the chip needs against the
 edge of rx_clk or spi_sclk, and the spi_miso figure its delay from the
-falling edge of spi_sclk. The figures below are those of run chip_10.
+falling edge of spi_sclk. The figures below are those of run
+release_1_3_chip.
 
-=======================  ========  ==========  ===========  ==========  ===========  ===========
-Figure                   Window    Slow        Slow margin  Fast        Fast margin  Worst pin
-=======================  ========  ==========  ===========  ==========  ===========  ===========
-transmit, late data      1.2 ns    +0.613 ns   0.337 ns     +0.285 ns   0.665 ns     tx_data[0]
-transmit, early data     1.2 ns    -0.591 ns   0.559 ns     -0.502 ns   0.648 ns     tx_data[7],
-                                                                                     tx_first
-receive, setup needed    2.0 ns    0.183 ns    1.567 ns     0.051 ns    1.699 ns     rx_valid
-receive, hold needed     2.0 ns    0.905 ns    1.045 ns     0.408 ns    1.542 ns     rx_data[9],
-                                                                                     rx_data[8]
-SPI, setup needed        10 ns     2.248 ns    7.502 ns     0.871 ns    8.879 ns     spi_cs_n
-SPI, hold needed         10 ns     0.161 ns    9.789 ns     0.112 ns    9.838 ns     spi_mosi
-spi_miso, clock to out   40 ns     7.227 ns    32.523 ns    3.111 ns    36.639 ns    spi_miso
-=======================  ========  ==========  ===========  ==========  ===========  ===========
+======================  ======  =========  ===========  =========  ===========  ===========
+Figure                  Window  Slow       Slow margin  Fast       Fast margin  Worst pin
+======================  ======  =========  ===========  =========  ===========  ===========
+transmit, late data     1.2 ns  +0.891 ns  0.059 ns     +0.433 ns  0.517 ns     tx_data[6]
+transmit, early data    1.2 ns  -0.515 ns  0.635 ns     -0.452 ns  0.698 ns     tx_data[7],
+                                                                                tx_data[3]
+receive, setup needed   2.0 ns  0.454 ns   1.296 ns     0.158 ns   1.592 ns     rx_data[4],
+                                                                                rx_data[5]
+receive, hold needed    2.0 ns  0.803 ns   1.147 ns     0.335 ns   1.615 ns     rx_data[14]
+SPI, setup needed       10 ns   2.491 ns   7.259 ns     0.945 ns   8.805 ns     spi_cs_n
+SPI, hold needed        10 ns   -0.008 ns  9.958 ns     0.043 ns   9.907 ns     spi_mosi
+spi_miso, clock to out  40 ns   7.794 ns   31.956 ns    3.304 ns   36.446 ns    spi_miso
+======================  ======  =========  ===========  =========  ===========  ===========
 
 Where two worst pins are given, the first is that of the slow corner and
 the second that of the fast one. Every transmit pad is driven by a buffer
 of its own (sg13g2_buf_8) next to the pad, so that the paths from the
-transmit registers to the pads end alike. The transmit outputs change only at rising edges of tx_clk and can
-be sampled at its falling edge. The typical corner was not run by this
+transmit registers to the pads end alike, and the buffer of the tx_clk pad
+takes the output of the divider register directly. The transmit outputs
+change only at rising edges of tx_clk and can be sampled at its falling
+edge. The negative SPI hold figure at the slow corner means that the chip
+needs no hold on spi_mosi there. The typical corner was not run by this
 check.
 
 4.3 Board load
@@ -342,25 +363,31 @@ chip's RTL with the kit's SRAM models: in the chip bench (runs bist and
 bist_fault, whose logs the hand-off holds), once as they are and then with
 one read-data bit of each macro in turn held stuck, from the bench; and in
 the own check ``make check-bist-fault``, with bit 5 of word 37 of slice 3's
-state bank stuck at 1.
+state bank stuck at 1. The macros' clocks and the memory test logic of
+both levels stay on the free clock (Mobara-CLS Specification, section
+16.2), so the test runs as in earlier releases.
 
 =======================================  ====================================  ==============================
 Case                                     Result                                Run
 =======================================  ====================================  ==============================
-kit models                               BIST_RESULT 0x00000000, every macro   bench run bist, chip_10
-                                         passes
-a read-data bit of macro n stuck, for    BIST_RESULT with bit n alone set,     bench run bist_fault, chip_10
-each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the
+kit models                               BIST_RESULT 0x00000000, every macro   sign-off bench run bist,
+                                         passes                                release_1_3_chip
+a read-data bit of macro n stuck, for    BIST_RESULT with bit n alone set,     sign-off extra bench
+each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the   bist_fault, release_1_3_chip
                                          faults 0x00000000 again
-kit models, own check                    BIST_RESULT 0x00000000, done after 5  check-bist-fault, chip_10
-                                         polls at 35.1 us
-stuck bit in slice 3's state bank        BIST_RESULT 0x00000200 (bit 9), that  check-bist-fault, chip_10
-                                         macro alone fails
-timing of the bist mode, chip            setup +0.337 ns (slow), hold          chip_10, sign-off
-                                         +0.099 ns (fast)
-timing of the bist mode, slice           setup +0.213 ns (slow), hold          slice_6, sign-off
-                                         +0.072 ns (fast)
+kit models, own check                    BIST_RESULT 0x00000000, done after 5  check-bist-fault,
+                                         polls at 35.1 us                      release_1_3_chip
+stuck bit in slice 3's state bank        BIST_RESULT 0x00000200 (bit 9), that  check-bist-fault,
+                                         macro alone fails                     release_1_3_chip
+timing of the bist mode, chip            setup +0.059 ns (slow), hold          release_1_3_chip, sign-off
+                                         +0.078 ns (fast)
+timing of the bist mode, slice           setup +0.082 ns (slow), hold          release_1_3_slice, sign-off
+                                         +0.103 ns (fast)
 =======================================  ====================================  ==============================
+
+The chip's worst setup in the bist mode is that of the tx_data[6] output
+against tx_clk, the same path and figure as in function mode. Between
+registers the worst setup slack is +0.382 ns.
 
 The bench reads the result over SPI after each run, and each line of its
 log gives the value of BIST_RESULT and the pass or fail of each of the
@@ -389,14 +416,14 @@ The chains of the routed chip are given below. The lengths are those of the
 routed floorplan check, and the shift delays those of the scan flush
 simulation of the routed netlist (``make check-scan-chip``).
 
-=====  ===========  ===========  ==========================================  ========
+=====  ===========  ===========  ==========================================  ================
 Chain  Flip-flops   Shift delay  Notes                                       Run
-=====  ===========  ===========  ==========================================  ========
-0      2,248        2,247        holds the falling-edge flip-flop            chip_10
-1      2,249        2,249                                                    chip_10
-2      2,249        2,249                                                    chip_10
-3      2,249        2,249                                                    chip_10
-=====  ===========  ===========  ==========================================  ========
+=====  ===========  ===========  ==========================================  ================
+0      2,253        2,252        holds the falling-edge flip-flop            release_1_3_chip
+1      2,254        2,254                                                    release_1_3_chip
+2      2,254        2,254                                                    release_1_3_chip
+3      2,254        2,254                                                    release_1_3_chip
+=====  ===========  ===========  ==========================================  ================
 
 The register behind spi_miso (``u_core.u_spi.spi_miso``) is the only
 flip-flop on the falling edge of its clock. It shifts in the same clk cycle
@@ -412,12 +439,17 @@ after the receive domain. Eleven are at the slices, which each have a
 clock tree of their own: one after the scan output of each of the six
 slices, and one before the scan input of each slice but slice 3, whose
 chain starts at its scan_in pad. Each latch is open while its launching
-clock is low and adds no cycle to the shift. Sign-off times the shift mode
-at 40 ns with a worst hold slack of +0.099 ns at the fast corner, and the
-scan flush of the routed netlist gives the delays above (chip_10).
+clock is low and adds no cycle to the shift. The routed netlist of run
+release_1_3_chip holds these 13 latches, in the places given. The clock
+gates add none, because the stitcher traces a gate from its output back to
+its clock input, so a gated bank stays in its tree's domain. The gates'
+test enable is scan_en, so every gate is open while the chains shift.
+Sign-off times the shift mode at 40 ns with a worst hold slack of
++0.078 ns at the fast corner (release_1_3_chip).
 
-The routed slice holds one chain of 587 flip-flops, and its scan flush
-gives a delay of 587 cycles (``make check-scan-slice``, slice_6).
+The routed slice holds one chain of 589 flip-flops, and its scan flush
+gives a delay of 589 cycles (``make check-scan-slice``,
+release_1_3_slice).
 
 Each scan_out pin is driven by the last flip-flop of its chain, also outside
 test mode.
@@ -444,13 +476,16 @@ first unload               scan_en 1, rst_n 1 again; the expected outputs and
 =========================  ===================================================
 
 rst_n must not change in the capture cycle. Through the clears and the logic
-behind them it reaches the data pins of registers without a reset up to
-11.7 ns after it falls (slow corner), too late for a fall at 30 ns to settle
-before the capture edge. Lowered in the last shift cycle, it has two cycles
-to those data pins, and one to the scan inputs behind the cleared
-registers, which it meets with 1.29 ns to spare at the slow corner. At the
-last shift edge the registers with a reset hold their cleared value, and a
-register behind one in its chain takes that value in place of its load bit.
+behind them it reaches the data pins of registers without a reset well
+after it falls. At release 1.1 this took up to 11.7 ns at the slow corner
+(run chip_10), too late for a fall at 30 ns to settle before the capture
+edge, and this delay was not measured again for release 1.3. Lowered in
+the last shift cycle, rst_n has two cycles to those data pins, and one to
+the scan inputs behind the cleared registers. The worst of those paths
+takes 10.1 ns from the fall and meets the last shift edge with 1.474 ns
+to spare at the slow corner (run release_1_3_chip). At the last shift edge
+the registers with a reset hold their cleared value, and a register behind
+one in its chain takes that value in place of its load bit.
 
 The capture response of some registers is not defined, and the patterns
 give X for them:
@@ -468,23 +503,28 @@ give X for them:
 
 The capture mode is timed at sign-off at both levels, with scan_en free.
 The worst figures are given below (``make check-capture-timing``, the slice
-alone and the chip flat with its slices, run chip_10 and slice_6).
+alone and the chip flat with its slices, runs release_1_3_chip and
+release_1_3_slice).
 
 =====================================  ==========  ==========  ==========  ==========
 Slack, ns                              chip slow   chip fast   slice slow  slice fast
 =====================================  ==========  ==========  ==========  ==========
-setup, every path                      +1.504      +6.165      +2.120      +3.499
-hold, every path                       +0.224      +0.075      +0.212      +0.072
-scan_en setup                          +3.317      +7.484      +3.997      +5.127
-scan_en hold                           +2.854      +3.413      +4.151      +3.925
-rst_n recovery                         +3.502      +7.328      +3.269      +4.459
-rst_n removal                          +2.671      +3.331      +4.228      +3.929
-rst_n fall to scan inputs, one cycle   +1.290      +6.405      +1.521      +3.779
+setup, every path                      +0.650      +5.869      +1.984      +3.443
+hold, every path                       +0.248      +0.078      +0.248      +0.103
+scan_en setup                          +1.301      +6.734      +3.878      +5.088
+scan_en hold                           +2.390      +3.250      +4.181      +3.939
+rst_n recovery                         +4.380      +7.741      +3.241      +4.448
+rst_n removal                          +2.620      +3.300      +4.018      +3.857
+rst_n fall to scan inputs, one cycle   +1.474      +6.585      +0.649      +3.446
 =====================================  ==========  ==========  ==========  ==========
 
-The worst setup at the chip is the spi_miso pin, and the worst hold the
-data inputs of the slices' state macros. The worst scan_en setup at the
-chip ends at ``u_core.u_spine.u_decision.probe_farthest[2]``.
+The worst setup at the chip is the spi_miso pin. The worst hold at the
+chip ends at a register of the cluster table's sums
+(``u_core.u_spine.u_table.sums[3][52]``) at the fast corner, and at the
+data inputs of a slice's state macro at the slow corner. The worst scan_en
+setup at the chip ends at an input FIFO register,
+``u_core.u_fifo.storage[3][26]``, whose clock comes through a clock
+gate.
 
 7.2 Capture patterns
 --------------------
@@ -493,19 +533,29 @@ chip ends at ``u_core.u_spine.u_decision.probe_farthest[2]``.
 routed netlist simulated without delays, and drives the same netlist with
 its routed delays from that file as a tester would: at the slow corner with
 every input changing 30 ns after the edge, and at the fast corner with
-every change at 4 ns. In the slow run rst_n falls at 4 ns. At 30 ns its
-clears reach the data pins of registers without a reset 1.7 ns after the
-last shift edge, where scan_en selects the scan input, and the kit's cell
-model checks the data pin there all the same and turns 11 registers X. The
-late fall is judged by the timing above instead.
+every change at 4 ns. In the slow run rst_n falls at 4 ns. Falling at
+30 ns, its clears reach the data pins of registers without a reset after
+the last shift edge, where scan_en selects the scan input, and the kit's
+cell model checks the data pin there all the same. When this was tried at
+release 1.1, 11 registers turned X. The late fall is judged by the timing
+above instead.
 
-=======  ========  ===============  ===========  ===================================
-Level    Patterns  Bits compared    Bits masked  Runs, all without a mismatch or a
+In the capture cycle scan_en is 0, so each clock gate opens or stays closed
+by its own enable. A gated bank whose enable is low keeps its load bits
+through the capture edge, and the expected unload gives them so.
+
+The figures are those of runs release_1_3_slice and release_1_3_chip. Of
+the chip's three runs, only the one without delays had reported when these
+notes were written. The chip's runs with the slow and fast delays are not
+yet judged.
+
+=======  ========  ===============  ===========  ===================================  =====================
+Level    Patterns  Bits compared    Bits masked  Runs, all without a mismatch or a    Run
                    a run            a run        timing-check violation
-=======  ========  ===============  ===========  ===================================
-slice    12        6,924            1,152        no delays, slow, fast
-chip     8         67,432           4,624        no delays, slow, fast
-=======  ========  ===============  ===========  ===================================
+=======  ========  ===============  ===========  ===================================  =====================
+slice    12        6,948            1,152        no delays, slow, fast                release_1_3_slice
+chip     8         67,592           4,624        no delays                            release_1_3_chip
+=======  ========  ===============  ===========  ===================================  =====================
 
 The first two patterns of each level are a random load and its complement,
 so every register but the masked ones is loaded with both values, and the
@@ -528,14 +578,16 @@ their stuck-at fault coverage was not measured.
 A square of 250 by 250 um at the northeast corner of the core is left empty
 for the test-chip group's process monitor and temperature diode. In die
 coordinates it spans x from 2116.40 to 2366.40 um and y from 2116.28 to
-2366.28 um. It holds no cell, macro, wire, power strap, Metal1 rail or fill
-shape. Every routing layer carries an obstruction over it, and the rows stop
-at its west edge. The routed floorplan check found it empty on run chip_10.
+2366.28 um, as the routed layout of run release_1_3_chip gives it. It
+holds no cell, macro, wire, power strap, Metal1 rail or fill shape. Every
+routing layer carries an obstruction over it, and the rows stop at its west
+edge. The routed floorplan check found it empty on run release_1_3_chip
+(0 cells and 0 supply shapes in it).
 
 Only the monitor and the diode may be placed there. All 72 pads carry
 signals or supplies of this design, and none is reserved for the monitor or
-the diode. The nearest pads are xoff (north 18), above the square, and the core supply pair vdd_6
-and vss_6 (east 17 and 18), beside it.
+the diode. The nearest pads are xoff (north 18), above the square, and
+the core supply pair vdd_6 and vss_6 (east 17 and 18), beside it.
 
 8.2 Seal ring and fill
 ----------------------
@@ -545,25 +597,27 @@ side (``make chip-gds``). Bond pads and seal ring take the outer 140 um of
 each side, and the pads the next 180 um. Density fill is then drawn in
 tiles on Activ, GatPoly and every metal from Metal1 to TopMetal2. It keeps
 10 um inside the seal ring and from the bond pads, and stays out of the
-empty square and off the SRAM arrays. The fill drawn on run chip_10 is given
-below.
+empty square and off the SRAM arrays. The fill drawn on run
+release_1_3_chip is given below.
 
 ==========  ==============
 Layer       Fill (mm2)
 ==========  ==============
 Activ       0.245
 GatPoly     0.171
-Metal1      0.785
-Metal2      2.388
-Metal3      1.135
-Metal4      1.330
-Metal5      1.655
+Metal1      0.790
+Metal2      2.475
+Metal3      1.181
+Metal4      1.359
+Metal5      1.686
 TopMetal1   1.148
 TopMetal2   1.333
 ==========  ==============
 
-The design rule check of the chip with seal ring and fill, density rules
-included, is clean on run chip_10. It leaves out 978 markers of the pad rules
+The design rule check of the chip with seal ring and fill, 863 rules with
+density, is clean on run release_1_3_chip, and so is the slice's on run
+release_1_3_slice, without density. Layout against schematic is clean at
+both levels. The chip's check leaves out 978 markers of the pad rules
 (Pad.fR_M2 to Pad.fR_TM2) inside the kit's bond pad and I/O cells, where
 each bond pad meets its cell.
 
@@ -575,35 +629,43 @@ the layouts that sign-off judged, and writes a manifest with the size and
 SHA-256 checksum of every file. It fails if any view, log or report is
 missing. Each level has its GDS (the chip's with seal ring and fill), LEF,
 Liberty at the slow, typical and fast corners, routed netlist, SPEF at the
-three corners and SDC for each mode (func, shift, bist), written out
-resolved by the timer so that they hold constraint commands alone. The
-chip's folder also holds the pad list.
+three corners, SDC for each mode (func, shift, capture, bist), written out
+resolved by the timer so that they hold constraint commands alone, and its
+scan capture pattern file. The chip's folder also holds the pad list. The
+hand-off of release 1.3 had not been written when these notes were
+written, so its files are described here as ``make handoff`` collects
+them and were not counted.
 
 The SPEF files are the sign-off extraction of each level, the same files
 that flat timing across both levels, the board-timing reports and the
 chip's timing views rest on. The layout flow's own extraction is not handed
-over: it counts the six stacked pin plates of each bond pad (Metal2 to
+over. It counts the six stacked pin plates of each bond pad (Metal2 to
 TopMetal2) as separate metal facing the pad's own blockages, and so puts
-about 1.6 pF on each of the 48 bond pad nets, where the kit's layer stack
-gives the pad's bottom plate about 0.07 pF. Over all other nets the two
-extractions differ by about 3% in total. The nets from the pad cells to
-the bond pads carry no routed wire and have no entry in the SPEF.
+1.62 pF on each of the 48 bond pad nets of run release_1_3_chip, where the
+kit's layer stack gives the pad's bottom plate about 0.07 pF. Over all
+other nets of that run the two extractions differ by 1.9% in total (310.8
+against 305.1 pF at the typical corner). The nets from the pad cells to the
+bond pads carry no routed wire and have no entry in the SPEF.
 
 The logs handed over with the views, each headed by the command and the
 commit of the layout that made it, are the slow and fast board-timing
 reports of the routed chip (section 4.2), the memory-test runs of the chip
-bench (section 6) and the scan flush of the chip and the slice
-(section 7).
+bench and of ``make check-bist-fault`` (section 6), the scan flush of the
+chip and the slice (section 7), and the capture timing and the capture
+simulations of both levels (sections 7.1 and 7.2).
 
 10 Release 1.2
 ==============
 
-Release 1.2 adds the scrub guarantee of Mobara-CLS Specification, section
-7.6, as an ECO on the routed layouts of release 1.1. The RTL and scripts of
-release 1.1 are kept as released, so that make rebuilds its layouts, and the
-change to the RTL and bench is a patch that make applies to a copy of the
-project. Sections 1 to 9 give the figures of release 1.1 where this section
-does not give new ones (section 10.5).
+Release 1.2 added the scrub guarantee of Mobara-CLS Specification, section
+7.6, as an ECO on the routed layouts of release 1.1. At its commit
+(942cfdc) the RTL and scripts of release 1.1 are kept as released, so that
+make rebuilds those layouts, and the change to the RTL and bench is a patch
+that make applies to a copy of the project. This section is kept as the
+record of that release. Its function, its slice pin and its spare cells
+carry over to release 1.3, but its ECO (section 10.3) and its figures
+(section 10.5) are not those of the current release. Sections 1 to 9 give
+the figures of release 1.3.
 
 10.1 Slice pin scrub_pass
 -------------------------
@@ -611,11 +673,11 @@ does not give new ones (section 10.5).
 Each slice has one new output, listed below with its place. No other pin
 moved, and the chip routes each slice's scrub_pass to the spine.
 
-==========  =========  ==============================  ===========  ===================
-Pin         Layer      Place in the slice (um)         Edge         Budget at the pin
-==========  =========  ==============================  ===========  ===================
-scrub_pass  Metal3     0.36, 159.18, after sweep_start  inner (west) 0 to 5.0 ns after clk
-==========  =========  ==============================  ===========  ===================
+==========  =========  ================================  ============  =====================
+Pin         Layer      Place in the slice (um)           Edge          Budget at the pin
+==========  =========  ================================  ============  =====================
+scrub_pass  Metal3     0.36, 159.18, after sweep_start   inner (west)  0 to 5.0 ns after clk
+==========  =========  ================================  ============  =====================
 
 The pin is driven by a register through an output buffer, like every other
 slice output, and takes the slice's common output budget with a load of
@@ -637,8 +699,10 @@ disarms the idle timer until it is taken.
 10.3 The ECO
 ------------
 
-``make eco`` runs these stages after the release 1.1 layouts, each saving
-its database in the copy's ``build/LEVEL/results/.../eco/``.
+At the commit of release 1.2, ``make eco`` runs these stages after the
+release 1.1 layouts, each saving its database in the copy's
+``build/LEVEL/results/.../eco/``. The ECO stages and configurations are not
+part of release 1.3.
 
 =====================  =====================================================================
 Stage                  What it does
@@ -658,7 +722,7 @@ netlist patch          each register whose next state changed, each new register
                        repair and fill cells; the chip then takes its seal ring and fill
 =====================  =====================================================================
 
-Each level's sign-off configuration (``signoff/LEVEL_eco.toml``) holds the
+Each level's ECO sign-off configuration (``signoff/LEVEL_eco.toml``) holds the
 release 1.1 layout as the start of a ``[frozen]`` check of pins, pin order,
 outline, placement and clock tree, with the new pin, the new leaf buffer,
 the new flip-flops and the spare flip-flops as its only exceptions.
@@ -673,15 +737,16 @@ sg13g2_nand2_1, sg13g2_nor2_1 and sg13g2_inv_1, and one each of
 sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_buf_2
 and sg13g2_sdfrbpq_1, 163.3 um2 a group. Their inputs are tied low by four
 sg13g2_tielo cells a group, and their outputs are open. The 180 spare cells
-and 60 ties take 2,885 um2. Two gates of the chip's old idle-timer logic,
-left without loads by the patch, stay in place as tied spares as well.
+and 60 ties take 2,885 um2. In the layout of release 1.2, two gates of the
+chip's old idle-timer logic, left without loads by the patch, stayed in
+place as tied spares as well.
 
 10.5 Figures of release 1.2
 ---------------------------
 
-The table gives the figures of release 1.2 that differ from those of
-sections 2 to 7, from the release run (Mobara-CLS run record of release
-1.2), beside those of release 1.1.
+The table gives the figures of release 1.2 that differed from those of
+release 1.1, from the release run (Mobara-CLS run record of release 1.2),
+beside those of release 1.1. Sections 2 to 7 give release 1.3's.
 
 ================================  ====================  ====================
 Figure                            Release 1.1           Release 1.2
@@ -703,3 +768,143 @@ scan chains                       2,248 to 2,249        2,247 to 2,261
 The ECO added 56 cells to each slice and 349 to the chip, moved, resized
 and removed none, and routed 109 nets of the slice and 386 of the chip
 again.
+
+11 Release 1.3
+==============
+
+Release 1.3 cuts the chip's power by clock gating and keeps the function,
+the pins and the board interface of release 1.2. It is a new
+implementation of both levels from the RTL, not an ECO. The change of
+release 1.2 is folded into the RTL, and both levels are synthesized,
+placed, clocked and routed again inside the slice outline and pins, the
+die, the pad ring, the slice placement and the power grid of release 1.2.
+
+11.1 Board and programming
+--------------------------
+
+Nothing changes for the board. The pads, their order and their cells are
+those of release 1.2 (the pad list of run release_1_3_chip equals the
+committed one), and so are the windows and loads at the pins of section 4,
+whose margins section 4.2 gives for this release. The registers, the SPI
+frames, the programming order, the memory test and the scan procedure are
+unchanged, and the testbench and reference model that the power is
+measured on are those of release 1.2.
+
+Every window at the pins passes, but the transmit window has less margin
+than before. At the slow corner the latest data change lies 0.059 ns
+inside the window (tx_data[6], run release_1_3_chip), where release 1.2
+left 0.336 ns, and sign-off reports the same figure for that output.
+
+11.2 Clock gates
+----------------
+
+The register banks that load on few cycles of the steady stream take their
+clock through an integrated clock gate (sg13g2_slgcp_1), 109 at the top
+level and 8 in each slice, as Mobara-CLS Specification, section 16 gives.
+The gates are nodes of the clk tree, and those of the input FIFO also of
+the rx_clk tree. The figures below come from the layout's clock gate
+reports of runs release_1_3_chip and release_1_3_slice, at the slow corner:
+arrival spread and counts from the final database
+(``6_final_clock_gates.rpt``), and the setup slack of the gate enables
+after the clock tree (``4_cts_clock_enables.rpt``).
+
+=====================================  ====================  ====================
+Figure                                 Chip (top level)      Slice
+=====================================  ====================  ====================
+clock gates                            109                   8
+clk register pins, gated of all        3,845 of 5,494        176 of 589
+clk arrival spread, all registers      4.125 to 4.329 ns     0.955 to 1.012 ns
+                                       (0.204 ns)            (0.057 ns)
+rx_clk register pins, gated of all     656 of 733            none
+rx_clk arrival spread                  3.632 to 3.788 ns     none
+                                       (0.155 ns)
+enable setup slack, worst / median     1.606 / 2.420 ns      2.316 / 4.355 ns
+scan links across a gate boundary      2,847, worst hold     149, worst hold
+                                       0.101 ns              0.146 ns
+=====================================  ====================  ====================
+
+At the chip the gated clk registers arrive from 4.182 to 4.317 ns, inside
+the spread of the free ones (4.125 to 4.329 ns). No gate stands in the
+transmitter or the receive front end, so the transmit output registers,
+the tx_clk divider and the receive capture registers stay on the free
+clock, and the windows at the pins depend on no gate.
+
+11.3 Power
+----------
+
+The power is judged in the steady window of the workload run (section 2.4).
+The baseline is release 1.2 measured again on its own layouts with the same
+window, 97.917 mW, composed of the chip's run and six times the slice's
+(Mobara-CLS run record of the power baseline of release 1.2). The goal of release 1.3 is
+80% of it, 78.33 mW. The figures by part at the typical corner are given
+below.
+
+=========================  ==================  ==================
+Part (mW), steady window   Release 1.2         Release 1.3
+=========================  ==================  ==================
+slices (six)               45.590              40.740
+top-level registers        26.465              10.367
+top-level clock            10.720              5.714
+pads                       12.687              14.382
+top-level logic            2.454               2.514
+total                      97.917              73.717
+=========================  ==================  ==================
+
+The chip draws 73.717 mW in the window, 75.3% of the baseline and under
+the goal, which the chip's sign-off configuration holds as a goal of its
+own (power_mw at most 78.33, passed). Each slice draws 6.790 mW against
+7.598 mW. The saving comes from the top-level registers and clock, which
+draw 16.081 mW against 37.185 mW, because the gated banks are clocked only
+on the cycles that load them. The slices' macros draw what they drew
+before (2.551 mW a slice against 2.552 mW), since their access rate is
+fixed by the function and the scrub guarantee. The pads draw 1.695 mW more
+than in the baseline, which was not analysed further. The static IR drop
+of section 2.2 is loaded with this window's power.
+
+11.4 Scan
+---------
+
+The scan pins and procedure are those of release 1.2. The routed chip of
+run release_1_3_chip has four chains of 2,253 to 2,254 flip-flops
+(section 7) and 13 lockup latches, as many as release 1.2, and each slice
+one chain of 589. Every clock gate takes scan_en as its test enable, so
+shift opens every gate and a capture cycle tests the enable logic of each
+gate.
+Where a chain crosses the boundary of a gated bank, the layout repairs
+hold at the scan input. The final clock gate reports count 2,847 such links
+at the chip and 149 in each slice, with a worst hold slack over the loaded
+corners of 0.101 ns and 0.146 ns.
+
+11.5 Open items
+---------------
+
+Release 1.3 is not signed off. In this build the slice gave SIGNOFF PASS
+(run release_1_3_slice, 28 checks), and the chip SIGNOFF OPEN (run
+release_1_3_chip), with 29 checks passed and two open, each listed with its
+figure and cause among the sign-off configuration's pending items:
+
+- rtl: the check's reader of the RTL refuses the seven arrays whose
+  elements each have a clock gate of their own (input and record FIFO
+  storage, burst stamps, table sums and parents, rescan ticks and masks),
+  which synthesis, the simulator and the equivalence checker read. The
+  sign-off equivalence check of the routed netlist against the synthesized
+  one passed, and ``make check-rtl-equiv``, which proves the chip RTL
+  equal to the routed netlist through the synthesized one, stands in for
+  the rest. Its result in this build had not been reported when these
+  notes were written.
+- mutants: 83.3% of the chip's mutants (25 of 30) are caught against 85%,
+  80.0% by the locked bench alone. Each of the five survivors has a check
+  of its own: 12 changes no output, as ``make check-survivor-proof``
+  proves, 14 is caught by ``make check-scan-chip``, 19 by
+  ``make check-gating-equiv``, 28 by the decision's bank proof
+  (``make check-survivors``) and 29 by ``make check-survivor-tests``. In
+  this build the scan flush and the bank proof passed on the design. The
+  other three had not reported when these notes were written.
+
+Two weaknesses of the function of release 1.2 are kept, because every
+register of release 1.3 must take release 1.2's next state. A cluster can
+close early across a tick gap of more than 32,768 ticks, which a sparse
+stream with large tick steps held by xoff can reach (Mobara-CLS Design
+Review, finding 42). The cluster table reads module variables inside a
+function, which an event-driven simulation of the RTL can follow late,
+while the netlists follow it at once (finding 46).
