@@ -42,8 +42,12 @@ a cycle late. Release 1.2 is built from its commit 942cfdc with
 From a clean clone of 8c953c8 with an empty build folder, the flow built
 both levels (the slice at 5 threads and the chip at 8, as it pins them),
 `make signoff SIGNOFF_FLAGS=--record` judged them and ran the own checks,
-the two runs of `make release` ran beside it, and `make handoff` collected
-the views. The run, its report lines and the figures before and after are
+and the two runs of `make release` ran beside it. At the time of this
+commit the last own checks of `make signoff` (the chip's scan capture
+simulations with routed delays, their fault target and the epoch-step hold
+assertions) had not finished, so `make handoff`, which collects the capture
+logs, had not completed: release 1.3's hand-off is open. Every own check
+that finished passed, with its fault target failing. The run, its report lines and the figures before and after are
 in [runs/release_1_3.rst](runs/release_1_3.rst), and the records in
 `runs/signoff.csv`.
 
@@ -60,6 +64,7 @@ in [runs/release_1_3.rst](runs/release_1_3.rst), and the records in
 | chip static IR drop | 1.063% | 0.967% |
 | slice verdict, regular / release | PASS / PASS | PASS / PASS |
 | chip verdict, regular / release | PASS / PASS | OPEN / FAIL (rtl, mutants) |
+| transmit window, late-data margin (slow) | +0.336 ns | +0.059 ns |
 
 Closed since the first gated run (runs/gating_1.rst): the antenna fault at
 a slice pin, which the router's own check passed, is found by OpenROAD's
