@@ -21,9 +21,9 @@ corner, the pad ring with its bond pads, before the seal ring and fill are merge
 ## Status
 
 **Release 1.3** is commit 8c953c8: power recovery by clock gating, with
-the function, pins and board interface of release 1.2. It is released with
-two items open, so the chip is not signed off (SIGNOFF OPEN, and FAIL at
-the release bars): the sign-off `rtl` check cannot read the gated arrays
+the function, pins and board interface of release 1.2. The chip is not
+signed off: two items are open (SIGNOFF OPEN, and FAIL at the release
+bars), and so is the hand-off (below). The sign-off `rtl` check cannot read the gated arrays
 (a `tool:` row in `signoff/pending`, with `make check-rtl-equiv` standing
 in), and the chip's mutants reach 83.3% (80.0% with the locked bench
 alone) against 85%, each survivor covered by an own check. The slice gives
