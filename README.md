@@ -26,7 +26,8 @@ signed off: two items are open (SIGNOFF OPEN, and FAIL at the release
 bars), and so is the hand-off (below). The sign-off `rtl` check cannot read the gated arrays
 (a `tool:` row in `signoff/pending`, with `make check-rtl-equiv` standing
 in), and the chip's mutants reach 83.3% (80.0% with the locked bench
-alone) against 85%, each survivor covered by an own check. The slice gives
+alone) against 85%, each survivor covered by an own check (survivors 12,
+14, 19, 28 and 29 in the regular run, and 10 too at the release bars). The slice gives
 SIGNOFF PASS, regular and with the release bars.
 
 Release 1.2 is folded into `rtl/` and the bench (commit 1cc7e4e), so the
