@@ -258,23 +258,22 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
   argued, not proved.
 - The spare flip-flops stand outside the scan chains with every input tied
   low, and the project's scan checks leave them out of their counts.
-- Sections 2 to 9 of the integration notes give the figures of release
-  1.1; section 10 and runs/release_1_2.rst give those of release 1.2.
+- The integration notes give release 1.3's figures; the chip's capture
+  simulations with routed delays and the hand-off were not finished in
+  release 1.3's run, and the notes say so where they would be cited.
 - The cluster table's read of a free slot is not proved unreachable: an
   assertion bound into the table checks it in every bench case of the
   project's own check (`make check-table-assertion`), though not in the
   sign-off bench, which refuses a bind, so the mutant that changes it
   survives there.
-- The mutant that holds slice 5's memory-test fail flag clear is killed
-  only by the extra bench (`bist_fault`), which the regular sign-off run
-  counts and the release run does not: the chip's mutant score is 93.3%
-  with it and 90% without it (bar 85%). Four control mutants of the chip
-  survive (92, 99, 105, 107), for 80% (bar 70%) since commit 183a8de.
-- Mutants, by the numbers of release 1.3's run 1 (runs/gating_1.rst): in
-  the slice 11, 12, 23 and 26 survive (86.7%, bar 85%; write buffer and
-  scrubber) and control mutant 108 (90%); at the chip 12, 14, 19, 28 and
-  29 survive (83.3%, a pending row) and control mutants 92, 97, 100, 107
-  and 109 (75%, bar 70%). The arguments of
+- Mutants, by the numbers of release 1.3's run (runs/release_1_3.rst):
+  in the slice 11, 12, 23 and 26 survive (86.7%, bar 85%; write buffer and
+  scrubber) and control mutant 108 (90%), with control mutant 92 too at
+  the release bars (80%, bar 70%); at the chip 12, 14, 19, 28 and 29
+  survive (83.3%, a pending row) and control mutants 92, 97, 100, 107 and
+  109 (75%, bar 70%). Chip mutant 10, which holds slice 5's memory-test
+  clear, is killed only by the extra bench (`bist_fault`), which the
+  release bars do not count (80.0% there). The arguments of
   [formal/README.rst](formal/README.rst), section 5, were written for
   release 1.1's numbering and have not been redone for these.
 - The bench case that catches the chip's control mutant 90 rests on one
