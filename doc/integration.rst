@@ -544,17 +544,14 @@ In the capture cycle scan_en is 0, so each clock gate opens or stays closed
 by its own enable. A gated bank whose enable is low keeps its load bits
 through the capture edge, and the expected unload gives them so.
 
-The figures are those of runs release_1_3_slice and release_1_3_chip. Of
-the chip's three runs, only the one without delays had reported when these
-notes were written. The chip's runs with the slow and fast delays are not
-yet judged.
+The figures are those of runs release_1_3_slice and release_1_3_chip.
 
 =======  ========  ===============  ===========  ===================================  =====================
 Level    Patterns  Bits compared    Bits masked  Runs, all without a mismatch or a    Run
                    a run            a run        timing-check violation
 =======  ========  ===============  ===========  ===================================  =====================
 slice    12        6,948            1,152        no delays, slow, fast                release_1_3_slice
-chip     8         67,592           4,624        no delays                            release_1_3_chip
+chip     8         67,592           4,624        no delays, slow, fast                release_1_3_chip
 =======  ========  ===============  ===========  ===================================  =====================
 
 The first two patterns of each level are a random load and its complement,
@@ -632,9 +629,7 @@ Liberty at the slow, typical and fast corners, routed netlist, SPEF at the
 three corners, SDC for each mode (func, shift, capture, bist), written out
 resolved by the timer so that they hold constraint commands alone, and its
 scan capture pattern file. The chip's folder also holds the pad list. The
-hand-off of release 1.3 had not been written when these notes were
-written, so its files are described here as ``make handoff`` collects
-them and were not counted.
+hand-off of release 1.3 holds 48 files in its manifest.
 
 The SPEF files are the sign-off extraction of each level, the same files
 that flat timing across both levels, the board-timing reports and the
@@ -890,16 +885,16 @@ figure and cause among the sign-off configuration's pending items:
   sign-off equivalence check of the routed netlist against the synthesized
   one passed, and ``make check-rtl-equiv``, which proves the chip RTL
   equal to the routed netlist through the synthesized one, stands in for
-  the rest. Its result in this build had not been reported when these
-  notes were written.
+  the rest. In release 1.3's clone both of its links proved equal, and its
+  fault copies were found unequal.
 - mutants: 83.3% of the chip's mutants (25 of 30) are caught against 85%,
   80.0% by the locked bench alone. Each of the five survivors has a check
   of its own: 12 changes no output, as ``make check-survivor-proof``
   proves, 14 is caught by ``make check-scan-chip``, 19 by
   ``make check-gating-equiv``, 28 by the decision's bank proof
   (``make check-survivors``) and 29 by ``make check-survivor-tests``. In
-  this build the scan flush and the bank proof passed on the design. The
-  other three had not reported when these notes were written.
+  release 1.3's clone all five passed on the design, and their fault
+  targets failed as they should.
 
 Two weaknesses of the function of release 1.2 are kept, because every
 register of release 1.3 must take release 1.2's next state. A cluster can

@@ -156,16 +156,16 @@ the per-gate latency and skew are in the flow's reports
 ==========================
 
 ``make signoff`` runs the own checks after the two sign-off runs. When this
-record was written (22:15 UTC) it had not finished: the chip's scan capture
-simulations with the slow and fast corners' delays (each up to 25 minutes),
-their fault target and the epoch-step hold assertions were still to run or
-running, so ``make handoff``, which collects the capture logs, stopped on
-their absence and had not been run again. The last four checks of the list
+record was written (22:30 UTC) it had not finished: the capture
+simulation's fault target and the epoch-step hold assertions were still
+running. A first ``make handoff``, started beside it, stopped on the chip's
+capture logs, which did not exist yet; run again once they did, it
+completed (48 files in its manifest). The last four checks of the list
 (gating proof, survivor bench and proof, RTL equivalence, with their fault
 targets) were run from the same clone by ``make -k`` beside it and passed.
 Every check that finished passed, and each of its fault targets failed as it
-should. On run gating_1's layouts the chip's capture simulations with
-delays and the hold assertions had passed. The figures are below.
+should. On run gating_1's layouts the capture fault target and the hold
+assertions had passed. The figures are below.
 
 =====================================  ====================================================
 Check                                  Result on release 1.3's layouts
@@ -179,9 +179,9 @@ board timing                           transmit late data +0.059 ns (slow), earl
                                        +0.635; receive setup +1.296, hold +1.147; SPI
                                        over 7 ns
 capture timing                         pass at both levels
-capture simulation                     slice without delays and with both corners' delays,
-                                       chip without delays: pass; chip with delays: not
-                                       finished at the time of this record
+capture simulation                     pass at both levels, without delays and with the
+                                       slow and fast corners' delays; the fault target was
+                                       still running at the time of this record
 EM                                     EM PASS at both levels (chip Metal1 0.388 of its
                                        limit at most)
 pad list                               72 pads, equal to the specification's pin table

@@ -23,7 +23,7 @@ corner, the pad ring with its bond pads, before the seal ring and fill are merge
 **Release 1.3** is commit 8c953c8: power recovery by clock gating, with
 the function, pins and board interface of release 1.2. The chip is not
 signed off: two items are open (SIGNOFF OPEN, and FAIL at the release
-bars), and so is the hand-off (below). The sign-off `rtl` check cannot read the gated arrays
+bars). The sign-off `rtl` check cannot read the gated arrays
 (a `tool:` row in `signoff/pending`, with `make check-rtl-equiv` standing
 in), and the chip's mutants reach 83.3% (80.0% with the locked bench
 alone) against 85%, each survivor covered by an own check (survivors 12,
@@ -43,12 +43,11 @@ a cycle late. Release 1.2 is built from its commit 942cfdc with
 From a clean clone of 8c953c8 with an empty build folder, the flow built
 both levels (the slice at 5 threads and the chip at 8, as it pins them),
 `make signoff SIGNOFF_FLAGS=--record` judged them and ran the own checks,
-and the two runs of `make release` ran beside it. At the time of this
-commit the last own checks of `make signoff` (the chip's scan capture
-simulations with routed delays, their fault target and the epoch-step hold
-assertions) had not finished, so `make handoff`, which collects the capture
-logs, had not completed: release 1.3's hand-off is open. Every own check
-that finished passed, with its fault target failing. The run, its report lines and the figures before and after are
+the two runs of `make release` ran beside it, and `make handoff` collected
+the views, patterns and logs. At the time of this commit the last own
+checks of `make signoff` (the capture simulation's fault target and the
+epoch-step hold assertions) were still running; every own check that had
+finished passed, with its fault target failing. The run, its report lines and the figures before and after are
 in [runs/release_1_3.rst](runs/release_1_3.rst), and the records in
 `runs/signoff.csv`.
 
@@ -258,9 +257,9 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
   argued, not proved.
 - The spare flip-flops stand outside the scan chains with every input tied
   low, and the project's scan checks leave them out of their counts.
-- The integration notes give release 1.3's figures; the chip's capture
-  simulations with routed delays and the hand-off were not finished in
-  release 1.3's run, and the notes say so where they would be cited.
+- In release 1.3's run the capture simulation's fault target and the
+  epoch-step hold assertions had not finished when the run was recorded;
+  both passed on run gating_1's layouts and RTL.
 - The cluster table's read of a free slot is not proved unreachable: an
   assertion bound into the table checks it in every bench case of the
   project's own check (`make check-table-assertion`), though not in the
