@@ -76,13 +76,6 @@ set configuration_inputs [get_ports {cfg_time_radius* cfg_core_threshold*}]
 set_input_delay {*}$outside -max 3.1 $configuration_inputs
 set_input_delay {*}$outside -min 0.1 $configuration_inputs
 
-# The radius and the threshold change only while the clusterer is disabled,
-# and no probe starts before the sweep that follows enable, so they are static
-# whenever the lanes read them. That protocol cannot be shown to the timer as a
-# multicycle, so the paths are bounded by one core period, free of the clock
-# tree, in place of a false path.
-set_max_delay 7.5 -ignore_clock_latency -from $configuration_inputs
-
 # ---------------------------------------------------------------- memory test
 set_input_delay {*}$outside -max 3.2 [get_ports -filter "direction == input" bist_*]
 set_input_delay {*}$outside -min 0.1 [get_ports -filter "direction == input" bist_*]

@@ -609,7 +609,7 @@ Group               Pins                                                    Timi
 ==================  ======================================================  ========================
 clock, reset, test  clk, rst_n (pipeline reset), test_mode, scan_en,        \-
                     scan_in, scan_out
-configuration       cfg_time_radius[7:0], cfg_core_threshold[3:0]           static while enabled
+configuration       cfg_time_radius[7:0], cfg_core_threshold[3:0]           registered in the slice
 epoch               cfg_epoch[1:0]                                          registered in the slice
 sweep               sweep_start (pulse), sweep_busy, scrub_pass             \-
 command             cmd_valid, cmd_rescan, cmd_own, cmd_index[5:0],         registered at edge 0

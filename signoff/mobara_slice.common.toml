@@ -167,13 +167,8 @@ driver    = "sg13g2_buf_4"
 load_ff   = 60
 
 # ============================================================================
-# Static inputs and test logic
+# Test logic
 # ============================================================================
-
-[[crossing]]
-scheme = "static"
-from   = ["cfg_time_radius*", "cfg_core_threshold*"]
-reason = "TIME_RADIUS and CORE_THRESHOLD are written only while the clusterer is disabled, and no probe reads them before the sweep that follows enable"
 
 [[allow]]
 what   = "unread_input"
