@@ -77,8 +77,9 @@ Beat   rx_first  rx_data
 =====  ========  ===========================================================
 
 Reserved bits are ignored. A hit is complete at its beat 2, and is then
-written into the 16-entry input FIFO. The receive side treats malformed and
-surplus input as follows.
+written into the 16-entry input FIFO. It is written at the next rising edge
+of rx_clk, which may stop between hits once that edge has passed. The
+receive side treats malformed and surplus input as follows.
 
 * A beat with rx_first at 1 always starts a new hit. A hit in progress is
   then discarded and counted as one drop.
@@ -219,6 +220,9 @@ Addr   Name             Access   Reset        Fields
 A write to an RW-L register while enable is 1 is ignored and sets
 STATUS.config_refused. The flags of STATUS are sticky. CONTROL.pipe_reset and CONTROL.rx_reset hold their domain in reset
 while they are 1. STATUS.fifo_empty is the input FIFO's read-side empty flag.
+STATUS.sweep_busy is 1 from the request of a sweep (enable rising, the
+release of CONTROL.pipe_reset while enable is 1, or an idle-timer fire) until
+the sweep ends, also while it waits for the closes of a disable.
 When the idle timer fires, the window is cleared by a sweep before the next
 hit is taken. A hit held at the head of the FIFO for a
 wrap (section 2) disarms the idle timer until it is taken, so the timer
@@ -255,7 +259,8 @@ Reset           Outcome
 ==============  ==================================================================
 rst_n low       Every output goes to 0 (tx_clk low), beats and frames are
                 ignored, and the registers and counters return to their reset
-                values.
+                values. A frame cut by rst_n has no effect, and spi_cs_n must
+                rise before the next edge.
 pipe_reset 1    Beats are ignored. Hits in the FIFO and in flight, open clusters
                 and queued records are lost, and none of them is counted. A
                 record being sent is cut off, tx_valid falls and tx_clk stops
