@@ -250,10 +250,32 @@ Bits     Field of each 16-bit half
 The ring pointer is the next slot to write. It is kept in word 0 as ptr[1:0]
 in half 0 bits 1:0 and ptr[2] in half 1 bit 0, and half 1 bit 1 is 0.
 
-An extended tick is 16 bits, {epoch[1:0], tick[13:0]}. Every comparison of
-extended ticks is modular: a - b is computed in 16 bits and read as signed, so
-"a before b" means that a - b is negative. The burst window of section 9 is
-the one exception.
+An extended tick is 16 bits, {epoch[1:0], tick[13:0]}, and extended ticks
+are compared modulo 65,536. Two ticks that always lie less than 32,768 ticks
+apart, such as a neighbor and its center or the two last ticks of sums that
+the cluster table combines, are compared by a - b, computed in 16 bits and
+read as signed, so "a before b" means that a - b is negative. Two ticks that
+can lie further apart are compared by their ages behind a reference tick at
+or after both. An age is the reference minus the tick, as an unsigned 16-bit
+number, and "a before b" then means that a has the greater age. The cluster
+table compares two kinds of tick in this way: the first ticks of two sums that
+it combines, and the last tick of a root or an alias against the close limit.
+Their references are listed below.
+
+===================  =========================================  ==========================================
+Compare              Reference                                  Exact while
+===================  =========================================  ==========================================
+first ticks          4,096 ticks after the last tick of the     the cluster spans less than 61,440 ticks
+                     sums being added
+last tick and limit  the newest new hit taken                   both lie less than 65,536 ticks behind it
+===================  =========================================  ==========================================
+
+The two last ticks of combined sums lie within a few Rt of each other, far
+less than 4,096 ticks apart. A cluster shorter than 61,440 ticks therefore
+keeps the extended tick of its earliest hit as its first tick. While the
+close limit lies 65,536 ticks or more behind the newest new hit, no root or
+alias is closable. The burst window of section 9 takes an unsigned age
+behind the close time.
 
 6 Clustering
 ============
@@ -704,7 +726,8 @@ finished.
 
 The record FIFO holds eight records. A record carries the root's energy, hit
 count, lowest and highest wire, the low 14 bits of its first extended tick,
-and its span, the last minus the first extended tick, saturating at 255.
+and its span, the last minus the first extended tick as an unsigned 16-bit
+difference, saturating at 255.
 
 The transmitter sends each record as eight bytes, most significant first, one
 per tx_clk cycle (16 core cycles a record), with tx_first on the first byte.

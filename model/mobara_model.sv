@@ -51,8 +51,17 @@ package mobara_model_pkg;
     return (tick_diff(a, b) > 0) ? a : b;
   endfunction
 
-  function automatic logic [15:0] tick_earlier(logic [15:0] a, logic [15:0] b);
-    return (tick_diff(a, b) < 0) ? a : b;
+  // Age behind a reference tick at or after the tick
+  function automatic int tick_age(logic [15:0] reference, logic [15:0] tick);
+    logic [15:0] age;
+    age = reference - tick;
+    return int'(age);
+  endfunction
+
+  // First ticks are told apart by their ages behind the later last tick, since a
+  // long cluster's first tick can lie more than 32,767 ticks before its last.
+  function automatic logic [15:0] tick_first(logic [15:0] a, logic [15:0] b, logic [15:0] reference);
+    return (tick_age(reference, a) > tick_age(reference, b)) ? a : b;
   endfunction
 
   // ==========================================================================
@@ -342,7 +351,7 @@ package mobara_model_pkg;
     // ==========================================================================
     // Burst alarm
     // ==========================================================================
-    // The age of a stamp is an unsigned difference, unlike every other tick comparison.
+    // A stamp's age is its unsigned difference from the close time.
     function int alarm_count();
       int          count = 0;
       logic [15:0] age;
@@ -447,8 +456,8 @@ package mobara_model_pkg;
           slot_low[root] = hit.wire_number;
         if (hit.wire_number > slot_high[root])
           slot_high[root] = hit.wire_number;
-        slot_first[root] = tick_earlier(slot_first[root], hit.tick);
         slot_last[root]  = tick_later(slot_last[root], hit.tick);
+        slot_first[root] = tick_first(slot_first[root], hit.tick, slot_last[root]);
       end
       slot_energy[root] = (slot_energy[root] + hit.charge > 65535) ? 65535 : slot_energy[root] + hit.charge;
       slot_hits[root]   = (slot_hits[root] >= 255) ? 255 : slot_hits[root] + 1;
@@ -486,8 +495,8 @@ package mobara_model_pkg;
             slot_low[into] = slot_low[from];
           if (slot_high[from] > slot_high[into])
             slot_high[into] = slot_high[from];
-          slot_first[into] = tick_earlier(slot_first[into], slot_first[from]);
           slot_last[into]  = tick_later(slot_last[into], slot_last[from]);
+          slot_first[into] = tick_first(slot_first[into], slot_first[from], slot_last[into]);
         end
       end
       slot_energy[into] = (slot_energy[into] + slot_energy[from] > 65535) ? 65535 : slot_energy[into] + slot_energy[from];
@@ -503,7 +512,7 @@ package mobara_model_pkg;
 
     function logic [63:0] make_record(int root);
       int span;
-      span = tick_diff(slot_last[root], slot_first[root]);
+      span = tick_age(slot_last[root], slot_first[root]);
       if (span > 255)
         span = 255;
       return {16'(slot_energy[root]), 8'(slot_hits[root]), 9'(slot_low[root]),
@@ -530,10 +539,10 @@ package mobara_model_pkg;
 
     function void close_check();
       for (int s = 0; s < table_slots; s++)
-        if (slot_state[s] == SLOT_ROOT && tick_diff(close_time, slot_last[s]) > 2 * time_radius)
+        if (slot_state[s] == SLOT_ROOT && tick_age(close_time, slot_last[s]) > 2 * time_radius)
           close_root(s);
       for (int s = 0; s < table_slots; s++) begin
-        if (slot_state[s] == SLOT_ALIAS && tick_diff(close_time, slot_own_last[s]) > 2 * time_radius) begin
+        if (slot_state[s] == SLOT_ALIAS && tick_age(close_time, slot_own_last[s]) > 2 * time_radius) begin
           slot_state[s] = SLOT_FREE;
           free_history.push_back(new_hit_index);
         end

@@ -86,6 +86,20 @@ module mobara_cluster_table #(
     return 1'((a - b) >> 15);
   endfunction
 
+  // a lies further behind the reference than b, both at or before it
+  function automatic logic older(input logic [15:0] a, input logic [15:0] b,
+                                 input logic [15:0] reference);
+    logic a_wrapped;
+    logic b_wrapped;
+    a_wrapped = a > reference;
+    b_wrapped = b > reference;
+    return (a_wrapped == b_wrapped) ? a < b : a_wrapped;
+  endfunction
+
+  // Two last ticks that are combined lie within a few Rt of each other, but the
+  // first ticks of a long cluster can lie more than 32,767 ticks apart. They are
+  // compared by their ages behind a point 4,096 ticks past the added sums' last
+  // tick, which is exact for any cluster shorter than 61,440 ticks.
   function automatic sums_t combine(input sums_t a, input sums_t b);
     sums_t       result;
     logic [16:0] energy;
@@ -101,7 +115,7 @@ module mobara_cluster_table #(
       result.count  = count[8] ? 8'hFF : count[7:0];
       result.low    = (a.low < b.low) ? a.low : b.low;
       result.high   = (a.high > b.high) ? a.high : b.high;
-      result.first  = earlier(a.first, b.first) ? a.first : b.first;
+      result.first  = older(a.first, b.first, b.last + 16'd4096) ? a.first : b.first;
       result.last   = earlier(a.last, b.last) ? b.last : a.last;
     end
     return result;
@@ -299,6 +313,9 @@ module mobara_cluster_table #(
   // --------------------------------------------------------------------------
 
   logic [15:0] limit;
+  logic [15:0] limit_reference;
+  logic        limit_far;
+  logic [15:0] newest;
   slot_mask_t  root_old;
   slot_mask_t  root_written;
   logic        time_changed;
@@ -317,9 +334,13 @@ module mobara_cluster_table #(
     end
   end
 
+  // The close time can trail the newest hit by more than 32,767 ticks, so a last
+  // tick and the limit are compared by their ages behind that hit, as it stood
+  // when the limit and limit_far were registered. A limit 65,536 ticks or more
+  // behind it closes nothing.
   always_ff @(posedge clk) begin
     for (int s = 0; s < CLUSTER_SLOTS; s++) begin
-      root_old[s] <= !earlier(limit, sums[s].last);
+      root_old[s] <= !limit_far && !older(limit, sums[s].last, limit_reference);
     end
   end
 
@@ -518,7 +539,7 @@ module mobara_cluster_table #(
   assign last_read = sums[last_slot].last;
   assign scan_free = !delta_valid && is_alias[scan_slot] && close_time_valid
                      && !(write_alias && write_alias_slot == scan_slot)
-                     && !earlier(limit, last_read);
+                     && !limit_far && !older(limit, last_read, limit_reference);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -690,8 +711,11 @@ module mobara_cluster_table #(
   always_ff @(posedge clk) begin
     if (complete_open) begin
       complete_tick_of[complete_entry] <= complete_tick;
+      newest                           <= complete_tick;
     end
-    limit <= close_time - {7'd0, cfg_time_radius, 1'b0} - 16'd1;
+    limit           <= close_time - {7'd0, cfg_time_radius, 1'b0} - 16'd1;
+    limit_reference <= newest;
+    limit_far       <= 1'(({1'b0, newest - close_time} + {8'd0, cfg_time_radius, 1'b0} + 17'd1) >> 16);
   end
 
   // --------------------------------------------------------------------------

@@ -696,6 +696,14 @@ module mobara_chip_tb;
     directed_names.delete();
   endfunction
 
+  // A directed record that the device itself must send, beside the model's
+  task automatic expect_seen(string where, logic [63:0] record);
+    wait_records(model.records.size(), 20000.0);
+    if (!self_test && find_record(dut_records, record) < 0)
+      report_error($sformatf("%s: no record %s among the %0d sent", where, record_text(record),
+                             dut_records.size()));
+  endtask
+
   task automatic wait_records(int expected, real timeout_ns);
     realtime limit;
     if (self_test)
@@ -2198,6 +2206,8 @@ module mobara_chip_tb;
     run_idle_hold();
     chip_reset();
     run_partial();
+    chip_reset();
+    run_extents();
   endtask
 
   task automatic run_alias();
@@ -2427,6 +2437,68 @@ module mobara_chip_tb;
     send_hit(31, 2001, 93, 1'b0, 1'b0);
     model.add_dropped(4);
     checkpoint("partial");
+  endtask
+
+  // ==========================================================================
+  // Run: extents
+  // ==========================================================================
+  // A cluster longer than 32,767 ticks keeps the tick of its earliest hit, and a
+  // root whose last tick lies more than 32,767 ticks past the close limit of a
+  // stopped close time stays open for the hit that joins it.
+  task automatic run_extents();
+    logic [63:0] long_record;
+    logic [63:0] late_record;
+    int          tick;
+
+    // 420 hits on wire 100, 100 ticks apart across two wraps
+    configure(0, 255, 1);
+    clusterer_enable();
+    for (int i = 0; i < 420; i++) begin
+      tick = 1000 + 100 * i;
+      send_hit(100, tick, 100);
+      if (tick % WRAP < 100)
+        wait_fifo_empty("long cluster step", 100000.0);
+    end
+    long_record = make_record(42000, 255, 100, 100, 1000, 255);
+    expect_record("cluster of 41,900 ticks", long_record);
+    drain("long cluster");
+    clusterer_disable();
+    expect_seen("long cluster", long_record);
+    check_records("long cluster");
+    check_counters("long cluster");
+    check_free_cases("long cluster", 1'b1);
+
+    // Under xoff eight pairs fill the record FIFO and the ninth waits to close, so
+    // the close time stops at the hit that steps the epoch. The late pair is taken
+    // two epochs on, 32,766 ticks past that hit.
+    configure(1, 255, 1);
+    clusterer_enable();
+    xoff = 1'b1;
+    for (int pair = 1; pair <= 9; pair++) begin
+      send_hit(10 * pair, 1000 * pair, 10 * pair);
+      send_hit(10 * pair + 1, 1000 * pair, 10 * pair + 1);
+      expect_record("pair", make_record(20 * pair + 1, 2, 10 * pair, 10 * pair + 1, 1000 * pair, 0));
+    end
+    send_hit(150, 0, 5);
+    send_hit(300, WRAP - 1, 7);
+    send_hit(200, WRAP - 2, 100);
+    send_hit(201, WRAP - 2, 200);
+    wait_fifo_empty("late pair", 100000.0);
+    #(3000.0);
+    if (!self_test && dut_records.size() != 0)
+      report_error($sformatf("late pair: %0d records sent while xoff was high", dut_records.size()));
+    xoff = 1'b0;
+    wait_records(9, 20000.0);
+    send_hit(202, WRAP - 2, 400);
+    late_record = make_record(700, 3, 200, 202, WRAP - 2, 0);
+    expect_record("late pair joined after the close time moved on", late_record);
+    drain("late pair");
+    clusterer_disable();
+    expect_seen("late pair", late_record);
+    check_records("late pair");
+    check_counters("late pair");
+    check_free_cases("late pair", 1'b1);
+    check_alarm("extents");
   endtask
 
   // ==========================================================================
@@ -2807,6 +2879,7 @@ module mobara_chip_tb;
       "wraps_hold": run_wraps_hold();
       "idle_hold":  run_idle_hold();
       "partial":    run_partial();
+      "extents":    run_extents();
       "output":     run_output();
       "overflow":   run_overflow();
       "bist":       run_bist();
