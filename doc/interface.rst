@@ -298,7 +298,8 @@ pipeline has drained              either value, and all later records the new on
 ENERGY_CUT write during traffic   applies to every cluster that closes after the
                                   write takes effect
 BURST_WINDOW or BURST_THRESHOLD   applies from the cycle after the write takes
-write during traffic              effect, to the stamps already held
+write during traffic              effect, to the stamps already held, so alarm
+                                  follows within 12 clk cycles of edge 40
 IDLE_PERIOD write during a        applies at once, and fires the timer in the next
 silence                           cycle if the silence is already as long as the new
                                   period and the timer has not fired in it

@@ -723,6 +723,11 @@ window W. The age is an unsigned 16-bit difference, because a stamp is never
 newer than the close time. The alarm output is (B is not 0) and count >= B,
 registered, where B is the burst threshold.
 
+All 16 ages are compared with W in every cycle, against one close time, and
+the results are registered before they are counted. The pin therefore
+follows a record that enters, a move of the close time or a write of W two
+cycles after the change, and a write of B one cycle after it.
+
 Note that the count changes only when a record enters or the close time
 moves, so the alarm holds through a silence. The records closed together by
 the idle timer or a disable count as a burst. The first hit after the idle

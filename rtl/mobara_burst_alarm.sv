@@ -25,11 +25,12 @@ module mobara_burst_alarm (
 
   logic [15:0]       stamp [STAMPS];
   logic [STAMPS-1:0] stamp_live;
+  logic [15:0]       window_start;
+  logic              window_wraps;
+  logic [STAMPS-1:0] after_start;
+  logic [STAMPS-1:0] up_to_close;
   logic [STAMPS-1:0] recent;
   logic [3:0]        stamp_pointer;
-  logic [3:0]        check_pointer;
-  logic [15:0]       age;
-  logic              age_recent;
   logic [4:0]        recent_count;
   logic [4:0]        threshold;
 
@@ -56,31 +57,39 @@ module mobara_burst_alarm (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp_pointer <= '0;
+      stamp_live    <= '0;
+    end else if (record_entered) begin
+      stamp_pointer             <= stamp_pointer + 1'b1;
+      stamp_live[stamp_pointer] <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Ages
   // ---------------------------------------------------------------------------
 
-  // One stamp is aged per cycle, so a stamp leaves the window at most 16
-  // cycles after the close time passes it. A new stamp has age 0, and no
-  // stamp is newer than the close time, so the age is unsigned.
-  assign age        = close_time - stamp[check_pointer];
-  assign age_recent = age < cfg_burst_window;
+  // All 16 stamps are aged together against one close time and window, so
+  // the count is not a mix of old and new ages. An age below W, taken modulo
+  // 65,536, puts the stamp in (close_time - W, close_time], which may wrap
+  // through 0. One shared subtraction and two compares per stamp take less
+  // area than 16 subtractions.
+  assign {window_wraps, window_start} = {1'b0, close_time} - {1'b0, cfg_burst_window};
+
+  for (genvar entry = 0; entry < STAMPS; entry++) begin : g_age
+    assign after_start[entry] = stamp[entry] > window_start;
+    assign up_to_close[entry] = stamp[entry] <= close_time;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stamp_pointer <= '0;
-      check_pointer <= '0;
-      stamp_live    <= '0;
-      recent        <= '0;
+      recent <= '0;
+    end else if (window_wraps) begin
+      recent <= stamp_live & (after_start | up_to_close);
     end else begin
-      check_pointer <= check_pointer + 1'b1;
-      recent[check_pointer] <= stamp_live[check_pointer] && age_recent;
-
-      if (record_entered) begin
-        stamp_pointer             <= stamp_pointer + 1'b1;
-        stamp_live[stamp_pointer] <= 1'b1;
-        recent[stamp_pointer]     <= cfg_burst_window != 16'd0;
-      end
+      recent <= stamp_live & after_start & up_to_close;
     end
   end
 

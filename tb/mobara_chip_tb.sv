@@ -2556,6 +2556,122 @@ module mobara_chip_tb;
   endtask
 
   // ==========================================================================
+  // Run: alarm (pin against the count, and its delay after a register write)
+  // ==========================================================================
+  realtime alarm_change_time = 0.0;
+  int      alarm_changes     = 0;
+
+  always @(alarm) begin
+    alarm_change_time = $realtime;
+    alarm_changes++;
+  end
+
+  // The pin must settle to the model's value within 12 clk cycles of edge 40
+  // of the write, with exactly one change when the value moves and none when
+  // it stays.
+  task automatic alarm_write(logic [6:0] address, int value, ref real worst);
+    int  changes;
+    bit  pin_before;
+    real delay;
+    pin_before = alarm;
+    changes    = alarm_changes;
+    spi_write(address, 32'(value));
+    #(20.0 * clk_period);
+    if (self_test)
+      return;
+    check_alarm($sformatf("alarm write 0x%02h %0d", address, value));
+    changes = alarm_changes - changes;
+    if (pin_before === model.alarm_expected()) begin
+      if (changes != 0)
+        report_error($sformatf("alarm write 0x%02h %0d: %0d changes of a pin that should hold",
+                               address, value, changes));
+      return;
+    end
+    delay = (alarm_change_time - spi_last_edge) / clk_period;
+    note($sformatf("alarm write 0x%02h %0d: count %0d, alarm %b, %0.1f cycles after edge 40",
+                   address, value, model.alarm_count(), alarm, delay));
+    if (changes != 1)
+      report_error($sformatf("alarm write 0x%02h %0d: %0d changes of the pin", address, value, changes));
+    if (delay > 12.0)
+      report_error($sformatf("alarm write 0x%02h %0d: pin followed %0.1f cycles after edge 40, at most 12",
+                             address, value, delay));
+    if (delay > worst)
+      worst = delay;
+  endtask
+
+  task automatic run_alarm();
+    int  wire_number;
+    int  tick;
+    int  most;
+    int  changes;
+    real worst;
+
+    // Pairs 30 ticks apart, each closed by the next and the last by a lone hit,
+    // so at most two stamps are younger than the window of 50 and the threshold
+    // of 3 is never reached.
+    configure(0, 2, 1, 0, 50, 3);
+    clusterer_enable();
+    alarm_held_low = 1'b1;
+    changes        = alarm_changes;
+    most           = 0;
+    for (int k = 0; k < 30; k++) begin
+      wire_number = 10 + 12 * k;
+      tick        = 1000 + 30 * k;
+      send_hit(wire_number, tick, 100 + k);
+      send_hit(wire_number, tick, 200 + k);
+      expect_record("alarm pair", make_record(300 + 2 * k, 2, wire_number, wire_number, tick, 0));
+      #(150.0 * clk_period);
+      if (model.alarm_count() > most)
+        most = model.alarm_count();
+    end
+    send_hit(381, 1900, 7);
+    drain("alarm pairs");
+    if (most != 2)
+      report_error($sformatf("bench: model counts at most %0d recent stamps, 2 worked out", most));
+    note($sformatf("alarm pairs: %0d changes of the pin in 30 steps", alarm_changes - changes));
+    if (alarm_changes != changes)
+      report_error($sformatf("alarm pairs: the pin changed %0d times", alarm_changes - changes));
+    checkpoint("alarm pairs");
+    alarm_held_low = 1'b0;
+
+    // Sixteen stamps 10 ticks apart, the last made by a lone hit, and a second
+    // lone hit that sets the close time 20 ticks after it: ages 20 to 170.
+    configure(0, 2, 1, 0, 50, 8);
+    clusterer_enable();
+    for (int k = 0; k < 16; k++) begin
+      wire_number = 10 + 12 * k;
+      tick        = 3000 + 10 * k;
+      send_hit(wire_number, tick, 400 + k);
+      send_hit(wire_number, tick, 500 + k);
+      expect_record("alarm stamp", make_record(900 + 2 * k, 2, wire_number, wire_number, tick, 0));
+    end
+    send_hit(380, 3160, 7);
+    send_hit(382, 3180, 9);
+    drain("alarm stamps");
+    if (model.stamps.size() != 16 || model.alarm_count() != 3)
+      report_error($sformatf("bench: model holds %0d stamps with %0d recent, 16 and 3 worked out",
+                             model.stamps.size(), model.alarm_count()));
+    check_alarm("alarm stamps");
+
+    // Windows of 95 and 85 take the count to 8 and 7, against the threshold of 8.
+    // Each write starts at another phase of clk.
+    worst = 0.0;
+    for (int k = 0; k < 8; k++) begin
+      #(1.3 * k);
+      alarm_write(REG_BURST_WINDOW, (k % 2 == 0) ? 95 : 85, worst);
+    end
+    if (model.alarm_count() != 7)
+      report_error($sformatf("bench: model counts %0d recent stamps at the window of 85, 7 worked out",
+                             model.alarm_count()));
+    alarm_write(REG_BURST_WINDOW, 85, worst);
+    alarm_write(REG_BURST_WINDOW, 95, worst);
+    alarm_write(REG_BURST_THRESHOLD, 9, worst);
+    alarm_write(REG_BURST_THRESHOLD, 8, worst);
+    note($sformatf("alarm writes: the pin followed at most %0.1f cycles after edge 40", worst));
+    checkpoint("alarm window");
+  endtask
+
+  // ==========================================================================
   // Run: overflow
   // ==========================================================================
   task automatic run_overflow();
@@ -2807,7 +2923,14 @@ module mobara_chip_tb;
       "wraps_hold": run_wraps_hold();
       "idle_hold":  run_idle_hold();
       "partial":    run_partial();
-      "output":     run_output();
+      // The alarm cases follow the output run from a reset, because sign-off
+      // takes at most twelve runs.
+      "output": begin
+        run_output();
+        chip_reset();
+        run_alarm();
+      end
+      "alarm":      run_alarm();
       "overflow":   run_overflow();
       "bist":       run_bist();
 `ifdef MOBARA_MACRO_FAULTS
