@@ -1452,6 +1452,113 @@ module mobara_chip_tb;
     if (model.table_full != 0)
       report_error("bench: merging branches should never fill the table");
     checkpoint("merging branches");
+
+    run_replaced();
+  endtask
+
+  // ==========================================================================
+  // Run: replaced (a neighbor of a rescan replaced before the rescan runs)
+  // ==========================================================================
+  // In each case new hit N (on wire 12 or 14) promotes P, and N+1, taken while
+  // N is in flight, replaces X, the oldest hit of its wire, before the rescan
+  // of P runs. N itself never reaches X.
+  task automatic run_replaced();
+    // X is unlabeled and the rescan of P labels it
+    configure(1, 20, 9);
+    clusterer_enable();
+    add(10, 100, 1000);
+    add(11, 101, 1);
+    for (int t = 102; t <= 108; t++)
+      add(10, t, 1);
+    add(12, 110, 1);
+    add(10, 111, 1);
+    add(200, 400, 1);
+    expect_record("replaced neighbor", make_record(1010, 11, 10, 12, 100, 11));
+    send_scenario();
+    checkpoint("replaced neighbor");
+
+    // the same with P two wires from N and X four wires from N
+    configure(2, 20, 9);
+    clusterer_enable();
+    add(10, 100, 1000);
+    add(12, 101, 1);
+    for (int t = 102; t <= 108; t++)
+      add(10, t, 1);
+    add(14, 110, 1);
+    add(10, 111, 1);
+    add(200, 400, 1);
+    expect_record("replaced neighbor four wires away", make_record(1010, 11, 10, 14, 100, 11));
+    send_scenario();
+    checkpoint("replaced neighbor four wires away");
+
+    // two promoted hits reach X, and the second rescan finds it labeled by the first
+    configure(1, 20, 10);
+    clusterer_enable();
+    add(10, 100, 1000);
+    add(11, 101, 1);
+    add(11, 101, 2);
+    for (int t = 102; t <= 108; t++)
+      add(10, t, 1);
+    add(12, 110, 1);
+    add(10, 111, 1);
+    add(200, 400, 1);
+    expect_record("replaced neighbor of two rescans", make_record(1012, 12, 10, 12, 100, 11));
+    send_scenario();
+    checkpoint("replaced neighbor of two rescans");
+
+    // X lies beyond the time radius of P, and no rescan takes it
+    configure(1, 20, 8);
+    clusterer_enable();
+    add(10, 70, 1000);
+    add(11, 101, 1);
+    for (int t = 102; t <= 108; t++)
+      add(10, t, 1);
+    add(12, 110, 1);
+    add(10, 111, 1);
+    add(200, 400, 1);
+    expect_record("replaced hit out of time", make_record(10, 10, 10, 12, 101, 10));
+    send_scenario();
+    checkpoint("replaced hit out of time");
+
+    // X on wire 14 lies beyond the channel radius of P, and no rescan takes it
+    configure(1, 20, 8);
+    clusterer_enable();
+    add(14, 100, 1000);
+    for (int i = 1; i < 8; i++)
+      add(14, 100 + i, 2);
+    add(11, 101, 1);
+    for (int t = 102; t <= 108; t++)
+      add(10, t, 1);
+    add(12, 110, 1);
+    add(14, 111, 1);
+    add(200, 400, 1);
+    expect_record("replaced hit out of reach", make_record(9, 9, 10, 12, 101, 9));
+    expect_record("replaced hit's wire", make_record(15, 8, 14, 14, 101, 10));
+    sort_scenario();
+    send_scenario();
+    checkpoint("replaced hit out of reach");
+
+    // X is core in its own cluster, and the rescan of P merges it into that of P
+    configure(1, 20, 10);
+    clusterer_enable();
+    for (int t = 60; t <= 67; t++)
+      add(13, t, 10);
+    add(12, 62, 10);
+    add(12, 63, 10);
+    add(12, 79, 10);
+    for (int i = 0; i < 3; i++)
+      add(9, 80, 100);
+    add(11, 99, 1000);
+    add(10, 100, 2000);
+    for (int t = 101; t <= 107; t++)
+      add(10, t, 100);
+    add(12, 110, 1);
+    add(10, 111, 1);
+    add(200, 400, 1);
+    expect_record("replaced core neighbor", make_record(4112, 25, 9, 13, 60, 51));
+    sort_scenario();
+    send_scenario();
+    checkpoint("replaced core neighbor");
   endtask
 
   // ==========================================================================
@@ -2796,6 +2903,7 @@ module mobara_chip_tb;
       "workload":   run_workload();
       "clusters":   run_clusters();
       "review":     run_review();
+      "replaced":   run_replaced();
       "config":     run_config();
       "spi":        run_spi();
       "resets":     run_resets();
