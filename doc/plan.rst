@@ -341,8 +341,10 @@ the outcome.
 
 a. An unlabeled non-core hit within reach of two different clusters, and
    which of them it joins.
-b. A hit promoted by new hit N and replaced in its ring by new hit N+1 before
-   its rescan.
+b. The rescan of a hit that new hit N promotes and new hit N+1 replaces in
+   its ring before that rescan runs. That rescan also reaches N+1, which the
+   sequential order never compares with the replaced hit. The other rescans
+   of N still see the replaced hit as a neighbor (section 7.5).
 c. The order of records that close at the same close time.
 d. Table-full events and closes within a few probes of the table's limit.
 e. The rescans of a new hit N when N+1 is taken from a later epoch before
@@ -461,7 +463,8 @@ The decision is made in cycle 6 to 7 from registered lane outputs. For a new
 hit, count is the partial sum plus the word 3 neighbors, and core is count >=
 K. A rescan center is core. M is the OR of the one-hot slots of every lane
 with nbr, core' and labeled, plus the center's slot for a labeled rescan
-center, and the target follows section 6.4. The spine drives dec_valid,
+center and the slot of a replaced-hit copy that is a core, labeled neighbor
+(section 7.5). The target follows section 6.4. The spine drives dec_valid,
 dec_border (core and a target exists), dec_self (a target exists, so the
 center is labeled if it was not), dec_slot, dec_core and dec_count (the new
 hit's own state). A new slot is marked taken at edge 7.
@@ -469,9 +472,9 @@ hit's own state). A new slot is marked taken at edge 7.
 From edge 7 the table looks up the roots of M, applies the merges at one per
 cycle, adds the sums of the newly labeled hits to the root of the target, and
 updates the target's own last tick. The sums are formed in the spine from the
-lanes of words 0 to 3 for the unlabeled neighbors, plus the center. A queue
-of two decisions holds work waiting for the table, and the scheduler issues
-nothing while it is full.
+lanes of words 0 to 3 for the unlabeled neighbors, plus the center and an
+unlabeled copy that is a neighbor. A queue of two decisions holds work
+waiting for the table, and the scheduler issues nothing while it is full.
 
 7.5 Rescan queue
 ----------------
@@ -491,8 +494,9 @@ center                   wire of N and the wire index in each slice
 tick                     extended tick T_N
 mask                     40 bits, one per promoted position
 offsets                  8-bit tick offset T_N - T for each position
-replaced copy            valid, position, tick, charge, labeled and slot of
-                         one replaced hit
+replaced copy            valid, center flag, position, wire, extended tick,
+                         core, charge, labeled and slot of the hit that the
+                         next new hit replaced
 =======================  ==================================================
 
 Position p = 8 (d + 2) + s names ring slot s of wire wc + d, for d from -2
@@ -500,11 +504,25 @@ to +2. Rescans of an entry run in increasing p. The center of a rescan has
 tick T_N minus its offset. Since hits are time-sorted and a neighbor is at
 most Rt older than N, eight bits hold every offset.
 
-The new hit after N reports its replaced slot on own_ptr at its edge 3. If
-that position is set in N's mask, the copy is taken from that new hit's evict
-lane, and the rescan of that position uses the copy as its center. It then
-runs with cmd_self_valid 0, takes its label and charge from the copy and
-writes no state for the center.
+The new hit after N reports its replaced slot on own_ptr at its edge 3 and
+the replaced hit on its evict lane. While N's entry is allocated, the entry
+keeps that hit as its copy wherever it lies. A rescan reaches hits up to Rc
+wires from its center, which is up to 2 Rc wires from N and so can be
+outside the 40 positions. If the copy's position is set in N's mask, the
+center flag is set and the rescan of that position uses the copy as its
+center. It then runs with cmd_self_valid 0, takes its label and charge from
+the copy and writes no state for the center.
+
+Every other rescan of the entry tests the copy as one more lane, with the
+neighbor rule of section 6.3 against its own center and the epoch at its
+issue. A core, labeled copy adds its slot to M, and an unlabeled copy is
+labeled with the target and adds its charge, wire and tick to the sums. A
+rescan that labels the copy, as a neighbor or as its center, writes the slot
+into the copy at its edge 8. The next rescan is issued at edge 4 at the
+earliest, so that write falls at the end of its word 0 lane cycle at the
+latest. It takes the label from the write itself in that cycle and from the
+copy from word 1 on. The rescans of an entry therefore see the copy with the
+labels of those before them, as in the sequential order.
 
 7.6 Scrubber and sweep
 ----------------------

@@ -3,13 +3,17 @@
 // ============================================================================
 
 module mobara_decision #(
-  parameter int CLUSTER_SLOTS = mobara_pkg::CLUSTER_SLOTS
+  parameter int CLUSTER_SLOTS = mobara_pkg::CLUSTER_SLOTS,
+  parameter int ENTRY_BITS    = 1
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
 
-  // configuration
+  // configuration and epoch
+  input  logic [1:0]               cfg_channel_radius,
+  input  logic [7:0]               cfg_time_radius,
   input  logic [3:0]               cfg_core_threshold,
+  input  logic [1:0]               epoch,
 
   // stage[k] is set in the cycle after edge k of a probe
   input  logic [8:3]               stage,
@@ -21,11 +25,18 @@ module mobara_decision #(
   input  logic [8:0]               probe_wire,
   input  logic [15:0]              probe_tick,
   input  logic [11:0]              probe_charge,
+  input  logic [ENTRY_BITS-1:0]    probe_entry,
   input  logic                     probe_link,
   input  logic                     probe_copy,
-  input  logic                     probe_copy_labeled,
-  input  logic [4:0]               probe_copy_label,
-  input  logic [11:0]              probe_copy_charge,
+
+  // replaced-hit copy of the probe's rescan entry
+  input  logic                     copy_held,
+  input  logic [8:0]               copy_wire,
+  input  logic [15:0]              copy_tick,
+  input  logic                     copy_core,
+  input  logic                     copy_labeled,
+  input  logic [4:0]               copy_label,
+  input  logic [11:0]              copy_charge,
 
   // lane outputs of the slices
   input  logic [5:0]               lane_valid,
@@ -66,9 +77,16 @@ module mobara_decision #(
   output logic                     replace_check,
   output logic [2:0]               replace_ring_slot,
   output logic                     replace_capture,
+  output logic                     replace_core,
   output logic                     replace_labeled,
   output logic [4:0]               replace_label,
   output logic [11:0]              replace_charge,
+  output logic [15:0]              replace_tick,
+
+  // label given to the copy, in the cycle after edge 7
+  output logic                     label_copy,
+  output logic [ENTRY_BITS-1:0]    label_copy_entry,
+  output logic [4:0]               label_copy_slot,
 
   // sums of the newly labeled hits, in the cycle after edge 8
   output logic                     sums_valid,
@@ -201,6 +219,71 @@ module mobara_decision #(
   end
 
   // --------------------------------------------------------------------------
+  // Replaced-hit copy in a rescan
+  // --------------------------------------------------------------------------
+
+  // A hit replaced by the new hit after N is no longer in the window, so each
+  // rescan of N tests its copy as one more neighbor.
+  logic [1:0]        channel_radius;
+  logic signed [9:0] copy_wire_distance;
+  logic [15:0]       copy_time_distance;
+  logic [8:0]        copy_time_sum;
+  logic              copy_later;
+  logic              copy_earlier;
+  logic [1:0]        copy_epoch;
+  logic              copy_live;
+  logic              copy_near;
+  logic              copy_reached;
+  logic              copy_written;
+  logic              copy_unlabeled;
+  logic              copy_neighbor;
+  logic              copy_candidate;
+  logic [11:0]       copy_energy;
+  logic [4:0]        copy_column;
+  logic signed [8:0] copy_distance;
+
+  assign channel_radius     = (cfg_channel_radius == 2'd3) ? 2'd2 : cfg_channel_radius;
+  assign copy_wire_distance = signed'({1'b0, copy_wire}) - signed'({1'b0, probe_wire});
+  assign copy_time_distance = probe_tick - copy_tick;
+  assign copy_epoch         = copy_tick[15:14];
+  assign copy_live          = copy_epoch == epoch || copy_epoch == epoch - 2'd1;
+
+  // The lanes' test |distance| <= Rt is taken by the sign of the distance, so
+  // that only an 8-bit sum follows the subtraction. A distance of -Rt to -1
+  // has a high byte of ones and a low byte of 256 - Rt or more.
+  assign copy_time_sum = {1'b0, copy_time_distance[7:0]} + {1'b0, cfg_time_radius};
+  assign copy_later    = copy_time_distance[15:8] == 8'h00 && copy_time_distance[7:0] <= cfg_time_radius;
+  assign copy_earlier  = copy_time_distance[15:8] == 8'hFF && copy_time_sum[8];
+  assign copy_near     = copy_wire_distance >= -signed'({8'd0, channel_radius})
+                         && copy_wire_distance <= signed'({8'd0, channel_radius})
+                         && (copy_later || copy_earlier);
+
+  // The rescan before this one writes the copy's label at its edge 8, which
+  // is this rescan's edge 4 at the earliest. Word 0 therefore takes the label
+  // from that write as well, and word 1 from the copy.
+  assign copy_reached   = probe_rescan && !probe_copy && copy_held && copy_live && copy_near;
+  assign copy_written   = label_copy && label_copy_entry == probe_entry;
+  assign copy_unlabeled = !copy_labeled && !copy_written;
+
+  always_ff @(posedge clk) begin
+    if (first_word) begin
+      copy_neighbor  <= copy_reached;
+      copy_candidate <= copy_reached && copy_unlabeled;
+      copy_energy    <= (copy_reached && copy_unlabeled) ? copy_charge : 12'd0;
+      copy_column    <= 5'd1 << 3'(copy_wire_distance + 10'sd2);
+      copy_distance  <= signed'(copy_time_distance[8:0]);
+    end
+  end
+
+  logic       copy_member;
+  slot_mask_t copy_merge;
+  logic       copy_center_labeled;
+
+  assign copy_member         = copy_labeled && (probe_copy || (copy_neighbor && copy_core));
+  assign copy_merge          = (stage[4] && copy_member) ? onehot(copy_label) : '0;
+  assign copy_center_labeled = stage[4] && probe_copy && copy_labeled;
+
+  // --------------------------------------------------------------------------
   // Partial results of words 0 to 2
   // --------------------------------------------------------------------------
 
@@ -224,16 +307,17 @@ module mobara_decision #(
   logic [4:0]        before_center_label;
   logic [11:0]       before_center_charge;
 
-  // A rescan centered on a copy starts from the copy's label and charge.
+  // A rescan centered on a copy starts from the copy's charge, and takes the
+  // copy's label with word 1.
   always_comb begin
     if (first_word) begin
       before_count          = 6'd0;
       before_need           = signed'({3'd0, threshold});
       before_promotions     = 6'd0;
-      before_center_labeled = probe_copy && probe_copy_labeled;
-      before_center_label   = probe_copy_label;
-      before_center_charge  = probe_rescan ? probe_copy_charge : probe_charge;
-      before_merge          = (probe_copy && probe_copy_labeled) ? onehot(probe_copy_label) : '0;
+      before_center_labeled = 1'b0;
+      before_center_label   = 5'd0;
+      before_center_charge  = probe_rescan ? copy_charge : probe_charge;
+      before_merge          = '0;
     end else begin
       before_count          = partial_count;
       before_need           = partial_need;
@@ -263,10 +347,10 @@ module mobara_decision #(
     if (lane_cycle) begin
       partial_count          <= total_count;
       partial_need           <= before_need - signed'({3'd0, word_count});
-      partial_merge          <= total_merge;
+      partial_merge          <= total_merge | copy_merge;
       partial_promotions     <= total_promotions;
-      partial_center_labeled <= center_labeled;
-      partial_center_label   <= center_label;
+      partial_center_labeled <= center_labeled || copy_center_labeled;
+      partial_center_label   <= copy_center_labeled ? copy_label : center_label;
       partial_center_charge  <= center_charge;
     end
   end
@@ -350,9 +434,11 @@ module mobara_decision #(
                              && own_ptr_valid[probe_bank];
   assign replace_ring_slot = (probe_bank <= 3'd5) ? own_ptr[probe_bank] : 3'd0;
   assign replace_capture   = !probe_rescan && probe_link && (|evict);
+  assign replace_core      = evict[1] ? lane_core[probe_bank][1] : lane_core[probe_bank][0];
   assign replace_labeled   = evict[1] ? lane_labeled[probe_bank][1] : lane_labeled[probe_bank][0];
   assign replace_label     = evict[1] ? lane_slot[probe_bank][9:5] : lane_slot[probe_bank][4:0];
   assign replace_charge    = evict[1] ? lane_charge[probe_bank][23:12] : lane_charge[probe_bank][11:0];
+  assign replace_tick      = evict[1] ? lane_tick[probe_bank][31:16] : lane_tick[probe_bank][15:0];
 
   // --------------------------------------------------------------------------
   // Sums of candidates, one word per cycle
@@ -466,15 +552,25 @@ module mobara_decision #(
   logic signed [8:0] probe_farthest;
   logic signed [8:0] before_nearest;
   logic signed [8:0] before_farthest;
+  logic [4:0]        copy_columns;
+  logic signed [8:0] copy_nearest;
+  logic signed [8:0] copy_farthest;
 
-  assign before_nearest  = stage[4] ? DISTANCE_HIGH : probe_nearest;
-  assign before_farthest = stage[4] ? DISTANCE_LOW : probe_farthest;
+  // An unlabeled copy is the first candidate of the sums, where it takes the
+  // place of the empty start, so it adds no adder or compare level.
+  assign copy_columns  = copy_candidate ? copy_column : 5'd0;
+  assign copy_nearest  = copy_candidate ? copy_distance : DISTANCE_HIGH;
+  assign copy_farthest = copy_candidate ? copy_distance : DISTANCE_LOW;
+
+  assign before_nearest  = stage[4] ? copy_nearest : probe_nearest;
+  assign before_farthest = stage[4] ? copy_farthest : probe_farthest;
 
   always_ff @(posedge clk) begin
     if (stage[4]) begin
-      probe_energy     <= 18'(held_energy[0]) + 18'(held_energy[1]) + 18'(held_energy[2]);
-      probe_candidates <= held_candidates;
-      probe_columns    <= held_columns;
+      probe_energy     <= 18'(copy_energy) + 18'(held_energy[0]) + 18'(held_energy[1])
+                          + 18'(held_energy[2]);
+      probe_candidates <= 6'(copy_candidate) + held_candidates;
+      probe_columns    <= copy_columns | held_columns;
     end else if (|stage[7:5]) begin
       probe_energy     <= probe_energy + 18'(held_energy[0]) + 18'(held_energy[1])
                           + 18'(held_energy[2]);
@@ -493,21 +589,34 @@ module mobara_decision #(
   // Newly labeled hits
   // --------------------------------------------------------------------------
 
-  logic        label_border;
-  logic        label_center;
-  logic [8:0]  label_wire;
-  logic [15:0] label_tick;
-  logic [11:0] label_charge;
+  logic                  label_border;
+  logic                  label_center;
+  logic [8:0]            label_wire;
+  logic [15:0]           label_tick;
+  logic [11:0]           label_charge;
+  logic                  label_neighbor_copy;
+  logic                  label_center_copy;
+  logic [4:0]            label_slot;
+  logic [ENTRY_BITS-1:0] label_entry;
 
   always_ff @(posedge clk) begin
     if (dec_valid) begin
-      label_border <= dec_border;
-      label_center <= center_new;
-      label_wire   <= probe_wire;
-      label_tick   <= probe_tick;
-      label_charge <= center_charge;
+      label_border        <= dec_border;
+      label_center        <= center_new;
+      label_wire          <= probe_wire;
+      label_tick          <= probe_tick;
+      label_charge        <= center_charge;
+      label_neighbor_copy <= copy_candidate;
+      label_center_copy   <= probe_copy;
+      label_slot          <= dec_slot;
+      label_entry         <= probe_entry;
     end
   end
+
+  assign label_copy       = stage[7] && ((label_border && label_neighbor_copy)
+                                         || (label_center && label_center_copy));
+  assign label_copy_entry = label_entry;
+  assign label_copy_slot  = label_slot;
 
   logic [18:0]       labeled_energy;
   logic [4:0]        labeled_columns;

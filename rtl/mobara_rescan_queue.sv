@@ -39,9 +39,11 @@ module mobara_rescan_queue #(
   input  logic [8:0]                  replace_wire,
   input  logic [2:0]                  replace_ring_slot,
   input  logic                        replace_capture,
+  input  logic                        replace_core,
   input  logic                        replace_labeled,
   input  logic [4:0]                  replace_label,
   input  logic [11:0]                 replace_charge,
+  input  logic [15:0]                 replace_tick,
 
   // next rescan
   output logic                        next_valid,
@@ -56,11 +58,20 @@ module mobara_rescan_queue #(
   output logic                        next_self_valid,
   input  logic                        consume,
 
-  // replaced-hit copy for a rescan in flight
+  // replaced-hit copy for the rescan in its lane cycles
   input  logic [ENTRY_BITS-1:0]       copy_entry,
+  output logic                        copy_held,
+  output logic [8:0]                  copy_wire,
+  output logic [15:0]                 copy_tick,
+  output logic                        copy_core,
   output logic                        copy_labeled,
   output logic [4:0]                  copy_label,
-  output logic [11:0]                 copy_charge
+  output logic [11:0]                 copy_charge,
+
+  // label given to the copy by a rescan
+  input  logic                        label_copy,
+  input  logic [ENTRY_BITS-1:0]       label_copy_entry,
+  input  logic [4:0]                  label_copy_slot
 );
 
   localparam int POSITIONS = 40;
@@ -85,7 +96,11 @@ module mobara_rescan_queue #(
   logic [15:0]               tick             [DEPTH];
   logic [1:0]                completion       [DEPTH];
   logic                      copy_valid       [DEPTH];
+  logic                      copy_center      [DEPTH];
   logic [5:0]                copy_position    [DEPTH];
+  logic [8:0]                copy_hit_wire    [DEPTH];
+  logic [15:0]               copy_hit_tick    [DEPTH];
+  logic                      copy_hit_core    [DEPTH];
   logic                      copy_hit_labeled [DEPTH];
   logic [4:0]                copy_hit_label   [DEPTH];
   logic [11:0]               copy_hit_charge  [DEPTH];
@@ -129,11 +144,15 @@ module mobara_rescan_queue #(
   // Replaced hit position
   // --------------------------------------------------------------------------
 
+  // Every replaced hit is kept while the entry waits, because a rescan can
+  // reach it as a neighbor up to 2 Rc wires from the new hit, outside the
+  // positions. Only a promoted one is also the center of a rescan.
   logic signed [9:0] replace_distance;
   logic              replace_near;
   logic [2:0]        replace_column;
   logic [5:0]        replace_position;
   logic              replace_hit;
+  logic              replace_keep;
 
   assign replace_distance = signed'({1'b0, replace_wire}) - signed'({1'b0, center_wire[replace_entry]});
   assign replace_near     = replace_distance >= -10'sd2 && replace_distance <= 10'sd2;
@@ -142,6 +161,7 @@ module mobara_rescan_queue #(
   assign replace_hit      = replace_check && replace_near
                             && state[replace_entry] == ALLOCATED
                             && mask[replace_entry][replace_position];
+  assign replace_keep     = replace_capture && state[replace_entry] == ALLOCATED;
 
   // --------------------------------------------------------------------------
   // Entry updates
@@ -150,15 +170,17 @@ module mobara_rescan_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < DEPTH; e++) begin
-        state[e]      <= FREE;
-        older[e]      <= '0;
-        copy_valid[e] <= 1'b0;
+        state[e]       <= FREE;
+        older[e]       <= '0;
+        copy_valid[e]  <= 1'b0;
+        copy_center[e] <= 1'b0;
       end
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
         if (reserve && reserve_entry == ENTRY_BITS'(e)) begin
-          state[e]      <= RESERVED;
-          copy_valid[e] <= 1'b0;
+          state[e]       <= RESERVED;
+          copy_valid[e]  <= 1'b0;
+          copy_center[e] <= 1'b0;
           for (int other = 0; other < DEPTH; other++) begin
             older[e][other] <= 1'b0;
           end
@@ -173,6 +195,9 @@ module mobara_rescan_queue #(
             state[e] <= FREE;
           end
           if (replace_hit && replace_entry == ENTRY_BITS'(e)) begin
+            copy_center[e] <= 1'b1;
+          end
+          if (replace_keep && replace_entry == ENTRY_BITS'(e)) begin
             copy_valid[e] <= 1'b1;
           end
         end
@@ -253,10 +278,16 @@ module mobara_rescan_queue #(
       if (replace_hit && replace_entry == ENTRY_BITS'(e)) begin
         copy_position[e] <= replace_position;
       end
-      if (replace_capture && replace_entry == ENTRY_BITS'(e)) begin
+      if (replace_keep && replace_entry == ENTRY_BITS'(e)) begin
+        copy_hit_wire[e]    <= replace_wire;
+        copy_hit_tick[e]    <= replace_tick;
+        copy_hit_core[e]    <= replace_core;
         copy_hit_labeled[e] <= replace_labeled;
         copy_hit_label[e]   <= replace_label;
         copy_hit_charge[e]  <= replace_charge;
+      end else if (label_copy && copy_valid[e] && label_copy_entry == ENTRY_BITS'(e)) begin
+        copy_hit_labeled[e] <= 1'b1;
+        copy_hit_label[e]   <= label_copy_slot;
       end
     end
   end
@@ -405,8 +436,12 @@ module mobara_rescan_queue #(
   assign next_ring_slot = next_position[2:0];
 
   // The copy can be set after the head is registered, so it is compared at issue.
-  assign next_self_valid = !(copy_valid[next_entry] && copy_position[next_entry] == next_position);
+  assign next_self_valid = !(copy_center[next_entry] && copy_position[next_entry] == next_position);
 
+  assign copy_held    = copy_valid[copy_entry];
+  assign copy_wire    = copy_hit_wire[copy_entry];
+  assign copy_tick    = copy_hit_tick[copy_entry];
+  assign copy_core    = copy_hit_core[copy_entry];
   assign copy_labeled = copy_hit_labeled[copy_entry];
   assign copy_label   = copy_hit_label[copy_entry];
   assign copy_charge  = copy_hit_charge[copy_entry];

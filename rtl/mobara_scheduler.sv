@@ -44,10 +44,6 @@ module mobara_scheduler #(
   input  logic                   link_valid,
   input  logic [ENTRY_BITS-1:0]  link_entry,
   output logic                   reserve,
-  output logic [ENTRY_BITS-1:0]  copy_entry,
-  input  logic                   copy_labeled,
-  input  logic [4:0]             copy_label,
-  input  logic [11:0]            copy_charge,
 
   // cluster table
   input  logic [1:0]             table_queue_count_next,
@@ -72,9 +68,6 @@ module mobara_scheduler #(
   output logic                   probe_last,
   output logic [1:0]             probe_completion,
   output logic                   probe_copy,
-  output logic                   probe_copy_labeled,
-  output logic [4:0]             probe_copy_label,
-  output logic [11:0]            probe_copy_charge,
 
   // slices
   output logic [5:0]             slice_cmd_valid,
@@ -333,8 +326,6 @@ module mobara_scheduler #(
     end
   end
 
-  assign copy_entry = issued_entry;
-
   // The next probe is issued at edge 4 at the earliest, after this copy at edge 3.
   always_ff @(posedge clk) begin
     if (stage[2]) begin
@@ -350,9 +341,6 @@ module mobara_scheduler #(
       probe_last         <= issued_last;
       probe_completion   <= issued_completion;
       probe_copy         <= issued_copy;
-      probe_copy_labeled <= copy_labeled;
-      probe_copy_label   <= copy_label;
-      probe_copy_charge  <= copy_charge;
     end
   end
 

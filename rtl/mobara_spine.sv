@@ -160,10 +160,6 @@ module mobara_spine #(
   logic                  link_valid;
   logic [ENTRY_BITS-1:0] link_entry;
   logic                  reserve;
-  logic [ENTRY_BITS-1:0] copy_entry;
-  logic                  copy_labeled;
-  logic [4:0]            copy_label;
-  logic [11:0]           copy_charge;
 
   logic [1:0]            table_queue_count_next;
   logic                  table_quiet;
@@ -186,9 +182,6 @@ module mobara_spine #(
   logic                  probe_last;
   logic [1:0]            probe_completion;
   logic                  probe_copy;
-  logic                  probe_copy_labeled;
-  logic [4:0]            probe_copy_label;
-  logic [11:0]           probe_copy_charge;
 
   mobara_scheduler #(
     .ENTRY_BITS (ENTRY_BITS)
@@ -226,10 +219,6 @@ module mobara_spine #(
     .link_valid           (link_valid),
     .link_entry           (link_entry),
     .reserve              (reserve),
-    .copy_entry           (copy_entry),
-    .copy_labeled         (copy_labeled),
-    .copy_label           (copy_label),
-    .copy_charge          (copy_charge),
     .table_queue_count_next (table_queue_count_next),
     .table_quiet          (table_quiet),
     .complete_full        (complete_full),
@@ -250,9 +239,6 @@ module mobara_spine #(
     .probe_last           (probe_last),
     .probe_completion     (probe_completion),
     .probe_copy           (probe_copy),
-    .probe_copy_labeled   (probe_copy_labeled),
-    .probe_copy_label     (probe_copy_label),
-    .probe_copy_charge    (probe_copy_charge),
     .slice_cmd_valid      (slice_cmd_valid),
     .slice_cmd_rescan     (slice_cmd_rescan),
     .slice_cmd_own        (slice_cmd_own),
@@ -287,9 +273,21 @@ module mobara_spine #(
   logic                     replace_check;
   logic [2:0]               replace_ring_slot;
   logic                     replace_capture;
+  logic                     replace_core;
   logic                     replace_labeled;
   logic [4:0]               replace_label;
   logic [11:0]              replace_charge;
+  logic [15:0]              replace_tick;
+  logic                     copy_held;
+  logic [8:0]               copy_wire;
+  logic [15:0]              copy_tick;
+  logic                     copy_core;
+  logic                     copy_labeled;
+  logic [4:0]               copy_label;
+  logic [11:0]              copy_charge;
+  logic                     label_copy;
+  logic [ENTRY_BITS-1:0]    label_copy_entry;
+  logic [4:0]               label_copy_slot;
   logic                     sums_valid;
   logic [15:0]              sums_energy;
   logic [7:0]               sums_count;
@@ -299,11 +297,15 @@ module mobara_spine #(
   logic [15:0]              sums_last;
 
   mobara_decision #(
-    .CLUSTER_SLOTS (CLUSTER_SLOTS)
+    .CLUSTER_SLOTS (CLUSTER_SLOTS),
+    .ENTRY_BITS    (ENTRY_BITS)
   ) u_decision (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .cfg_channel_radius     (cfg_channel_radius),
+    .cfg_time_radius        (cfg_time_radius),
     .cfg_core_threshold     (cfg_core_threshold),
+    .epoch                  (epoch),
     .stage                  (probe_stage),
     .probe_rescan           (probe_rescan),
     .probe_slices           (probe_slices),
@@ -311,11 +313,16 @@ module mobara_spine #(
     .probe_wire             (probe_wire),
     .probe_tick             (probe_tick),
     .probe_charge           (probe_charge),
+    .probe_entry            (probe_entry),
     .probe_link             (probe_link),
     .probe_copy             (probe_copy),
-    .probe_copy_labeled     (probe_copy_labeled),
-    .probe_copy_label       (probe_copy_label),
-    .probe_copy_charge      (probe_copy_charge),
+    .copy_held              (copy_held),
+    .copy_wire              (copy_wire),
+    .copy_tick              (copy_tick),
+    .copy_core              (copy_core),
+    .copy_labeled           (copy_labeled),
+    .copy_label             (copy_label),
+    .copy_charge            (copy_charge),
     .lane_valid             (slice_lane_valid),
     .lane_nbr               (slice_lane_nbr),
     .lane_core              (slice_lane_core),
@@ -346,9 +353,14 @@ module mobara_spine #(
     .replace_check          (replace_check),
     .replace_ring_slot      (replace_ring_slot),
     .replace_capture        (replace_capture),
+    .replace_core           (replace_core),
     .replace_labeled        (replace_labeled),
     .replace_label          (replace_label),
     .replace_charge         (replace_charge),
+    .replace_tick           (replace_tick),
+    .label_copy             (label_copy),
+    .label_copy_entry       (label_copy_entry),
+    .label_copy_slot        (label_copy_slot),
     .sums_valid             (sums_valid),
     .sums_energy            (sums_energy),
     .sums_count             (sums_count),
@@ -395,9 +407,11 @@ module mobara_spine #(
     .replace_wire       (probe_wire),
     .replace_ring_slot  (replace_ring_slot),
     .replace_capture    (replace_capture),
+    .replace_core       (replace_core),
     .replace_labeled    (replace_labeled),
     .replace_label      (replace_label),
     .replace_charge     (replace_charge),
+    .replace_tick       (replace_tick),
     .next_valid         (rescan_valid),
     .next_entry         (rescan_entry),
     .next_ring_slot     (rescan_ring_slot),
@@ -409,10 +423,17 @@ module mobara_spine #(
     .next_completion    (rescan_completion),
     .next_self_valid    (rescan_self_valid),
     .consume            (rescan_consume),
-    .copy_entry         (copy_entry),
+    .copy_entry         (probe_entry),
+    .copy_held          (copy_held),
+    .copy_wire          (copy_wire),
+    .copy_tick          (copy_tick),
+    .copy_core          (copy_core),
     .copy_labeled       (copy_labeled),
     .copy_label         (copy_label),
-    .copy_charge        (copy_charge)
+    .copy_charge        (copy_charge),
+    .label_copy         (label_copy),
+    .label_copy_entry   (label_copy_entry),
+    .label_copy_slot    (label_copy_slot)
   );
 
   // --------------------------------------------------------------------------
