@@ -23,7 +23,7 @@ module mobara_burst_alarm (
   localparam int         STAMPS      = 16;
   localparam logic [4:0] MOST_STAMPS = 5'd16;
 
-  logic [15:0]       stamp [STAMPS];
+  logic [STAMPS-1:0][15:0] stamp;
   logic [STAMPS-1:0] stamp_live;
   logic [15:0]       window_start;
   logic              window_wraps;

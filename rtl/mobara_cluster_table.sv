@@ -147,8 +147,8 @@ module mobara_cluster_table #(
   // A root holds its cluster's sums. An alias keeps only its own last tick, in the
   // last field of its sums, and its parent.
   slot_state_t state  [CLUSTER_SLOTS];
-  logic [4:0]  parent [CLUSTER_SLOTS];
-  sums_t       sums   [CLUSTER_SLOTS];
+  logic [CLUSTER_SLOTS-1:0][4:0] parent;
+  sums_t [CLUSTER_SLOTS-1:0]      sums;
 
   slot_mask_t  is_free;
   slot_mask_t  is_root;

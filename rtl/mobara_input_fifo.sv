@@ -29,7 +29,7 @@ module mobara_input_fifo #(
 
   typedef logic [POINTER_BITS-1:0] pointer_t;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   pointer_t wr_binary;
   pointer_t wr_gray;

@@ -28,7 +28,7 @@ module mobara_record_fifo #(
   typedef logic [ADDRESS_BITS-1:0] address_t;
   typedef logic [ADDRESS_BITS:0]   count_t;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   address_t         write_address;
   address_t         read_address;
   count_t           count;

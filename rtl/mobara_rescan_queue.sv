@@ -88,8 +88,8 @@ module mobara_rescan_queue #(
 
   entry_state_t              state            [DEPTH];
   logic [DEPTH-1:0]          older            [DEPTH];
-  logic [POSITIONS-1:0]      mask             [DEPTH];
-  logic [POSITIONS-1:0][7:0] low_tick         [DEPTH];
+  logic [DEPTH-1:0][POSITIONS-1:0]      mask;
+  logic [DEPTH-1:0][POSITIONS-1:0][7:0] low_tick;
   logic [8:0]                center_wire      [DEPTH];
   logic [2:0]                bank             [DEPTH];
   logic [5:0]                index            [DEPTH];
