@@ -814,5 +814,4 @@ $(eval $(call GATING_LEVEL,chip))
 
 $(GATING_REFERENCE_chip): $(SLICE_VIEWS)/mobara_slice_slow.lib $(SLICE_VIEWS)/mobara_slice.lef
 
-include $(TOOLS_DIR)/rtl_equiv.mk
 include $(TOOLS_DIR)/survivors.mk
