@@ -196,6 +196,15 @@ A reset of each domain alone has the following effect.
   no effect, while a completed write survives in its holding registers and
   takes effect.
 
+rx_hold asserts rx_rst_n between rx_clk edges, and the reset reaches the
+receive front end and the FIFO write side at slightly different times. Drop
+detection can pulse while it spreads, so each drop is first held for one
+rx_clk cycle in a register that rx_rst_n clears, and only that register
+moves the drop toggle, which keeps its level through rx_hold. A pulse that
+the spreading reset makes up is cleared before it is counted. A drop found at
+the last rx_clk edge before the reset arrives is lost in the same way, like
+the partial hit.
+
 No port accepts a transfer while the logic behind it is in reset. The receive
 port ignores beats while rx_rst_n is asserted, the transmitter holds tx_valid
 low and tx_clk still while pipe_rst_n is asserted, and the SPI port takes no

@@ -60,6 +60,7 @@ module mobara_rx_front (
   logic [13:0] tick;
   logic        complete;
   logic        drop;
+  logic        drop_pulse;
 
   assign complete = valid_q && !first_q && (state == EXPECT_CHARGE);
 
@@ -96,12 +97,24 @@ module mobara_rx_front (
   // Drop events
   // ---------------------------------------------------------------------------
 
+  // Register the drop under rst_n before the toggle takes it. RX_RESET and
+  // PIPE_RESET assert rst_n between clk edges, and a drop pulse taken while the
+  // reset spreads through the beat registers and the FIFO is cleared again by
+  // this register's own reset before the next edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pulse <= 1'b0;
+    end else begin
+      drop_pulse <= drop;
+    end
+  end
+
   // The toggle keeps its level through RX_RESET and PIPE_RESET, because the
   // counter behind it would take a reset of the toggle for a drop.
   always_ff @(posedge clk or negedge event_rst_n) begin
     if (!event_rst_n) begin
       drop_toggle <= 1'b0;
-    end else if (drop) begin
+    end else if (drop_pulse) begin
       drop_toggle <= !drop_toggle;
     end
   end

@@ -142,12 +142,13 @@ reason = "FIFO words, read only once the synchronized write pointer has passed t
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_rx.drop_toggle"]
-reason = "one toggle per dropped hit, at most one per three rx_clk cycles"
+reason = "one toggle per dropped hit, up to one in every rx_clk cycle. Each level lasts at least one rx_clk period (10 ns), longer than the core period (7.5 ns), so the core clock samples every level"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_core.u_regs.cfg_rx_hold"]
-reason = "RX_RESET or PIPE_RESET asserts the receive reset asynchronously, released through its synchronizer"
+to     = ["u_core.u_rst_rx.stage", "u_core.u_rst_rx.released"]
+reason = "RX_RESET or PIPE_RESET clears the two stages of the receive reset synchronizer asynchronously, and they release the receive reset on rx_clk"
 
 # ---------------------------------------------------------------- register interface
 [[crossing]]

@@ -2069,6 +2069,82 @@ module mobara_chip_tb;
     end
     checkpoint("RX_RESET with a waiting head");
 
+    // ---------------------------------------------------------------- resets in full-rate traffic
+    // Hits arrive back to back while RX_RESET, then PIPE_RESET, takes effect.
+    // The stream starts 10 ns later against the write in each of the three
+    // trials of a reset, so that the reset meets each beat of a hit. The hits
+    // cut off are lost without being counted, and HITS_DROPPED keeps its value.
+    // The hits taken before RX_RESET stay in the spine, so the model gets them.
+    // PIPE_RESET loses them with their clusters, and no record may leave.
+    for (int trial = 0; trial < 6; trial++) begin
+      hit_t        stream[$];
+      hit_t        hit;
+      logic [31:0] control;
+      logic [31:0] accepted_start;
+      logic [31:0] accepted_end;
+      logic [31:0] dropped_start;
+      logic [31:0] dropped_end;
+      string       where;
+      int          taken;
+      bit          pipe;
+
+      pipe    = trial >= 3;
+      control = pipe ? 32'd3 : 32'd5;
+      where   = $sformatf("%s in full-rate traffic, trial %0d", pipe ? "PIPE_RESET" : "RX_RESET", trial % 3);
+      if (trial == 3)
+        checkpoint("RX_RESET in full-rate traffic");
+      if (pipe)
+        clusterer_enable(where);
+      else begin
+        clusterer_disable();
+        clusterer_enable(where);
+      end
+
+      for (int j = 0; j < 40; j++) begin
+        hit.wire_number = 200 + 3 * j;
+        hit.tick        = 11000 + 100 * trial + j;
+        hit.charge      = 30 + j;
+        hit.order       = j;
+        stream.push_back(hit);
+      end
+      spi_read(REG_HITS_ACCEPTED, accepted_start);
+      spi_read(REG_HITS_DROPPED, dropped_start);
+      fork
+        spi_write(REG_CONTROL, control);
+        begin
+          #(3100.0 + 10.0 * (trial % 3));
+          foreach (stream[j])
+            send_hit(stream[j].wire_number, stream[j].tick, stream[j].charge, 1'b0, 1'b0);
+        end
+      join
+      wait_beats_sent();
+      #(500.0);
+      spi_read(REG_HITS_ACCEPTED, accepted_end);
+      spi_read(REG_HITS_DROPPED, dropped_end);
+      taken = self_test ? 30 : int'(accepted_end - accepted_start);
+      note($sformatf("%s: %0d of %0d hits taken, HITS_DROPPED %0d before and %0d after", where, taken,
+                     stream.size(), dropped_start, dropped_end));
+      if (dropped_end !== dropped_start)
+        report_error($sformatf("%s: HITS_DROPPED moves from %0d to %0d", where, dropped_start, dropped_end));
+      if (taken < 1 || taken >= stream.size())
+        report_error($sformatf("%s: %0d of %0d hits taken", where, taken, stream.size()));
+
+      if (pipe) begin
+        check_records(where, 1'b1);
+        check_frozen_counters(where);
+      end else begin
+        for (int j = 0; j < taken && j < stream.size(); j++)
+          model.push_hit(stream[j].wire_number, stream[j].tick, stream[j].charge);
+      end
+      if (!self_test)
+        spi_transfer(1'b0, REG_CONTROL, 32'd1, unused, 50.0, 0.0);
+      model.write_register(REG_CONTROL, 32'd1);
+      if (pipe)
+        wait_sweep(where);
+      drain(where);
+    end
+    checkpoint("PIPE_RESET in full-rate traffic");
+
     // ---------------------------------------------------------------- rst_n in test mode
     // In test mode clk_rx is clk and rst_n releases every domain directly, so the
     // first beat is taken at the first clk edge after rst_n rises. rst_n and the
