@@ -815,3 +815,4 @@ $(eval $(call GATING_LEVEL,chip))
 $(GATING_REFERENCE_chip): $(SLICE_VIEWS)/mobara_slice_slow.lib $(SLICE_VIEWS)/mobara_slice.lef
 
 include $(TOOLS_DIR)/survivors.mk
+include $(TOOLS_DIR)/rx_reset.mk
