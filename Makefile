@@ -87,7 +87,8 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
                    check-em check-em-fault check-pad-list check-pad-list-fault check-survivors check-survivors-fault \
                    check-table-assertion check-table-assertion-fault check-scan-capture check-scan-capture-fault \
                    check-hold-assertion check-hold-assertion-fault check-gating-equiv check-gating-equiv-fault \
-                   check-survivor-tests check-survivor-tests-fault check-survivor-proof check-survivor-proof-fault
+                   check-survivor-tests check-survivor-tests-fault check-survivor-proof check-survivor-proof-fault \
+                   check-rx-reset check-rx-reset-fault
 
 .PHONY: signoff handoff handoff-views check-routed-floorplan
 
