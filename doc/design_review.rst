@@ -18,7 +18,10 @@ Findings 36 to 40 come from a review of the power recovery plan of
 release 1.3, read against the released RTL, flow scripts, bench and sign-off
 documentation. It found every listed bank's enable to come from registered
 terms with several nanoseconds of setup slack. Findings 41 to 47 came from
-the project's own checks and sign-off runs of release 1.3.
+the project's own checks and sign-off runs of release 1.3. Findings 48 to
+53 came from runs of release 1.3's RTL at the chip's ports, a simulation of
+the receive side with delays on its reset, and a reading of the slice's
+constraints against the interface, and were mended in release 1.4.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -772,12 +775,11 @@ Case        The cluster table judges a root closable by the sign of a
             joins, which then leaves a second record. Found by the bench of
             surviving mutant 29.
 Severity    medium
-Fix         None in release 1.3, which keeps the function of release 1.2:
-            the gating proof requires every register to take release 1.2's
-            next state. The compare must take the epoch into account in a
-            later release.
-Covered by  make check-early-close, which fails on the design (a listed
-            miss), and make check-survivor-tests
+Fix         Release 1.4 compares the last tick with the close limit by
+            their ages behind the newest hit taken, and a limit 65,536 or
+            more ticks behind that hit closes nothing (finding 51 has the
+            same cause).
+Covered by  make check-early-close, and bench run epoch (its late pair)
 ==========  ==================================================================
 
 43 The kit's later Liberty leaves no margin on the longest paths
@@ -835,15 +837,14 @@ Case        root_of reads state and parent inside a function called from
             continuous assignments. The netlist follows a change of either
             at once, while an event-driven RTL simulation updates the
             result only when the argument changes, and an index beyond the
-            16 slots reads x there. Reported by the synthesis reference of
-            make check-rtl-equiv.
+            16 slots reads x there. Reported by an equivalence proof of the
+            RTL against the synthesized netlist.
 Severity    medium
-Fix         None in release 1.3. The bench passes on the RTL, the
-            synthesized and the routed netlists, and make check-rtl-equiv
-            proves the routed netlist equal to the RTL as synthesis reads
-            it. The function must take both as arguments in a later
-            release.
-Covered by  the bench on the netlists (sign-off gatesim) and make check-rtl-equiv
+Fix         None yet. The bench passes on the RTL, the synthesized and
+            the routed netlists, and the sign-off rtl check proves the
+            routed netlist equal to the RTL as synthesis reads it. The
+            function must take both as arguments in a later release.
+Covered by  the bench on the netlists (sign-off gatesim) and the sign-off rtl check
 ==========  ==================================================================
 
 47 The scan outputs toggle in function mode
@@ -856,9 +857,97 @@ Case        Each scan output pad follows the last flip-flop of its chain in
             2.5 mW of the window's 73.717 mW (1.9 mW more than at run
             gating_1, whose chains ended elsewhere).
 Severity    low
-Fix         None in release 1.3, whose power goal is met with it. The scan
+Fix         None yet, since the power goal is met with it. The scan
             outputs must be held low outside shift, by scan_en, in a later
             release.
 Covered by  the power check's per-instance report, split by
             scripts/power_parts.py (runs/release_1_3.rst, section 2)
+==========  ==================================================================
+
+48 A hit that the next new hit replaces is lost to a rescan
+===========================================================
+
+==========  ==================================================================
+Case        With Rc 1, Rt 20 and K 9, new hit N (12, 110) promotes P
+            (11, 101), and N+1 (10, 111) replaces X (10, 100, charge 1000),
+            a neighbor of P alone, before P's rescan runs. The record loses
+            X (E=10, n=10 in place of E=1010, n=11), and where X is core and
+            labeled in another cluster the record splits in two. The entry
+            kept a replaced hit only where N's promotion mask named it, and
+            a neighbor of a promoted hit can lie 2 Rc wires from N.
+Severity    high
+Fix         The rescan entry keeps every hit that the next new hit replaces
+            (wire, tick, core, charge, label). Each rescan of the entry
+            tests that copy as one more neighbor, and a rescan that labels
+            it writes the slot back for the next one (Mobara-CLS
+            Specification, sections 6.5, 7.4 and 7.5).
+Covered by  bench run review (its replaced cases, also test=replaced alone)
+==========  ==================================================================
+
+50 The burst alarm mixes ages against different close times
+===========================================================
+
+==========  ==================================================================
+Case        With BURST_WINDOW 50 and BURST_THRESHOLD 3, two-hit clusters
+            that close 30 ticks apart keep at most two stamps in the window,
+            yet the alarm pin pulsed 18 times in 30 steps. A BURST_WINDOW
+            write reached the pin up to 19.3 cycles after SPI edge 40,
+            against 12. One stamp was aged per cycle, while a new stamp
+            counted at once.
+Severity    high
+Fix         All 16 stamps are compared every cycle against one close time
+            and window (one shared difference and two compares per stamp)
+            and registered together (Mobara-CLS Specification, section 9).
+Covered by  bench run output (its alarm cases, also test=alarm alone)
+==========  ==================================================================
+
+51 The first tick of a long cluster is a later hit's tick
+=========================================================
+
+==========  ==================================================================
+Case        With Rc 0, Rt 255 and K 1, 420 hits on wire 100 at ticks 1000,
+            1100 and so on leave a record with first tick 1032, the tick of
+            the hit 32,800 ticks into the cluster. The first tick was chosen
+            by the sign of a 16-bit difference, the cause of finding 42.
+Severity    medium
+Fix         First ticks are compared by their ages behind the added sums'
+            last tick plus 4,096, which is exact below 61,440 ticks of span
+            (Mobara-CLS Specification, section 5).
+Covered by  bench run epoch (its long cluster, also test=extents alone)
+==========  ==================================================================
+
+52 A receive reset can count a flushed hit as dropped
+=====================================================
+
+==========  ==================================================================
+Case        CONTROL.rx_reset or pipe_reset written in full-rate traffic
+            asserts the receive reset asynchronously to rx_clk. Where it
+            reaches the FIFO's write side before the front's beat registers,
+            and an rx_clk edge falls inside that skew right after a hit's
+            beat 2, drop_toggle moved and HITS_DROPPED counted the flushed
+            hit. A zero-delay simulation cannot show it.
+Severity    low
+Fix         The front registers the drop in a register that the receive
+            reset clears, and only that register moves the toggle. The
+            sign-off reset entry names the synchronizer's two stages, and
+            the toggle entry gives a reason that holds.
+Covered by  make check-rx-reset and check-rx-reset-fault (0.3 ns of skew,
+            the reset 0.15 ns ahead of the edge), bench run resets (full-rate
+            trials of both resets)
+==========  ==================================================================
+
+53 The slice's configuration inputs are excepted as static
+==========================================================
+
+==========  ==================================================================
+Case        The slice's flow constraints bounded cfg_time_radius and
+            cfg_core_threshold by one period free of the clock tree, and
+            sign-off waived them as static, because no probe read them
+            before the sweep. Mobara-CLS Interface, section 8, lets a write
+            after enable falls apply at once to the probes in flight, and
+            the slice registers both inputs every cycle.
+Severity    low
+Fix         Both are ordinary single-cycle inputs with their 3.1 ns budget,
+            in the flow and in the views, and the static waiver is gone.
+Covered by  slice sign-off (slack, constrained and exceptions)
 ==========  ==================================================================
