@@ -135,7 +135,10 @@ xoff is synchronized and sampled at record boundaries only. A record that has
 started is always completed. While xoff is high no record starts, and after
 xoff rises at most one more record can start, within four core cycles of the
 rise. Records wait in the record FIFO while xoff is high, and a closing
-cluster waits for room in the FIFO, so no record is lost.
+cluster waits for room in the FIFO, so no record is lost. Hits are still
+taken at the rate of section 2 meanwhile. If xoff stays high until waiting
+clusters hold every cluster slot, a hit that needs a new cluster is counted
+in TABLE_FULL (Mobara-CLS Specification, section 8.2).
 
 4 Alarm
 =======
@@ -337,8 +340,8 @@ FIFO full and a new hit complete  the hit is dropped and counted
 together
 hits arriving during the sweep    they wait in the FIFO, and those that find it full
                                   are dropped and counted
-a closing cluster and a full      the cluster waits for room, and no record is lost
-record FIFO
+a closing cluster and a full      the cluster waits for room, hits are still taken,
+record FIFO                       and no record is lost
 several clusters closing at the   the order of their records is free
 same close time
 clustering cases of Mobara-CLS    free, as listed there

@@ -665,12 +665,24 @@ most Rt older again. For the same reason an alias is freed by itself once
 the close time passes its own last tick by more than 2 Rt.
 
 A closing root takes no further joins and its ticks are not compared again.
-If its energy is at least E, its record goes to the record FIFO, and while
-the FIFO is full the root waits and keeps its slot and aliases. Once its
+If its energy is at least E, its record goes to the record FIFO. Once its
 record has entered the FIFO, or at once when it fails the cut, the root frees
 itself and all its aliases. When no slot is free for a core probe that needs
 one, the table-full event of section 6.4 is counted, and a later probe can
 still label the hit.
+
+While the record FIFO is full, a closing root waits and keeps its slot. The
+close time moves on meanwhile and new hits are issued as section 7.1 gives,
+so the rate of section 7.7 holds. Roots leave in the order of the close times
+at which they closed, so a root that closes later waits behind a waiting one
+whatever their slots, and roots of one close time leave in either order.
+
+Waiting roots can come to hold every slot, for example while xoff is held
+high. Hits are then still taken at the same rate, and a core probe that
+needs a new slot counts a table-full event until a record enters the FIFO
+and frees one. The reference model frees a slot as soon as its root closes,
+so while roots wait, the table-full events and the records of the clusters
+that met a full table are free in the sense of section 6.5.
 
 8.3 Idle timer, enable and disable
 ----------------------------------
@@ -716,12 +728,16 @@ their own pads. The synchronized xoff is sampled at record boundaries only.
 9 Burst alarm
 =============
 
-Each record that enters the record FIFO is stamped with the close time, and
+Each record that enters the record FIFO is stamped with its close time, and
 the alarm block keeps the last 16 stamps. The count is the number of those
 stamps whose age, the close time minus the stamp, is less than the burst
 window W. The age is an unsigned 16-bit difference, because a stamp is never
 newer than the close time. The alarm output is (B is not 0) and count >= B,
 registered, where B is the burst threshold.
+
+A record's close time is the one at which its root closed, so a record that
+waited for room (section 8.2) enters with a stamp older than the close time.
+It counts only if its age is then less than W.
 
 Note that the count changes only when a record enters or the close time
 moves, so the alarm holds through a silence. The records closed together by

@@ -12,6 +12,7 @@ module mobara_burst_alarm (
 
   // records entering the record FIFO
   input  logic        record_entered,
+  input  logic [15:0] record_stamp,
   input  logic [15:0] close_time,
 
   output logic        alarm,
@@ -30,6 +31,8 @@ module mobara_burst_alarm (
   logic [3:0]        check_pointer;
   logic [15:0]       age;
   logic              age_recent;
+  logic [15:0]       entry_age;
+  logic              entry_recent;
   logic [4:0]        recent_count;
   logic [4:0]        threshold;
 
@@ -52,7 +55,7 @@ module mobara_burst_alarm (
     );
 
     always_ff @(posedge stamp_clk) begin
-      stamp[entry] <= close_time;
+      stamp[entry] <= record_stamp;
     end
   end
 
@@ -61,10 +64,13 @@ module mobara_burst_alarm (
   // ---------------------------------------------------------------------------
 
   // One stamp is aged per cycle, so a stamp leaves the window at most 16
-  // cycles after the close time passes it. A new stamp has age 0, and no
-  // stamp is newer than the close time, so the age is unsigned.
-  assign age        = close_time - stamp[check_pointer];
-  assign age_recent = age < cfg_burst_window;
+  // cycles after the close time passes it. No stamp is newer than the close
+  // time, so the age is unsigned. A record that waited for room enters with
+  // the older stamp of its close and is aged as it enters.
+  assign age          = close_time - stamp[check_pointer];
+  assign age_recent   = age < cfg_burst_window;
+  assign entry_age    = close_time - record_stamp;
+  assign entry_recent = entry_age < cfg_burst_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,7 +85,7 @@ module mobara_burst_alarm (
       if (record_entered) begin
         stamp_pointer             <= stamp_pointer + 1'b1;
         stamp_live[stamp_pointer] <= 1'b1;
-        recent[stamp_pointer]     <= cfg_burst_window != 16'd0;
+        recent[stamp_pointer]     <= entry_recent;
       end
     end
   end

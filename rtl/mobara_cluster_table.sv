@@ -53,12 +53,15 @@ module mobara_cluster_table #(
   output logic                     record_valid,
   output logic [63:0]              record_data,
   input  logic                     record_ready,
+  output logic [15:0]              record_stamp,
   output logic [15:0]              close_time,
   output logic                     close_time_valid
 );
 
-  localparam int QUEUE_DEPTH = 3;
-  localparam int COMPLETIONS = 4;
+  localparam int QUEUE_DEPTH     = 3;
+  localparam int COMPLETIONS     = 4;
+  localparam int GENERATION_BITS = $clog2(CLUSTER_SLOTS);
+  localparam int GENERATIONS     = 1 << GENERATION_BITS;
 
   typedef enum logic [1:0] {
     SLOT_FREE,
@@ -305,6 +308,9 @@ module mobara_cluster_table #(
   logic        time_settling;
   logic        close_all_mode;
   slot_mask_t  closable;
+  slot_mask_t  waiting;
+  slot_mask_t  joining;
+  slot_mask_t  in_head;
   logic        record_pending;
 
   // A root is closable when its last tick is at or before limit = close time - 2 Rt - 1.
@@ -316,6 +322,8 @@ module mobara_cluster_table #(
                             && !time_changed && !time_settling));
     end
   end
+
+  assign joining = closable & ~waiting;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < CLUSTER_SLOTS; s++) begin
@@ -397,18 +405,18 @@ module mobara_cluster_table #(
   assign read_for_write    = read_delta || read_merge_second;
   assign alias_label       = read_delta && is_alias[delta_target];
 
-  // The next root to close is chosen a cycle ahead; a root closed in that cycle
-  // is no longer a root and is not taken again.
+  // The next root to close is chosen a cycle ahead from the oldest generation; a
+  // root closed in that cycle is no longer a root and is not taken again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
     end else begin
-      close_valid <= |closable;
+      close_valid <= |in_head;
     end
   end
 
   always_ff @(posedge clk) begin
-    close_slot <= lowest(closable);
+    close_slot <= lowest(in_head);
   end
 
   // The next merge of the head entry is looked up a cycle ahead. It is stale
@@ -649,13 +657,11 @@ module mobara_cluster_table #(
   assign complete_entry = complete_head + complete_count[1:0];
   assign complete_full  = complete_count == 3'(COMPLETIONS);
 
-  // The close time moves one new hit at a time, and only once every root closable
-  // at the present close time has left, so each record is stamped and ordered as it
+  // The close time moves one new hit at a time, so each generation is the one it
   // would be if the close time had stopped at every new hit. The limit and then the
   // closable flags follow a step in the two cycles after it.
   assign step = complete_count != 3'd0 && complete_done[complete_head]
-                && !time_changed && !time_settling && !(|closable) && !record_pending
-                && !close_all_mode;
+                && !time_changed && !time_settling && !close_all_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -712,6 +718,84 @@ module mobara_cluster_table #(
   end
 
   // --------------------------------------------------------------------------
+  // Close generations
+  // --------------------------------------------------------------------------
+
+  // The roots that become closable at one close time form a generation, which
+  // keeps that close time as the stamp of its records. Generations leave in
+  // order while the close time moves on, so a root waiting for the record FIFO
+  // holds back no new hit. Every generation holds a root, so one per slot is
+  // enough.
+  typedef logic [GENERATION_BITS-1:0] generation_t;
+
+  generation_t generation      [CLUSTER_SLOTS];
+  logic [15:0] generation_time [GENERATIONS];
+  generation_t generation_head;
+  generation_t generation_tail;
+
+  always_comb begin
+    for (int s = 0; s < CLUSTER_SLOTS; s++) begin
+      in_head[s] = waiting[s] && generation[s] == generation_head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting         <= '0;
+      generation_head <= '0;
+      generation_tail <= '0;
+    end else begin
+      for (int s = 0; s < CLUSTER_SLOTS; s++) begin
+        if (joining[s]) begin
+          waiting[s] <= 1'b1;
+        end
+        if (read_close && close_slot == 5'(s)) begin
+          waiting[s] <= 1'b0;
+        end
+      end
+      if (|joining) begin
+        generation_tail <= generation_tail + 1'b1;
+      end
+      if (waiting != '0 && in_head == '0) begin
+        generation_head <= generation_head + 1'b1;
+      end
+    end
+  end
+
+  slot_mask_t generation_clk;
+
+  mobara_clock_gate u_gate_generation [CLUSTER_SLOTS-1:0] (
+    .clk         (clk),
+    .enable      (joining),
+    .test_enable (test_enable),
+    .gated_clk   (generation_clk)
+  );
+
+  for (genvar s = 0; s < CLUSTER_SLOTS; s++) begin : slot_generation
+    always_ff @(posedge generation_clk[s]) begin
+      generation[s] <= generation_tail;
+    end
+  end
+
+  for (genvar g = 0; g < GENERATIONS; g++) begin : generation_entry
+    logic time_write;
+    logic time_clk;
+
+    assign time_write = |joining && generation_tail == GENERATION_BITS'(g);
+
+    mobara_clock_gate u_gate_time (
+      .clk         (clk),
+      .enable      (time_write),
+      .test_enable (test_enable),
+      .gated_clk   (time_clk)
+    );
+
+    always_ff @(posedge time_clk) begin
+      generation_time[g] <= close_time;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Record
   // --------------------------------------------------------------------------
 
@@ -746,7 +830,8 @@ module mobara_cluster_table #(
   );
 
   always_ff @(posedge record_clk) begin
-    record_sums <= read_data;
+    record_sums  <= read_data;
+    record_stamp <= generation_time[generation_head];
   end
 
   assign quiet = queue_valid == '0 && !delta_held && !merge_second && !write_valid

@@ -72,6 +72,7 @@ module mobara_core (
   logic        record_valid;
   logic [63:0] record_data;
   logic        record_ready;
+  logic [15:0] record_stamp;
   logic [15:0] close_time;
   logic        tx_record_valid;
   logic [63:0] tx_record_data;
@@ -299,6 +300,7 @@ module mobara_core (
     .record_valid             (record_valid),
     .record_data              (record_data),
     .record_ready             (record_ready),
+    .record_stamp             (record_stamp),
     .close_time               (close_time),
     .close_time_valid         (unused_close_time_valid),
     .event_accepted           (event_accepted),
@@ -658,6 +660,7 @@ module mobara_core (
     .cfg_burst_window    (cfg_burst_window),
     .cfg_burst_threshold (cfg_burst_threshold),
     .record_entered      (record_valid && record_ready),
+    .record_stamp        (record_stamp),
     .close_time          (close_time),
     .alarm               (alarm),
     .test_enable         (scan_en)

@@ -69,6 +69,7 @@ module mobara_spine #(
   output logic              record_valid,
   output logic [63:0]       record_data,
   input  logic              record_ready,
+  output logic [15:0]       record_stamp,
   output logic [15:0]       close_time,
   output logic              close_time_valid,
 
@@ -454,6 +455,7 @@ module mobara_spine #(
     .record_valid        (record_valid),
     .record_data         (record_data),
     .record_ready        (record_ready),
+    .record_stamp        (record_stamp),
     .close_time          (close_time),
     .close_time_valid    (close_time_valid)
   );

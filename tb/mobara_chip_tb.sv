@@ -288,6 +288,28 @@ module mobara_chip_tb;
     send_idle(3 * model.last_promotions + model.last_merges);
   endtask
 
+  // Rated source. A hit goes once a clusterer at five cycles per hit and four per
+  // promotion would have taken the hit FIFO_ROOM places before it, so at that rate
+  // the input FIFO never holds more than FIFO_ROOM hits.
+  realtime rated_takes[$];
+  int      rated_cycles = 5;
+
+  task automatic send_rated(int wire_number, int tick, int charge);
+    realtime take;
+    int      count;
+    count = rated_takes.size();
+    if (count >= FIFO_ROOM && !self_test)
+      while ($realtime < rated_takes[count - FIFO_ROOM])
+        @(negedge rx_clk);
+    if (count == 0)
+      take = $realtime + 80.0;
+    else
+      take = rated_takes[count - 1] + rated_cycles * clk_period;
+    send_hit(wire_number, tick, charge, 1'b1, 1'b0);
+    rated_takes.push_back(take);
+    rated_cycles = 5 + 4 * model.last_promotions;
+  endtask
+
   // Background traffic for the runs that act while hits flow
   hit_t scenario[$];
   hit_t background_list[$];
@@ -2490,9 +2512,9 @@ module mobara_chip_tb;
 
     // While xoff is high, eight clusters fill the record FIFO and the cluster on
     // wire 300, which took slot 1 beside them and stays open a little longer, then
-    // closes behind them. The close time must stay until it has left, so the cluster
-    // on wire 200 closes after it although it takes the lower slot 0, while the hits
-    // on wire 250 keep the table writing meanwhile.
+    // closes behind them and waits. The cluster on wire 200 closes at a later close
+    // time and must leave after it although it takes the lower slot 0, while the
+    // hits on wire 250 keep the table writing meanwhile.
     base = 4000;
     add(10, base, 500);
     add(300, base, 700);
@@ -2553,6 +2575,100 @@ module mobara_chip_tb;
     if (!model.alarm_expected())
       report_error("bench: alarm expected on with sixteen stamps");
     checkpoint("output");
+
+    // The bench has no room for another run, so the closes that wait share this one.
+    chip_reset();
+    run_close_wait();
+  endtask
+
+  // ==========================================================================
+  // Run: close_wait (closes waiting for the record FIFO at the rated rate)
+  // ==========================================================================
+  // Roots that wait for room in the record FIFO must not stop the intake. Each
+  // stream goes at the rated rate with twelve hits ahead, so a clusterer that
+  // stalls overflows the input FIFO and splits the cluster on wire 200. In pass 0
+  // one take makes twelve clusters closable and four of them wait. In pass 1 xoff
+  // is held over ten clusters that close five ticks apart, until the 21st hit on
+  // wire 200. Pass 2 adds a cluster on wire 100 that holds slot 0 and closes one
+  // close time after cluster 8, which waits in a higher slot, and holds xoff to
+  // the end. A last hit ages every stamp out of the burst window, so the alarm
+  // must stay low while the four roots then waiting enter.
+  task automatic run_close_wait();
+    logic [63:0] track;
+    logic [63:0] lower_slot;
+    logic [63:0] closed[$];
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    int          base;
+    int          tick;
+    int          track_hits;
+
+    configure(0, 2, 1, 0);
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass == 2)
+        configure(0, 2, 1, 0, 3, 1);
+      clusterer_enable();
+      spi_read(REG_HITS_DROPPED, dropped_before);
+      rated_takes.delete();
+      closed.delete();
+      base = 1000 + 2000 * pass;
+
+      // two-hit clusters, then the long one
+      for (int k = 0; k < (pass == 0 ? 12 : 10); k++) begin
+        tick = (pass == 0) ? base + 50 : base + 5 * k;
+        add(10 + 3 * k, tick, 100 + 10 * pass + k);
+        add(10 + 3 * k, tick, 200 + 10 * pass + k);
+        closed.push_back(make_record(300 + 20 * pass + 2 * k, 2, 10 + 3 * k, 10 + 3 * k, tick, 0));
+      end
+      if (pass == 2)
+        for (int j = 0; j < 24; j++)
+          add(100, base - 4 + 2 * j, 5);
+      for (int i = 0; i < 40; i++)
+        add(200, base + 53 + i, 1);
+      add(300, base + 150, 1);
+      if (pass == 2)
+        add(301, base + 200, 1);
+      sort_scenario();
+      track      = make_record(40, 40, 200, 200, base + 53, 39);
+      lower_slot = make_record(120, 24, 100, 100, base - 4, 46);
+      expect_record("one cluster on wire 200", track);
+      if (pass == 2)
+        expect_record("a later close in slot 0", lower_slot);
+
+      xoff       = pass != 0;
+      track_hits = 0;
+      foreach (scenario[i]) begin
+        send_rated(scenario[i].wire_number, scenario[i].tick, scenario[i].charge);
+        if (scenario[i].wire_number == 200)
+          track_hits++;
+        if (track_hits == 21 && pass == 1)
+          xoff = 1'b0;
+      end
+      scenario.delete();
+      drain("close wait");
+      if (pass == 2) begin
+        alarm_held_low = 1'b1;
+        xoff           = 1'b0;
+      end
+
+      // no drop, and records in close-time order
+      if (!self_test) begin
+        spi_read(REG_HITS_DROPPED, dropped_after);
+        if (dropped_after != dropped_before)
+          report_error($sformatf("close wait, pass %0d: %0d hits dropped at the rated rate",
+                                 pass, dropped_after - dropped_before));
+      end
+      if (pass != 0)
+        for (int k = 1; k < closed.size(); k++)
+          check_close_order($sformatf("close wait, pass %0d, close time %0d", pass, k),
+                            closed[k - 1], closed[k]);
+      if (pass == 2)
+        check_close_order("close wait, lower slot", closed[8], lower_slot);
+      foreach (closed[k])
+        check_close_order($sformatf("close wait, pass %0d, cluster %0d", pass, k), closed[k], track);
+      checkpoint($sformatf("close wait, pass %0d", pass));
+      alarm_held_low = 1'b0;
+    end
   endtask
 
   // ==========================================================================
@@ -2808,6 +2924,7 @@ module mobara_chip_tb;
       "idle_hold":  run_idle_hold();
       "partial":    run_partial();
       "output":     run_output();
+      "close_wait": run_close_wait();
       "overflow":   run_overflow();
       "bist":       run_bist();
 `ifdef MOBARA_MACRO_FAULTS
