@@ -2592,16 +2592,21 @@ module mobara_chip_tb;
   // wire 200. Pass 2 adds a cluster on wire 100 that holds slot 0 and closes one
   // close time after cluster 8, which waits in a higher slot, and holds xoff to
   // the end. A last hit ages every stamp out of the burst window, so the alarm
-  // must stay low while the four roots then waiting enter.
+  // must stay low while the four roots then waiting enter. In pass 3 xoff is held
+  // over 27 clusters, so sixteen waiting roots of sixteen close times hold every
+  // slot and the last three clusters meet a full table.
   task automatic run_close_wait();
     logic [63:0] track;
     logic [63:0] lower_slot;
     logic [63:0] closed[$];
     logic [31:0] dropped_before;
     logic [31:0] dropped_after;
+    logic [31:0] full_before;
+    logic [31:0] full_after;
     int          base;
     int          tick;
     int          track_hits;
+    bit          in_order;
 
     configure(0, 2, 1, 0);
     for (int pass = 0; pass < 3; pass++) begin
@@ -2669,6 +2674,48 @@ module mobara_chip_tb;
       checkpoint($sformatf("close wait, pass %0d", pass));
       alarm_held_low = 1'b0;
     end
+
+    // Every slot waiting. The reference model frees a slot at its close, so this
+    // pass is checked on its own, and the model paces the source only.
+    clusterer_enable();
+    spi_read(REG_HITS_DROPPED, dropped_before);
+    spi_read(REG_TABLE_FULL, full_before);
+    rated_takes.delete();
+    closed.delete();
+    base = 8000;
+    xoff = 1'b1;
+    for (int k = 0; k < 27; k++) begin
+      send_rated(10 + 3 * k, base + 5 * k, 10 + k);
+      send_rated(10 + 3 * k, base + 5 * k, 40 + k);
+      if (k < 24)
+        closed.push_back(make_record(50 + 2 * k, 2, 10 + 3 * k, 10 + 3 * k, base + 5 * k, 0));
+    end
+    send_rated(300, base + 300, 1);
+    drain("every slot waiting");
+    xoff = 1'b0;
+    wait_records(closed.size(), 20000.0);
+    if (!self_test) begin
+      spi_read(REG_HITS_DROPPED, dropped_after);
+      spi_read(REG_TABLE_FULL, full_after);
+      if (dropped_after != dropped_before)
+        report_error($sformatf("every slot waiting: %0d hits dropped", dropped_after - dropped_before));
+      if (full_after == full_before)
+        report_error("every slot waiting: no table-full event");
+      in_order = dut_records.size() == closed.size();
+      foreach (closed[k])
+        if (in_order && dut_records[k] != closed[k])
+          in_order = 1'b0;
+      if (!in_order)
+        report_error($sformatf("every slot waiting: %0d records seen, %0d expected in close order",
+                               dut_records.size(), closed.size()));
+      note($sformatf("every slot waiting: %0d records, %0d table-full events", dut_records.size(),
+                     full_after - full_before));
+    end
+    clusterer_disable();
+    #(2000.0);
+    model.records.delete();
+    dut_records.delete();
+    rebase_counters();
   endtask
 
   // ==========================================================================
