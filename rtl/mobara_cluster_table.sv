@@ -311,6 +311,7 @@ module mobara_cluster_table #(
   slot_mask_t  waiting;
   slot_mask_t  joining;
   slot_mask_t  in_head;
+  slot_mask_t  close_pick;
   logic        record_pending;
 
   // A root is closable when its last tick is at or before limit = close time - 2 Rt - 1.
@@ -323,7 +324,10 @@ module mobara_cluster_table #(
     end
   end
 
-  assign joining = closable & ~waiting;
+  // With no root waiting, the roots that join form the oldest generation and are
+  // picked in the cycle they join, so a close that does not wait loses no cycle.
+  assign joining    = closable & ~waiting;
+  assign close_pick = (waiting == '0) ? joining : in_head;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < CLUSTER_SLOTS; s++) begin
@@ -411,12 +415,12 @@ module mobara_cluster_table #(
     if (!rst_n) begin
       close_valid <= 1'b0;
     end else begin
-      close_valid <= |in_head;
+      close_valid <= |close_pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    close_slot <= lowest(in_head);
+    close_slot <= lowest(close_pick);
   end
 
   // The next merge of the head entry is looked up a cycle ahead. It is stale
@@ -756,7 +760,9 @@ module mobara_cluster_table #(
       if (|joining) begin
         generation_tail <= generation_tail + 1'b1;
       end
-      if (waiting != '0 && in_head == '0) begin
+      if (waiting == '0) begin
+        generation_head <= generation_tail;
+      end else if (in_head == '0) begin
         generation_head <= generation_head + 1'b1;
       end
     end
