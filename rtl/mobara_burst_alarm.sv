@@ -12,6 +12,7 @@ module mobara_burst_alarm (
 
   // records entering the record FIFO
   input  logic        record_entered,
+  input  logic [15:0] record_stamp,
   input  logic [15:0] close_time,
 
   output logic        alarm,
@@ -53,7 +54,7 @@ module mobara_burst_alarm (
     );
 
     always_ff @(posedge stamp_clk) begin
-      stamp[entry] <= close_time;
+      stamp[entry] <= record_stamp;
     end
   end
 
@@ -72,7 +73,8 @@ module mobara_burst_alarm (
   // ---------------------------------------------------------------------------
 
   // All 16 stamps are aged together against one close time and window, so
-  // the count is not a mix of old and new ages. An age below W, taken modulo
+  // the count is not a mix of old and new ages. A record that waited for room
+  // enters with the older stamp of its close. An age below W, taken modulo
   // 65,536, puts the stamp in (close_time - W, close_time], which may wrap
   // through 0. One shared subtraction and two compares per stamp take less
   // area than 16 subtractions.
