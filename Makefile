@@ -86,7 +86,8 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
                    check-board-timing check-board-timing-fault check-capture-timing check-capture-timing-fault \
                    check-em check-em-fault check-pad-list check-pad-list-fault check-survivors check-survivors-fault \
                    check-table-assertion check-table-assertion-fault check-scan-capture check-scan-capture-fault \
-                   check-hold-assertion check-hold-assertion-fault check-gating-equiv check-gating-equiv-fault \
+                   check-hold-assertion check-hold-assertion-fault \
+                   check-gating-equiv-slice check-gating-equiv-slice-fault check-gating-names-slice-fault \
                    check-survivor-tests check-survivor-tests-fault check-survivor-proof check-survivor-proof-fault \
                    check-rx-reset check-rx-reset-fault
 
