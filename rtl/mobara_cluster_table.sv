@@ -756,8 +756,8 @@ module mobara_cluster_table #(
   // enough.
   typedef logic [GENERATION_BITS-1:0] generation_t;
 
-  generation_t generation      [CLUSTER_SLOTS];
-  logic [15:0] generation_time [GENERATIONS];
+  generation_t [CLUSTER_SLOTS-1:0] generation;
+  logic [GENERATIONS-1:0][15:0]  generation_time;
   generation_t generation_head;
   generation_t generation_tail;
 
