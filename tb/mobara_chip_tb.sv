@@ -3087,6 +3087,17 @@ module mobara_chip_tb;
     alarm_write(REG_BURST_THRESHOLD, 8, worst);
     note($sformatf("alarm writes: the pin followed at most %0.1f cycles after edge 40", worst));
     checkpoint("alarm window");
+
+    // Windows of 19 to 52 ticks put the window's start on either side of the
+    // stamps aged 20 to 50. Each is checked with the threshold at the model's
+    // count and one above it, so a start that is off by a few ticks shows.
+    for (int window = 19; window <= 52; window++) begin
+      alarm_write(REG_BURST_WINDOW, window, worst);
+      alarm_write(REG_BURST_THRESHOLD, model.alarm_count(), worst);
+      alarm_write(REG_BURST_THRESHOLD, model.alarm_count() + 1, worst);
+    end
+    note($sformatf("alarm window edges: the pin followed at most %0.1f cycles after edge 40", worst));
+    checkpoint("alarm window edges");
   endtask
 
   // ==========================================================================
