@@ -95,8 +95,8 @@ module mobara_rescan_queue #(
   logic [5:0]                index            [DEPTH];
   logic [15:0]               tick             [DEPTH];
   logic [1:0]                completion       [DEPTH];
-  logic                      copy_valid       [DEPTH];
-  logic                      copy_center      [DEPTH];
+  logic [DEPTH-1:0]          copy_valid;
+  logic [DEPTH-1:0]          copy_center;
   logic [5:0]                copy_position    [DEPTH];
   logic [8:0]                copy_hit_wire    [DEPTH];
   logic [15:0]               copy_hit_tick    [DEPTH];
