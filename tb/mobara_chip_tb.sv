@@ -3088,13 +3088,35 @@ module mobara_chip_tb;
     note($sformatf("alarm writes: the pin followed at most %0.1f cycles after edge 40", worst));
     checkpoint("alarm window");
 
-    // Windows of 19 to 52 ticks put the window's start on either side of the
-    // stamps aged 20 to 50. Each is checked with the threshold at the model's
-    // count and one above it, so a start that is off by a few ticks shows.
-    for (int window = 19; window <= 52; window++) begin
-      alarm_write(REG_BURST_WINDOW, window, worst);
-      alarm_write(REG_BURST_THRESHOLD, model.alarm_count(), worst);
-      alarm_write(REG_BURST_THRESHOLD, model.alarm_count() + 1, worst);
+    // Sixteen stamps whose ticks are 1, 2 or 3 modulo 4, and for each stamp the
+    // windows that put the window's start one or two ticks on either side of it.
+    // The threshold is the model's count where the stamp is inside the window
+    // and one above it where it is outside, so a start that is off by one or two
+    // ticks at any stamp moves the pin.
+    configure(0, 2, 1, 0, 400, 16);
+    clusterer_enable();
+    tick = 5001;
+    for (int k = 0; k < 16; k++) begin
+      wire_number = 10 + 12 * k;
+      send_hit(wire_number, tick, 600 + k);
+      send_hit(wire_number, tick, 700 + k);
+      expect_record("alarm edge stamp", make_record(1300 + 2 * k, 2, wire_number, wire_number, tick, 0));
+      tick = tick + ((k % 3 == 2) ? 6 : 9);
+    end
+    send_hit(380, tick + 1, 7);
+    send_hit(382, tick + 21, 9);
+    drain("alarm edge stamps");
+    if (model.stamps.size() != 16)
+      report_error($sformatf("bench: model holds %0d stamps, 16 worked out", model.stamps.size()));
+    foreach (model.stamps[i]) begin
+      int age;
+      age = int'(16'(model.close_time - model.stamps[i]));
+      if (model.stamps[i] % 4 == 0)
+        report_error($sformatf("bench: stamp %0d is a multiple of 4", model.stamps[i]));
+      for (int window = age - 1; window <= age + 2; window++) begin
+        alarm_write(REG_BURST_WINDOW, window, worst);
+        alarm_write(REG_BURST_THRESHOLD, (window > age) ? model.alarm_count() : model.alarm_count() + 1, worst);
+      end
     end
     note($sformatf("alarm window edges: the pin followed at most %0.1f cycles after edge 40", worst));
     checkpoint("alarm window edges");
