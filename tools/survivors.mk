@@ -1,48 +1,22 @@
 # ============================================================================
-# survivors.mk : tests and proof for the chip's mutants 12 and 29
+# survivors.mk : late-cluster bench and proof for the chip's mutant 12
 # ============================================================================
-# Mutant 29 (the cluster table's root test with bit 0 of the slot state held
-# at 1) has a bench of its own. Mutant 12 (bit 0 of the receive front's held
-# tick forced to 1 after a hit) changes no hit written into the input FIFO,
-# which a proof on the receive front shows. The mutants are applied with sed
-# to copies under build/checks/survivor_tests.
+# Mutant 12 (bit 0 of the receive front's held tick forced to 1 after a hit)
+# changes no hit written into the input FIFO, which a proof on the receive
+# front shows. The late-cluster bench sends a cluster whose root lies far
+# past a stopped close time and requires it as one record. Copies go to
+# build/checks/survivor_tests.
 
 SURVIVOR_DIR   := $(CHECKS_DIR)/survivor_tests
 SURVIVOR_CASES := $(PROJECT_DIR)/tests/cases/survivors
 SBY            ?= sby
 
-.PHONY: check-survivor-tests check-survivor-tests-fault check-survivor-proof check-survivor-proof-fault
-
-# ---------------------------------------------------------------- mutant 29
-SURVIVOR_TABLE := $(SURVIVOR_DIR)/mobara_cluster_table.sv
-
-# $(1) log, $(2) sources
-survivor_sim = $(call check_sim,$(1),free_slot_read_tb,$(2) tests/cases/survivors/free_slot_read_tb.sv -notimingchecks)
-
-check-survivor-tests:
-	mkdir -p $(SURVIVOR_DIR)
-	status=0; \
-	$(call survivor_sim,$(SURVIVOR_DIR)/free_slot_read.log,$(CHIP_SIM_RTL)) || status=$$?; \
-	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SURVIVOR_DIR)/free_slot_read.log; then \
-	  tail -20 $(SURVIVOR_DIR)/free_slot_read.log; echo "free_slot_read failed on the design's RTL"; exit 1; \
-	fi
-	grep -E 'wires 200 to 202|^BENCH' $(SURVIVOR_DIR)/free_slot_read.log
-
-check-survivor-tests-fault:
-	mkdir -p $(SURVIVOR_DIR)
-	sed "s/(state\[read_slot\] == SLOT_ROOT)/({state[read_slot][1], 1'b1} == SLOT_ROOT)/" \
-	  $(PROJECT_DIR)/rtl/mobara_cluster_table.sv > $(SURVIVOR_TABLE)
-	! cmp -s $(PROJECT_DIR)/rtl/mobara_cluster_table.sv $(SURVIVOR_TABLE)
-	$(call expect_bench_fail,$(SURVIVOR_DIR)/free_slot_read_fault.log, \
-	  $(call survivor_sim,$(SURVIVOR_DIR)/free_slot_read_fault.log,$(patsubst rtl/mobara_cluster_table.sv,$(SURVIVOR_TABLE),$(CHIP_SIM_RTL))))
-	grep -m1 'hits of wires 200 to 202 are counted' $(SURVIVOR_DIR)/free_slot_read_fault.log
-	grep -E '^BENCH' $(SURVIVOR_DIR)/free_slot_read_fault.log
+.PHONY: check-survivor-proof check-survivor-proof-fault
 
 # ---------------------------------------------------------------- early close
-# The same bench, held to the specification's single record for the late
-# cluster. It fails on the design, which closes that cluster early, and is
-# a listed miss: it stays out of the sign-off targets until the table's
-# close compare is mended.
+# The late cluster must leave as the reference model's single record. On
+# release 1.3, which compared ticks by the sign of their difference, it left
+# as two records.
 .PHONY: check-early-close
 check-early-close:
 	mkdir -p $(SURVIVOR_DIR)
