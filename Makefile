@@ -88,7 +88,7 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
                    check-table-assertion check-table-assertion-fault check-scan-capture check-scan-capture-fault \
                    check-hold-assertion check-hold-assertion-fault \
                    check-gating-equiv-slice check-gating-equiv-slice-fault check-gating-names-slice-fault \
-                   check-survivor-tests check-survivor-tests-fault check-survivor-proof check-survivor-proof-fault \
+                   check-early-close check-survivor-proof check-survivor-proof-fault \
                    check-rx-reset check-rx-reset-fault
 
 .PHONY: signoff handoff handoff-views check-routed-floorplan
