@@ -884,6 +884,27 @@ Fix         The rescan entry keeps every hit that the next new hit replaces
 Covered by  bench run review (its replaced cases, also test=replaced alone)
 ==========  ==================================================================
 
+49 A root that waits for the record FIFO stops the close time
+=============================================================
+
+==========  ==================================================================
+Case        With Rc 0, Rt 2 and K 1, twelve two-hit clusters become
+            closable at one take while hits arrive at the rated rate. Eight
+            records fill the record FIFO, and the four waiting roots stopped
+            the close time, so the completion queue filled, the scheduler
+            issued no hit, 8 hits were dropped and the cluster on wire 200
+            left as E=23 and E=9 in place of one E=40 record. The same
+            happened with xoff held.
+Severity    high
+Fix         The close time moves on while roots wait. The roots that become
+            closable at one close time form a generation, closes come from
+            the oldest generation, so records of different close times
+            leave in close-time order, and each record is stamped with its
+            generation's close time (Mobara-CLS Specification, sections 8.2
+            and 9).
+Covered by  bench run output (its waiting closes, also test=close_wait alone)
+==========  ==================================================================
+
 50 The burst alarm mixes ages against different close times
 ===========================================================
 

@@ -373,13 +373,11 @@ cluster-table assertion (`check-table-assertion`), the epoch-step hold's
 assertions (`check-hold-assertion`), capture-mode timing of each level
 (`check-capture-timing`), the scan capture simulation of both routed levels
 without delays and with the slow and fast corners' delays
-(`check-scan-capture`), the clock gating proof against release 1.2
-(`check-gating-equiv`), the chip RTL against the routed netlist
-(`check-rtl-equiv`, standing in for the sign-off `rtl` check), and the
-bench and proof of the chip's surviving mutants 29 and 12
-(`check-survivor-tests`, `check-survivor-proof`). `make check-early-close`
-is a listed miss: it fails on the design (finding 42 of the design review)
-and stays out of `make signoff`. `make release` then runs the sign-off
+(`check-scan-capture`), the slice's clock gating proof against release 1.2
+(`check-gating-equiv-slice`), the receive reset with skew in its tree
+(`check-rx-reset`), and the proof of the chip's surviving mutant 12
+(`check-survivor-proof`). The late-cluster bench (`check-early-close`)
+has no fault target; it failed on release 1.3's RTL. `make release` then runs the sign-off
 command with the release bars at both levels, on the same layouts.
 `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC of
 each level in every mode, the scan capture patterns of each level, the
@@ -399,7 +397,7 @@ libraries.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, with release 1.2's change folded in and release 1.3's clock gates |
+| `rtl/` | SystemVerilog, one module per file, with release 1.2's change folded in, release 1.3's clock gates and release 1.4's repairs |
 | `model/`, `tb/`, `tests/` | reference model, chip testbench, own checks and their inputs |
 | `formal/` | property proofs of the RTL |
 | `constraints/` | SDC of each level and mode |
