@@ -21,7 +21,8 @@ terms with several nanoseconds of setup slack. Findings 41 to 47 came from
 the project's own checks and sign-off runs of release 1.3. Findings 48 to
 53 came from runs of release 1.3's RTL at the chip's ports, a simulation of
 the receive side with delays on its reset, and a reading of the slice's
-constraints against the interface, and were mended in release 1.4.
+constraints against the interface, and were mended in release 1.4. Finding
+54 came from release 1.4's first sign-off run.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -971,4 +972,23 @@ Severity    low
 Fix         Both are ordinary single-cycle inputs with their 3.1 ns budget,
             in the flow and in the views, and the static waiver is gone.
 Covered by  slice sign-off (slack, constrained and exceptions)
+==========  ==================================================================
+
+54 The transmit delay cells cost the late side of the window
+===========================================================
+
+==========  ==================================================================
+Case        Each transmit data register reached its pad driver through a
+            delay cell (sg13g2_dlygate4sd2_1, 0.36 ns at the slow corner),
+            put there while the forwarded clock still passed through
+            inverters (finding 44). In release 1.4's first layout the data
+            registers were clocked 0.52 ns after the divider register, and
+            tx_data[7] missed its late bound by 0.110 ns at the slow corner,
+            while the early side kept 0.638 ns at the slow corner and
+            0.678 ns at the fast one.
+Severity    high
+Fix         The delay cells are removed. Their 0.34 ns (slow) and 0.14 ns
+            (fast) come off both sides, which leaves the early side about
+            0.30 ns at the slow corner and 0.54 ns at the fast one.
+Covered by  the sign-off output timing and make check-board-timing
 ==========  ==================================================================

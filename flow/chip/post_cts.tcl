@@ -102,32 +102,6 @@ if { [llength $between] > 0 && $passing == [llength $between] && $inverting % 2 
   utl::info FLW 938 "tx_clk pad driver moved onto [$register getName] past [llength $between] cells"
 }
 
-# ---------------------------------------------------------------- transmit delay
-# The tx_clk pad rises about 0.75 ns slower than a data pad falls, and the
-# divider's clock-to-output is the slower one, so the data would leave their
-# pins ahead of the tx_clk edge by more than the 1.2 ns allowed. One delay
-# cell behind each transmit output register, ahead of its pad driver, moves
-# the data about 0.35 ns later at the slow corner and 0.15 ns at the fast
-# one, which leaves the window with about 0.3 ns on each side.
-set transmit_cell sg13g2_dlygate4sd2_1
-set delayed 0
-foreach pad $transmit_pads {
-  if { ![regexp {^u_pad_tx_(data_[0-9]+|valid|first)$} [$pad getName]] } {
-    continue
-  }
-  lassign [transmit_path $pad] register load
-  set box  [$register getBBox]
-  set name transmit_delay_$delayed
-  insert_buffer -buffer_cell $transmit_cell \
-    -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-    -buffer_name $name -net_name $name \
-    -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
-  incr delayed
-}
-if { $delayed != 10 } {
-  utl::error FLW 932 "expected 10 transmit data pads, found $delayed"
-}
-
 # ---------------------------------------------------------------- held paths
 # With both corners loaded the timer takes the forwarded clock's latency
 # from one corner and the data's from the other, so repair would see false
@@ -144,7 +118,7 @@ foreach pad $transmit_pads {
     $net setDoNotTouch 1
   }
 }
-utl::info FLW 933 "$driven pad drivers, $delayed transmit delay cells, $held cells held on [llength $transmit_pads] transmit paths"
+utl::info FLW 933 "$driven pad drivers, $held cells held on [llength $transmit_pads] transmit paths"
 
 # ---------------------------------------------------------------- clock fanout
 # Where the tree builder leaves a clock buffer driving more than the kit's
