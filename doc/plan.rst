@@ -725,6 +725,11 @@ close time moves on meanwhile and new hits are issued as section 7.1 gives,
 so the rate of section 7.7 holds. Roots leave in the order of the close times
 at which they closed, so a root that closes later waits behind a waiting one
 whatever their slots, and roots of one close time leave in either order.
+The roots that become closable in one cycle form a generation, which keeps
+that cycle's close time as the stamp of their records (section 9). Closes
+are taken from the oldest generation that still holds a waiting root. The
+table holds up to 16 generations, one per slot, since each holds at least
+one root.
 
 Waiting roots can come to hold every slot, for example while xoff is held
 high. Hits are then still taken at the same rate, and a core probe that
@@ -1105,14 +1110,16 @@ read data is ready several sclk periods before the end of the turnaround.
 16 Clock gates
 ==============
 
-From release 1.3 the register banks that load on few cycles of the steady
-stream take their clock through an integrated clock gate. Every gate is an
-instance of the wrapper ``mobara_clock_gate`` around the kit's
-``sg13g2_slgcp_1``, whose latch samples the enable while clk is low. Its
-test enable is scan_en, so that shift opens every gate and a capture cycle
-tests the enable logic. A gated register keeps its name and reset, and its
-gate is its only load enable. Every register takes the same next state as
-in release 1.2 on every cycle, with each gate taken as a load enable.
+The register banks that load on few cycles of the steady stream take their
+clock through an integrated clock gate. Every gate is an instance of the
+wrapper ``mobara_clock_gate`` around the kit's ``sg13g2_slgcp_1``, whose
+latch samples the enable while clk is low. Its test enable is scan_en, so
+that shift opens every gate and a capture cycle tests the enable logic. A
+gated register keeps its name and reset, and its gate is its only load
+enable. With each gate taken as a load enable, the slice's registers take
+the same next state as those of release 1.2 on every cycle. The top level
+did so at release 1.3, which added the gates, before the repairs of release
+1.4 changed its function.
 
 16.1 Gated banks
 ----------------
@@ -1130,22 +1137,28 @@ burst window ``stamp[n]``              16       256    record entered at stamp n
 table ``sums[s]`` (all but ``last``)   16       928    write of slot s                        0 to 1.9%
 table ``sums[s].last``                 16       256    write of slot s, or later alias tick   0 to 1.9%
 table ``parent[s]``                    16       80     merge into or through slot s           0
-table update stages                    5        436    each stage's own load                  0 to 16.9%
+table ``generation[s]``                16       64     root of slot s joins a generation      0 to 0.05%
+table ``generation_time[g]``           16       256    roots join generation g                0.02%
+table update stages                    5        452    each stage's own load                  0 to 16.9%
 rescan queue ``low_tick``, per word    8        640    fill of that word of the entry         3.9 to 7.0%
 rescan queue ``mask``, per word        8        80     fill, or a rescan of a bit of it       4.3 to 8.3%
 slice ``buffer_state[w]``              4        128    lane write of word w, or retire        15.2 to 17.1%
 slice write-buffer tags, per word      4        48     lane write of word w                   8.4 to 8.6%
 =====================================  =======  =====  =====================================  ============
 
-The top level has 109 gates over 3,844 of its 5,493 flip-flops, and each
-slice 8 gates over 176 of its 589. The table's update stages are
-``held_*`` (82 bits), ``merge_*`` (84), ``write_*`` (159), the alias
-registers (37) and ``record_sums`` (74). A slot of the table loads its sums
-on a write of its root, its last tick also on a later tick of an alias, and
-its parent on a merge, so each slot has three gates. Each new hit fills one
-word of a rescan entry a lane cycle, so the queue is gated by word. A rescan
-clears one mask bit, and the other nine of its word then load their own
-value.
+In the synthesized netlists of run release_1_4_chip the top level has 141
+gates over 4,180 of its 5,943 flip-flops, and each slice 8 gates over 176
+of its 589. The table's update stages are ``held_*`` (82 bits),
+``merge_*`` (84), ``write_*`` (159), the alias registers (37), and
+``record_sums`` with ``record_stamp`` (90). A slot of the table loads its
+sums on a write of its root, its last tick also on a later tick of an
+alias, its parent on a merge, and its generation number when its root
+joins a generation (section 8.2), so each slot has four gates. A
+generation's close time is loaded in the cycle in which its roots join it,
+and each of the 16 generations has its own gate. Each new hit fills one
+word of a rescan entry a lane cycle, so the queue is gated by word. A
+rescan clears one mask bit, and the other nine of its word then load their
+own value.
 
 16.2 Banks left on the free clock
 ---------------------------------
@@ -1170,10 +1183,11 @@ receive capture registers, synchronizers,   never gated
 read-data capture registers
 table ``state[s]``                          six load conditions, one of them the close of
                                             every cluster, for 2 bits a slot
-table ``complete_tick_of``, rescan reserve  loaded by the same cycle's issue decision, too
-fields                                      late for the gate's earlier clock
+table ``complete_tick_of`` and ``newest``,  loaded by the same cycle's issue decision, too
+rescan reserve fields                       late for the gate's earlier clock
 FIFO pointers, record FIFO addresses,       small, or loaded on every cycle
-alarm pointers, status flags
+alarm stamp pointer and ``recent`` flags,
+generation pointers, status flags
 ==========================================  ==================================================
 
 16.3 Enable timing and the clock tree
