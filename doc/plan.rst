@@ -1178,7 +1178,8 @@ configuration registers, event counters     their gates would have to open while
 lanes' registers, slice memory test block   load on four cycles of every probe; the memory
                                             test block samples every cycle and must see
                                             bist_en fall
-transmit output registers and divider       0.34 ns of transmit window margin
+transmit output registers and divider       their clock arrival sets the transmit window at
+                                            the pins (section 15)
 receive capture registers, synchronizers,   never gated
 read-data capture registers
 table ``state[s]``                          six load conditions, one of them the close of
