@@ -18,20 +18,23 @@ pad centre, is listed in Mobara-CLS Pad List, which is generated from the
 routed chip. The ports and their formats are specified in Mobara-CLS
 Interface, and the design in Mobara-CLS Specification.
 
-These notes describe release 1.3, which gates the clocks of idle register
-banks inside the chip to save power and changes nothing at the pins, the
-pads, the board timing budgets or the programming (section 11).
+These notes describe release 1.4, which mends five faults of the
+clustering and receive logic, times two configuration inputs of the slice
+as ordinary inputs, and drives the transmit data pads without delay cells
+(section 11). The pins, the pads, the registers, the board timing budgets
+and the programming are those of release 1.3.
 
 Every measured figure below names the run that measured it. Chip figures
-come from run release_1_3_chip and slice figures from run
-release_1_3_slice, the release 1.3 build of commit 8c953c8 in a clean
+come from run release_1_4_chip and slice figures from run
+release_1_4_slice, the release 1.4 build of commit 3abb928 in a clean
 clone, either from the sign-off command or from the project's own checks on
 the same layouts (``make check-board-timing``, ``make check-em``,
 ``make check-bist-fault``, ``make check-scan-chip``,
-``make check-capture-timing``, ``make check-scan-capture``). In that build
-the slice gave SIGNOFF PASS and the chip SIGNOFF OPEN, so release 1.3 is
-not signed off (section 11.5). The logs behind the figures are collected by
-``make handoff``.
+``make check-capture-timing``, ``make check-scan-capture``). A figure that
+names run release_1_3_chip or release_1_3_slice is release 1.3's, from the
+build of commit 8c953c8 on the layouts of that release, because the
+release 1.4 build had not yet reported it. The logs behind the figures are
+collected by ``make handoff``.
 
 The order of the pads on every side is that of the pin table of Mobara-CLS
 Specification, section 2, and the sign-off configuration rebuilds the pad
@@ -47,7 +50,7 @@ The chip has two supply domains. The core ring (VDD, VSS) feeds the
 standard cells, the six slices and their twelve SRAM macros. The I/O ring
 (IOVDD, IOVSS) feeds the pad ring only. Every signal pad joins both rings.
 The supply pads are listed below, with their positions from Mobara-CLS Pad
-List. The list rebuilt from the routed chip of run release_1_3_chip equals
+List. The list rebuilt from the routed chip of run release_1_4_chip equals
 the committed one line for line.
 
 ======  ========  ==================  =====  ====================================
@@ -91,10 +94,10 @@ chip   VDD     11.6 mV     2% (24     in slice 1 (u_core.u_slice1), at      rele
 chip   VSS     6.23 mV     2%         a clock buffer of the clk tree        release_1_3_chip
                (0.52%)                (sg13g2_buf_16), at (1400.40,
                                       1228.11) um
-slice  VDD     0.467 mV    1% (12     an output buffer (output900), at      release_1_3_slice
-               (0.039%)    mV)        (4.83, 192.95) um
-slice  VSS     0.474 mV    1%         a logic cell (sg13g2_a22oi_1), at     release_1_3_slice
-               (0.040%)               (284.64, 211.97) um
+slice  VDD     0.556 mV    1% (12     a filler cell (FILLER_29_1489), at    release_1_4_slice
+               (0.046%)    mV)        (717.12, 109.62) um
+slice  VSS     0.497 mV    1%         an output buffer (output912), at      release_1_4_slice
+               (0.041%)               (43.86, 166.01) um
 =====  ======  ==========  =========  ====================================  =================
 
 The average drop on the chip's VDD is 7.13 mV. The worst drop lies in
@@ -106,10 +109,13 @@ analysed.
 --------------------
 
 The supply currents of the static analysis are compared with the DC limits
-of the technology, wire by wire and via by via (``make check-em``, on the
-layouts of runs release_1_3_chip and release_1_3_slice). The worst ratio of
-current to limit is given below for the layers that carry most of the
-current. A ratio below 1 passes.
+of the technology, wire by wire and via by via (``make check-em``). The
+slice's figures are those of run release_1_4_slice. In the release 1.4
+build the chip's part of the check stopped, because its static analysis
+started before the slice's sign-off report that it reads was written, so
+the chip's figures are release 1.3's (run release_1_3_chip). The worst
+ratio of current to limit is given below for the layers that carry most of
+the current. A ratio below 1 passes.
 
 =====  =========  ==========  =============  =====  ===  ========  =================
 Level  Layer      Limit       Worst current  Ratio  Net  Shape     Run
@@ -121,40 +127,50 @@ chip   Metal5     2 mA/um     3.394 mA       0.094  VDD  18.00 um  release_1_3_c
 chip   TopMetal1  15 mA/um    2.060 mA       0.062  VDD  2.20 um   release_1_3_chip
 chip   TopVia2    10 mA/cut   1.271 mA       0.064  VDD  2 cuts    release_1_3_chip
 chip   TopMetal2  16 mA/um    5.225 mA       0.082  VDD  4.00 um   release_1_3_chip
-slice  Metal1     1 mA/um     0.0255 mA      0.098  VDD  0.26 um   release_1_3_slice
-slice  Via1       0.4 mA/cut  0.0258 mA      0.013  VSS  5 cuts    release_1_3_slice
+slice  Metal1     1 mA/um     0.0209 mA      0.080  VDD  0.26 um   release_1_4_slice
+slice  Via1       0.4 mA/cut  0.0268 mA      0.013  VSS  5 cuts    release_1_4_slice
 =====  =========  ==========  =============  =====  ===  ========  =================
 
-Every other layer and via of both levels stays below 0.02 of its limit,
-and the check passed at both levels. The current through the supply pads
-and their bond pads is not analysed.
+Every other layer and via stays below 0.02 of its limit, and the check
+passed in each of the runs named. The current through the supply pads and
+their bond pads is not analysed.
 
 2.4 Power
 ---------
 
 The power of the chip in function mode at the typical corner is given
-below, from sign-off (runs release_1_3_chip and release_1_3_slice), split by
+below, from sign-off (runs release_1_4_chip and release_1_4_slice), split by
 part with ``scripts/power_parts.py``. The activity is that of the steady
 window of the sustained workload run, the 2,400 hits sent at the sustained
 limit, from 76,744 to 242,423 ns of the run (22,090 clk cycles). Sign-off
-counts that window alone.
+counts that window alone. Release 1.3's figures (runs release_1_3_chip and
+release_1_3_slice) are given beside them.
 
-===================================  ==========
-Part                                 mW
-===================================  ==========
-six slices, 6.790 mW each            40.74
-pads                                 14.38
-top-level registers                  10.37
-top-level clock network              5.71
-top-level combinational logic        2.51
-total                                73.72
-===================================  ==========
+===================================  ==============  ==============
+Part (mW)                            Release 1.3     Release 1.4
+===================================  ==============  ==============
+six slices                           40.740          40.034
+pads                                 14.382          12.083
+top-level registers                  10.367          10.990
+top-level clock network              5.714           6.173
+top-level combinational logic        2.514           2.566
+total                                73.717          71.846
+===================================  ==============  ==============
 
-Each slice's 6.790 mW divides into 2.551 mW in its two macros, 2.570 mW in
-its registers, 1.092 mW in its clock network and 0.576 mW in its logic.
-Leakage is 0.0075 mW of the total. The activity comes from a simulation
-without cell delays, so glitch power is left out. The power over the whole
-workload run was not measured by this run.
+Each slice draws 6.672 mW, which divides into 2.552 mW in its two macros,
+2.561 mW in its registers, 1.016 mW in its clock network and 0.544 mW in
+its logic. Leakage is 0.0084 mW of the chip's total. The activity comes
+from a simulation without cell delays, so glitch power is left out. The
+power over the whole workload run was not measured.
+
+The chip's sign-off configuration holds the window's power to at most
+78.33 mW, 80% of the 97.917 mW that release 1.2 draws in the same window on
+its own layouts (Mobara-CLS run record of the power baseline of release
+1.2). Release 1.4 draws 73.4% of that figure and passes the goal. The
+pads draw 2.3 mW less than at release 1.3, mostly in the four scan output
+pads, which follow the last flip-flop of their chains in function mode
+(Mobara-CLS Design Review, finding 47). They draw 0.20 mW together, where
+two of them drew 2.50 mW at release 1.3.
 
 3 Power-up and reset
 ====================
@@ -228,8 +244,9 @@ in function mode, at the slow corner (1.08 V, 125 C) and the fast corner
 and earliest change of the data against the rising edge of tx_clk, the
 receive and SPI figures the setup and hold that the chip needs against the
 edge of rx_clk or spi_sclk, and the spi_miso figure its delay from the
-falling edge of spi_sclk. The figures below are those of run
-release_1_3_chip.
+falling edge of spi_sclk. The check reads the sign-off extraction of the
+chip, which the release 1.4 build had not written when its own checks ran,
+so the figures below are release 1.3's (run release_1_3_chip).
 
 ======================  ======  =========  ===========  =========  ===========  ===========
 Figure                  Window  Slow       Slow margin  Fast       Fast margin  Worst pin
@@ -255,6 +272,17 @@ edge. The negative SPI hold figure at the slow corner means that the chip
 needs no hold on spi_mosi there. The typical corner was not run by this
 check.
 
+The transmit window is the one that release 1.4 moves (section 11.2).
+Sign-off of run release_1_4_chip times it against the same window and
+uncertainty, with the margins below.
+
+======================  ======  ===========  ===========  ===========
+Figure                  Window  Slow margin  Fast margin  Worst pin
+======================  ======  ===========  ===========  ===========
+transmit, late data     1.2 ns  0.249 ns     0.574 ns     tx_data[7]
+transmit, early data    1.2 ns  0.353 ns     0.555 ns     tx_data[3]
+======================  ======  ===========  ===========  ===========
+
 4.3 Board load
 --------------
 
@@ -264,6 +292,43 @@ limit of the kit's output pad views but inside their delay tables (2 to
 30 pF), and sign-off times it there. Other loads were not analysed. The
 constraints take the kit's sg13g2_buf_4 cell as the board's driver of every
 input.
+
+4.4 Clock gates
+---------------
+
+The register banks that load on few cycles of the steady stream take their
+clock through an integrated clock gate (sg13g2_slgcp_1), 141 at the top
+level and 8 in each slice, as Mobara-CLS Specification, section 16 gives.
+The gates are nodes of the clk tree, and those of the input FIFO also of
+the rx_clk tree. The figures below come from the layout's clock gate
+reports of runs release_1_4_chip and release_1_4_slice, at the slow corner:
+arrival spread and counts from the final database
+(``6_final_clock_gates.rpt``), and the setup slack of the gate enables
+after the clock tree (``4_cts_clock_enables.rpt``). The register pins
+include those of the lockup latches.
+
+=====================================  ====================  ====================
+Figure                                 Chip (top level)      Slice
+=====================================  ====================  ====================
+clock gates                            141                   8
+clk register pins, gated of all        4,182 of 5,956        176 of 589
+clk arrival spread, all registers      3.870 to 4.069 ns     1.004 to 1.129 ns
+                                       (0.199 ns)            (0.126 ns)
+rx_clk register pins, gated of all     656 of 734            none
+rx_clk arrival spread                  3.426 to 3.601 ns     none
+                                       (0.175 ns)
+enable setup slack, worst / median     1.305 / 2.539 ns      3.053 / 4.832 ns
+scan links across a gate boundary      3,213, worst hold     161, worst hold
+                                       0.095 ns              0.106 ns
+=====================================  ====================  ====================
+
+At the chip the gated clk registers arrive from 3.921 to 4.069 ns and the
+free ones from 3.870 to 4.045 ns. No gate stands in the
+transmitter or the receive front end, so the transmit output registers,
+the tx_clk divider and the receive capture registers stay on the free
+clock, and the windows at the pins depend on no gate. Where a scan chain
+crosses the boundary of a gated bank, the layout repairs hold at the scan
+input, and the worst hold slack above is taken over the loaded corners.
 
 5 Programming
 =============
@@ -376,18 +441,19 @@ a read-data bit of macro n stuck, for    BIST_RESULT with bit n alone set,     s
 each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the   bist_fault, release_1_3_chip
                                          faults 0x00000000 again
 kit models, own check                    BIST_RESULT 0x00000000, done after 5  check-bist-fault,
-                                         polls at 35.1 us                      release_1_3_chip
+                                         polls at 35.1 us                      release_1_4_chip
 stuck bit in slice 3's state bank        BIST_RESULT 0x00000200 (bit 9), that  check-bist-fault,
-                                         macro alone fails                     release_1_3_chip
-timing of the bist mode, chip            setup +0.059 ns (slow), hold          release_1_3_chip, sign-off
-                                         +0.078 ns (fast)
-timing of the bist mode, slice           setup +0.082 ns (slow), hold          release_1_3_slice, sign-off
-                                         +0.103 ns (fast)
+                                         macro alone fails                     release_1_4_chip
+timing of the bist mode, chip            setup +0.249 ns (slow), hold          release_1_4_chip, sign-off
+                                         +0.076 ns (fast)
+timing of the bist mode, slice           setup +0.254 ns (slow), hold          release_1_4_slice, sign-off
+                                         +0.075 ns (fast)
 =======================================  ====================================  ==============================
 
-The chip's worst setup in the bist mode is that of the tx_data[6] output
+The chip's worst setup in the bist mode is that of the tx_data[7] output
 against tx_clk, the same path and figure as in function mode. Between
-registers the worst setup slack is +0.382 ns.
+registers the worst setup slack is +0.44 ns, on the decision loop from
+slice 3's lane_core output through the spine to its dec_slot input.
 
 The bench reads the result over SPI after each run, and each line of its
 log gives the value of BIST_RESULT and the pass or fail of each of the
@@ -419,17 +485,18 @@ simulation of the routed netlist (``make check-scan-chip``).
 =====  ===========  ===========  ==========================================  ================
 Chain  Flip-flops   Shift delay  Notes                                       Run
 =====  ===========  ===========  ==========================================  ================
-0      2,253        2,252        holds the falling-edge flip-flop            release_1_3_chip
-1      2,254        2,254                                                    release_1_3_chip
-2      2,254        2,254                                                    release_1_3_chip
-3      2,254        2,254                                                    release_1_3_chip
+0      2,369        2,368        holds the falling-edge flip-flop            release_1_4_chip
+1      2,369        2,369                                                    release_1_4_chip
+2      2,369        2,369                                                    release_1_4_chip
+3      2,370        2,370                                                    release_1_4_chip
 =====  ===========  ===========  ==========================================  ================
 
 The register behind spi_miso (``u_core.u_spi.spi_miso``) is the only
 flip-flop on the falling edge of its clock. It shifts in the same clk cycle
 as the rising-edge flip-flop after it, so chain 0 shifts in one cycle fewer
 than it has flip-flops. The longest chain is 1.0004 times the shortest,
-inside the 10% of the specification.
+inside the 10% of the specification. The chains hold 9,477 flip-flops, the
+5,943 of the top level and 589 in each slice.
 
 Thirteen lockup latches (sg13g2_dllrq_1, named ``scan_lockup_0`` to
 ``scan_lockup_12``) stand where a chain passes from one clock tree to
@@ -440,16 +507,16 @@ clock tree of their own: one after the scan output of each of the six
 slices, and one before the scan input of each slice but slice 3, whose
 chain starts at its scan_in pad. Each latch is open while its launching
 clock is low and adds no cycle to the shift. The routed netlist of run
-release_1_3_chip holds these 13 latches, in the places given. The clock
+release_1_4_chip holds these 13 latches, in the places given. The clock
 gates add none, because the stitcher traces a gate from its output back to
 its clock input, so a gated bank stays in its tree's domain. The gates'
 test enable is scan_en, so every gate is open while the chains shift.
 Sign-off times the shift mode at 40 ns with a worst hold slack of
-+0.078 ns at the fast corner (release_1_3_chip).
++0.076 ns at the fast corner (release_1_4_chip).
 
 The routed slice holds one chain of 589 flip-flops, and its scan flush
 gives a delay of 589 cycles (``make check-scan-slice``,
-release_1_3_slice).
+release_1_4_slice).
 
 Each scan_out pin is driven by the last flip-flop of its chain, also outside
 test mode.
@@ -502,9 +569,14 @@ give X for them:
   bit. Its predecessor's captured bit is not observed.
 
 The capture mode is timed at sign-off at both levels, with scan_en free.
-The worst figures are given below (``make check-capture-timing``, the slice
-alone and the chip flat with its slices, runs release_1_3_chip and
-release_1_3_slice).
+On release 1.4's layouts sign-off gives a worst setup slack of +0.993 ns
+(slow) and +6.008 ns (fast) and a worst hold slack of +0.311 ns (slow) and
++0.076 ns (fast) at the chip, and +3.230, +4.455, +0.217 and +0.075 ns at
+the slice (runs release_1_4_chip and release_1_4_slice). The detailed
+figures below come from ``make check-capture-timing``, the slice alone and
+the chip flat with its slices. That check reads the sign-off extraction of
+the chip and did not run on release 1.4's layouts, so its figures are
+release 1.3's (runs release_1_3_chip and release_1_3_slice).
 
 =====================================  ==========  ==========  ==========  ==========
 Slack, ns                              chip slow   chip fast   slice slow  slice fast
@@ -544,12 +616,17 @@ In the capture cycle scan_en is 0, so each clock gate opens or stays closed
 by its own enable. A gated bank whose enable is low keeps its load bits
 through the capture edge, and the expected unload gives them so.
 
-The figures are those of runs release_1_3_slice and release_1_3_chip.
+The results are given below. The runs with routed delays read the
+sign-off extraction of the chip, which the release 1.4 build had not
+written when its own checks ran, so they did not run on release 1.4's
+layouts. Their last results are those of release 1.3.
 
 =======  ========  ===============  ===========  ===================================  =====================
 Level    Patterns  Bits compared    Bits masked  Runs, all without a mismatch or a    Run
                    a run            a run        timing-check violation
 =======  ========  ===============  ===========  ===================================  =====================
+slice    12        6,948            1,152        no delays                            release_1_4_slice
+chip     8         71,288           4,616        no delays                            release_1_4_chip
 slice    12        6,948            1,152        no delays, slow, fast                release_1_3_slice
 chip     8         67,592           4,624        no delays, slow, fast                release_1_3_chip
 =======  ========  ===============  ===========  ===================================  =====================
@@ -575,10 +652,10 @@ their stuck-at fault coverage was not measured.
 A square of 250 by 250 um at the northeast corner of the core is left empty
 for the test-chip group's process monitor and temperature diode. In die
 coordinates it spans x from 2116.40 to 2366.40 um and y from 2116.28 to
-2366.28 um, as the routed layout of run release_1_3_chip gives it. It
+2366.28 um, as the routed layout of run release_1_4_chip gives it. It
 holds no cell, macro, wire, power strap, Metal1 rail or fill shape. Every
 routing layer carries an obstruction over it, and the rows stop at its west
-edge. The routed floorplan check found it empty on run release_1_3_chip
+edge. The routed floorplan check found it empty on run release_1_4_chip
 (0 cells and 0 supply shapes in it).
 
 Only the monitor and the diode may be placed there. All 72 pads carry
@@ -595,26 +672,26 @@ each side, and the pads the next 180 um. Density fill is then drawn in
 tiles on Activ, GatPoly and every metal from Metal1 to TopMetal2. It keeps
 10 um inside the seal ring and from the bond pads, and stays out of the
 empty square and off the SRAM arrays. The fill drawn on run
-release_1_3_chip is given below.
+release_1_4_chip is given below.
 
 ==========  ==============
 Layer       Fill (mm2)
 ==========  ==============
 Activ       0.245
 GatPoly     0.171
-Metal1      0.790
-Metal2      2.475
-Metal3      1.181
-Metal4      1.359
-Metal5      1.686
+Metal1      0.775
+Metal2      2.416
+Metal3      1.139
+Metal4      1.335
+Metal5      1.664
 TopMetal1   1.148
 TopMetal2   1.333
 ==========  ==============
 
-The design rule check of the chip with seal ring and fill, 863 rules with
-density, is clean on run release_1_3_chip, and so is the slice's on run
-release_1_3_slice, without density. Layout against schematic is clean at
-both levels. The chip's check leaves out 978 markers of the pad rules
+The design rule check of the slice, without density, and its layout
+against schematic are clean on run release_1_4_slice. The design rule
+check of the chip with seal ring and fill, 863 rules with density, and its
+layout against schematic were clean on run release_1_3_chip. The chip's check leaves out 978 markers of the pad rules
 (Pad.fR_M2 to Pad.fR_TM2) inside the kit's bond pad and I/O cells, where
 each bond pad meets its cell.
 
@@ -629,7 +706,7 @@ Liberty at the slow, typical and fast corners, routed netlist, SPEF at the
 three corners, SDC for each mode (func, shift, capture, bist), written out
 resolved by the timer so that they hold constraint commands alone, and its
 scan capture pattern file. The chip's folder also holds the pad list. The
-hand-off of release 1.3 holds 48 files in its manifest.
+hand-off of release 1.3 held 48 files in its manifest.
 
 The SPEF files are the sign-off extraction of each level, the same files
 that flat timing across both levels, the board-timing reports and the
@@ -657,10 +734,10 @@ Release 1.2 added the scrub guarantee of Mobara-CLS Specification, section
 (942cfdc) the RTL and scripts of release 1.1 are kept as released, so that
 make rebuilds those layouts, and the change to the RTL and bench is a patch
 that make applies to a copy of the project. This section is kept as the
-record of that release. Its function, its slice pin and its spare cells
-carry over to release 1.3, but its ECO (section 10.3) and its figures
-(section 10.5) are not those of the current release. Sections 1 to 9 give
-the figures of release 1.3.
+record of that release. Its function, as release 1.4 has mended it, its
+slice pin and its spare cells carry over to the current release, but its
+ECO (section 10.3) and its figures (section 10.5) do not. Sections 1 to 9
+give the figures of release 1.4.
 
 10.1 Slice pin scrub_pass
 -------------------------
@@ -697,7 +774,7 @@ disarms the idle timer until it is taken.
 At the commit of release 1.2, ``make eco`` runs these stages after the
 release 1.1 layouts, each saving its database in the copy's
 ``build/LEVEL/results/.../eco/``. The ECO stages and configurations are not
-part of release 1.3.
+part of release 1.4.
 
 =====================  =====================================================================
 Stage                  What it does
@@ -741,7 +818,7 @@ place as tied spares as well.
 
 The table gives the figures of release 1.2 that differed from those of
 release 1.1, from the release run (Mobara-CLS run record of release 1.2),
-beside those of release 1.1. Sections 2 to 7 give release 1.3's.
+beside those of release 1.1. Sections 2 to 7 give release 1.4's.
 
 ================================  ====================  ====================
 Figure                            Release 1.1           Release 1.2
@@ -764,142 +841,100 @@ The ECO added 56 cells to each slice and 349 to the chip, moved, resized
 and removed none, and routed 109 nets of the slice and 386 of the chip
 again.
 
-11 Release 1.3
+11 Release 1.4
 ==============
 
-Release 1.3 cuts the chip's power by clock gating and keeps the function,
-the pins and the board interface of release 1.2. It is a new
-implementation of both levels from the RTL, not an ECO. The change of
-release 1.2 is folded into the RTL, and both levels are synthesized,
-placed, clocked and routed again inside the slice outline and pins, the
-die, the pad ring, the slice placement and the power grid of release 1.2.
+Release 1.4 mends five faults of the function of release 1.3 and one
+constraint of the slice, removes the delay cells behind the transmit data
+registers, and keeps the pins, the pads, the registers and the board
+interface of release 1.3. Both levels are implemented again from the RTL,
+inside the die, the pad ring, the slice outline, pins and placement, and
+the power grid of release 1.3. The faults and the cases that found them
+are recorded in Mobara-CLS Design Review, findings 48 to 54.
 
-11.1 Board and programming
+11.1 Behaviour at the pins
 --------------------------
 
-Nothing changes for the board. The pads, their order and their cells are
-those of release 1.2 (the pad list of run release_1_3_chip equals the
-committed one), and so are the windows and loads at the pins of section 4,
-whose margins section 4.2 gives for this release. The registers, the SPI
-frames, the programming order, the memory test and the scan procedure are
-unchanged, and the testbench and reference model that the power is
-measured on are those of release 1.2.
+The repairs change the records, the counters and the alarm pin in the cases
+below, as Mobara-CLS Specification and Mobara-CLS Interface now specify
+them. Everything else seen at the pins is as at release 1.3.
 
-Every window at the pins passes, but the transmit window has less margin
-than before. At the slow corner the latest data change lies 0.059 ns
-inside the window (tx_data[6], run release_1_3_chip), where release 1.2
-left 0.336 ns, and sign-off reports the same figure for that output.
+=============================  =====================================================
+Repair                         Behaviour at the pins
+=============================  =====================================================
+replaced hits in rescans       A hit that the next new hit replaces in its ring
+                               stays a neighbor of every rescan of the new hit
+                               before it, so its cluster's record counts the hit
+                               and the cluster leaves as one record.
+close time while clusters      While the record FIFO is full, for example while
+wait                           xoff is high, hits are still taken at the rated
+                               five core cycles a hit. Records leave in the order
+                               of the close times of their clusters. If waiting
+                               clusters come to hold every slot, a hit that needs
+                               a new cluster is counted in TABLE_FULL.
+burst alarm                    All 16 stamps are aged against one close time on
+                               every cycle, so alarm follows the count of records
+                               inside the burst window, and a write of
+                               BURST_WINDOW or BURST_THRESHOLD reaches the pin
+                               within 12 clk cycles of SPI edge 40. A record that
+                               waited for room counts with the close time of its
+                               own cluster.
+ticks far apart                A cluster shorter than 61,440 ticks keeps the tick
+                               of its earliest hit as its first tick. A cluster
+                               closes only once the close time has passed its last
+                               tick by more than 2 Rt, also across tick gaps of
+                               more than 32,768 ticks.
+drops under a receive reset    A write of CONTROL.rx_reset or CONTROL.pipe_reset
+                               in full-rate traffic counts no flushed hit in
+                               HITS_DROPPED.
+=============================  =====================================================
 
-11.2 Clock gates
-----------------
+11.2 Transmit timing
+--------------------
 
-The register banks that load on few cycles of the steady stream take their
-clock through an integrated clock gate (sg13g2_slgcp_1), 109 at the top
-level and 8 in each slice, as Mobara-CLS Specification, section 16 gives.
-The gates are nodes of the clk tree, and those of the input FIFO also of
-the rx_clk tree. The figures below come from the layout's clock gate
-reports of runs release_1_3_chip and release_1_3_slice, at the slow corner:
-arrival spread and counts from the final database
-(``6_final_clock_gates.rpt``), and the setup slack of the gate enables
-after the clock tree (``4_cts_clock_enables.rpt``).
+The transmit data registers drive their pad buffers without the delay cell
+that each had at release 1.3, so the data change about 0.34 ns earlier
+against tx_clk at the slow corner and 0.14 ns earlier at the fast corner.
+In the same 1.2 ns window this leaves 0.249 ns on the late side and
+0.353 ns on the early side at the slow corner (section 4.2).
 
-=====================================  ====================  ====================
-Figure                                 Chip (top level)      Slice
-=====================================  ====================  ====================
-clock gates                            109                   8
-clk register pins, gated of all        3,845 of 5,494        176 of 589
-clk arrival spread, all registers      4.125 to 4.329 ns     0.955 to 1.012 ns
-                                       (0.204 ns)            (0.057 ns)
-rx_clk register pins, gated of all     656 of 733            none
-rx_clk arrival spread                  3.632 to 3.788 ns     none
-                                       (0.155 ns)
-enable setup slack, worst / median     1.606 / 2.420 ns      2.316 / 4.355 ns
-scan links across a gate boundary      2,847, worst hold     149, worst hold
-                                       0.101 ns              0.146 ns
-=====================================  ====================  ====================
+11.3 Slice configuration inputs
+-------------------------------
 
-At the chip the gated clk registers arrive from 4.182 to 4.317 ns, inside
-the spread of the free ones (4.125 to 4.329 ns). No gate stands in the
-transmitter or the receive front end, so the transmit output registers,
-the tx_clk divider and the receive capture registers stay on the free
-clock, and the windows at the pins depend on no gate.
+The slice's cfg_time_radius[7:0] and cfg_core_threshold[3:0] are ordinary
+single-cycle inputs. The slice registers them on every cycle, and its
+constraints and timing views time them against clk like every other slice
+input, with no exception. Their budget at the slice pins, counted from the
+mean clock arrival at the slice's registers, is given below (Mobara-CLS
+Specification, section 15).
 
-11.3 Power
-----------
+=============================================  ==============  ==============
+Inputs                                         latest, ns      earliest, ns
+=============================================  ==============  ==============
+``cfg_time_radius``, ``cfg_core_threshold``    3.1             0.1
+=============================================  ==============  ==============
 
-The power is judged in the steady window of the workload run (section 2.4).
-The baseline is release 1.2 measured again on its own layouts with the same
-window, 97.917 mW, composed of the chip's run and six times the slice's
-(Mobara-CLS run record of the power baseline of release 1.2). The goal of release 1.3 is
-80% of it, 78.33 mW. The figures by part at the typical corner are given
-below.
+At the chip these inputs come from the configuration registers, and the
+paths from those registers into the slices are timed in one cycle like
+every other path into a slice.
 
-=========================  ==================  ==================
-Part (mW), steady window   Release 1.2         Release 1.3
-=========================  ==================  ==================
-slices (six)               45.590              40.740
-top-level registers        26.465              10.367
-top-level clock            10.720              5.714
-pads                       12.687              14.382
-top-level logic            2.454               2.514
-total                      97.917              73.717
-=========================  ==================  ==================
-
-The chip draws 73.717 mW in the window, 75.3% of the baseline and under
-the goal, which the chip's sign-off configuration holds as a goal of its
-own (power_mw at most 78.33, passed). Each slice draws 6.790 mW against
-7.598 mW. The saving comes from the top-level registers and clock, which
-draw 16.081 mW against 37.185 mW, because the gated banks are clocked only
-on the cycles that load them. The slices' macros draw what they drew
-before (2.551 mW a slice against 2.552 mW), since their access rate is
-fixed by the function and the scrub guarantee. The pads draw 1.695 mW more
-than in the baseline, which was not analysed further. The static IR drop
-of section 2.2 is loaded with this window's power.
-
-11.4 Scan
----------
-
-The scan pins and procedure are those of release 1.2. The routed chip of
-run release_1_3_chip has four chains of 2,253 to 2,254 flip-flops
-(section 7) and 13 lockup latches, as many as release 1.2, and each slice
-one chain of 589. Every clock gate takes scan_en as its test enable, so
-shift opens every gate and a capture cycle tests the enable logic of each
-gate.
-Where a chain crosses the boundary of a gated bank, the layout repairs
-hold at the scan input. The final clock gate reports count 2,847 such links
-at the chip and 149 in each slice, with a worst hold slack over the loaded
-corners of 0.101 ns and 0.146 ns.
-
-11.5 Open items
+11.4 Open items
 ---------------
 
-Release 1.3 is not signed off. In this build the slice gave SIGNOFF PASS
-(run release_1_3_slice, 28 checks), and the chip SIGNOFF OPEN (run
-release_1_3_chip), with 29 checks passed and two open, each listed with its
-figure and cause among the sign-off configuration's pending items:
+In the release 1.4 build the slice gave SIGNOFF PASS (run
+release_1_4_slice, 28 checks). The chip's full sign-off run had not
+finished when these notes were written. Its power and timing figures come
+from a run of the sign-off command's size, placement, routing, power,
+slack, constraint and exception checks on the same layouts, which passed
+all of them. The project's own checks that read the chip's sign-off
+extraction (flat timing, board timing, capture timing and the capture
+simulations with routed delays) and the chip's part of the EM check had
+not run on release 1.4's layouts when these notes were written. Every
+other own check passed, and each of their fault targets failed as it
+should.
 
-- rtl: the check's reader of the RTL refuses the seven arrays whose
-  elements each have a clock gate of their own (input and record FIFO
-  storage, burst stamps, table sums and parents, rescan ticks and masks),
-  which synthesis, the simulator and the equivalence checker read. The
-  sign-off equivalence check of the routed netlist against the synthesized
-  one passed, and ``make check-rtl-equiv``, which proves the chip RTL
-  equal to the routed netlist through the synthesized one, stands in for
-  the rest. In release 1.3's clone both of its links proved equal, and its
-  fault copies were found unequal.
-- mutants: 83.3% of the chip's mutants (25 of 30) are caught against 85%,
-  80.0% by the locked bench alone. Each of the five survivors has a check
-  of its own: 12 changes no output, as ``make check-survivor-proof``
-  proves, 14 is caught by ``make check-scan-chip``, 19 by
-  ``make check-gating-equiv``, 28 by the decision's bank proof
-  (``make check-survivors``) and 29 by ``make check-survivor-tests``. In
-  release 1.3's clone all five passed on the design, and their fault
-  targets failed as they should.
-
-Two weaknesses of the function of release 1.2 are kept, because every
-register of release 1.3 must take release 1.2's next state. A cluster can
-close early across a tick gap of more than 32,768 ticks, which a sparse
-stream with large tick steps held by xoff can reach (Mobara-CLS Design
-Review, finding 42). The cluster table reads module variables inside a
-function, which an event-driven simulation of the RTL can follow late,
-while the netlists follow it at once (finding 46).
+Two weaknesses stay open in Mobara-CLS Design Review. The cluster table
+reads module variables inside a function, which an event-driven simulation
+of the RTL can follow late while the netlists follow it at once (finding
+46). Each scan output follows the last flip-flop of its chain in function
+mode (finding 47), which costs 0.20 mW in the workload of release 1.4.
