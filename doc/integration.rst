@@ -83,24 +83,23 @@ The limit of 3% per rail is divided between the levels, 2% for the chip
 1.2 V, with ideal supplies at the eight pad pins of each net of the chip and
 at the 16 TopMetal1 pins of each net of the slice. It loads the grid with
 the power of the steady window of the sustained workload (section 2.4),
-59.3 mW on VDD at the chip level and 6.79 mW in each slice. The pads'
+59.8 mW on VDD at the chip level and 6.67 mW in each slice. The pads'
 own current is left out. The results are given below.
 
 =====  ======  ==========  =========  ====================================  =================
 Level  Net     Worst drop  Limit      Where                                 Run
 =====  ======  ==========  =========  ====================================  =================
-chip   VDD     11.6 mV     2% (24     in slice 1 (u_core.u_slice1), at      release_1_3_chip
+chip   VDD     11.6 mV     2% (24     in slice 1 (u_core.u_slice1), at      release_1_4_chip
                (0.97%)     mV)        (753, 1359) um
-chip   VSS     6.23 mV     2%         a clock buffer of the clk tree        release_1_3_chip
-               (0.52%)                (sg13g2_buf_16), at (1400.40,
-                                      1228.11) um
+chip   VSS     6.26 mV     2%         a filler cell (FILLER_240_2484), at   release_1_4_chip
+               (0.52%)                (1543.20, 1258.74) um
 slice  VDD     0.556 mV    1% (12     a filler cell (FILLER_29_1489), at    release_1_4_slice
                (0.046%)    mV)        (717.12, 109.62) um
 slice  VSS     0.497 mV    1%         an output buffer (output912), at      release_1_4_slice
                (0.041%)               (43.86, 166.01) um
 =====  ======  ==========  =========  ====================================  =================
 
-The average drop on the chip's VDD is 7.13 mV. The worst drop lies in
+The average drop on the chip's VDD is 7.12 mV. The worst drop lies in
 slice 1, the middle slice of the west column. IOVDD and IOVSS were not
 analysed, since they feed no logic cell or macro. Dynamic drop was not
 analysed.
@@ -109,31 +108,28 @@ analysed.
 --------------------
 
 The supply currents of the static analysis are compared with the DC limits
-of the technology, wire by wire and via by via (``make check-em``). The
-slice's figures are those of run release_1_4_slice. In the release 1.4
-build the chip's part of the check stopped, because its static analysis
-started before the slice's sign-off report that it reads was written, so
-the chip's figures are release 1.3's (run release_1_3_chip). The worst
-ratio of current to limit is given below for the layers that carry most of
-the current. A ratio below 1 passes.
+of the technology, wire by wire and via by via (``make check-em``, on the
+layouts of runs release_1_4_chip and release_1_4_slice). The worst ratio
+of current to limit is given below for the layers that carry most of the
+current. A ratio below 1 passes.
 
 =====  =========  ==========  =============  =====  ===  ========  =================
 Level  Layer      Limit       Worst current  Ratio  Net  Shape     Run
 =====  =========  ==========  =============  =====  ===  ========  =================
-chip   Metal1     1 mA/um     0.101 mA       0.388  VDD  0.26 um   release_1_3_chip
-chip   Metal3     2 mA/um     3.394 mA       0.094  VDD  18.00 um  release_1_3_chip
-chip   Metal4     2 mA/um     2.981 mA       0.094  VDD  15.80 um  release_1_3_chip
-chip   Metal5     2 mA/um     3.394 mA       0.094  VDD  18.00 um  release_1_3_chip
-chip   TopMetal1  15 mA/um    2.060 mA       0.062  VDD  2.20 um   release_1_3_chip
-chip   TopVia2    10 mA/cut   1.271 mA       0.064  VDD  2 cuts    release_1_3_chip
-chip   TopMetal2  16 mA/um    5.225 mA       0.082  VDD  4.00 um   release_1_3_chip
+chip   Metal1     1 mA/um     0.0880 mA      0.338  VDD  0.26 um   release_1_4_chip
+chip   Metal3     2 mA/um     3.405 mA       0.095  VDD  18.00 um  release_1_4_chip
+chip   Metal4     2 mA/um     2.992 mA       0.095  VDD  15.80 um  release_1_4_chip
+chip   Metal5     2 mA/um     3.405 mA       0.095  VDD  18.00 um  release_1_4_chip
+chip   TopMetal1  15 mA/um    2.049 mA       0.062  VDD  2.20 um   release_1_4_chip
+chip   TopVia2    10 mA/cut   1.268 mA       0.063  VDD  2 cuts    release_1_4_chip
+chip   TopMetal2  16 mA/um    5.214 mA       0.081  VDD  4.00 um   release_1_4_chip
 slice  Metal1     1 mA/um     0.0209 mA      0.080  VDD  0.26 um   release_1_4_slice
 slice  Via1       0.4 mA/cut  0.0268 mA      0.013  VSS  5 cuts    release_1_4_slice
 =====  =========  ==========  =============  =====  ===  ========  =================
 
-Every other layer and via stays below 0.02 of its limit, and the check
-passed in each of the runs named. The current through the supply pads and
-their bond pads is not analysed.
+Every other layer and via of both levels stays below 0.02 of its limit,
+and the check passed at both levels. The current through the supply pads
+and their bond pads is not analysed.
 
 2.4 Power
 ---------
@@ -244,22 +240,20 @@ in function mode, at the slow corner (1.08 V, 125 C) and the fast corner
 and earliest change of the data against the rising edge of tx_clk, the
 receive and SPI figures the setup and hold that the chip needs against the
 edge of rx_clk or spi_sclk, and the spi_miso figure its delay from the
-falling edge of spi_sclk. The check reads the sign-off extraction of the
-chip, which the release 1.4 build had not written when its own checks ran,
-so the figures below are release 1.3's (run release_1_3_chip).
+falling edge of spi_sclk. The figures below are those of run
+release_1_4_chip.
 
 ======================  ======  =========  ===========  =========  ===========  ===========
 Figure                  Window  Slow       Slow margin  Fast       Fast margin  Worst pin
 ======================  ======  =========  ===========  =========  ===========  ===========
-transmit, late data     1.2 ns  +0.891 ns  0.059 ns     +0.433 ns  0.517 ns     tx_data[6]
-transmit, early data    1.2 ns  -0.515 ns  0.635 ns     -0.452 ns  0.698 ns     tx_data[7],
-                                                                                tx_data[3]
-receive, setup needed   2.0 ns  0.454 ns   1.296 ns     0.158 ns   1.592 ns     rx_data[4],
-                                                                                rx_data[5]
-receive, hold needed    2.0 ns  0.803 ns   1.147 ns     0.335 ns   1.615 ns     rx_data[14]
-SPI, setup needed       10 ns   2.491 ns   7.259 ns     0.945 ns   8.805 ns     spi_cs_n
-SPI, hold needed        10 ns   -0.008 ns  9.958 ns     0.043 ns   9.907 ns     spi_mosi
-spi_miso, clock to out  40 ns   7.794 ns   31.956 ns    3.304 ns   36.446 ns    spi_miso
+transmit, late data     1.2 ns  +0.701 ns  0.249 ns     +0.376 ns  0.574 ns     tx_data[7]
+transmit, early data    1.2 ns  -0.797 ns  0.353 ns     -0.595 ns  0.555 ns     tx_data[3]
+receive, setup needed   2.0 ns  0.561 ns   1.189 ns     0.205 ns   1.545 ns     rx_data[7],
+                                                                                rx_data[6]
+receive, hold needed    2.0 ns  0.940 ns   1.010 ns     0.390 ns   1.560 ns     rx_data[13]
+SPI, setup needed       10 ns   2.284 ns   7.466 ns     0.882 ns   8.868 ns     spi_cs_n
+SPI, hold needed        10 ns   -0.042 ns  9.992 ns     0.052 ns   9.898 ns     spi_mosi
+spi_miso, clock to out  40 ns   7.734 ns   32.016 ns    3.280 ns   36.470 ns    spi_miso
 ======================  ======  =========  ===========  =========  ===========  ===========
 
 Where two worst pins are given, the first is that of the slow corner and
@@ -270,18 +264,7 @@ takes the output of the divider register directly. The transmit outputs
 change only at rising edges of tx_clk and can be sampled at its falling
 edge. The negative SPI hold figure at the slow corner means that the chip
 needs no hold on spi_mosi there. The typical corner was not run by this
-check.
-
-The transmit window is the one that release 1.4 moves (section 11.2).
-Sign-off of run release_1_4_chip times it against the same window and
-uncertainty, with the margins below.
-
-======================  ======  ===========  ===========  ===========
-Figure                  Window  Slow margin  Fast margin  Worst pin
-======================  ======  ===========  ===========  ===========
-transmit, late data     1.2 ns  0.249 ns     0.574 ns     tx_data[7]
-transmit, early data    1.2 ns  0.353 ns     0.555 ns     tx_data[3]
-======================  ======  ===========  ===========  ===========
+check. Sign-off reports the same transmit margins for the same outputs.
 
 4.3 Board load
 --------------
@@ -546,11 +529,11 @@ rst_n must not change in the capture cycle. Through the clears and the logic
 behind them it reaches the data pins of registers without a reset well
 after it falls. At release 1.1 this took up to 11.7 ns at the slow corner
 (run chip_10), too late for a fall at 30 ns to settle before the capture
-edge, and this delay was not measured again for release 1.3. Lowered in
-the last shift cycle, rst_n has two cycles to those data pins, and one to
-the scan inputs behind the cleared registers. The worst of those paths
-takes 10.1 ns from the fall and meets the last shift edge with 1.474 ns
-to spare at the slow corner (run release_1_3_chip). At the last shift edge
+edge, and this delay was not measured again since. Lowered in the last
+shift cycle, rst_n has two cycles to those data pins, and one to the scan
+inputs behind the cleared registers. The worst of those paths meets the
+last shift edge with 3.192 ns to spare at the slow corner (run
+release_1_4_chip). At the last shift edge
 the registers with a reset hold their cleared value, and a register behind
 one in its chain takes that value in place of its load bit.
 
@@ -569,34 +552,28 @@ give X for them:
   bit. Its predecessor's captured bit is not observed.
 
 The capture mode is timed at sign-off at both levels, with scan_en free.
-On release 1.4's layouts sign-off gives a worst setup slack of +0.993 ns
-(slow) and +6.008 ns (fast) and a worst hold slack of +0.311 ns (slow) and
-+0.076 ns (fast) at the chip, and +3.230, +4.455, +0.217 and +0.075 ns at
-the slice (runs release_1_4_chip and release_1_4_slice). The detailed
-figures below come from ``make check-capture-timing``, the slice alone and
-the chip flat with its slices. That check reads the sign-off extraction of
-the chip and did not run on release 1.4's layouts, so its figures are
-release 1.3's (runs release_1_3_chip and release_1_3_slice).
+The worst figures are given below (``make check-capture-timing``, the slice
+alone and the chip flat with its slices, runs release_1_4_chip and
+release_1_4_slice).
 
 =====================================  ==========  ==========  ==========  ==========
 Slack, ns                              chip slow   chip fast   slice slow  slice fast
 =====================================  ==========  ==========  ==========  ==========
-setup, every path                      +0.650      +5.869      +1.984      +3.443
-hold, every path                       +0.248      +0.078      +0.248      +0.103
-scan_en setup                          +1.301      +6.734      +3.878      +5.088
-scan_en hold                           +2.390      +3.250      +4.181      +3.939
-rst_n recovery                         +4.380      +7.741      +3.241      +4.448
-rst_n removal                          +2.620      +3.300      +4.018      +3.857
-rst_n fall to scan inputs, one cycle   +1.474      +6.585      +0.649      +3.446
+setup, every path                      +0.993      +6.008      +3.245      +4.455
+hold, every path                       +0.227      +0.076      +0.217      +0.075
+scan_en setup                          +2.989      +7.309      +3.727      +5.018
+scan_en hold                           +3.011      +3.486      +4.173      +3.941
+rst_n recovery                         +5.306      +8.114      +3.245      +4.455
+rst_n removal                          +2.550      +3.285      +3.959      +3.838
+rst_n fall to scan inputs, one cycle   +3.192      +7.283      +2.502      +4.204
 =====================================  ==========  ==========  ==========  ==========
 
 The worst setup at the chip is the spi_miso pin. The worst hold at the
 chip ends at a register of the cluster table's sums
-(``u_core.u_spine.u_table.sums[3][52]``) at the fast corner, and at the
-data inputs of a slice's state macro at the slow corner. The worst scan_en
-setup at the chip ends at an input FIFO register,
-``u_core.u_fifo.storage[3][26]``, whose clock comes through a clock
-gate.
+(``u_core.u_spine.u_table.sums[142]``) at the fast corner, and at the data
+inputs of a slice's state macro at the slow corner. The worst scan_en
+setup at the chip ends at a register of a slice's write buffer
+(``u_core.u_slice1/write_data[3]``) at the slow corner.
 
 7.2 Capture patterns
 --------------------
@@ -616,20 +593,19 @@ In the capture cycle scan_en is 0, so each clock gate opens or stays closed
 by its own enable. A gated bank whose enable is low keeps its load bits
 through the capture edge, and the expected unload gives them so.
 
-The results are given below. The runs with routed delays read the
-sign-off extraction of the chip, which the release 1.4 build had not
-written when its own checks ran, so they did not run on release 1.4's
-layouts. Their last results are those of release 1.3.
+The figures are those of runs release_1_4_slice and release_1_4_chip.
 
 =======  ========  ===============  ===========  ===================================  =====================
 Level    Patterns  Bits compared    Bits masked  Runs, all without a mismatch or a    Run
                    a run            a run        timing-check violation
 =======  ========  ===============  ===========  ===================================  =====================
-slice    12        6,948            1,152        no delays                            release_1_4_slice
-chip     8         71,288           4,616        no delays                            release_1_4_chip
-slice    12        6,948            1,152        no delays, slow, fast                release_1_3_slice
-chip     8         67,592           4,624        no delays, slow, fast                release_1_3_chip
+slice    12        6,948            1,152        no delays, slow, fast                release_1_4_slice
+chip     8         71,288           4,624        no delays                            release_1_4_chip
 =======  ========  ===============  ===========  ===================================  =====================
+
+The chip's runs with the slow and fast corners' delays had not finished
+when these notes were written. At release 1.3 both passed without a
+mismatch or a timing-check violation (run release_1_3_chip).
 
 The first two patterns of each level are a random load and its complement,
 so every register but the masked ones is loaded with both values, and the
@@ -689,11 +665,13 @@ TopMetal2   1.333
 ==========  ==============
 
 The design rule check of the slice, without density, and its layout
-against schematic are clean on run release_1_4_slice. The design rule
-check of the chip with seal ring and fill, 863 rules with density, and its
-layout against schematic were clean on run release_1_3_chip. The chip's check leaves out 978 markers of the pad rules
-(Pad.fR_M2 to Pad.fR_TM2) inside the kit's bond pad and I/O cells, where
-each bond pad meets its cell.
+against schematic are clean on run release_1_4_slice. The chip's design
+rule check with seal ring and fill, 863 rules with density, and its layout
+against schematic had not finished on run release_1_4_chip when these
+notes were written. On run release_1_3_chip both were clean, and the
+design rule check left out 978 markers of the pad rules (Pad.fR_M2 to
+Pad.fR_TM2) inside the kit's bond pad and I/O cells, where each bond pad
+meets its cell.
 
 9 Hand-off views
 ================
@@ -713,10 +691,10 @@ that flat timing across both levels, the board-timing reports and the
 chip's timing views rest on. The layout flow's own extraction is not handed
 over. It counts the six stacked pin plates of each bond pad (Metal2 to
 TopMetal2) as separate metal facing the pad's own blockages, and so puts
-1.62 pF on each of the 48 bond pad nets of run release_1_3_chip, where the
+1.62 pF on each of the 48 bond pad nets of run release_1_4_chip, where the
 kit's layer stack gives the pad's bottom plate about 0.07 pF. Over all
-other nets of that run the two extractions differ by 1.9% in total (310.8
-against 305.1 pF at the typical corner). The nets from the pad cells to the
+other nets of that run the two extractions differ by 1.7% in total (344.5
+against 338.6 pF at the typical corner). The nets from the pad cells to the
 bond pads carry no routed wire and have no entry in the SPEF.
 
 The logs handed over with the views, each headed by the command and the
@@ -923,15 +901,15 @@ every other path into a slice.
 
 In the release 1.4 build the slice gave SIGNOFF PASS (run
 release_1_4_slice, 28 checks). The chip's full sign-off run had not
-finished when these notes were written. Its power and timing figures come
-from a run of the sign-off command's size, placement, routing, power,
-slack, constraint and exception checks on the same layouts, which passed
-all of them. The project's own checks that read the chip's sign-off
-extraction (flat timing, board timing, capture timing and the capture
-simulations with routed delays) and the chip's part of the EM check had
-not run on release 1.4's layouts when these notes were written. Every
-other own check passed, and each of their fault targets failed as it
-should.
+finished when these notes were written. Every check that it had finished
+passed, and its bench, design rule check and layout against schematic were
+still running. The chip's power and timing figures above come from that
+run, or from a run of the sign-off command's size, placement, routing,
+power, slack, constraint and exception checks on the same layouts, which
+passed all of them. The project's own checks passed at both levels, and
+each of their fault targets failed as it should. Those that read the
+chip's sign-off extraction ran once that extraction was written, and the
+chip's capture simulations with routed delays were still running.
 
 Two weaknesses stay open in Mobara-CLS Design Review. The cluster table
 reads module variables inside a function, which an event-driven simulation
