@@ -419,7 +419,7 @@ both levels stay on the free clock (Mobara-CLS Specification, section
 Case                                     Result                                Run
 =======================================  ====================================  ==============================
 kit models                               BIST_RESULT 0x00000000, every macro   sign-off bench run bist,
-                                         passes                                release_1_3_chip
+                                         passes                                release_1_4_chip
 a read-data bit of macro n stuck, for    BIST_RESULT with bit n alone set,     sign-off extra bench
 each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the   bist_fault, release_1_3_chip
                                          faults 0x00000000 again
@@ -600,12 +600,8 @@ Level    Patterns  Bits compared    Bits masked  Runs, all without a mismatch or
                    a run            a run        timing-check violation
 =======  ========  ===============  ===========  ===================================  =====================
 slice    12        6,948            1,152        no delays, slow, fast                release_1_4_slice
-chip     8         71,288           4,624        no delays                            release_1_4_chip
+chip     8         71,288           4,624        no delays, slow, fast                release_1_4_chip
 =======  ========  ===============  ===========  ===================================  =====================
-
-The chip's runs with the slow and fast corners' delays had not finished
-when these notes were written. At release 1.3 both passed without a
-mismatch or a timing-check violation (run release_1_3_chip).
 
 The first two patterns of each level are a random load and its complement,
 so every register but the masked ones is loaded with both values, and the
@@ -900,16 +896,16 @@ every other path into a slice.
 ---------------
 
 In the release 1.4 build the slice gave SIGNOFF PASS (run
-release_1_4_slice, 28 checks). The chip's full sign-off run had not
+release_1_4_slice, 28 checks), and also at the release bars (29 checks).
+The chip's full sign-off run had not
 finished when these notes were written. Every check that it had finished
-passed, and its bench, design rule check and layout against schematic were
-still running. The chip's power and timing figures above come from that
+passed, the bench among them, and its design rule check and layout against
+schematic were still running. The chip's power and timing figures above come from that
 run, or from a run of the sign-off command's size, placement, routing,
 power, slack, constraint and exception checks on the same layouts, which
 passed all of them. The project's own checks passed at both levels, and
 each of their fault targets failed as it should. Those that read the
-chip's sign-off extraction ran once that extraction was written, and the
-chip's capture simulations with routed delays were still running.
+chip's sign-off extraction ran once that extraction was written.
 
 Two weaknesses stay open in Mobara-CLS Design Review. The cluster table
 reads module variables inside a function, which an event-driven simulation
