@@ -30,10 +30,10 @@ release_1_4_slice, the release 1.4 build of commit 3abb928 in a clean
 clone, either from the sign-off command or from the project's own checks on
 the same layouts (``make check-board-timing``, ``make check-em``,
 ``make check-bist-fault``, ``make check-scan-chip``,
-``make check-capture-timing``, ``make check-scan-capture``). A figure that
-names run release_1_3_chip or release_1_3_slice is release 1.3's, from the
-build of commit 8c953c8 on the layouts of that release, because the
-release 1.4 build had not yet reported it. The logs behind the figures are
+``make check-capture-timing``, ``make check-scan-capture``). In that build
+both levels gave SIGNOFF PASS (section 11.4). Where release 1.3's figures
+are given for comparison, they name its runs, release_1_3_chip and
+release_1_3_slice of commit 8c953c8. The logs behind the figures are
 collected by ``make handoff``.
 
 The order of the pads on every side is that of the pin table of Mobara-CLS
@@ -421,7 +421,7 @@ Case                                     Result                                R
 kit models                               BIST_RESULT 0x00000000, every macro   sign-off bench run bist,
                                          passes                                release_1_4_chip
 a read-data bit of macro n stuck, for    BIST_RESULT with bit n alone set,     sign-off extra bench
-each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the   bist_fault, release_1_3_chip
+each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the   bist_fault, release_1_4_chip
                                          faults 0x00000000 again
 kit models, own check                    BIST_RESULT 0x00000000, done after 5  check-bist-fault,
                                          polls at 35.1 us                      release_1_4_chip
@@ -660,14 +660,12 @@ TopMetal1   1.148
 TopMetal2   1.333
 ==========  ==============
 
-The design rule check of the slice, without density, and its layout
-against schematic are clean on run release_1_4_slice. The chip's design
-rule check with seal ring and fill, 863 rules with density, and its layout
-against schematic had not finished on run release_1_4_chip when these
-notes were written. On run release_1_3_chip both were clean, and the
-design rule check left out 978 markers of the pad rules (Pad.fR_M2 to
-Pad.fR_TM2) inside the kit's bond pad and I/O cells, where each bond pad
-meets its cell.
+The design rule check of the chip with seal ring and fill, 863 rules with
+density, is clean on run release_1_4_chip, and so is the slice's on run
+release_1_4_slice, without density. Layout against schematic is clean at
+both levels. The chip's check leaves out 978 markers of the pad rules
+(Pad.fR_M2 to Pad.fR_TM2) inside the kit's bond pad and I/O cells, where
+each bond pad meets its cell.
 
 9 Hand-off views
 ================
@@ -895,17 +893,12 @@ every other path into a slice.
 11.4 Open items
 ---------------
 
-In the release 1.4 build the slice gave SIGNOFF PASS (run
-release_1_4_slice, 28 checks), and also at the release bars (29 checks).
-The chip's full sign-off run had not
-finished when these notes were written. Every check that it had finished
-passed, the bench among them, and its design rule check and layout against
-schematic were still running. The chip's power and timing figures above come from that
-run, or from a run of the sign-off command's size, placement, routing,
-power, slack, constraint and exception checks on the same layouts, which
-passed all of them. The project's own checks passed at both levels, and
-each of their fault targets failed as it should. Those that read the
-chip's sign-off extraction ran once that extraction was written.
+In the release 1.4 build both levels gave SIGNOFF PASS, the slice with 28
+checks (run release_1_4_slice) and the chip with 31 (run
+release_1_4_chip), and both passed the release bars as well (29 and 32
+checks). The project's own checks passed at both levels, and each of their
+fault targets failed as it should. The hand-off views of this build had
+not been collected when these notes were written.
 
 Two weaknesses stay open in Mobara-CLS Design Review. The cluster table
 reads module variables inside a function, which an event-driven simulation
