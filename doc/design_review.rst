@@ -975,7 +975,7 @@ Covered by  slice sign-off (slack, constrained and exceptions)
 ==========  ==================================================================
 
 54 The transmit delay cells cost the late side of the window
-===========================================================
+============================================================
 
 ==========  ==================================================================
 Case        Each transmit data register reached its pad driver through a

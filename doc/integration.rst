@@ -678,7 +678,8 @@ Liberty at the slow, typical and fast corners, routed netlist, SPEF at the
 three corners, SDC for each mode (func, shift, capture, bist), written out
 resolved by the timer so that they hold constraint commands alone, and its
 scan capture pattern file. The chip's folder also holds the pad list. The
-hand-off of release 1.3 held 48 files in its manifest.
+hand-off of release 1.4 (run release_1_4_chip) lists 47 files in its
+manifest.
 
 The SPEF files are the sign-off extraction of each level, the same files
 that flat timing across both levels, the board-timing reports and the

@@ -33,3 +33,6 @@ gating_1_slice,slice,final,0.040,0.000,0.082,0,0,68203,4b3d582
 gating_1_chip,chip,final,0.377,0.000,0.086,0,,578687,4b3d582
 release_1_3_slice,slice,final,0.082,0.000,0.103,0,0,73568,8c953c8
 release_1_3_chip,chip,final,0.059,0.000,0.078,0,0,588082,8c953c8
+release_1_4_first_chip,chip,final,-0.110,-0.150,,0,,,0965de0
+release_1_4_slice,slice,final,0.254,0.000,0.075,0,0,73211,3abb928
+release_1_4_chip,chip,final,0.249,0.000,0.076,0,0,653913,3abb928

@@ -1,20 +1,20 @@
 name,figure,value
 mobara_chip,bench_cycles_per_hit,5
-mobara_chip,cell_area_um2,588082
+mobara_chip,cell_area_um2,653913
 mobara_chip,core_area_um2,4.06172e+06
 mobara_chip,die_area_um2,7.38209e+06
 mobara_chip,die_aspect,1
 mobara_chip,excepted_endpoints,2091
 mobara_chip,exceptions,27
-mobara_chip,hold_slack_ns,0.078301
+mobara_chip,hold_slack_ns,0.075812
 mobara_chip,max_delays_ns,7.5
 mobara_chip,multicycles,2
 mobara_chip,period_ns,7.5
-mobara_chip,power_mw,73.7175
-mobara_chip,setup_slack_ns,0.059407
-mobara_chip,synth_cells,22505
-mobara_chip,timed_endpoints,55737
-mobara_chip,wire_length_um,1.98996e+06
+mobara_chip,power_mw,71.8458
+mobara_chip,setup_slack_ns,0.249115
+mobara_chip,synth_cells,25460
+mobara_chip,timed_endpoints,60147
+mobara_chip,wire_length_um,2.17772e+06
 mobara_chip_eco,bench_cycles_per_hit,5
 mobara_chip_eco,cell_area_um2,634690
 mobara_chip_eco,core_area_um2,4.06172e+06
@@ -32,19 +32,18 @@ mobara_chip_eco,synth_cells,31442
 mobara_chip_eco,timed_endpoints,55196
 mobara_chip_eco,wire_length_um,2.21866e+06
 mobara_slice,bench_cycles_per_hit,5
-mobara_slice,cell_area_um2,73568.5
+mobara_slice,cell_area_um2,73211
 mobara_slice,core_area_um2,204686
 mobara_slice,die_area_um2,311534
-mobara_slice,excepted_endpoints,56
-mobara_slice,exceptions,8
-mobara_slice,hold_slack_ns,0.102667
-mobara_slice,max_delays_ns,7.5
+mobara_slice,excepted_endpoints,0
+mobara_slice,exceptions,7
+mobara_slice,hold_slack_ns,0.075406
 mobara_slice,period_ns,7.5
-mobara_slice,power_mw,6.79001
-mobara_slice,setup_slack_ns,0.081999
-mobara_slice,synth_cells,2542
-mobara_slice,timed_endpoints,7421
-mobara_slice,wire_length_um,278599
+mobara_slice,power_mw,6.67229
+mobara_slice,setup_slack_ns,0.254032
+mobara_slice,synth_cells,2512
+mobara_slice,timed_endpoints,7413
+mobara_slice,wire_length_um,256747
 mobara_slice_eco,bench_cycles_per_hit,5
 mobara_slice_eco,cell_area_um2,71387.6
 mobara_slice_eco,core_area_um2,204686

@@ -13,12 +13,71 @@ copies of a hardened slice (`mobara_slice`).
 
 <img src="doc/images/chip_routed.png" width="360" alt="Routed chip">
 
-The picture is the routed chip of release 1.3 (runs/release_1_3.rst),
+The picture is the routed chip of release 1.4 (runs/release_1_4.rst),
 drawn by `make picture`: six slices
 in two columns facing the spine, the keep-out square at the northeast core
 corner, the pad ring with its bond pads, before the seal ring and fill are merged.
 
 ## Status
+
+**Release 1.4** is commit 3abb928. It repairs five faults of the RTL and
+one of the slice's constraints, found at the chip's ports on release 1.3,
+with the pins, rates and board interface of release 1.3:
+
+1. A hit that the next new hit replaces before a rescan of the one before
+   it reaches it is kept as a copy that each rescan tests, so records no
+   longer lose it or split (specification, sections 6.5, 7.4 and 7.5).
+2. A root that waits for room in the record FIFO no longer stops the close
+   time. Roots wait in generations, records keep close-time order, and hits
+   at the rated rate are taken (sections 8.2 and 9).
+3. The burst alarm ages all 16 stamps every cycle against one close time
+   and window, so the pin follows the count, and a window write within 12
+   cycles of SPI edge 40 (section 9).
+4. Ticks that lie far apart are compared by their age, so a cluster longer
+   than 32,767 ticks keeps its first tick, and a root past a stopped close
+   time is not closed early (section 5, findings 42 and 51).
+5. A receive reset written during traffic no longer counts a flushed hit
+   as dropped, whatever the skew of its tree.
+6. The slice times cfg_time_radius and cfg_core_threshold as single-cycle
+   inputs, with no static exception.
+
+Each has a case in the chip testbench, or for item 5 a simulation with
+delays on the reset (`make check-rx-reset`), that failed on release 1.3
+and passes now. The workload run keeps 5.000 cycles per hit and its power
+window. The clock-gated arrays are declared as packed arrays, so the
+sign-off `rtl` check reads them and passes, and its stand-in is gone.
+The transmit data registers no longer have a delay cell ahead of their pad
+drivers (finding 54), which centres the transmit window.
+
+From a clean clone of 3abb928 with an empty build folder, the flow built
+both levels, and the sign-off command judged them regular (with
+`--record`) and at the release bars: the slice gives SIGNOFF PASS in both
+runs, and the chip SIGNOFF PASS in both runs (31 and 32 checks), so
+release 1.4 is signed off. Every own check of `make signoff` passed, with
+each fault target failing. The run, its report lines and the figures
+before and after are in [runs/release_1_4.rst](runs/release_1_4.rst), and
+the records in `runs/signoff.csv`.
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| chip verdict, regular / release | OPEN / FAIL (rtl, mutants) | PASS / PASS |
+| slice verdict, regular / release | PASS / PASS | PASS / PASS |
+| chip setup / hold (slow / fast) | +0.059 / +0.078 ns | +0.249 / +0.076 ns |
+| slice setup / hold | +0.082 / +0.103 ns | +0.254 / +0.075 ns |
+| flat timing, platform / kit's later Liberty | +0.059 / +0.014 ns | +0.249 / +0.064 ns |
+| transmit window, late / early margin (slow) | +0.059 / +0.635 ns | +0.249 / +0.353 ns |
+| chip power, steady window (goal at most 78.33 mW) | 73.717 mW | 71.846 mW |
+| chip cell area | 588,082 um2 | 653,913 um2 |
+| top-level flip-flops / clock gates | 5,493 / 109 | 5,943 / 141 |
+| chip static IR drop | 0.967% | 0.966% |
+| chip mutants, all / design's bench alone | 83.3% / 80.0% | 90.0% / 86.7% |
+
+No item is pending. Open: findings 46 (a cluster-table function that
+reads module variables, which an event-driven RTL simulation can follow
+late) and 47 (the scan output pads follow their chains in function mode,
+0.20 mW in this layout) of the design review, and the chip's clock gating
+proof against release 1.2, which holds release 1.3 and runs at its commit.
+The integration notes and the specification give release 1.4's figures.
 
 **Release 1.3** is commit 8c953c8: power recovery by clock gating, with
 the function, pins and board interface of release 1.2. The chip is not
@@ -73,16 +132,8 @@ repair slews to within a fifth of the cells' limit and setup with more
 margin, for the kit's later Liberty; the tx_clk pad's driver takes the
 divider register's output directly; and the chip's DRC and LVS pass.
 
-Open, beside the two items above: two weaknesses kept with release 1.2's
-function, findings 42 (a cluster closed early across a tick gap of over
-32,768 ticks; `make check-early-close` fails on the design, a listed miss)
-and 46 (a cluster-table function that reads module variables, which an
-event-driven RTL simulation can follow late) of the design review, and
-finding 47, the scan output pads that toggle in function mode (2.5 mW of
-the window). The integration notes give release 1.3's figures.
-
-The figures and text below describe release 1.2 and earlier at their
-commits.
+The figures and text of release 1.3 above, and of release 1.2 and earlier
+below, describe those releases at their commits.
 
 **Release 1.2** is commit 942cfdc. It makes the scrub guarantee the
 design's own: for every input stream, a stored hit is a neighbor only if
@@ -257,14 +308,10 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
   argued, not proved.
 - The spare flip-flops stand outside the scan chains with every input tied
   low, and the project's scan checks leave them out of their counts.
-- In release 1.3's run the capture simulation's fault target and the
-  epoch-step hold assertions had not finished when the run was recorded;
-  both passed on run gating_1's layouts and RTL.
 - The cluster table's read of a free slot is not proved unreachable: an
   assertion bound into the table checks it in every bench case of the
   project's own check (`make check-table-assertion`), though not in the
-  sign-off bench, which refuses a bind, so the mutant that changes it
-  survives there.
+  sign-off bench, which refuses a bind.
 - Mutants, by the numbers of release 1.3's run (runs/release_1_3.rst):
   in the slice 11, 12, 23 and 26 survive (86.7%, bar 85%; write buffer and
   scrubber) and control mutant 108 (90%), with control mutant 92 too at
@@ -311,9 +358,10 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
   run chip_11 cost function setup and gained nothing needed.
 - The slice's memory is tested through the chip, and its extra bench is the
   chip's `bist_fault` run, which a release run does not count.
-- The sign-off rtl check of the chip rests 2 of its 17,096 compare points
-  (`u_core.u_alarm.alarm`, `u_core.u_spine.u_table.candidate_take`) on
-  20,000 random cycles rather than a full proof.
+- The sign-off rtl check of the chip rests 3 of its 18,509 compare points
+  (`u_core.u_alarm.alarm`, `u_core.u_spine.u_decision.probe_energy[8]`,
+  `u_core.u_spine.u_table.candidate_take`) on 20,000 random cycles rather
+  than a full proof (release 1.4).
 - The chip's release run leaves out the kit's extra design rules, as the
   sign-off command does at a release of over 10,000 cells; the regular run
   on the same GDS ran them (863 rules with density) and was clean.
@@ -326,24 +374,24 @@ measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns, 0.25 ns setup uncertainty, 5% OCV | slice: WNS +0.172 ns, hold +0.084 ns; chip: WNS +0.236 ns, hold +0.099 ns, every mode and corner (sign-off, slices by their views); flat across both levels: +0.236 ns, hold +0.087 ns with the platform's cell Liberty, +0.054 ns, hold +0.071 ns with the kit's | release 1.2 |
-| Sustained rate | 5 core cycles per hit + 4 per promotion | 5.000 cycles per hit | bench run test=workload, release 1.2 |
+| Core clock, slow corner | 7.5 ns, 0.25 ns setup uncertainty, 5% OCV | slice: WNS +0.254 ns, hold +0.075 ns; chip: WNS +0.249 ns, hold +0.076 ns, every mode and corner (sign-off, slices by their views); flat across both levels: +0.249 ns, hold +0.076 ns with the platform's cell Liberty, +0.064 ns, hold +0.033 ns with the kit's | release 1.4 |
+| Sustained rate | 5 core cycles per hit + 4 per promotion | 5.000 cycles per hit | bench run test=workload, release 1.4 |
 | Scrub guarantee | a stored hit is a neighbor only if its unwrapped tick is within the time radius | bench run test=epoch passes; on the release 1.1 RTL it fails with 12 aliased records | release 1.2 |
 | Size | about 30,000 cells | 29,424 logic cells at the top level and 2,745 in each slice at the first synthesis with 24 table slots; with 16 slots, 29,314 and 2,601 (44,920 in all) | chip_1, chip_10, slice_6 |
 | Core utilization | 53% | 54.0%, routed | chip_10 |
 | Die | square | 2.717 mm x 2.717 mm | chip_4, chip_10 |
 | Keep-out | 250 um square, northeast core corner, empty | no cell, wire or supply shape, routed | chip_10 |
 | Pads | 72, in the pin table's order | 72, every side in the table's order | chip_10, `make check-pad-list` |
-| Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,247 to 2,261 flip-flops, 13 lockup latches; all four flushed on the routed netlist | release 1.2 |
+| Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,369 to 2,370 flip-flops, 13 lockup latches; all four flushed on the routed netlist | release 1.4 |
 | Scan capture | capture at the shift period, tester window 4 to 30 ns | capture setup +1.504 ns, hold +0.099 ns; scan_en setup +3.316 ns, hold +2.853 ns; 8 chip and 12 slice patterns pass with routed delays at both corners | release 1.2 |
-| Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | margin 0.336 ns (slow), 0.648 ns (fast) | release 1.2, `make check-board-timing` |
-| Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.567 ns, hold 1.045 ns (slow) | release 1.2, `make check-board-timing` |
+| Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | late-data margin 0.249 ns, early 0.353 ns (slow) | release 1.4, `make check-board-timing` |
+| Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.189 ns, hold 1.010 ns (slow) | release 1.4, `make check-board-timing` |
 | Memory test | March C- on all 12 SRAMs, per-macro result over SPI | passes on the kit's models; a stuck read-data bit in each macro in turn shows as that macro's bit alone | release 1.2 (bench runs bist, bist_fault), `make check-bist-fault` |
-| Static IR drop | 3% per rail (2% chip, 1% slice) | chip 1.063% (12.8 mV), slice 0.058% (0.70 mV) | release 1.2 |
-| Electromigration | DC limits of the technology | worst 0.30 of the limit (chip Metal1) | chip_10, `make check-em` |
-| DRC, LVS | clean | clean at both levels, chip with seal ring and fill | release 1.2 |
-| Coverage | 90% of lines and branches | slice 100% / 99.0%, chip 99.6% / 97.9% | release 1.2 |
-| Mutants | 85% caught | slice 90% (control 90%), chip 93.3% (control 80%) | release 1.2 |
+| Static IR drop | 3% per rail (2% chip, 1% slice) | chip 0.966% (11.6 mV), slice 0.046% (0.56 mV) | release 1.4 |
+| Electromigration | DC limits of the technology | worst 0.338 of the limit (chip Metal1) | release 1.4, `make check-em` |
+| DRC, LVS | clean | clean at both levels, chip with seal ring and fill | release 1.4 |
+| Coverage | 90% of lines and branches | slice 100% / 99.0%, chip 99.6% / 97.8% | release 1.4 |
+| Mutants | 85% caught | slice 86.7% (control 95%), chip 90.0% (control 80%), chip 86.7% with its own bench alone | release 1.4 |
 
 ## Test
 
