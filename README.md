@@ -80,14 +80,13 @@ proof against release 1.2, which holds release 1.3 and runs at its commit.
 The integration notes and the specification give release 1.4's figures.
 
 **Release 1.3** is commit 8c953c8: power recovery by clock gating, with
-the function, pins and board interface of release 1.2. The chip is not
-signed off: two items are open (SIGNOFF OPEN, and FAIL at the release
-bars). The sign-off `rtl` check cannot read the gated arrays
-(a `tool:` row in `signoff/pending`, with `make check-rtl-equiv` standing
-in), and the chip's mutants reach 83.3% (80.0% with the locked bench
-alone) against 85%, each survivor covered by an own check (survivors 12,
-14, 19, 28 and 29 in the regular run, and 10 too at the release bars). The slice gives
-SIGNOFF PASS, regular and with the release bars.
+the function, pins and board interface of release 1.2. Its chip was not
+signed off: two items were open (SIGNOFF OPEN, and FAIL at the release
+bars). The sign-off `rtl` check could not read the gated arrays, which
+were unpacked then (a `tool:` row, with a proof of the RTL against the
+routed netlist standing in), and the chip's mutants reached 83.3% (80.0%
+with the locked bench alone) against 85%. Its slice gave SIGNOFF PASS,
+regular and with the release bars.
 
 Release 1.2 is folded into `rtl/` and the bench (commit 1cc7e4e), so the
 bench and model equal the specification's locked ones. 109
