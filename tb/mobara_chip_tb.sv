@@ -1589,6 +1589,83 @@ module mobara_chip_tb;
     sort_scenario();
     send_scenario();
     checkpoint("replaced core neighbor");
+
+    run_replaced_late();
+  endtask
+
+  // In the cases below the port is idle after N+1, so the last rescan of N
+  // takes the probe slot right after N+1, and N+1 reports the replaced hit in
+  // the lane cycle of its ring word, which may come after that issue. The
+  // ring pointers are 0 after the sweep, so 2w old hits on wire 10, far in
+  // time from the rest, put the replaced hit into ring word w.
+  task automatic run_replaced_late();
+    logic [63:0] seen[$];
+    logic [63:0] sequential;
+    logic [63:0] case_b;
+    for (int word = 0; word < 4; word++) begin
+      // X, a neighbor of P alone, is labeled by the rescan of P
+      configure(1, 20, 9);
+      clusterer_enable();
+      for (int i = 0; i < 2 * word; i++)
+        add(10, 100 + i, 1);
+      add(10, 400, 1000);
+      add(11, 401, 1);
+      for (int t = 402; t <= 408; t++)
+        add(10, t, 1);
+      add(12, 410, 1);
+      add(10, 411, 1);
+      expect_record($sformatf("replaced neighbor, ring word %0d, last rescan first", word),
+                    make_record(1010, 11, 10, 12, 400, 11));
+      send_scenario();
+      send_idle(46);
+      add(200, 700, 1);
+      send_scenario();
+      checkpoint($sformatf("replaced neighbor, ring word %0d, last rescan first", word));
+
+      // P, promoted by N alone, is replaced by N+1 and centers the rescan.
+      // Specification 6.5 case b frees this rescan, so the record is that of
+      // the sequential order or that of a rescan that also labels N+1.
+      configure(1, 20, 10);
+      clusterer_enable();
+      for (int i = 0; i < 2 * word; i++)
+        add(10, 100 + i, 1);
+      add(11, 380, 1);
+      add(11, 381, 1);
+      add(10, 400, 1000);
+      for (int t = 408; t <= 414; t++)
+        add(10, t, 1);
+      add(11, 420, 1);
+      add(10, 421, 1);
+      send_scenario();
+      send_idle(46);
+      add(9, 440, 3000);
+      add(200, 700, 1);
+      send_scenario();
+      sequential = make_record(1010, 11, 10, 11, 380, 40);
+      case_b     = make_record(1011, 12, 10, 11, 380, 41);
+      if (find_record(model.records, sequential) < 0 || model.records.size() != 1)
+        report_error($sformatf("bench: replaced center, ring word %0d: model gives %0d records, not the sequential one",
+                               word, model.records.size()));
+      drain($sformatf("replaced center, ring word %0d", word));
+      clusterer_disable();
+      wait_records(1, 20000.0);
+      seen = self_test ? model.records : dut_records;
+      if (seen.size() != 1 || (seen[0] != sequential && seen[0] != case_b))
+        report_error($sformatf("replaced center, ring word %0d: %0d records, first %s, expected one, %s or %s",
+                               word, seen.size(), (seen.size() > 0) ? record_text(seen[0]) : "none",
+                               record_text(sequential), record_text(case_b)));
+      note($sformatf("replaced center, ring word %0d: %0d records seen, first %s", word, seen.size(),
+                     (seen.size() > 0) ? record_text(seen[0]) : "none"));
+      if (model.free_case_b != 1)
+        report_error($sformatf("bench: replaced center, ring word %0d: %0d promoted hits replaced before their rescans, 1 planned",
+                               word, model.free_case_b));
+      check_counters($sformatf("replaced center, ring word %0d", word), 6'b010000);
+      check_free_cases($sformatf("replaced center, ring word %0d", word), 1'b0);
+      model.records.delete();
+      dut_records.delete();
+      rebase_counters();
+      check_alarm($sformatf("replaced center, ring word %0d", word));
+    end
   endtask
 
   // ==========================================================================
