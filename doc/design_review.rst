@@ -22,7 +22,8 @@ the project's own checks and sign-off runs of release 1.3. Findings 48 to
 53 came from runs of release 1.3's RTL at the chip's ports, a simulation of
 the receive side with delays on its reset, and a reading of the slice's
 constraints against the interface, and were mended in release 1.4. Finding
-54 came from release 1.4's first sign-off run.
+54 came from release 1.4's first sign-off run. Finding 55 came from runs of
+release 1.4's RTL at the chip's ports and was mended in release 1.5.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -991,4 +992,24 @@ Fix         The delay cells are removed. Their 0.34 ns (slow) and 0.14 ns
             (fast) come off both sides, which leaves the early side about
             0.30 ns at the slow corner and 0.54 ns at the fast one.
 Covered by  the sign-off output timing and make check-board-timing
+==========  ==================================================================
+
+55 The replaced-hit copy misses the last rescan that issues before it
+=====================================================================
+
+==========  ==================================================================
+Case        N promotes hits, N+1 replaces a hit in ring word 2 or 3, and the
+            port is idle after N+1, so N's last rescan issues at N+1's edge
+            5 and frees the entry before N+1 reports the replaced hit in its
+            lane cycle. The copy was kept only while the entry was
+            allocated, so a replaced neighbor of the rescan was lost (one
+            record E=10 n=10 for E=1010 n=11), and a rescan centered on a
+            replaced promoted hit took the stale copy of an earlier use of
+            the entry (E=10 for E=1010).
+Severity    high
+Fix         An entry freed by the issue of its last rescan is retired until
+            a new hit reserves it, and takes the center flag and the copy
+            under the same condition as an allocated one.
+Covered by  bench run review (cases replaced, ring words 0 to 3 of both
+            cases; also +test=replaced)
 ==========  ==================================================================

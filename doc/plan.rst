@@ -536,8 +536,13 @@ tick T_N minus its offset. Since hits are time-sorted and a neighbor is at
 most Rt older than N, eight bits hold every offset.
 
 The new hit after N reports its replaced slot on own_ptr at its edge 3 and
-the replaced hit on its evict lane. While N's entry is allocated, the entry
-keeps that hit as its copy wherever it lies. A rescan reaches hits up to Rc
+the replaced hit on its evict lane in the lane cycle of its ring word, at
+its edges 3 to 6. The entry keeps that hit as its copy wherever it lies,
+from its allocation until a new hit reserves it again. The issue of the
+entry's last rescan frees the entry, and can come at N+1's edge 5, before
+the report of a hit in ring word 2 or 3; the entry then still takes the
+center flag and the copy for that rescan, whose word 0 lane cycle follows
+its edge 3. A rescan reaches hits up to Rc
 wires from its center, which is up to 2 Rc wires from N and so can be
 outside the 40 positions. If the copy's position is set in N's mask, the
 center flag is set and the rescan of that position uses the copy as its

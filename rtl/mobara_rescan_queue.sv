@@ -95,6 +95,7 @@ module mobara_rescan_queue #(
   logic [5:0]                index            [DEPTH];
   logic [15:0]               tick             [DEPTH];
   logic [1:0]                completion       [DEPTH];
+  logic [DEPTH-1:0]          retired;
   logic [DEPTH-1:0]          copy_valid;
   logic [DEPTH-1:0]          copy_center;
   logic [5:0]                copy_position    [DEPTH];
@@ -147,10 +148,16 @@ module mobara_rescan_queue #(
   // Every replaced hit is kept while the entry waits, because a rescan can
   // reach it as a neighbor up to 2 Rc wires from the new hit, outside the
   // positions. Only a promoted one is also the center of a rescan.
+  //
+  // The following new hit reports the replaced hit in the lane cycle of its
+  // ring word, which can come after the issue of the entry's last rescan. An
+  // entry freed by that issue is retired: it still takes the center flag and
+  // the copy, for the rescan in flight, until a new hit reserves it.
   logic signed [9:0] replace_distance;
   logic              replace_near;
   logic [2:0]        replace_column;
   logic [5:0]        replace_position;
+  logic              replace_live;
   logic              replace_hit;
   logic              replace_keep;
 
@@ -158,10 +165,11 @@ module mobara_rescan_queue #(
   assign replace_near     = replace_distance >= -10'sd2 && replace_distance <= 10'sd2;
   assign replace_column   = 3'(replace_distance + 10'sd2);
   assign replace_position = {replace_column, replace_ring_slot};
-  assign replace_hit      = replace_check && replace_near
-                            && state[replace_entry] == ALLOCATED
+  assign replace_live     = is_allocated[replace_entry]
+                            || (is_free[replace_entry] && retired[replace_entry]);
+  assign replace_hit      = replace_check && replace_near && replace_live
                             && mask[replace_entry][replace_position];
-  assign replace_keep     = replace_capture && state[replace_entry] == ALLOCATED;
+  assign replace_keep     = replace_capture && replace_live;
 
   // --------------------------------------------------------------------------
   // Entry updates
@@ -172,6 +180,7 @@ module mobara_rescan_queue #(
       for (int e = 0; e < DEPTH; e++) begin
         state[e]       <= FREE;
         older[e]       <= '0;
+        retired[e]     <= 1'b0;
         copy_valid[e]  <= 1'b0;
         copy_center[e] <= 1'b0;
       end
@@ -179,6 +188,7 @@ module mobara_rescan_queue #(
       for (int e = 0; e < DEPTH; e++) begin
         if (reserve && reserve_entry == ENTRY_BITS'(e)) begin
           state[e]       <= RESERVED;
+          retired[e]     <= 1'b0;
           copy_valid[e]  <= 1'b0;
           copy_center[e] <= 1'b0;
           for (int other = 0; other < DEPTH; other++) begin
@@ -192,7 +202,8 @@ module mobara_rescan_queue #(
             state[e] <= settle_promoted ? ALLOCATED : FREE;
           end
           if (consume && next_last && next_entry == ENTRY_BITS'(e)) begin
-            state[e] <= FREE;
+            state[e]   <= FREE;
+            retired[e] <= 1'b1;
           end
           if (replace_hit && replace_entry == ENTRY_BITS'(e)) begin
             copy_center[e] <= 1'b1;
