@@ -303,8 +303,10 @@ enable is 1
 radius or threshold write after   applies at once to the probes still in flight, so
 enable falls, before the          the records closed by that disable may follow
 pipeline has drained              either value, and all later records the new one
-ENERGY_CUT write during traffic   applies to every cluster that closes after the
-                                  write takes effect
+ENERGY_CUT write during traffic   applies to every cluster that leaves the cluster
+                                  table after the write takes effect, also to a
+                                  closing cluster that waits for room in the
+                                  record FIFO
 BURST_WINDOW or BURST_THRESHOLD   applies from the cycle after the write takes
 write during traffic              effect, to the stamps already held, so alarm
                                   follows within 12 clk cycles of edge 40

@@ -719,11 +719,11 @@ most Rt older again. For the same reason an alias is freed by itself once
 the close time passes its own last tick by more than 2 Rt.
 
 A closing root takes no further joins and its ticks are not compared again.
-If its energy is at least E, its record goes to the record FIFO. Once its
-record has entered the FIFO, or at once when it fails the cut, the root frees
-itself and all its aliases. When no slot is free for a core probe that needs
-one, the table-full event of section 6.4 is counted, and a later probe can
-still label the hit.
+A closing root leaves when the record FIFO has room, in the order given
+below. Its record then goes to the record FIFO if its energy is at least E,
+and the root frees itself and all its aliases. When no slot is free for a
+core probe that needs one, the table-full event of section 6.4 is counted,
+and a later probe can still label the hit.
 
 While the record FIFO is full, a closing root waits and keeps its slot. The
 close time moves on meanwhile and new hits are issued as section 7.1 gives,
