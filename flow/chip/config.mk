@@ -136,7 +136,11 @@ export POST_CTS_TCL           = $(CHIP_FLOW)/post_cts.tcl
 # The kit's later cell Liberty times the spine's longest paths (6 to 7 ns
 # of logic) about 0.22 ns slower than the platform's copy, and at 0.15 ns
 # the tick scheduler's head index missed flat timing with it by 0.094 ns.
-export HOLD_SLACK_MARGIN  = 0.05
+# The same Liberty leaves scan paths into the SCD pin up to 0.092 ns less
+# hold slack at the fast corner. At a 0.05 ns hold margin, twelve
+# scan paths between the table's gated sums missed flat hold with it by up
+# to 0.014 ns, so hold is repaired with 0.12 ns.
+export HOLD_SLACK_MARGIN  = 0.12
 export SETUP_SLACK_MARGIN = 0.3
 
 # As in the slice, slews stay within a fifth of the cells' 2.5 ns limit, for
