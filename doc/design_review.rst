@@ -23,7 +23,8 @@ the project's own checks and sign-off runs of release 1.3. Findings 48 to
 the receive side with delays on its reset, and a reading of the slice's
 constraints against the interface, and were mended in release 1.4. Finding
 54 came from release 1.4's first sign-off run. Finding 55 came from runs of
-release 1.4's RTL at the chip's ports and was mended in release 1.5.
+release 1.4's RTL at the chip's ports and was mended in release 1.5, and
+finding 56 from the own checks of release 1.5's first layout.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -1012,4 +1013,21 @@ Fix         An entry freed by the issue of its last rescan is retired until
             under the same condition as an allocated one.
 Covered by  bench run review (cases replaced, ring words 0 to 3 of both
             cases; also +test=replaced)
+==========  ==================================================================
+
+56 The chip's hold margin is short for the kit's later cell Liberty
+===================================================================
+
+==========  ==================================================================
+Case        The chip's flow repaired hold at the fast corner with 0.05 ns of
+            margin, timed with the platform's copy of the cell Liberty. The
+            kit's later cell Liberty gives the scan paths into the SCD pins
+            up to 0.092 ns less hold slack (median 0.038 ns over 1,920
+            endpoints under 0.15 ns). In release 1.5's first layout twelve
+            scan paths between the table's gated sums missed flat hold with
+            it by up to 0.014 ns, and 37 more kept less than 0.02 ns.
+Severity    medium
+Fix         The chip's flow repairs hold with 0.12 ns of margin.
+Covered by  make check-flat-timing-kit (flat timing of both levels with the
+            kit's later cell Liberty)
 ==========  ==================================================================

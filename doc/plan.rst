@@ -1151,8 +1151,8 @@ slice ``buffer_state[w]``              4        128    lane write of word w, or 
 slice write-buffer tags, per word      4        48     lane write of word w                   8.4 to 8.6%
 =====================================  =======  =====  =====================================  ============
 
-In the synthesized netlists of run release_1_4_chip the top level has 141
-gates over 4,180 of its 5,943 flip-flops, and each slice 8 gates over 176
+In the synthesized netlists of run release_1_5_chip the top level has 141
+gates over 4,180 of its 5,945 flip-flops, and each slice 8 gates over 176
 of its 589. The table's update stages are ``held_*`` (82 bits),
 ``merge_*`` (84), ``write_*`` (159), the alias registers (37), and
 ``record_sums`` with ``record_stamp`` (90). A slot of the table loads its

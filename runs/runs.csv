@@ -36,3 +36,6 @@ release_1_3_chip,chip,final,0.059,0.000,0.078,0,0,588082,8c953c8
 release_1_4_first_chip,chip,final,-0.110,-0.150,,0,,,0965de0
 release_1_4_slice,slice,final,0.254,0.000,0.075,0,0,73211,3abb928
 release_1_4_chip,chip,final,0.249,0.000,0.076,0,0,653913,3abb928
+release_1_5_first_chip,chip,final,0.366,0.000,0.061,0,,653182,b9df893
+release_1_5_slice,slice,final,0.254,0.000,0.075,0,0,73211,83c1142
+release_1_5_chip,chip,final,0.338,0.000,0.102,0,0,655900,83c1142

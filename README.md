@@ -13,71 +13,78 @@ copies of a hardened slice (`mobara_slice`).
 
 <img src="doc/images/chip_routed.png" width="360" alt="Routed chip">
 
-The picture is the routed chip of release 1.4 (runs/release_1_4.rst),
+The picture is the routed chip of release 1.5 (runs/release_1_5.rst),
 drawn by `make picture`: six slices
 in two columns facing the spine, the keep-out square at the northeast core
 corner, the pad ring with its bond pads, before the seal ring and fill are merged.
 
 ## Status
 
-**Release 1.4** is commit 3abb928. It repairs five faults of the RTL and
-one of the slice's constraints, found at the chip's ports on release 1.3,
-with the pins, rates and board interface of release 1.3:
+**Release 1.5** is commit 83c1142. It mends one fault of the rescan queue
+found at the chip's ports on release 1.4, with the pins, rates and board
+interface of release 1.4:
 
-1. A hit that the next new hit replaces before a rescan of the one before
-   it reaches it is kept as a copy that each rescan tests, so records no
-   longer lose it or split (specification, sections 6.5, 7.4 and 7.5).
-2. A root that waits for room in the record FIFO no longer stops the close
-   time. Roots wait in generations, records keep close-time order, and hits
-   at the rated rate are taken (sections 8.2 and 9).
-3. The burst alarm ages all 16 stamps every cycle against one close time
-   and window, so the pin follows the count, and a window write within 12
-   cycles of SPI edge 40 (section 9).
-4. Ticks that lie far apart are compared by their age, so a cluster longer
-   than 32,767 ticks keeps its first tick, and a root past a stopped close
-   time is not closed early (section 5, findings 42 and 51).
-5. A receive reset written during traffic no longer counts a flushed hit
-   as dropped, whatever the skew of its tree.
-6. The slice times cfg_time_radius and cfg_core_threshold as single-cycle
-   inputs, with no static exception.
+1. A hit that the next new hit replaces in ring slots 4 to 7 of its wire
+   is kept for the last rescan of the new hit before it also when that
+   rescan issues before the replaced hit is reported, which it does when
+   the port is idle after the replacing hit. Records no longer lose such a
+   hit, and a rescan centered on a replaced promoted hit no longer takes a
+   stale copy (specification, section 7.5; design review, finding 55).
 
-Each has a case in the chip testbench, or for item 5 a simulation with
-delays on the reset (`make check-rx-reset`), that failed on release 1.3
-and passes now. The workload run keeps 5.000 cycles per hit and its power
-window. The clock-gated arrays are declared as packed arrays, so the
-sign-off `rtl` check reads them and passes, and its stand-in is gone.
-The transmit data registers no longer have a delay cell ahead of their pad
-drivers (finding 54), which centres the transmit window.
+The chip testbench has both cases of the fault, with the replaced hit in
+each of ring words 0 to 3 (bench run review, cases replaced). On release
+1.4's RTL words 2 and 3 fail: a lost neighbor gives one record E=10 n=10
+first 401 for E=1010 n=11 first 400, and a replaced center gives E=10 n=10
+for E=1010 n=11, with the bench's table assertion firing on a free slot.
+Now every case gives the record of the sequential order. The workload run
+keeps 5.000 cycles per hit and its power window. The slice is unchanged.
 
-From a clean clone of 3abb928 with an empty build folder, the flow built
-both levels, and the sign-off command judged them regular (with
-`--record`) and at the release bars: the slice gives SIGNOFF PASS in both
-runs, and the chip SIGNOFF PASS in both runs (31 and 32 checks), so
-release 1.4 is signed off. Every own check of `make signoff` passed, with
-each fault target failing. The run, its report lines and the figures
-before and after are in [runs/release_1_4.rst](runs/release_1_4.rst), and
-the records in `runs/signoff.csv`.
+The chip was laid out again. The first layout (commit b9df893) passed the
+sign-off timing, but flat timing with the kit's later cell Liberty missed
+hold at the fast corner by up to 0.014 ns on twelve scan paths, so the
+chip's flow now repairs hold with 0.12 ns of margin where it kept 0.05 ns
+(commit 83c1142, finding 56). From a clean clone of 83c1142 with an empty
+build folder, the flow built both levels, and the sign-off command judged
+them regular (with `--record`) and at the release bars: the slice and the
+chip give SIGNOFF PASS in both runs (slice 28 and 29 checks, chip 31 and
+32), so release 1.5 is signed off. Every own check of `make signoff`
+passed, with each fault target failing, and `make handoff` collected the
+views. The run, its report lines and the figures before and after are in
+[runs/release_1_5.rst](runs/release_1_5.rst), and the records in
+`runs/signoff.csv`.
 
-| Figure | Release 1.3 | Release 1.4 |
+| Figure | Release 1.4 | Release 1.5 |
 |---|---|---|
-| chip verdict, regular / release | OPEN / FAIL (rtl, mutants) | PASS / PASS |
-| slice verdict, regular / release | PASS / PASS | PASS / PASS |
-| chip setup / hold (slow / fast) | +0.059 / +0.078 ns | +0.249 / +0.076 ns |
-| slice setup / hold | +0.082 / +0.103 ns | +0.254 / +0.075 ns |
-| flat timing, platform / kit's later Liberty | +0.059 / +0.014 ns | +0.249 / +0.064 ns |
-| transmit window, late / early margin (slow) | +0.059 / +0.635 ns | +0.249 / +0.353 ns |
-| chip power, steady window (goal at most 78.33 mW) | 73.717 mW | 71.846 mW |
-| chip cell area | 588,082 um2 | 653,913 um2 |
-| top-level flip-flops / clock gates | 5,493 / 109 | 5,943 / 141 |
-| chip static IR drop | 0.967% | 0.966% |
-| chip mutants, all / design's bench alone | 83.3% / 80.0% | 90.0% / 86.7% |
+| chip verdict, regular / release | PASS / PASS | PASS / PASS |
+| slice verdict, regular / release | PASS / PASS | PASS / PASS (same layout) |
+| chip setup / hold (slow / fast) | +0.249 / +0.076 ns | +0.338 / +0.102 ns |
+| flat timing, platform / kit's later Liberty, setup | +0.249 / +0.064 ns | +0.338 / +0.064 ns |
+| flat timing, platform / kit's later Liberty, hold | +0.076 / +0.033 ns | +0.078 / +0.018 ns |
+| transmit window, late / early margin (slow) | +0.249 / +0.353 ns | +0.458 / +0.473 ns |
+| chip power, steady window (goal at most 78.33 mW) | 71.846 mW | 73.579 mW |
+| chip cell area | 653,913 um2 | 655,900 um2 |
+| top-level flip-flops / clock gates / hold buffers | 5,943 / 141 / 43 | 5,945 / 141 / 416 |
+| core utilization, routed | 54.8% | 54.9% |
+| chip static IR drop | 0.966% | 0.958% |
+| chip mutants, all / design's bench alone | 90.0% / 86.7% | 90.0% / 86.7% |
 
 No item is pending. Open: findings 46 (a cluster-table function that
 reads module variables, which an event-driven RTL simulation can follow
 late) and 47 (the scan output pads follow their chains in function mode,
-0.20 mW in this layout) of the design review, and the chip's clock gating
+1.77 mW in this layout) of the design review, and the chip's clock gating
 proof against release 1.2, which holds release 1.3 and runs at its commit.
-The integration notes and the specification give release 1.4's figures.
+The integration notes and the specification give release 1.5's figures.
+
+**Release 1.4** is commit 3abb928. It repaired five faults of the RTL and
+one of the slice's constraints found on release 1.3: the replaced-hit copy
+of a rescan entry, the close time while roots wait for the record FIFO,
+the burst alarm's ageing, the compares of far-apart ticks, the drop count
+under a receive reset, and the slice's configuration inputs timed as
+single-cycle inputs. It removed the transmit delay cells (finding 54).
+Both levels gave SIGNOFF PASS, regular and at the release bars
+([runs/release_1_4.rst](runs/release_1_4.rst)). Its replaced-hit copy
+still missed a last rescan that issued before the report, which release
+1.5 mends.
 
 **Release 1.3** is commit 8c953c8: power recovery by clock gating, with
 the function, pins and board interface of release 1.2. Its chip was not
@@ -154,8 +161,10 @@ project in `build/eco/src`, and the ECO stages in `eco/` patch the routed
 netlist of each level with the changed cones of the resynthesized one,
 place and route the new cells with every start cell locked, and finish the
 level. The ECO sign-off configurations (`signoff/mobara_slice_eco.toml`,
-`signoff/mobara_chip_eco.toml`) carry the locked limits and a `[frozen]`
-check against the release 1.1 start. From a clean clone with an empty build folder, `make signoff` rebuilt the
+`signoff/mobara_chip_eco.toml` at that commit) carry the locked limits and
+a `[frozen]` check against the release 1.1 start. The ECO's scripts, patch
+and configurations stay in `eco/`, outside the build and CI, and run at
+commit 942cfdc. From a clean clone with an empty build folder, `make signoff` rebuilt the
 release 1.1 layouts, ran the ECO stages and signed off both levels; the
 chip's first ECO failed its equivalence and grid checks, and the fixes,
 pulled into the same clone, were followed by the ECO stages again, the
@@ -215,8 +224,9 @@ against the specification, section 9).
 **Outline.** From the placed design of run chip_4 the core is 2016.00 by
 2014.74 um and the die 2.717 mm square, for 53% utilization as the
 specification (section 12.3) defines it. The die's area and sides are goals
-of the chip's sign-off configuration. The routed chip of run chip_10
-measures 54.0% by the same rule (`make check-routed-floorplan`).
+of the chip's sign-off configuration. The routed chip of run
+release_1_5_chip measures 54.9% by the same rule (`make
+check-routed-floorplan`).
 
 **Closed for release 1.2**:
 
@@ -357,10 +367,10 @@ measures 54.0% by the same rule (`make check-routed-floorplan`).
   run chip_11 cost function setup and gained nothing needed.
 - The slice's memory is tested through the chip, and its extra bench is the
   chip's `bist_fault` run, which a release run does not count.
-- The sign-off rtl check of the chip rests 3 of its 18,509 compare points
+- The sign-off rtl check of the chip rests 3 of its 18,515 compare points
   (`u_core.u_alarm.alarm`, `u_core.u_spine.u_decision.probe_energy[8]`,
   `u_core.u_spine.u_table.candidate_take`) on 20,000 random cycles rather
-  than a full proof (release 1.4).
+  than a full proof (release 1.5).
 - The chip's release run leaves out the kit's extra design rules, as the
   sign-off command does at a release of over 10,000 cells; the regular run
   on the same GDS ran them (863 rules with density) and was clean.
@@ -373,24 +383,24 @@ measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.5 ns, 0.25 ns setup uncertainty, 5% OCV | slice: WNS +0.254 ns, hold +0.075 ns; chip: WNS +0.249 ns, hold +0.076 ns, every mode and corner (sign-off, slices by their views); flat across both levels: +0.249 ns, hold +0.076 ns with the platform's cell Liberty, +0.064 ns, hold +0.033 ns with the kit's | release 1.4 |
-| Sustained rate | 5 core cycles per hit + 4 per promotion | 5.000 cycles per hit | bench run test=workload, release 1.4 |
+| Core clock, slow corner | 7.5 ns, 0.25 ns setup uncertainty, 5% OCV | slice: WNS +0.254 ns, hold +0.075 ns; chip: WNS +0.338 ns, hold +0.102 ns, every mode and corner (sign-off, slices by their views); flat across both levels: +0.338 ns, hold +0.078 ns with the platform's cell Liberty, +0.064 ns, hold +0.018 ns with the kit's | release 1.5 |
+| Sustained rate | 5 core cycles per hit + 4 per promotion | 5.000 cycles per hit | bench run test=workload, release 1.5 |
 | Scrub guarantee | a stored hit is a neighbor only if its unwrapped tick is within the time radius | bench run test=epoch passes; on the release 1.1 RTL it fails with 12 aliased records | release 1.2 |
-| Size | about 30,000 cells | 29,424 logic cells at the top level and 2,745 in each slice at the first synthesis with 24 table slots; with 16 slots, 29,314 and 2,601 (44,920 in all) | chip_1, chip_10, slice_6 |
-| Core utilization | 53% | 54.0%, routed | chip_10 |
-| Die | square | 2.717 mm x 2.717 mm | chip_4, chip_10 |
-| Keep-out | 250 um square, northeast core corner, empty | no cell, wire or supply shape, routed | chip_10 |
-| Pads | 72, in the pin table's order | 72, every side in the table's order | chip_10, `make check-pad-list` |
-| Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,369 to 2,370 flip-flops, 13 lockup latches; all four flushed on the routed netlist | release 1.4 |
+| Size | about 30,000 cells | 24,437 logic cells (buffers and ties aside; 25,694 in all) and 5,945 flip-flops at the top level, 2,368 logic cells (2,512 in all) in each slice, 38,645 logic cells over both levels | release 1.5 (sign-off size check) |
+| Core utilization | 53% | 54.9%, routed (cells 655,900 um2 and six slices of 73,211 um2 beside 1,136,683 um2 of macros) | release 1.5, `make check-routed-floorplan` |
+| Die | square | 2.717 mm x 2.717 mm | chip_4, release 1.5 (`make check-routed-floorplan`) |
+| Keep-out | 250 um square, northeast core corner, empty | no cell or supply shape, routed (release 1.5, `make check-routed-floorplan`); no wire either at chip_10 | release 1.5, chip_10 |
+| Pads | 72, in the pin table's order | 72, every side in the table's order | release 1.5, `make check-pad-list` |
+| Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,369 to 2,370 flip-flops, 13 lockup latches; all four flushed on the routed netlist | release 1.5 |
 | Scan capture | capture at the shift period, tester window 4 to 30 ns | capture setup +1.504 ns, hold +0.099 ns; scan_en setup +3.316 ns, hold +2.853 ns; 8 chip and 12 slice patterns pass with routed delays at both corners | release 1.2 |
-| Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | late-data margin 0.249 ns, early 0.353 ns (slow) | release 1.4, `make check-board-timing` |
-| Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.189 ns, hold 1.010 ns (slow) | release 1.4, `make check-board-timing` |
+| Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | late-data margin 0.458 ns, early 0.473 ns (slow) | release 1.5, `make check-board-timing` |
+| Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.251 ns, hold 0.996 ns (slow) | release 1.5, `make check-board-timing` |
 | Memory test | March C- on all 12 SRAMs, per-macro result over SPI | passes on the kit's models; a stuck read-data bit in each macro in turn shows as that macro's bit alone | release 1.2 (bench runs bist, bist_fault), `make check-bist-fault` |
-| Static IR drop | 3% per rail (2% chip, 1% slice) | chip 0.966% (11.6 mV), slice 0.046% (0.56 mV) | release 1.4 |
-| Electromigration | DC limits of the technology | worst 0.338 of the limit (chip Metal1) | release 1.4, `make check-em` |
-| DRC, LVS | clean | clean at both levels, chip with seal ring and fill | release 1.4 |
-| Coverage | 90% of lines and branches | slice 100% / 99.0%, chip 99.6% / 97.8% | release 1.4 |
-| Mutants | 85% caught | slice 86.7% (control 95%), chip 90.0% (control 80%), chip 86.7% with its own bench alone | release 1.4 |
+| Static IR drop | 3% per rail (2% chip, 1% slice) | chip 0.958% (11.5 mV), slice 0.046% (0.56 mV) | release 1.5 |
+| Electromigration | DC limits of the technology | worst 0.333 of the limit (chip Metal1) | release 1.5, `make check-em` |
+| DRC, LVS | clean | clean at both levels, chip with seal ring and fill | release 1.5 |
+| Coverage | 90% of lines and branches | slice 100% / 99.0%, chip 99.6% / 97.8% | release 1.5 |
+| Mutants | 85% caught | slice 86.7% (control 95%), chip 90.0% (control 75%), chip 86.7% with its own bench alone | release 1.5 |
 
 ## Test
 
@@ -444,7 +454,7 @@ libraries.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, with release 1.2's change folded in, release 1.3's clock gates and release 1.4's repairs |
+| `rtl/` | SystemVerilog, one module per file, with release 1.2's change folded in, release 1.3's clock gates and the repairs of releases 1.4 and 1.5 |
 | `model/`, `tb/`, `tests/` | reference model, chip testbench, own checks and their inputs |
 | `formal/` | property proofs of the RTL |
 | `constraints/` | SDC of each level and mode |
@@ -453,3 +463,4 @@ libraries.
 | `signoff/` | sign-off configurations, locked limits, open items when there are any |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | release 1.2's functional ECO (scripts, patch, sign-off configurations), run at commit 942cfdc only, outside the build and CI |
