@@ -18,22 +18,22 @@ pad centre, is listed in Mobara-CLS Pad List, which is generated from the
 routed chip. The ports and their formats are specified in Mobara-CLS
 Interface, and the design in Mobara-CLS Specification.
 
-These notes describe release 1.4, which mends five faults of the
-clustering and receive logic, times two configuration inputs of the slice
-as ordinary inputs, and drives the transmit data pads without delay cells
-(section 11). The pins, the pads, the registers, the board timing budgets
-and the programming are those of release 1.3.
+These notes describe release 1.5, which mends one fault of the rescan
+queue (the replaced-hit copy for a last rescan that issues before the
+replaced hit is reported) and repairs the chip's hold with a wider margin
+(section 12). The pins, the pads, the registers, the board timing budgets
+and the programming are those of release 1.4.
 
 Every measured figure below names the run that measured it. Chip figures
-come from run release_1_4_chip and slice figures from run
-release_1_4_slice, the release 1.4 build of commit 3abb928 in a clean
+come from run release_1_5_chip and slice figures from run
+release_1_5_slice, the release 1.5 build of commit 83c1142 in a clean
 clone, either from the sign-off command or from the project's own checks on
 the same layouts (``make check-board-timing``, ``make check-em``,
 ``make check-bist-fault``, ``make check-scan-chip``,
 ``make check-capture-timing``, ``make check-scan-capture``). In that build
-both levels gave SIGNOFF PASS (section 11.4). Where release 1.3's figures
-are given for comparison, they name its runs, release_1_3_chip and
-release_1_3_slice of commit 8c953c8. The logs behind the figures are
+both levels gave SIGNOFF PASS (section 12.3). Where release 1.4's figures
+are given for comparison, they name its runs, release_1_4_chip and
+release_1_4_slice of commit 3abb928. The logs behind the figures are
 collected by ``make handoff``.
 
 The order of the pads on every side is that of the pin table of Mobara-CLS
@@ -50,7 +50,7 @@ The chip has two supply domains. The core ring (VDD, VSS) feeds the
 standard cells, the six slices and their twelve SRAM macros. The I/O ring
 (IOVDD, IOVSS) feeds the pad ring only. Every signal pad joins both rings.
 The supply pads are listed below, with their positions from Mobara-CLS Pad
-List. The list rebuilt from the routed chip of run release_1_4_chip equals
+List. The list rebuilt from the routed chip of run release_1_5_chip equals
 the committed one line for line.
 
 ======  ========  ==================  =====  ====================================
@@ -83,23 +83,24 @@ The limit of 3% per rail is divided between the levels, 2% for the chip
 1.2 V, with ideal supplies at the eight pad pins of each net of the chip and
 at the 16 TopMetal1 pins of each net of the slice. It loads the grid with
 the power of the steady window of the sustained workload (section 2.4),
-59.8 mW on VDD at the chip level and 6.67 mW in each slice. The pads'
+59.9 mW on VDD at the chip level and 6.67 mW in each slice. The pads'
 own current is left out. The results are given below.
 
 =====  ======  ==========  =========  ====================================  =================
 Level  Net     Worst drop  Limit      Where                                 Run
 =====  ======  ==========  =========  ====================================  =================
-chip   VDD     11.6 mV     2% (24     in slice 1 (u_core.u_slice1), at      release_1_4_chip
-               (0.97%)     mV)        (753, 1359) um
-chip   VSS     6.26 mV     2%         a filler cell (FILLER_240_2484), at   release_1_4_chip
-               (0.52%)                (1543.20, 1258.74) um
-slice  VDD     0.556 mV    1% (12     a filler cell (FILLER_29_1489), at    release_1_4_slice
+chip   VDD     11.5 mV     2% (24     in slice 1 (u_core.u_slice1), at      release_1_5_chip
+               (0.96%)     mV)        (753, 1359) um
+chip   VSS     6.09 mV     2%         a clock tree leaf buffer              release_1_5_chip
+               (0.51%)                (clkbuf_leaf_148__00534_), at
+                                      (1538.37, 1379.49) um
+slice  VDD     0.556 mV    1% (12     a filler cell (FILLER_29_1489), at    release_1_5_slice
                (0.046%)    mV)        (717.12, 109.62) um
-slice  VSS     0.497 mV    1%         an output buffer (output912), at      release_1_4_slice
+slice  VSS     0.497 mV    1%         an output buffer (output912), at      release_1_5_slice
                (0.041%)               (43.86, 166.01) um
 =====  ======  ==========  =========  ====================================  =================
 
-The average drop on the chip's VDD is 7.12 mV. The worst drop lies in
+The average drop on the chip's VDD is 7.14 mV. The worst drop lies in
 slice 1, the middle slice of the west column. IOVDD and IOVSS were not
 analysed, since they feed no logic cell or macro. Dynamic drop was not
 analysed.
@@ -109,22 +110,22 @@ analysed.
 
 The supply currents of the static analysis are compared with the DC limits
 of the technology, wire by wire and via by via (``make check-em``, on the
-layouts of runs release_1_4_chip and release_1_4_slice). The worst ratio
+layouts of runs release_1_5_chip and release_1_5_slice). The worst ratio
 of current to limit is given below for the layers that carry most of the
 current. A ratio below 1 passes.
 
 =====  =========  ==========  =============  =====  ===  ========  =================
 Level  Layer      Limit       Worst current  Ratio  Net  Shape     Run
 =====  =========  ==========  =============  =====  ===  ========  =================
-chip   Metal1     1 mA/um     0.0880 mA      0.338  VDD  0.26 um   release_1_4_chip
-chip   Metal3     2 mA/um     3.405 mA       0.095  VDD  18.00 um  release_1_4_chip
-chip   Metal4     2 mA/um     2.992 mA       0.095  VDD  15.80 um  release_1_4_chip
-chip   Metal5     2 mA/um     3.405 mA       0.095  VDD  18.00 um  release_1_4_chip
-chip   TopMetal1  15 mA/um    2.049 mA       0.062  VDD  2.20 um   release_1_4_chip
-chip   TopVia2    10 mA/cut   1.268 mA       0.063  VDD  2 cuts    release_1_4_chip
-chip   TopMetal2  16 mA/um    5.214 mA       0.081  VDD  4.00 um   release_1_4_chip
-slice  Metal1     1 mA/um     0.0209 mA      0.080  VDD  0.26 um   release_1_4_slice
-slice  Via1       0.4 mA/cut  0.0268 mA      0.013  VSS  5 cuts    release_1_4_slice
+chip   Metal1     1 mA/um     0.0866 mA      0.333  VDD  0.26 um   release_1_5_chip
+chip   Metal3     2 mA/um     3.390 mA       0.094  VDD  18.00 um  release_1_5_chip
+chip   Metal4     2 mA/um     2.978 mA       0.094  VDD  15.80 um  release_1_5_chip
+chip   Metal5     2 mA/um     3.390 mA       0.094  VDD  18.00 um  release_1_5_chip
+chip   TopMetal1  15 mA/um    2.027 mA       0.061  VDD  2.20 um   release_1_5_chip
+chip   TopVia2    10 mA/cut   1.259 mA       0.063  VDD  2 cuts    release_1_5_chip
+chip   TopMetal2  16 mA/um    5.175 mA       0.081  VDD  4.00 um   release_1_5_chip
+slice  Metal1     1 mA/um     0.0209 mA      0.080  VDD  0.26 um   release_1_5_slice
+slice  Via1       0.4 mA/cut  0.0268 mA      0.013  VSS  5 cuts    release_1_5_slice
 =====  =========  ==========  =============  =====  ===  ========  =================
 
 Every other layer and via of both levels stays below 0.02 of its limit,
@@ -135,22 +136,22 @@ and their bond pads is not analysed.
 ---------
 
 The power of the chip in function mode at the typical corner is given
-below, from sign-off (runs release_1_4_chip and release_1_4_slice), split by
+below, from sign-off (runs release_1_5_chip and release_1_5_slice), split by
 part with ``scripts/power_parts.py``. The activity is that of the steady
 window of the sustained workload run, the 2,400 hits sent at the sustained
 limit, from 76,744 to 242,423 ns of the run (22,090 clk cycles). Sign-off
-counts that window alone. Release 1.3's figures (runs release_1_3_chip and
-release_1_3_slice) are given beside them.
+counts that window alone. Release 1.4's figures (runs release_1_4_chip and
+release_1_4_slice) are given beside them.
 
 ===================================  ==============  ==============
-Part (mW)                            Release 1.3     Release 1.4
+Part (mW)                            Release 1.4     Release 1.5
 ===================================  ==============  ==============
-six slices                           40.740          40.034
-pads                                 14.382          12.083
-top-level registers                  10.367          10.990
-top-level clock network              5.714           6.173
-top-level combinational logic        2.514           2.566
-total                                73.717          71.846
+six slices                           40.034          40.034
+pads                                 12.083          13.656
+top-level registers                  10.990          11.000
+top-level clock network              6.173           6.363
+top-level combinational logic        2.566           2.525
+total                                71.846          73.579
 ===================================  ==============  ==============
 
 Each slice draws 6.672 mW, which divides into 2.552 mW in its two macros,
@@ -162,11 +163,15 @@ power over the whole workload run was not measured.
 The chip's sign-off configuration holds the window's power to at most
 78.33 mW, 80% of the 97.917 mW that release 1.2 draws in the same window on
 its own layouts (Mobara-CLS run record of the power baseline of release
-1.2). Release 1.4 draws 73.4% of that figure and passes the goal. The
-pads draw 2.3 mW less than at release 1.3, mostly in the four scan output
-pads, which follow the last flip-flop of their chains in function mode
-(Mobara-CLS Design Review, finding 47). They draw 0.20 mW together, where
-two of them drew 2.50 mW at release 1.3.
+1.2). Release 1.5 draws 75.1% of that figure and passes the goal. The
+pads draw 1.57 mW more than at release 1.4, nearly all of it in the four
+scan output pads, which follow the last flip-flop of their chains in
+function mode (Mobara-CLS Design Review, finding 47). They draw 1.772 mW
+together, where they drew 0.20 mW at release 1.4. The pads of
+scan_out[3], scan_out[1] and scan_out[2] draw 1.059, 0.520 and 0.193 mW,
+and that of scan_out[0] almost none. The chains of release 1.5 end on
+other flip-flops than those of release 1.4, and three of these switch
+more often in the workload.
 
 3 Power-up and reset
 ====================
@@ -241,19 +246,19 @@ and earliest change of the data against the rising edge of tx_clk, the
 receive and SPI figures the setup and hold that the chip needs against the
 edge of rx_clk or spi_sclk, and the spi_miso figure its delay from the
 falling edge of spi_sclk. The figures below are those of run
-release_1_4_chip.
+release_1_5_chip.
 
 ======================  ======  =========  ===========  =========  ===========  ===========
 Figure                  Window  Slow       Slow margin  Fast       Fast margin  Worst pin
 ======================  ======  =========  ===========  =========  ===========  ===========
-transmit, late data     1.2 ns  +0.701 ns  0.249 ns     +0.376 ns  0.574 ns     tx_data[7]
-transmit, early data    1.2 ns  -0.797 ns  0.353 ns     -0.595 ns  0.555 ns     tx_data[3]
-receive, setup needed   2.0 ns  0.561 ns   1.189 ns     0.205 ns   1.545 ns     rx_data[7],
-                                                                                rx_data[6]
-receive, hold needed    2.0 ns  0.940 ns   1.010 ns     0.390 ns   1.560 ns     rx_data[13]
-SPI, setup needed       10 ns   2.284 ns   7.466 ns     0.882 ns   8.868 ns     spi_cs_n
-SPI, hold needed        10 ns   -0.042 ns  9.992 ns     0.052 ns   9.898 ns     spi_mosi
-spi_miso, clock to out  40 ns   7.734 ns   32.016 ns    3.280 ns   36.470 ns    spi_miso
+transmit, late data     1.2 ns  +0.492 ns  0.458 ns     +0.215 ns  0.735 ns     tx_data[7],
+                                                                                tx_valid
+transmit, early data    1.2 ns  -0.677 ns  0.473 ns     -0.558 ns  0.592 ns     tx_data[2]
+receive, setup needed   2.0 ns  0.499 ns   1.251 ns     0.130 ns   1.620 ns     rx_data[8]
+receive, hold needed    2.0 ns  0.954 ns   0.996 ns     0.462 ns   1.488 ns     rx_data[12]
+SPI, setup needed       10 ns   1.958 ns   7.792 ns     0.765 ns   8.985 ns     spi_cs_n
+SPI, hold needed        10 ns   0.011 ns   9.939 ns     0.037 ns   9.913 ns     spi_mosi
+spi_miso, clock to out  40 ns   7.150 ns   32.600 ns    3.072 ns   36.678 ns    spi_miso
 ======================  ======  =========  ===========  =========  ===========  ===========
 
 Where two worst pins are given, the first is that of the slow corner and
@@ -262,9 +267,10 @@ of its own (sg13g2_buf_8) next to the pad, so that the paths from the
 transmit registers to the pads end alike, and the buffer of the tx_clk pad
 takes the output of the divider register directly. The transmit outputs
 change only at rising edges of tx_clk and can be sampled at its falling
-edge. The negative SPI hold figure at the slow corner means that the chip
-needs no hold on spi_mosi there. The typical corner was not run by this
-check. Sign-off reports the same transmit margins for the same outputs.
+edge. The typical corner was not run by this check. Sign-off reports the
+same transmit margins for the same outputs, except the late data at the
+slow corner, where its worst output is scan_out[3] with 0.338 ns
+(section 6).
 
 4.3 Board load
 --------------
@@ -284,7 +290,7 @@ clock through an integrated clock gate (sg13g2_slgcp_1), 141 at the top
 level and 8 in each slice, as Mobara-CLS Specification, section 16 gives.
 The gates are nodes of the clk tree, and those of the input FIFO also of
 the rx_clk tree. The figures below come from the layout's clock gate
-reports of runs release_1_4_chip and release_1_4_slice, at the slow corner:
+reports of runs release_1_5_chip and release_1_5_slice, at the slow corner:
 arrival spread and counts from the final database
 (``6_final_clock_gates.rpt``), and the setup slack of the gate enables
 after the clock tree (``4_cts_clock_enables.rpt``). The register pins
@@ -294,22 +300,22 @@ include those of the lockup latches.
 Figure                                 Chip (top level)      Slice
 =====================================  ====================  ====================
 clock gates                            141                   8
-clk register pins, gated of all        4,182 of 5,956        176 of 589
-clk arrival spread, all registers      3.870 to 4.069 ns     1.004 to 1.129 ns
-                                       (0.199 ns)            (0.126 ns)
+clk register pins, gated of all        4,183 of 5,959        176 of 589
+clk arrival spread, all registers      4.111 to 4.410 ns     1.004 to 1.129 ns
+                                       (0.299 ns)            (0.126 ns)
 rx_clk register pins, gated of all     656 of 734            none
-rx_clk arrival spread                  3.426 to 3.601 ns     none
-                                       (0.175 ns)
-enable setup slack, worst / median     1.305 / 2.539 ns      3.053 / 4.832 ns
-scan links across a gate boundary      3,213, worst hold     161, worst hold
-                                       0.095 ns              0.106 ns
+rx_clk arrival spread                  3.550 to 3.726 ns     none
+                                       (0.177 ns)
+enable setup slack, worst / median     1.462 / 2.651 ns      3.053 / 4.832 ns
+scan links across a gate boundary      3,208, worst hold     161, worst hold
+                                       0.114 ns              0.106 ns
 =====================================  ====================  ====================
 
-At the chip the gated clk registers arrive from 3.921 to 4.069 ns and the
-free ones from 3.870 to 4.045 ns. No gate stands in the
-transmitter or the receive front end, so the transmit output registers,
-the tx_clk divider and the receive capture registers stay on the free
-clock, and the windows at the pins depend on no gate. Where a scan chain
+At the chip the gated clk registers arrive from 4.154 to 4.347 ns and the
+free ones from 4.111 to 4.410 ns. No gate stands in the transmitter or
+the receive front end, so the transmit output registers, the tx_clk
+divider and the receive capture registers stay on the free clock, and the
+windows at the pins depend on no gate. Where a scan chain
 crosses the boundary of a gated bank, the layout repairs hold at the scan
 input, and the worst hold slack above is taken over the loaded corners.
 
@@ -419,24 +425,26 @@ both levels stay on the free clock (Mobara-CLS Specification, section
 Case                                     Result                                Run
 =======================================  ====================================  ==============================
 kit models                               BIST_RESULT 0x00000000, every macro   sign-off bench run bist,
-                                         passes                                release_1_4_chip
+                                         passes                                release_1_5_chip
 a read-data bit of macro n stuck, for    BIST_RESULT with bit n alone set,     sign-off extra bench
-each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the   bist_fault, release_1_4_chip
+each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the   bist_fault, release_1_5_chip
                                          faults 0x00000000 again
 kit models, own check                    BIST_RESULT 0x00000000, done after 5  check-bist-fault,
-                                         polls at 35.1 us                      release_1_4_chip
+                                         polls at 35.1 us                      release_1_5_chip
 stuck bit in slice 3's state bank        BIST_RESULT 0x00000200 (bit 9), that  check-bist-fault,
-                                         macro alone fails                     release_1_4_chip
-timing of the bist mode, chip            setup +0.249 ns (slow), hold          release_1_4_chip, sign-off
-                                         +0.076 ns (fast)
-timing of the bist mode, slice           setup +0.254 ns (slow), hold          release_1_4_slice, sign-off
+                                         macro alone fails                     release_1_5_chip
+timing of the bist mode, chip            setup +0.338 ns (slow), hold          release_1_5_chip, sign-off
+                                         +0.102 ns (fast)
+timing of the bist mode, slice           setup +0.254 ns (slow), hold          release_1_5_slice, sign-off
                                          +0.075 ns (fast)
 =======================================  ====================================  ==============================
 
-The chip's worst setup in the bist mode is that of the tx_data[7] output
-against tx_clk, the same path and figure as in function mode. Between
-registers the worst setup slack is +0.44 ns, on the decision loop from
-slice 3's lane_core output through the spine to its dec_slot input.
+The chip's worst setup in the bist mode is that of the scan_out[3] output,
+driven by the last flip-flop of chain 3
+(``u_core.u_spine.u_tick.head_charge[3]``), the same path and figure as in
+function mode. Between registers the worst setup slack is +0.41 ns, from a
+stage register of the scheduler (``u_core.u_spine.u_scheduler.stage[5]``)
+to slice 4's dec_slot input.
 
 The bench reads the result over SPI after each run, and each line of its
 log gives the value of BIST_RESULT and the pass or fail of each of the
@@ -468,38 +476,38 @@ simulation of the routed netlist (``make check-scan-chip``).
 =====  ===========  ===========  ==========================================  ================
 Chain  Flip-flops   Shift delay  Notes                                       Run
 =====  ===========  ===========  ==========================================  ================
-0      2,369        2,368        holds the falling-edge flip-flop            release_1_4_chip
-1      2,369        2,369                                                    release_1_4_chip
-2      2,369        2,369                                                    release_1_4_chip
-3      2,370        2,370                                                    release_1_4_chip
+0      2,369        2,368        holds the falling-edge flip-flop            release_1_5_chip
+1      2,370        2,370                                                    release_1_5_chip
+2      2,370        2,370                                                    release_1_5_chip
+3      2,370        2,370                                                    release_1_5_chip
 =====  ===========  ===========  ==========================================  ================
 
 The register behind spi_miso (``u_core.u_spi.spi_miso``) is the only
 flip-flop on the falling edge of its clock. It shifts in the same clk cycle
 as the rising-edge flip-flop after it, so chain 0 shifts in one cycle fewer
 than it has flip-flops. The longest chain is 1.0004 times the shortest,
-inside the 10% of the specification. The chains hold 9,477 flip-flops, the
-5,943 of the top level and 589 in each slice.
+inside the 10% of the specification. The chains hold 9,479 flip-flops, the
+5,945 of the top level and 589 in each slice.
 
-Thirteen lockup latches (sg13g2_dllrq_1, named ``scan_lockup_0`` to
-``scan_lockup_12``) stand where a chain passes from one clock tree to
+Fourteen lockup latches (sg13g2_dllrq_1, named ``scan_lockup_0`` to
+``scan_lockup_13``) stand where a chain passes from one clock tree to
 another, as Mobara-CLS Specification, section 11 states. Two are at clock
 domain exits, ``scan_lockup_0`` after the SPI domain and ``scan_lockup_1``
-after the receive domain. Eleven are at the slices, which each have a
-clock tree of their own: one after the scan output of each of the six
-slices, and one before the scan input of each slice but slice 3, whose
-chain starts at its scan_in pad. Each latch is open while its launching
-clock is low and adds no cycle to the shift. The routed netlist of run
-release_1_4_chip holds these 13 latches, in the places given. The clock
-gates add none, because the stitcher traces a gate from its output back to
-its clock input, so a gated bank stays in its tree's domain. The gates'
+after the receive domain. Twelve are at the slices, which each have a
+clock tree of their own: one before the scan input and one after the scan
+output of each of the six slices. No chain starts or ends at a slice.
+Each latch is open while its launching clock is low and adds no cycle to
+the shift. The routed netlist of run release_1_5_chip holds these 14
+latches, in the places given. The clock gates add none, because the
+stitcher traces a gate from its output back to its clock input, so a
+gated bank stays in its tree's domain. The gates'
 test enable is scan_en, so every gate is open while the chains shift.
 Sign-off times the shift mode at 40 ns with a worst hold slack of
-+0.076 ns at the fast corner (release_1_4_chip).
++0.102 ns at the fast corner (release_1_5_chip).
 
 The routed slice holds one chain of 589 flip-flops, and its scan flush
 gives a delay of 589 cycles (``make check-scan-slice``,
-release_1_4_slice).
+release_1_5_slice).
 
 Each scan_out pin is driven by the last flip-flop of its chain, also outside
 test mode.
@@ -532,8 +540,8 @@ after it falls. At release 1.1 this took up to 11.7 ns at the slow corner
 edge, and this delay was not measured again since. Lowered in the last
 shift cycle, rst_n has two cycles to those data pins, and one to the scan
 inputs behind the cleared registers. The worst of those paths meets the
-last shift edge with 3.192 ns to spare at the slow corner (run
-release_1_4_chip). At the last shift edge
+last shift edge with 4.317 ns to spare at the slow corner (run
+release_1_5_chip). At the last shift edge
 the registers with a reset hold their cleared value, and a register behind
 one in its chain takes that value in place of its load bit.
 
@@ -553,27 +561,26 @@ give X for them:
 
 The capture mode is timed at sign-off at both levels, with scan_en free.
 The worst figures are given below (``make check-capture-timing``, the slice
-alone and the chip flat with its slices, runs release_1_4_chip and
-release_1_4_slice).
+alone and the chip flat with its slices, runs release_1_5_chip and
+release_1_5_slice).
 
 =====================================  ==========  ==========  ==========  ==========
 Slack, ns                              chip slow   chip fast   slice slow  slice fast
 =====================================  ==========  ==========  ==========  ==========
-setup, every path                      +0.993      +6.008      +3.245      +4.455
-hold, every path                       +0.227      +0.076      +0.217      +0.075
-scan_en setup                          +2.989      +7.309      +3.727      +5.018
-scan_en hold                           +3.011      +3.486      +4.173      +3.941
-rst_n recovery                         +5.306      +8.114      +3.245      +4.455
-rst_n removal                          +2.550      +3.285      +3.959      +3.838
-rst_n fall to scan inputs, one cycle   +3.192      +7.283      +2.502      +4.204
+setup, every path                      +1.132      +5.986      +3.245      +4.455
+hold, every path                       +0.226      +0.078      +0.217      +0.075
+scan_en setup                          +2.414      +7.040      +3.727      +5.018
+scan_en hold                           +2.317      +3.170      +4.173      +3.941
+rst_n recovery                         +5.871      +8.312      +3.245      +4.455
+rst_n removal                          +2.077      +3.073      +3.959      +3.838
+rst_n fall to scan inputs, one cycle   +4.317      +7.743      +2.502      +4.204
 =====================================  ==========  ==========  ==========  ==========
 
 The worst setup at the chip is the spi_miso pin. The worst hold at the
-chip ends at a register of the cluster table's sums
-(``u_core.u_spine.u_table.sums[142]``) at the fast corner, and at the data
-inputs of a slice's state macro at the slow corner. The worst scan_en
+chip ends at the data inputs of a slice's state macro
+(``u_core.u_slice5/u_state.u_macro``) at both corners. The worst scan_en
 setup at the chip ends at a register of a slice's write buffer
-(``u_core.u_slice1/write_data[3]``) at the slow corner.
+(``u_core.u_slice5/write_data[3]``) at the slow corner.
 
 7.2 Capture patterns
 --------------------
@@ -593,14 +600,14 @@ In the capture cycle scan_en is 0, so each clock gate opens or stays closed
 by its own enable. A gated bank whose enable is low keeps its load bits
 through the capture edge, and the expected unload gives them so.
 
-The figures are those of runs release_1_4_slice and release_1_4_chip.
+The figures are those of runs release_1_5_slice and release_1_5_chip.
 
 =======  ========  ===============  ===========  ===================================  =====================
 Level    Patterns  Bits compared    Bits masked  Runs, all without a mismatch or a    Run
                    a run            a run        timing-check violation
 =======  ========  ===============  ===========  ===================================  =====================
-slice    12        6,948            1,152        no delays, slow, fast                release_1_4_slice
-chip     8         71,288           4,624        no delays, slow, fast                release_1_4_chip
+slice    12        6,948            1,152        no delays, slow, fast                release_1_5_slice
+chip     8         71,304           4,624        no delays, slow, fast                release_1_5_chip
 =======  ========  ===============  ===========  ===================================  =====================
 
 The first two patterns of each level are a random load and its complement,
@@ -624,10 +631,10 @@ their stuck-at fault coverage was not measured.
 A square of 250 by 250 um at the northeast corner of the core is left empty
 for the test-chip group's process monitor and temperature diode. In die
 coordinates it spans x from 2116.40 to 2366.40 um and y from 2116.28 to
-2366.28 um, as the routed layout of run release_1_4_chip gives it. It
+2366.28 um, as the routed layout of run release_1_5_chip gives it. It
 holds no cell, macro, wire, power strap, Metal1 rail or fill shape. Every
 routing layer carries an obstruction over it, and the rows stop at its west
-edge. The routed floorplan check found it empty on run release_1_4_chip
+edge. The routed floorplan check found it empty on run release_1_5_chip
 (0 cells and 0 supply shapes in it).
 
 Only the monitor and the diode may be placed there. All 72 pads carry
@@ -644,7 +651,7 @@ each side, and the pads the next 180 um. Density fill is then drawn in
 tiles on Activ, GatPoly and every metal from Metal1 to TopMetal2. It keeps
 10 um inside the seal ring and from the bond pads, and stays out of the
 empty square and off the SRAM arrays. The fill drawn on run
-release_1_4_chip is given below.
+release_1_5_chip is given below.
 
 ==========  ==============
 Layer       Fill (mm2)
@@ -653,16 +660,16 @@ Activ       0.245
 GatPoly     0.171
 Metal1      0.775
 Metal2      2.416
-Metal3      1.139
-Metal4      1.335
-Metal5      1.664
+Metal3      1.138
+Metal4      1.336
+Metal5      1.668
 TopMetal1   1.148
 TopMetal2   1.333
 ==========  ==============
 
 The design rule check of the chip with seal ring and fill, 863 rules with
-density, is clean on run release_1_4_chip, and so is the slice's on run
-release_1_4_slice, without density. Layout against schematic is clean at
+density, is clean on run release_1_5_chip, and so is the slice's on run
+release_1_5_slice, without density. Layout against schematic is clean at
 both levels. The chip's check leaves out 978 markers of the pad rules
 (Pad.fR_M2 to Pad.fR_TM2) inside the kit's bond pad and I/O cells, where
 each bond pad meets its cell.
@@ -678,18 +685,18 @@ Liberty at the slow, typical and fast corners, routed netlist, SPEF at the
 three corners, SDC for each mode (func, shift, capture, bist), written out
 resolved by the timer so that they hold constraint commands alone, and its
 scan capture pattern file. The chip's folder also holds the pad list. The
-hand-off of release 1.4 (run release_1_4_chip) lists 47 files in its
-manifest.
+hand-off of release 1.5 was collected from the release 1.5 build (run
+release_1_5_chip), and its manifest (``MANIFEST.tsv``) lists 47 files.
 
 The SPEF files are the sign-off extraction of each level, the same files
 that flat timing across both levels, the board-timing reports and the
 chip's timing views rest on. The layout flow's own extraction is not handed
 over. It counts the six stacked pin plates of each bond pad (Metal2 to
 TopMetal2) as separate metal facing the pad's own blockages, and so puts
-1.62 pF on each of the 48 bond pad nets of run release_1_4_chip, where the
+1.62 pF on each of the 48 bond pad nets of run release_1_5_chip, where the
 kit's layer stack gives the pad's bottom plate about 0.07 pF. Over all
-other nets of that run the two extractions differ by 1.7% in total (344.5
-against 338.6 pF at the typical corner). The nets from the pad cells to the
+other nets of that run the two extractions differ by 1.6% in total (358.3
+against 352.6 pF at the typical corner). The nets from the pad cells to the
 bond pads carry no routed wire and have no entry in the SPEF.
 
 The logs handed over with the views, each headed by the command and the
@@ -710,7 +717,7 @@ that make applies to a copy of the project. This section is kept as the
 record of that release. Its function, as release 1.4 has mended it, its
 slice pin and its spare cells carry over to the current release, but its
 ECO (section 10.3) and its figures (section 10.5) do not. Sections 1 to 9
-give the figures of release 1.4.
+give the figures of release 1.5.
 
 10.1 Slice pin scrub_pass
 -------------------------
@@ -746,8 +753,9 @@ disarms the idle timer until it is taken.
 
 At the commit of release 1.2, ``make eco`` runs these stages after the
 release 1.1 layouts, each saving its database in the copy's
-``build/LEVEL/results/.../eco/``. The ECO stages and configurations are not
-part of release 1.4.
+``build/LEVEL/results/.../eco/``. Its scripts, patch and sign-off
+configurations are kept in the tree's ``eco/`` folder, outside the build
+and CI, and run at commit 942cfdc only.
 
 =====================  =====================================================================
 Stage                  What it does
@@ -767,10 +775,11 @@ netlist patch          each register whose next state changed, each new register
                        repair and fill cells; the chip then takes its seal ring and fill
 =====================  =====================================================================
 
-Each level's ECO sign-off configuration (``signoff/LEVEL_eco.toml``) holds the
-release 1.1 layout as the start of a ``[frozen]`` check of pins, pin order,
-outline, placement and clock tree, with the new pin, the new leaf buffer,
-the new flip-flops and the spare flip-flops as its only exceptions.
+Each level's ECO sign-off configuration (``signoff/LEVEL_eco.toml`` at
+that commit, ``eco/LEVEL_eco.toml`` in the tree) holds the release 1.1
+layout as the start of a ``[frozen]`` check of pins, pin order, outline,
+placement and clock tree, with the new pin, the new leaf buffer, the new
+flip-flops and the spare flip-flops as its only exceptions.
 
 10.4 Spare cells
 ----------------
@@ -791,7 +800,7 @@ place as tied spares as well.
 
 The table gives the figures of release 1.2 that differed from those of
 release 1.1, from the release run (Mobara-CLS run record of release 1.2),
-beside those of release 1.1. Sections 2 to 7 give release 1.4's.
+beside those of release 1.1. Sections 2 to 7 give release 1.5's.
 
 ================================  ====================  ====================
 Figure                            Release 1.1           Release 1.2
@@ -891,18 +900,54 @@ At the chip these inputs come from the configuration registers, and the
 paths from those registers into the slices are timed in one cycle like
 every other path into a slice.
 
-11.4 Open items
+12 Release 1.5
+==============
+
+Release 1.5 mends one fault of the rescan queue of release 1.4 and repairs
+the chip's hold with a wider margin, and keeps the pins, the pads, the
+registers and the board interface of release 1.4. The chip is implemented
+again from the RTL, inside the die, the pad ring, the slice placement and
+the power grid of release 1.4. The slice is unchanged: its RTL, its
+constraints and its routed layout are those of release 1.4. The fault and
+the hold margin are recorded in Mobara-CLS Design Review, findings 55 and
+56.
+
+12.1 Behaviour at the pins
+--------------------------
+
+A new hit N+1 that replaces a hit in ring slot 4 to 7 of its wire, while
+the receive port is idle after it, lets the last rescan of the new hit N
+before it issue before the replaced hit is reported. That rescan now
+still tests the replaced hit as a neighbor, and a rescan centered on a
+replaced promoted hit takes that hit's own charge and label. The records
+of such clusters count the replaced hit, as in the sequential order.
+Everything else seen at the pins is as at release 1.4.
+
+12.2 Hold margin
+----------------
+
+The chip's flow repairs hold at the fast corner with 0.12 ns of margin,
+where release 1.4's flow kept 0.05 ns, because the kit's later cell
+Liberty gives the scan paths into the SCD pins of the scan flip-flops up
+to 0.092 ns less hold slack than the platform's copy that the flow reads.
+The repair inserts 416 hold buffers at the top level, 269 after the clock
+tree and 147 after global routing (43 at release 1.4). Flat timing of both
+levels with the kit's later Liberty keeps +0.018 ns of hold at the fast
+corner and +0.064 ns of setup at the slow one (``make
+check-flat-timing-kit``, run release_1_5_chip).
+
+12.3 Open items
 ---------------
 
-In the release 1.4 build both levels gave SIGNOFF PASS, the slice with 28
-checks (run release_1_4_slice) and the chip with 31 (run
-release_1_4_chip), and both passed the release bars as well (29 and 32
+In the release 1.5 build both levels gave SIGNOFF PASS, the slice with 28
+checks (run release_1_5_slice) and the chip with 31 (run
+release_1_5_chip), and both passed the release bars as well (29 and 32
 checks). The project's own checks passed at both levels, and each of their
-fault targets failed as it should. The hand-off views of this build had
-not been collected when these notes were written.
+fault targets failed as it should. ``make handoff`` collected the views of
+this build (section 9).
 
 Two weaknesses stay open in Mobara-CLS Design Review. The cluster table
 reads module variables inside a function, which an event-driven simulation
 of the RTL can follow late while the netlists follow it at once (finding
 46). Each scan output follows the last flip-flop of its chain in function
-mode (finding 47), which costs 0.20 mW in the workload of release 1.4.
+mode (finding 47), which costs 1.77 mW in the workload of release 1.5.

@@ -202,7 +202,7 @@ static IR drop                 0.966%          0.958%
 The two new registers are the retired flags of the two rescan entries. The
 static IR drop is the worst of VDD and VSS at the typical corner, with
 ideal supplies at the pads. The chip's scan chains are 2,369, 2,370, 2,370
-and 2,370 flip-flops long, with 13 lockup latches, and the slice's chain
+and 2,370 flip-flops long, with 14 lockup latches (13 at release 1.4), and the slice's chain
 589.
 
 6. Own checks

@@ -391,7 +391,7 @@ measured it.
 | Die | square | 2.717 mm x 2.717 mm | chip_4, release 1.5 (`make check-routed-floorplan`) |
 | Keep-out | 250 um square, northeast core corner, empty | no cell or supply shape, routed (release 1.5, `make check-routed-floorplan`); no wire either at chip_10 | release 1.5, chip_10 |
 | Pads | 72, in the pin table's order | 72, every side in the table's order | release 1.5, `make check-pad-list` |
-| Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,369 to 2,370 flip-flops, 13 lockup latches; all four flushed on the routed netlist | release 1.5 |
+| Scan | four chains within 10%, lockup latch at each slice entry and exit | 2,369 to 2,370 flip-flops, 14 lockup latches; all four flushed on the routed netlist | release 1.5 |
 | Scan capture | capture at the shift period, tester window 4 to 30 ns | capture setup +1.504 ns, hold +0.099 ns; scan_en setup +3.316 ns, hold +2.853 ns; 8 chip and 12 slice patterns pass with routed delays at both corners | release 1.2 |
 | Transmit window | within 1.2 ns of tx_clk at the pins, 10 pF | late-data margin 0.458 ns, early 0.473 ns (slow) | release 1.5, `make check-board-timing` |
 | Receive window | valid 2.0 ns either side of rx_clk | setup margin 1.251 ns, hold 0.996 ns (slow) | release 1.5, `make check-board-timing` |
