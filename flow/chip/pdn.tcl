@@ -16,10 +16,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 16 core supply pads on both top metals. TopMetal2 straps cross the whole
 # core, over the slices, and TopMetal1 straps and Metal1 rails serve the
 # top-level rows. Straps and rails stop at the keep-out's obstructions.
+# The ring's lines are 10 um wide, and the kit's rules want 5.0 um beside a
+# TopMetal2 line wider than 5.0 um that runs alongside another for more
+# than 50 um (TM2.bR), so VDD and VSS stand 5.0 um apart: 3 + 10 + 5 + 10
+# = 28 um of the 30 um band.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_ring -grid core -layers { TopMetal1 TopMetal2 } \
-  -widths 10.0 -spacings 3.0 -core_offsets 3.0 -connect_to_pads
+  -widths 10.0 -spacings 5.0 -core_offsets 3.0 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
