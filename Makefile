@@ -41,7 +41,7 @@ KIT_LEFS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcel
 
 .PHONY: ci ci-function ci-slice ci-early ci-floorplan ci-floorplan-fault
 
-ci: ci-function ci-slice ci-early ci-floorplan ci-floorplan-fault
+ci: ci-function ci-slice ci-early ci-floorplan ci-floorplan-fault check-deck-cases
 
 ci-function:
 	$(SIGNOFF) run signoff/mobara_slice.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/slice_function
@@ -69,6 +69,14 @@ ci-floorplan-fault: slice-place $(slice_RESULTS)/3_place.def
 	  --config flow/slice/config.mk $(addprefix --lef ,$(KIT_LEFS)); then \
 	  echo "floorplan check passed a turned-over macro"; exit 1; fi
 
+# The chip's own design-rule deck (TopMetal2 space beside wide lines) on
+# drawn layouts of known answer: it must mark each that breaks the rule and
+# none of those that keep it.
+.PHONY: check-deck-cases
+check-deck-cases:
+	python3 scripts/check_deck_cases.py --deck signoff/rules/topmetal2_wide_space.drc \
+	  --out $(BUILD)/checks/deck_cases --klayout $(KLAYOUT)
+
 # ============================================================================
 # Sign-off and hand-off
 # ============================================================================
@@ -89,7 +97,7 @@ OWN_CHECKS      := check-capture check-capture-fault check-scan-slice check-scan
                    check-hold-assertion check-hold-assertion-fault \
                    check-gating-equiv-slice check-gating-equiv-slice-fault check-gating-names-slice-fault \
                    check-early-close check-survivor-proof check-survivor-proof-fault \
-                   check-rx-reset check-rx-reset-fault
+                   check-rx-reset check-rx-reset-fault check-deck-cases
 
 .PHONY: signoff handoff handoff-views check-routed-floorplan
 
