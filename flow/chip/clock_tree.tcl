@@ -114,6 +114,81 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -repair_cloc
 hold_new_cells $existing
 utl::info FLW 923 "[llength $::held_tree_cells] cells in the gated subtrees and local trees"
 
+# ---------------------------------------------------------------- transmit group
+# The eleven transmit registers, the tx_clk divider among them, stand beside
+# their pads along about 1 mm of the east edge, and tx_clk and the data
+# leave the pins within the 1.2 ns window only as far as these registers
+# are clocked together. The core tree, left to itself, put them on branches
+# of different depth, up to 0.54 ns apart at the slow corner. They get a
+# subtree of their own behind one buffer at their middle, built and held
+# before the core tree, which then reaches that buffer as one sink.
+proc transmit_register { pad } {
+  set net [[$pad findITerm c2p] getNet]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] isSequential] } {
+      return $inst
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend inputs $iterm
+      }
+    }
+    if { [llength $inputs] != 1 } {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  utl::error FLW 925 "no register drives [$pad getName] through single-input cells"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set transmit_clock_pins {}
+set x_sum 0
+set y_sum 0
+foreach pad [$block getInsts] {
+  if { ![regexp {^u_pad_tx_} [$pad getName]] } {
+    continue
+  }
+  set register [transmit_register $pad]
+  set clock_pin [$register findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] != $core_net } {
+    utl::error FLW 926 "transmit register [$register getName] is not clocked from [$core_net getName]"
+  }
+  lappend transmit_clock_pins "[$register getName]/CLK"
+  set box [$register getBBox]
+  set x_sum [expr { $x_sum + ([$box xMin] + [$box xMax]) / 2.0 }]
+  set y_sum [expr { $y_sum + ([$box yMin] + [$box yMax]) / 2.0 }]
+}
+if { [llength $transmit_clock_pins] != 11 } {
+  utl::error FLW 927 "expected 11 transmit registers, found [llength $transmit_clock_pins]"
+}
+set count [llength $transmit_clock_pins]
+set existing [cell_names]
+# The router names the buffer and its net with a number added, so the
+# buffer is taken from what insert_buffer returns.
+set transmit_root [insert_buffer -buffer_cell sg13g2_buf_16 \
+  -load_pins [get_pins $transmit_clock_pins] \
+  -buffer_name transmit_clock_root -net_name transmit_clock \
+  -location [list [expr { $x_sum / $count / $dbu }] [expr { $y_sum / $count / $dbu }]]]
+if { $transmit_root == "" || $transmit_root == "NULL" || [[$transmit_root findITerm X] getNet] == "NULL" } {
+  utl::error FLW 929 "no buffer transmit_clock_root ahead of the transmit registers"
+}
+set transmit_net [[[$transmit_root findITerm X] getNet] getName]
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -repair_clock_nets -clk_nets $transmit_net
+hold_new_cells $existing
+utl::info FLW 928 "transmit registers behind [$transmit_root getName] on $transmit_net, [llength $::held_tree_cells] held tree cells"
+
 # ---------------------------------------------------------------- core tree
 # The core tree runs from the clk pad up the spine. It takes the slices'
 # own latency from the clock tree paths of their timing views, so the slice
