@@ -261,6 +261,7 @@ EM_THREADS  ?= 4
 # The README's picture of the routed chip, before seal ring and fill
 .PHONY: picture
 picture: $(CHIP_OUT)/mobara_chip.def
+	mkdir -p $(CHECKS_OUT)
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 IMAGE_DEF=$< IMAGE_PNG=doc/images/chip_routed.png \
 	  IMAGE_LEFS="$(TECH_LEF) $(STD_LEF) $(IO_LEFS) $(BUILD)/slice/views/mobara_slice.lef" \
 	  openroad -no_init -exit flow/common/save_image.tcl > $(CHECKS_OUT)/picture.log 2>&1
