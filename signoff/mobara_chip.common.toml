@@ -76,10 +76,11 @@ to_ns    = 242423
 # Design rules
 # ============================================================================
 
-# The kit's rule of space beside wide TopMetal2 lines (TM2.bR) is one of its
-# recommended rules, which the kit's deck as sign-off runs it leaves out. The
-# core ring's 10 um lines on TopMetal2 fall under it, so the chip runs it
-# as a deck of its own; its items are own/topmetal2_wide_space/TM2.bR.
+# The kit's deck runs its recommended rule of space beside wide TopMetal2
+# lines (TM2.bR) as a shielded separation, which marks a narrow line beside
+# a wide one but not two wide lines side by side. The core ring's two 10 um
+# lines on TopMetal2 are such a pair, so the chip also runs the rule as a
+# deck of its own; its items are own/topmetal2_wide_space/TM2.bR.
 [decks]
 own = ["$src/signoff/rules/topmetal2_wide_space.drc"]
 

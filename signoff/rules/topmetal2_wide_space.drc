@@ -3,10 +3,12 @@
 # ============================================================================
 # The kit's design rules recommend 5.0 um of space beside a TopMetal2 line
 # wider than 5.0 um where the two run side by side for more than 50.0 um
-# (rule TM2.bR of the SG13G2 layout rules, a recommended rule). The core
-# ring is drawn 10 um wide on TopMetal2, so its two nets must stand at least
-# that far apart, and so must every other TopMetal2 shape that runs beside
-# it. The chip's sign-off runs this deck beside the kit's own rules.
+# (rule TM2.bR of the SG13G2 layout rules, a recommended rule). The kit's
+# deck measures it with a shielded separation, in which two wide lines side
+# by side shield each other: it marks a narrow line beside a wide one, but
+# not two wide ones. The core ring is drawn 10 um wide on TopMetal2, so its
+# two nets are such a pair and must stand at least 5.0 um apart. The chip's
+# sign-off runs this deck beside the kit's own rules.
 
 source($input, $top_cell)
 report("TopMetal2 space beside wide lines", $report)
