@@ -67,14 +67,17 @@ def main():
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
 
-    out = Path(args.out)
+    # KLayout takes a relative report path from the input's folder, so
+    # every path it is given is absolute.
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    deck = str(Path(args.deck).resolve())
     misses = 0
     for name, boxes, flagged in CASES:
         gds, report = out / f"{name}.gds", out / f"{name}.lyrdb"
         report.unlink(missing_ok=True)
         draw(gds, boxes)
-        run = subprocess.run([args.klayout, "-b", "-r", args.deck, "-rd", f"input={gds}",
+        run = subprocess.run([args.klayout, "-b", "-r", deck, "-rd", f"input={gds}",
                               "-rd", f"top_cell={TOP}", "-rd", f"report={report}"],
                              capture_output=True, text=True)
         if run.returncode != 0 or not report.is_file():
