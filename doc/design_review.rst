@@ -24,7 +24,10 @@ the receive side with delays on its reset, and a reading of the slice's
 constraints against the interface, and were mended in release 1.4. Finding
 54 came from release 1.4's first sign-off run. Finding 55 came from runs of
 release 1.4's RTL at the chip's ports and was mended in release 1.5, and
-finding 56 from the own checks of release 1.5's first layout.
+finding 56 from the own checks of release 1.5's first layout. Finding 57
+came from a check of release 1.5's layout against the kit's recommended
+rule TM2.bR, and finding 58 from the sign-off and own checks of release
+1.6's first layout; both were mended in release 1.6.
 
 Each finding below is a short table of the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Where the
@@ -1030,4 +1033,46 @@ Severity    medium
 Fix         The chip's flow repairs hold with 0.12 ns of margin.
 Covered by  make check-flat-timing-kit (flat timing of both levels with the
             kit's later cell Liberty)
+==========  ==================================================================
+
+57 The core ring's TopMetal2 lines stand too close for the kit's rules
+======================================================================
+
+==========  ==================================================================
+Case        The core ring drew VDD and VSS as 10 um lines on TopMetal1 and
+            TopMetal2, 3.0 um apart. The kit's recommended rule TM2.bR asks
+            5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel
+            run of more than 50 um, so the ring broke it along the south and
+            north sides of release 1.5's chip (markers at (1358.40, 337.04)
+            and (1358.40, 2380.78)). The kit's deck, which the sign-off
+            command runs with its recommended rules, measures TM2.bR as a
+            shielded separation, in which two wide lines side by side shield
+            each other, and marked nothing there.
+Severity    medium
+Fix         The ring's two nets stand 5.0 um apart (28 um of the 30 um
+            band). The chip's sign-off runs an own deck of the rule
+            (signoff/rules/topmetal2_wide_space.drc).
+Covered by  the chip's sign-off drc check (items own/topmetal2_wide_space/
+            TM2.bR) and make check-deck-cases (the deck on drawn layouts of
+            known answer)
+==========  ==================================================================
+
+58 The transmit registers hang on branches of different depth
+=============================================================
+
+==========  ==================================================================
+Case        The eleven transmit registers stand beside their pads along about
+            1 mm of the east edge, and the core clock tree reached them on
+            whatever branch it built there. After the ring of finding 57 was
+            widened, the new layout put tx_data[6] and tx_data[7] on a branch
+            0.54 ns later than the tx_clk divider: the transmit window kept
+            0.057 ns at the slow corner at sign-off, and flat timing with the
+            kit's later cell Liberty missed it by 0.005 ns.
+Severity    high
+Fix         The chip's clock-tree script puts one buffer at the transmit
+            registers' middle ahead of their clock pins and builds and holds
+            a subtree of their own on its net before the core tree.
+Covered by  the sign-off output timing of tx_data, tx_valid and tx_first
+            against tx_clk, make check-board-timing and make
+            check-flat-timing-kit
 ==========  ==================================================================

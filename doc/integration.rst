@@ -18,23 +18,25 @@ pad centre, is listed in Mobara-CLS Pad List, which is generated from the
 routed chip. The ports and their formats are specified in Mobara-CLS
 Interface, and the design in Mobara-CLS Specification.
 
-These notes describe release 1.5, which mends one fault of the rescan
-queue (the replaced-hit copy for a last rescan that issues before the
-replaced hit is reported) and repairs the chip's hold with a wider margin
-(section 12). The pins, the pads, the registers, the board timing budgets
-and the programming are those of release 1.4.
+These notes describe release 1.6, which sets the core ring's two lines
+5.0 um apart, as the kit's rule for wide TopMetal2 lines asks, and gives
+the transmit registers a clock subtree of their own (section 13). The
+function, the pins, the pads, the registers, the board timing budgets and
+the programming are those of release 1.5, which mended one fault of the
+rescan queue and repaired the chip's hold with a wider margin (section
+12).
 
 Every measured figure below names the run that measured it. Chip figures
-come from run release_1_5_chip and slice figures from run
-release_1_5_slice, the release 1.5 build of commit 83c1142 in a clean
+come from run release_1_6_chip and slice figures from run
+release_1_6_slice, the release 1.6 build of commit 4819297 in a clean
 clone, either from the sign-off command or from the project's own checks on
 the same layouts (``make check-board-timing``, ``make check-em``,
 ``make check-bist-fault``, ``make check-scan-chip``,
 ``make check-capture-timing``, ``make check-scan-capture``). In that build
-both levels gave SIGNOFF PASS (section 12.3). Where release 1.4's figures
-are given for comparison, they name its runs, release_1_4_chip and
-release_1_4_slice of commit 3abb928. The logs behind the figures are
-collected by ``make handoff``.
+both levels gave SIGNOFF PASS. Where release 1.4's figures are given for
+comparison, they name its runs, release_1_4_chip and release_1_4_slice of
+commit 3abb928. The logs behind the figures are collected by
+``make handoff``.
 
 The order of the pads on every side is that of the pin table of Mobara-CLS
 Specification, section 2, and the sign-off configuration rebuilds the pad
@@ -50,7 +52,7 @@ The chip has two supply domains. The core ring (VDD, VSS) feeds the
 standard cells, the six slices and their twelve SRAM macros. The I/O ring
 (IOVDD, IOVSS) feeds the pad ring only. Every signal pad joins both rings.
 The supply pads are listed below, with their positions from Mobara-CLS Pad
-List. The list rebuilt from the routed chip of run release_1_5_chip equals
+List. The list rebuilt from the routed chip of run release_1_6_chip equals
 the committed one line for line.
 
 ======  ========  ==================  =====  ====================================
@@ -67,8 +69,11 @@ IOVSS   I/O       sg13g2_IOPadIOVss   4      west 10, north 9, 15, east 13
 The two pads of each supply pair stand side by side, except on the south
 side, where the clk pad stands between vdd_7 and vss_7. The south side has
 no I/O supply pair. The core ring runs on TopMetal1 and TopMetal2 and is
-joined to the 16 core supply pads. TopMetal2 straps cross the core and join
-the TopMetal1 straps of each slice.
+joined to the 16 core supply pads. Its VDD and VSS lines are 10 um wide
+and stand 5.0 um apart, the inner one 3 um from the core, as the kit's
+rule of space beside TopMetal2 lines wider than 5.0 um asks (TM2.bR); the
+ring takes 28 um of the 30 um between core and pads. TopMetal2 straps
+cross the core and join the TopMetal1 straps of each slice.
 
 The sign-off corners time the core at 1.08 V (slow), 1.20 V (typical) and
 1.32 V (fast), and the pads with the kit's I/O views at IOVDD 3.0 V, 3.3 V
@@ -83,24 +88,23 @@ The limit of 3% per rail is divided between the levels, 2% for the chip
 1.2 V, with ideal supplies at the eight pad pins of each net of the chip and
 at the 16 TopMetal1 pins of each net of the slice. It loads the grid with
 the power of the steady window of the sustained workload (section 2.4),
-59.9 mW on VDD at the chip level and 6.67 mW in each slice. The pads'
+59.6 mW on VDD at the chip level and 6.67 mW in each slice. The pads'
 own current is left out. The results are given below.
 
 =====  ======  ==========  =========  ====================================  =================
 Level  Net     Worst drop  Limit      Where                                 Run
 =====  ======  ==========  =========  ====================================  =================
-chip   VDD     11.5 mV     2% (24     in slice 1 (u_core.u_slice1), at      release_1_5_chip
-               (0.96%)     mV)        (753, 1359) um
-chip   VSS     6.09 mV     2%         a clock tree leaf buffer              release_1_5_chip
-               (0.51%)                (clkbuf_leaf_148__00534_), at
-                                      (1538.37, 1379.49) um
-slice  VDD     0.556 mV    1% (12     a filler cell (FILLER_29_1489), at    release_1_5_slice
-               (0.046%)    mV)        (717.12, 109.62) um
-slice  VSS     0.497 mV    1%         an output buffer (output912), at      release_1_5_slice
+chip   VDD     11.6 mV     2% (24     in slice 1 (u_core.u_slice1), at      release_1_6_chip
+               (0.97%)     mV)        (753, 1359) um
+chip   VSS     6.26 mV     2%         a logic gate (_20868_), at            release_1_6_chip
+               (0.52%)                (1318.79, 1251.02) um
+slice  VDD     0.556 mV    1% (12     a logic gate (_2020_), at             release_1_6_slice
+               (0.046%)    mV)        (710.40, 110.04) um
+slice  VSS     0.497 mV    1%         an output buffer (output912), at      release_1_6_slice
                (0.041%)               (43.86, 166.01) um
 =====  ======  ==========  =========  ====================================  =================
 
-The average drop on the chip's VDD is 7.14 mV. The worst drop lies in
+The average drop on the chip's VDD is 7.10 mV. The worst drop lies in
 slice 1, the middle slice of the west column. IOVDD and IOVSS were not
 analysed, since they feed no logic cell or macro. Dynamic drop was not
 analysed.
@@ -110,22 +114,22 @@ analysed.
 
 The supply currents of the static analysis are compared with the DC limits
 of the technology, wire by wire and via by via (``make check-em``, on the
-layouts of runs release_1_5_chip and release_1_5_slice). The worst ratio
+layouts of runs release_1_6_chip and release_1_6_slice). The worst ratio
 of current to limit is given below for the layers that carry most of the
 current. A ratio below 1 passes.
 
 =====  =========  ==========  =============  =====  ===  ========  =================
 Level  Layer      Limit       Worst current  Ratio  Net  Shape     Run
 =====  =========  ==========  =============  =====  ===  ========  =================
-chip   Metal1     1 mA/um     0.0866 mA      0.333  VDD  0.26 um   release_1_5_chip
-chip   Metal3     2 mA/um     3.390 mA       0.094  VDD  18.00 um  release_1_5_chip
-chip   Metal4     2 mA/um     2.978 mA       0.094  VDD  15.80 um  release_1_5_chip
-chip   Metal5     2 mA/um     3.390 mA       0.094  VDD  18.00 um  release_1_5_chip
-chip   TopMetal1  15 mA/um    2.027 mA       0.061  VDD  2.20 um   release_1_5_chip
-chip   TopVia2    10 mA/cut   1.259 mA       0.063  VDD  2 cuts    release_1_5_chip
-chip   TopMetal2  16 mA/um    5.175 mA       0.081  VDD  4.00 um   release_1_5_chip
-slice  Metal1     1 mA/um     0.0209 mA      0.080  VDD  0.26 um   release_1_5_slice
-slice  Via1       0.4 mA/cut  0.0268 mA      0.013  VSS  5 cuts    release_1_5_slice
+chip   Metal1     1 mA/um     0.0977 mA      0.376  VDD  0.26 um   release_1_6_chip
+chip   Metal3     2 mA/um     3.384 mA       0.094  VDD  18.00 um  release_1_6_chip
+chip   Metal4     2 mA/um     2.973 mA       0.094  VDD  15.80 um  release_1_6_chip
+chip   Metal5     2 mA/um     3.384 mA       0.094  VDD  18.00 um  release_1_6_chip
+chip   TopMetal1  15 mA/um    2.037 mA       0.062  VDD  2.20 um   release_1_6_chip
+chip   TopVia2    10 mA/cut   1.260 mA       0.063  VDD  2 cuts    release_1_6_chip
+chip   TopMetal2  16 mA/um    5.179 mA       0.081  VDD  4.00 um   release_1_6_chip
+slice  Metal1     1 mA/um     0.0209 mA      0.080  VDD  0.26 um   release_1_6_slice
+slice  Via1       0.4 mA/cut  0.0268 mA      0.013  VSS  5 cuts    release_1_6_slice
 =====  =========  ==========  =============  =====  ===  ========  =================
 
 Every other layer and via of both levels stays below 0.02 of its limit,
@@ -136,7 +140,7 @@ and their bond pads is not analysed.
 ---------
 
 The power of the chip in function mode at the typical corner is given
-below, from sign-off (runs release_1_5_chip and release_1_5_slice), split by
+below, from sign-off (runs release_1_6_chip and release_1_6_slice), split by
 part with ``scripts/power_parts.py``. The activity is that of the steady
 window of the sustained workload run, the 2,400 hits sent at the sustained
 limit, from 76,744 to 242,423 ns of the run (22,090 clk cycles). Sign-off
@@ -144,14 +148,14 @@ counts that window alone. Release 1.4's figures (runs release_1_4_chip and
 release_1_4_slice) are given beside them.
 
 ===================================  ==============  ==============
-Part (mW)                            Release 1.4     Release 1.5
+Part (mW)                            Release 1.4     Release 1.6
 ===================================  ==============  ==============
 six slices                           40.034          40.034
-pads                                 12.083          13.656
-top-level registers                  10.990          11.000
-top-level clock network              6.173           6.363
-top-level combinational logic        2.566           2.525
-total                                71.846          73.579
+pads                                 12.083          13.661
+top-level registers                  10.990          10.985
+top-level clock network              6.173           6.011
+top-level combinational logic        2.566           2.522
+total                                71.846          73.213
 ===================================  ==============  ==============
 
 Each slice draws 6.672 mW, which divides into 2.552 mW in its two macros,
@@ -163,13 +167,13 @@ power over the whole workload run was not measured.
 The chip's sign-off configuration holds the window's power to at most
 78.33 mW, 80% of the 97.917 mW that release 1.2 draws in the same window on
 its own layouts (Mobara-CLS run record of the power baseline of release
-1.2). Release 1.5 draws 75.1% of that figure and passes the goal. The
-pads draw 1.57 mW more than at release 1.4, nearly all of it in the four
+1.2). Release 1.6 draws 74.8% of that figure and passes the goal. The
+pads draw 1.58 mW more than at release 1.4, nearly all of it in the four
 scan output pads, which follow the last flip-flop of their chains in
-function mode (Mobara-CLS Design Review, finding 47). They draw 1.772 mW
+function mode (Mobara-CLS Design Review, finding 47). They draw 1.773 mW
 together, where they drew 0.20 mW at release 1.4. The pads of
 scan_out[3], scan_out[1] and scan_out[2] draw 1.059, 0.520 and 0.193 mW,
-and that of scan_out[0] almost none. The chains of release 1.5 end on
+and that of scan_out[0] almost none. The chains of release 1.6 end on
 other flip-flops than those of release 1.4, and three of these switch
 more often in the workload.
 
@@ -246,30 +250,35 @@ and earliest change of the data against the rising edge of tx_clk, the
 receive and SPI figures the setup and hold that the chip needs against the
 edge of rx_clk or spi_sclk, and the spi_miso figure its delay from the
 falling edge of spi_sclk. The figures below are those of run
-release_1_5_chip.
+release_1_6_chip.
 
 ======================  ======  =========  ===========  =========  ===========  ===========
 Figure                  Window  Slow       Slow margin  Fast       Fast margin  Worst pin
 ======================  ======  =========  ===========  =========  ===========  ===========
-transmit, late data     1.2 ns  +0.492 ns  0.458 ns     +0.215 ns  0.735 ns     tx_data[7],
-                                                                                tx_valid
-transmit, early data    1.2 ns  -0.677 ns  0.473 ns     -0.558 ns  0.592 ns     tx_data[2]
-receive, setup needed   2.0 ns  0.499 ns   1.251 ns     0.130 ns   1.620 ns     rx_data[8]
-receive, hold needed    2.0 ns  0.954 ns   0.996 ns     0.462 ns   1.488 ns     rx_data[12]
-SPI, setup needed       10 ns   1.958 ns   7.792 ns     0.765 ns   8.985 ns     spi_cs_n
-SPI, hold needed        10 ns   0.011 ns   9.939 ns     0.037 ns   9.913 ns     spi_mosi
-spi_miso, clock to out  40 ns   7.150 ns   32.600 ns    3.072 ns   36.678 ns    spi_miso
+transmit, late data     1.2 ns  +0.471 ns  0.479 ns     +0.215 ns  0.735 ns     tx_data[4],
+                                                                                tx_first
+transmit, early data    1.2 ns  -0.668 ns  0.482 ns     -0.551 ns  0.599 ns     tx_data[1],
+                                                                                tx_data[6]
+receive, setup needed   2.0 ns  0.278 ns   1.472 ns     0.109 ns   1.641 ns     rx_data[0]
+receive, hold needed    2.0 ns  1.002 ns   0.948 ns     0.429 ns   1.521 ns     rx_data[12]
+SPI, setup needed       10 ns   2.423 ns   7.327 ns     0.925 ns   8.825 ns     spi_cs_n
+SPI, hold needed        10 ns   0.022 ns   9.928 ns     0.051 ns   9.899 ns     spi_mosi
+spi_miso, clock to out  40 ns   7.652 ns   32.098 ns    3.256 ns   36.494 ns    spi_miso
 ======================  ======  =========  ===========  =========  ===========  ===========
 
 Where two worst pins are given, the first is that of the slow corner and
-the second that of the fast one. Every transmit pad is driven by a buffer
+the second that of the fast one. The eleven transmit registers, the tx_clk
+divider among them, take their clock from one buffer of their own
+(sg13g2_buf_16) at their middle, behind which a subtree of their own
+reaches all eleven within a few picoseconds, so that the data and tx_clk
+leave their registers together. Every transmit pad is driven by a buffer
 of its own (sg13g2_buf_8) next to the pad, so that the paths from the
 transmit registers to the pads end alike, and the buffer of the tx_clk pad
 takes the output of the divider register directly. The transmit outputs
 change only at rising edges of tx_clk and can be sampled at its falling
 edge. The typical corner was not run by this check. Sign-off reports the
 same transmit margins for the same outputs, except the late data at the
-slow corner, where its worst output is scan_out[3] with 0.338 ns
+slow corner, where its worst output is scan_out[3] with 0.478 ns
 (section 6).
 
 4.3 Board load
@@ -290,7 +299,7 @@ clock through an integrated clock gate (sg13g2_slgcp_1), 141 at the top
 level and 8 in each slice, as Mobara-CLS Specification, section 16 gives.
 The gates are nodes of the clk tree, and those of the input FIFO also of
 the rx_clk tree. The figures below come from the layout's clock gate
-reports of runs release_1_5_chip and release_1_5_slice, at the slow corner:
+reports of runs release_1_6_chip and release_1_6_slice, at the slow corner:
 arrival spread and counts from the final database
 (``6_final_clock_gates.rpt``), and the setup slack of the gate enables
 after the clock tree (``4_cts_clock_enables.rpt``). The register pins
@@ -301,18 +310,18 @@ Figure                                 Chip (top level)      Slice
 =====================================  ====================  ====================
 clock gates                            141                   8
 clk register pins, gated of all        4,183 of 5,959        176 of 589
-clk arrival spread, all registers      4.111 to 4.410 ns     1.004 to 1.129 ns
-                                       (0.299 ns)            (0.126 ns)
+clk arrival spread, all registers      3.947 to 4.189 ns     1.004 to 1.129 ns
+                                       (0.242 ns)            (0.126 ns)
 rx_clk register pins, gated of all     656 of 734            none
-rx_clk arrival spread                  3.550 to 3.726 ns     none
-                                       (0.177 ns)
-enable setup slack, worst / median     1.462 / 2.651 ns      3.053 / 4.832 ns
-scan links across a gate boundary      3,208, worst hold     161, worst hold
-                                       0.114 ns              0.106 ns
+rx_clk arrival spread                  3.525 to 3.665 ns     none
+                                       (0.140 ns)
+enable setup slack, worst / median     1.708 / 2.700 ns      3.053 / 4.832 ns
+scan links across a gate boundary      3,219, worst hold     161, worst hold
+                                       0.102 ns              0.106 ns
 =====================================  ====================  ====================
 
-At the chip the gated clk registers arrive from 4.154 to 4.347 ns and the
-free ones from 4.111 to 4.410 ns. No gate stands in the transmitter or
+At the chip the gated clk registers arrive from 3.992 to 4.189 ns and the
+free ones from 3.947 to 4.150 ns. No gate stands in the transmitter or
 the receive front end, so the transmit output registers, the tx_clk
 divider and the receive capture registers stay on the free clock, and the
 windows at the pins depend on no gate. Where a scan chain
@@ -425,26 +434,26 @@ both levels stay on the free clock (Mobara-CLS Specification, section
 Case                                     Result                                Run
 =======================================  ====================================  ==============================
 kit models                               BIST_RESULT 0x00000000, every macro   sign-off bench run bist,
-                                         passes                                release_1_5_chip
+                                         passes                                release_1_6_chip
 a read-data bit of macro n stuck, for    BIST_RESULT with bit n alone set,     sign-off extra bench
-each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the   bist_fault, release_1_5_chip
+each n from 0 to 11 in turn              0x00000001 to 0x00000800; after the   bist_fault, release_1_6_chip
                                          faults 0x00000000 again
 kit models, own check                    BIST_RESULT 0x00000000, done after 5  check-bist-fault,
-                                         polls at 35.1 us                      release_1_5_chip
+                                         polls at 35.1 us                      release_1_6_chip
 stuck bit in slice 3's state bank        BIST_RESULT 0x00000200 (bit 9), that  check-bist-fault,
-                                         macro alone fails                     release_1_5_chip
-timing of the bist mode, chip            setup +0.338 ns (slow), hold          release_1_5_chip, sign-off
-                                         +0.102 ns (fast)
-timing of the bist mode, slice           setup +0.254 ns (slow), hold          release_1_5_slice, sign-off
+                                         macro alone fails                     release_1_6_chip
+timing of the bist mode, chip            setup +0.478 ns (slow), hold          release_1_6_chip, sign-off
+                                         +0.094 ns (fast)
+timing of the bist mode, slice           setup +0.254 ns (slow), hold          release_1_6_slice, sign-off
                                          +0.075 ns (fast)
 =======================================  ====================================  ==============================
 
 The chip's worst setup in the bist mode is that of the scan_out[3] output,
 driven by the last flip-flop of chain 3
 (``u_core.u_spine.u_tick.head_charge[3]``), the same path and figure as in
-function mode. Between registers the worst setup slack is +0.41 ns, from a
-stage register of the scheduler (``u_core.u_spine.u_scheduler.stage[5]``)
-to slice 4's dec_slot input.
+function mode. Between registers the worst setup slack is +0.49 ns, from
+slice 5's lane_nbr[1] output (``u_core.u_slice5/lane_nbr[1]``) to slice 3's
+dec_self input.
 
 The bench reads the result over SPI after each run, and each line of its
 log gives the value of BIST_RESULT and the pass or fail of each of the
@@ -476,10 +485,10 @@ simulation of the routed netlist (``make check-scan-chip``).
 =====  ===========  ===========  ==========================================  ================
 Chain  Flip-flops   Shift delay  Notes                                       Run
 =====  ===========  ===========  ==========================================  ================
-0      2,369        2,368        holds the falling-edge flip-flop            release_1_5_chip
-1      2,370        2,370                                                    release_1_5_chip
-2      2,370        2,370                                                    release_1_5_chip
-3      2,370        2,370                                                    release_1_5_chip
+0      2,369        2,368        holds the falling-edge flip-flop            release_1_6_chip
+1      2,370        2,370                                                    release_1_6_chip
+2      2,370        2,370                                                    release_1_6_chip
+3      2,370        2,370                                                    release_1_6_chip
 =====  ===========  ===========  ==========================================  ================
 
 The register behind spi_miso (``u_core.u_spi.spi_miso``) is the only
@@ -497,17 +506,17 @@ after the receive domain. Twelve are at the slices, which each have a
 clock tree of their own: one before the scan input and one after the scan
 output of each of the six slices. No chain starts or ends at a slice.
 Each latch is open while its launching clock is low and adds no cycle to
-the shift. The routed netlist of run release_1_5_chip holds these 14
+the shift. The routed netlist of run release_1_6_chip holds these 14
 latches, in the places given. The clock gates add none, because the
 stitcher traces a gate from its output back to its clock input, so a
 gated bank stays in its tree's domain. The gates'
 test enable is scan_en, so every gate is open while the chains shift.
 Sign-off times the shift mode at 40 ns with a worst hold slack of
-+0.102 ns at the fast corner (release_1_5_chip).
++0.094 ns at the fast corner (release_1_6_chip).
 
 The routed slice holds one chain of 589 flip-flops, and its scan flush
 gives a delay of 589 cycles (``make check-scan-slice``,
-release_1_5_slice).
+release_1_6_slice).
 
 Each scan_out pin is driven by the last flip-flop of its chain, also outside
 test mode.
@@ -540,8 +549,8 @@ after it falls. At release 1.1 this took up to 11.7 ns at the slow corner
 edge, and this delay was not measured again since. Lowered in the last
 shift cycle, rst_n has two cycles to those data pins, and one to the scan
 inputs behind the cleared registers. The worst of those paths meets the
-last shift edge with 4.317 ns to spare at the slow corner (run
-release_1_5_chip). At the last shift edge
+last shift edge with 3.848 ns to spare at the slow corner (run
+release_1_6_chip). At the last shift edge
 the registers with a reset hold their cleared value, and a register behind
 one in its chain takes that value in place of its load bit.
 
@@ -561,26 +570,26 @@ give X for them:
 
 The capture mode is timed at sign-off at both levels, with scan_en free.
 The worst figures are given below (``make check-capture-timing``, the slice
-alone and the chip flat with its slices, runs release_1_5_chip and
-release_1_5_slice).
+alone and the chip flat with its slices, runs release_1_6_chip and
+release_1_6_slice).
 
 =====================================  ==========  ==========  ==========  ==========
 Slack, ns                              chip slow   chip fast   slice slow  slice fast
 =====================================  ==========  ==========  ==========  ==========
-setup, every path                      +1.132      +5.986      +3.245      +4.455
+setup, every path                      +0.909      +5.869      +3.245      +4.455
 hold, every path                       +0.226      +0.078      +0.217      +0.075
-scan_en setup                          +2.414      +7.040      +3.727      +5.018
-scan_en hold                           +2.317      +3.170      +4.173      +3.941
-rst_n recovery                         +5.871      +8.312      +3.245      +4.455
-rst_n removal                          +2.077      +3.073      +3.959      +3.838
-rst_n fall to scan inputs, one cycle   +4.317      +7.743      +2.502      +4.204
+scan_en setup                          +2.681      +7.187      +3.727      +5.018
+scan_en hold                           +2.558      +3.234      +4.173      +3.941
+rst_n recovery                         +5.226      +8.062      +3.245      +4.455
+rst_n removal                          +3.101      +3.400      +3.959      +3.838
+rst_n fall to scan inputs, one cycle   +3.848      +7.546      +2.502      +4.204
 =====================================  ==========  ==========  ==========  ==========
 
 The worst setup at the chip is the spi_miso pin. The worst hold at the
 chip ends at the data inputs of a slice's state macro
-(``u_core.u_slice5/u_state.u_macro``) at both corners. The worst scan_en
-setup at the chip ends at a register of a slice's write buffer
-(``u_core.u_slice5/write_data[3]``) at the slow corner.
+(``u_core.u_slice2/u_state.u_macro``) at both corners. The worst scan_en
+setup at the chip ends at a register of the rescan queue
+(``u_core.u_spine.u_rescan.next_index[4]``) at the slow corner.
 
 7.2 Capture patterns
 --------------------
@@ -600,14 +609,14 @@ In the capture cycle scan_en is 0, so each clock gate opens or stays closed
 by its own enable. A gated bank whose enable is low keeps its load bits
 through the capture edge, and the expected unload gives them so.
 
-The figures are those of runs release_1_5_slice and release_1_5_chip.
+The figures are those of runs release_1_6_slice and release_1_6_chip.
 
 =======  ========  ===============  ===========  ===================================  =====================
 Level    Patterns  Bits compared    Bits masked  Runs, all without a mismatch or a    Run
                    a run            a run        timing-check violation
 =======  ========  ===============  ===========  ===================================  =====================
-slice    12        6,948            1,152        no delays, slow, fast                release_1_5_slice
-chip     8         71,304           4,624        no delays, slow, fast                release_1_5_chip
+slice    12        6,948            1,152        no delays, slow, fast                release_1_6_slice
+chip     8         71,304           4,624        no delays, slow, fast                release_1_6_chip
 =======  ========  ===============  ===========  ===================================  =====================
 
 The first two patterns of each level are a random load and its complement,
@@ -631,10 +640,10 @@ their stuck-at fault coverage was not measured.
 A square of 250 by 250 um at the northeast corner of the core is left empty
 for the test-chip group's process monitor and temperature diode. In die
 coordinates it spans x from 2116.40 to 2366.40 um and y from 2116.28 to
-2366.28 um, as the routed layout of run release_1_5_chip gives it. It
+2366.28 um, as the routed layout of run release_1_6_chip gives it. It
 holds no cell, macro, wire, power strap, Metal1 rail or fill shape. Every
 routing layer carries an obstruction over it, and the rows stop at its west
-edge. The routed floorplan check found it empty on run release_1_5_chip
+edge. The routed floorplan check found it empty on run release_1_6_chip
 (0 cells and 0 supply shapes in it).
 
 Only the monitor and the diode may be placed there. All 72 pads carry
@@ -651,28 +660,30 @@ each side, and the pads the next 180 um. Density fill is then drawn in
 tiles on Activ, GatPoly and every metal from Metal1 to TopMetal2. It keeps
 10 um inside the seal ring and from the bond pads, and stays out of the
 empty square and off the SRAM arrays. The fill drawn on run
-release_1_5_chip is given below.
+release_1_6_chip is given below.
 
 ==========  ==============
 Layer       Fill (mm2)
 ==========  ==============
 Activ       0.245
 GatPoly     0.171
-Metal1      0.775
-Metal2      2.416
-Metal3      1.138
-Metal4      1.336
-Metal5      1.668
+Metal1      0.774
+Metal2      2.414
+Metal3      1.139
+Metal4      1.326
+Metal5      1.649
 TopMetal1   1.148
-TopMetal2   1.333
+TopMetal2   1.336
 ==========  ==============
 
-The design rule check of the chip with seal ring and fill, 863 rules with
-density, is clean on run release_1_5_chip, and so is the slice's on run
-release_1_5_slice, without density. Layout against schematic is clean at
-both levels. The chip's check leaves out 978 markers of the pad rules
-(Pad.fR_M2 to Pad.fR_TM2) inside the kit's bond pad and I/O cells, where
-each bond pad meets its cell.
+The design rule check of the chip with seal ring and fill, 863 rules of
+the kit with density and the project's own rule of space beside TopMetal2
+lines wider than 5.0 um (TM2.bR), is clean on run release_1_6_chip, and so
+is the slice's on run release_1_6_slice, without density. Layout against
+schematic is clean at both levels. The chip's check leaves out 978 markers
+of the pad rules (Pad.fR_M2 to Pad.fR_TM2) inside the kit's bond pad and
+I/O cells, where each bond pad meets its cell, and takes each slice as a
+black box that the slice's own run has checked.
 
 9 Hand-off views
 ================
@@ -685,18 +696,18 @@ Liberty at the slow, typical and fast corners, routed netlist, SPEF at the
 three corners, SDC for each mode (func, shift, capture, bist), written out
 resolved by the timer so that they hold constraint commands alone, and its
 scan capture pattern file. The chip's folder also holds the pad list. The
-hand-off of release 1.5 was collected from the release 1.5 build (run
-release_1_5_chip), and its manifest (``MANIFEST.tsv``) lists 47 files.
+hand-off of release 1.6 was collected from the release 1.6 build (run
+release_1_6_chip), and its manifest (``MANIFEST.tsv``) lists 47 files.
 
 The SPEF files are the sign-off extraction of each level, the same files
 that flat timing across both levels, the board-timing reports and the
 chip's timing views rest on. The layout flow's own extraction is not handed
 over. It counts the six stacked pin plates of each bond pad (Metal2 to
 TopMetal2) as separate metal facing the pad's own blockages, and so puts
-1.62 pF on each of the 48 bond pad nets of run release_1_5_chip, where the
+1.62 pF on each of the 48 bond pad nets of run release_1_6_chip, where the
 kit's layer stack gives the pad's bottom plate about 0.07 pF. Over all
-other nets of that run the two extractions differ by 1.6% in total (358.3
-against 352.6 pF at the typical corner). The nets from the pad cells to the
+other nets of that run the two extractions differ by 1.8% in total (350.3
+against 344.0 pF at the typical corner). The nets from the pad cells to the
 bond pads carry no routed wire and have no entry in the SPEF.
 
 The logs handed over with the views, each headed by the command and the
@@ -717,7 +728,7 @@ that make applies to a copy of the project. This section is kept as the
 record of that release. Its function, as release 1.4 has mended it, its
 slice pin and its spare cells carry over to the current release, but its
 ECO (section 10.3) and its figures (section 10.5) do not. Sections 1 to 9
-give the figures of release 1.5.
+give the figures of release 1.6.
 
 10.1 Slice pin scrub_pass
 -------------------------
@@ -800,7 +811,7 @@ place as tied spares as well.
 
 The table gives the figures of release 1.2 that differed from those of
 release 1.1, from the release run (Mobara-CLS run record of release 1.2),
-beside those of release 1.1. Sections 2 to 7 give release 1.5's.
+beside those of release 1.1. Sections 2 to 7 give release 1.6's.
 
 ================================  ====================  ====================
 Figure                            Release 1.1           Release 1.2
@@ -936,18 +947,76 @@ levels with the kit's later Liberty keeps +0.018 ns of hold at the fast
 corner and +0.064 ns of setup at the slow one (``make
 check-flat-timing-kit``, run release_1_5_chip).
 
-12.3 Open items
----------------
+12.3 Sign-off of release 1.5
+----------------------------
 
 In the release 1.5 build both levels gave SIGNOFF PASS, the slice with 28
 checks (run release_1_5_slice) and the chip with 31 (run
 release_1_5_chip), and both passed the release bars as well (29 and 32
 checks). The project's own checks passed at both levels, and each of their
-fault targets failed as it should. ``make handoff`` collected the views of
-this build (section 9).
+fault targets failed as it should.
+
+13 Release 1.6
+==============
+
+Release 1.6 changes the chip's layout alone. Its RTL, constraints, pins,
+pads, registers, board interface and slice are those of release 1.5; the
+slice's routed layout is that of releases 1.4 and 1.5. The chip is laid
+out again from release 1.5's synthesized netlist, inside the same die, pad
+ring and slice placement. The two changes are recorded in Mobara-CLS
+Design Review, findings 57 and 58.
+
+13.1 Core ring
+--------------
+
+The core ring's VDD and VSS lines are 10 um wide on TopMetal1 and
+TopMetal2 and stand 5.0 um apart, 3.0 um at release 1.5 (section 2.1).
+The kit's rule TM2.bR asks 5.0 um of space beside a TopMetal2 line wider
+than 5.0 um where the two run side by side for more than 50 um, and the
+ring's TopMetal2 sides run 2,042 um along the south and north edges of the
+core. The kit's deck, which the sign-off command runs with its recommended
+rules, measures that rule as a shielded separation and marks no pair of
+wide lines side by side, so the chip's sign-off also runs an own deck of
+the rule with a transparent separation (items
+``own/topmetal2_wide_space/TM2.bR``). On release 1.5's layout it marks the
+ring at (1358.40, 337.04) and (1358.40, 2380.78) um; on release 1.6's it
+marks nothing (run release_1_6_chip). ``make check-deck-cases`` holds the
+deck to six drawn layouts of known answer.
+
+13.2 Transmit clock
+-------------------
+
+The eleven transmit registers take their clock from one sg13g2_buf_16 at
+their middle, behind which a subtree of their own reaches all eleven with
+5 ps of skew; it is built and held before the core tree, which reaches
+the buffer as one sink (section 4.2). The core tree alone had reached
+tx_data[6] and tx_data[7] 0.54 ns later than the tx_clk divider in the
+first layout with the wider ring. The transmit window keeps +0.479 ns
+late and +0.482 ns early at the slow corner, and flat timing of both
+levels with the kit's later cell Liberty +0.064 ns of setup and +0.036 ns
+of hold (``make check-board-timing``, ``make check-flat-timing-kit``, run
+release_1_6_chip).
+
+13.3 Open items
+---------------
+
+In the release 1.6 build both levels gave SIGNOFF PASS, the slice with 28
+checks (run release_1_6_slice) and the chip with 31 (run
+release_1_6_chip), and both passed the release bars as well (29 and 32
+checks). The project's own checks passed at both levels, each fault target
+failing as it should, except the own deck's drawn cases, whose script
+could not run in that build for a path defect that was then mended.
+``make handoff`` collected the views of this build (section 9).
 
 Two weaknesses stay open in Mobara-CLS Design Review. The cluster table
 reads module variables inside a function, which an event-driven simulation
 of the RTL can follow late while the netlists follow it at once (finding
 46). Each scan output follows the last flip-flop of its chain in function
-mode (finding 47), which costs 1.77 mW in the workload of release 1.5.
+mode (finding 47), which costs 1.77 mW in the workload of release 1.6.
+
+The sign-off rtl check of the chip left 35 of its 18,554 compare points to
+random simulation (3 of 18,515 at release 1.5). The chip's design rule
+markers inside the six slice outlines are not counted, since each slice is
+judged by its own run: one 5 nm Metal2 sliver in each slice (M2.a, M2.b)
+and 246 M2.d, 54 M3.d and 37 M4.d markers of the kit's extra rules, in run
+release_1_6_chip. Their source was not examined.

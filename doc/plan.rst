@@ -1008,7 +1008,9 @@ rx_clk has a local tree in the receive channel and the northwest band, kept
 shallow for the input window of section 15. spi_sclk has a small tree in the
 south band. tx_clk comes from the divider register among the transmit pads,
 and the clock leaves of the transmit output registers are balanced against
-the divider's. The clock multiplexers at the roots of clk_rx and clk_spi, and
+the divider's: all eleven registers hang on one buffer of their own at
+their middle, with a subtree of their own built before the clk tree. The
+clock multiplexers at the roots of clk_rx and clk_spi, and
 any clock gate, are wrapper instances.
 
 15 Timing budgets
