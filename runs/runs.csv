@@ -39,3 +39,6 @@ release_1_4_chip,chip,final,0.249,0.000,0.076,0,0,653913,3abb928
 release_1_5_first_chip,chip,final,0.366,0.000,0.061,0,,653182,b9df893
 release_1_5_slice,slice,final,0.254,0.000,0.075,0,0,73211,83c1142
 release_1_5_chip,chip,final,0.338,0.000,0.102,0,0,655900,83c1142
+release_1_6_first_chip,chip,final,0.057,0.000,0.086,0,,654859,f28ddd1
+release_1_6_slice,slice,final,0.254,0.000,0.075,0,0,73211,4819297
+release_1_6_chip,chip,final,0.478,0.000,0.094,0,0,657499,4819297

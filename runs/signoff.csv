@@ -1,20 +1,20 @@
 name,figure,value
 mobara_chip,bench_cycles_per_hit,5
-mobara_chip,cell_area_um2,655900
+mobara_chip,cell_area_um2,657499
 mobara_chip,core_area_um2,4.06172e+06
 mobara_chip,die_area_um2,7.38209e+06
 mobara_chip,die_aspect,1
 mobara_chip,excepted_endpoints,2091
 mobara_chip,exceptions,27
-mobara_chip,hold_slack_ns,0.101585
+mobara_chip,hold_slack_ns,0.094234
 mobara_chip,max_delays_ns,7.5
 mobara_chip,multicycles,2
 mobara_chip,period_ns,7.5
-mobara_chip,power_mw,73.5787
-mobara_chip,setup_slack_ns,0.338277
+mobara_chip,power_mw,73.213
+mobara_chip,setup_slack_ns,0.477971
 mobara_chip,synth_cells,25694
 mobara_chip,timed_endpoints,60177
-mobara_chip,wire_length_um,2.23177e+06
+mobara_chip,wire_length_um,2.22947e+06
 mobara_chip_eco,bench_cycles_per_hit,5
 mobara_chip_eco,cell_area_um2,634690
 mobara_chip_eco,core_area_um2,4.06172e+06
