@@ -122,9 +122,15 @@ utl::info FLW 923 "[llength $::held_tree_cells] cells in the gated subtrees and 
 # of different depth, up to 0.54 ns apart at the slow corner. They get a
 # subtree of their own behind one buffer at their middle, built and held
 # before the core tree, which then reaches that buffer as one sink.
-proc transmit_register { pad } {
-  set net [[$pad findITerm c2p] getNet]
+# Each transmit pad is traced back from its core-side pin, through the
+# buffers and inverters that stand between, to the register that drives it.
+proc transmit_path { pad } {
+  set cells {}
+  set nets  {}
+  set load  [$pad findITerm c2p]
   for { set depth 0 } { $depth < 8 } { incr depth } {
+    set net [$load getNet]
+    lappend nets $net
     set driver NULL
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -135,21 +141,17 @@ proc transmit_register { pad } {
       break
     }
     set inst [$driver getInst]
+    lappend cells $inst
     if { [[$inst getMaster] isSequential] } {
-      return $inst
+      return [list $inst $load $cells $nets]
     }
-    set inputs {}
     foreach iterm [$inst getITerms] {
       if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-        lappend inputs $iterm
+        set load $iterm
       }
     }
-    if { [llength $inputs] != 1 } {
-      break
-    }
-    set net [[lindex $inputs 0] getNet]
   }
-  utl::error FLW 925 "no register drives [$pad getName] through single-input cells"
+  utl::error FLW 931 "no register drives [$pad getName]"
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -160,7 +162,7 @@ foreach pad [$block getInsts] {
   if { ![regexp {^u_pad_tx_} [$pad getName]] } {
     continue
   }
-  set register [transmit_register $pad]
+  set register [lindex [transmit_path $pad] 0]
   set clock_pin [$register findITerm CLK]
   if { $clock_pin == "NULL" || [$clock_pin getNet] != $core_net } {
     utl::error FLW 926 "transmit register [$register getName] is not clocked from [$core_net getName]"

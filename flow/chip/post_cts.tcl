@@ -22,37 +22,8 @@ if {$spares != $expected} {
 }
 
 # ---------------------------------------------------------------- transmit paths
-# Each transmit pad is traced back from its core-side pin, through the
-# buffers and inverters that stand between, to the register that drives it.
-proc transmit_path { pad } {
-  set cells {}
-  set nets  {}
-  set load  [$pad findITerm c2p]
-  for { set depth 0 } { $depth < 8 } { incr depth } {
-    set net [$load getNet]
-    lappend nets $net
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
-    if { $driver == "NULL" } {
-      break
-    }
-    set inst [$driver getInst]
-    lappend cells $inst
-    if { [[$inst getMaster] isSequential] } {
-      return [list $inst $load $cells $nets]
-    }
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-        set load $iterm
-      }
-    }
-  }
-  utl::error FLW 931 "no register drives [$pad getName]"
-}
+# transmit_path, defined with the transmit subtree in the pre-tree script of
+# the same session, traces each transmit pad back to its register.
 
 # ---------------------------------------------------------------- pad drivers
 # A pad's delay into the board load follows the slew at its core-side pin,
