@@ -34,7 +34,10 @@ could run side by side:
   regular run), which extracts the same routed DEF as the chip's regular
   run; then ``make handoff``.
 
-The runs are named release_1_6_slice and release_1_6_chip. The slice's
+The runs are named release_1_6_slice and release_1_6_chip. Commit 8e08a53,
+after the release, moves the transmit-path tracer of the post-tree script
+into the pre-tree script so that both use one copy; rebuilt from the
+floorplan, the chip's routed DEF is byte for byte the release's. The slice's
 routed DEF (fe0e46b1...) equals that of releases 1.4 and 1.5. The chip's
 (80d82bde...) equals that of the development build on which the transmit
 subtree was judged (section 2).
